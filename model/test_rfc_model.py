@@ -1,0 +1,248 @@
+import bisect
+import collections
+import random
+
+import pytest
+
+from rfc_model import (
+    BASE_RESET, LEAVES, MASK64, PARTITIONS, SEEDS_RESET, Commit, Entry, FlushStep, Lane, Model, apply_split,
+    hash, leaf_of, rehash,
+)
+
+BASE_INVERSE = pow(BASE_RESET, -1, 1 << 64)
+
+
+def key_in(partition, low):
+    """A key whose base hash is the given partition."""
+    return (BASE_INVERSE * ((partition << 57) | low)) & MASK64
+
+
+# Hash figures
+
+@pytest.mark.parametrize("key, partition, bits", [
+    (0x0000000000000000, 0, "00000000"),
+    (0x0000000000000001, 79, "11111100"),
+    (0x0000000000000002, 30, "00101010"),
+    (0x0123456789ABCDEF, 6, "10100001"),
+    (0x00000000DEADBEEF, 0, "01101011"),
+    (0xFFFFFFFFFFFFFFFF, 48, "00000011"),
+])
+def test_hash_figures(key, partition, bits):
+    assert hash(key) == partition
+    assert "".join(str(rehash(key, seed)) for seed in SEEDS_RESET) == bits
+
+
+def test_entry_layout():
+    entry = Entry(1, 1, 0, 5, 6, 0, (3, 131, 130, 0), 2)
+    assert entry.pack() == 0x0002_0020_9060_31AB
+    assert Entry.unpack(entry.pack()) == entry
+    assert Entry.reset(17).pack() == 17 << 12
+
+
+def test_leaf_select():
+    entry = Entry(1, 1, 1, 0, 1, 2, (10, 11, 12, 13), 3)
+    for low in range(200):
+        key = key_in(9, low)
+        if rehash(key, SEEDS_RESET[0]) == 0:
+            expected = 11 if rehash(key, SEEDS_RESET[1]) else 10
+        else:
+            expected = 13 if rehash(key, SEEDS_RESET[2]) else 12
+        assert leaf_of(entry, key)[0] == expected
+        assert leaf_of(entry.pack(), key)[0] == expected
+
+
+# Seed rule (R8)
+
+def test_seed_rule():
+    entry, seed_next = apply_split(Entry.reset(3), 0, 0, 128, 5)
+    assert (entry.split1, entry.seed1, entry.leaves, entry.version, seed_next) == (1, 5, (3, 0, 128, 0), 1, 6)
+
+    # the counter comes back to the level-1 seed, so the left child skips it
+    left, seed_next = apply_split(entry, 0, 1, 200, 5)
+    assert (left.split2_left, left.seed2_left, left.leaves[1], left.version, seed_next) == (1, 6, 200, 2, 7)
+
+    right, seed_next = apply_split(left, 2, 1, 201, 6)
+    assert (right.split2_right, right.seed2_right, right.leaves[3], right.version, seed_next) == (1, 6, 201, 3, 7)
+
+    # skipping wraps from 7 to 0
+    entry = Entry(split1=1, seed1=7, leaves=(4, 0, 140, 0), version=1)
+    left, seed_next = apply_split(entry, 0, 1, 300, 7)
+    assert (left.seed2_left, seed_next) == (0, 1)
+
+    with pytest.raises(ValueError):
+        apply_split(right, 1, 2, 400, 0)
+
+
+# Line length and stagger
+
+@pytest.mark.parametrize("leaf", [8, 9, 10, 11])
+def test_stagger(leaf):
+    lane = Lane()
+    counts = []
+    for low in range(1 + (leaf & 3) + 12):
+        counts += [line.count for line in lane.beat((key_in(leaf, low), low))]
+    assert counts == [1 + (leaf & 3), 4, 4, 4]
+
+    # a flush step clears started, so the next line is short again
+    lane.beat((key_in(leaf, 99), 99))
+    flushed = lane.beat(mark=FlushStep(leaf))
+    assert [line.count for line in flushed] == [1]
+    counts = []
+    for low in range(100, 100 + 1 + (leaf & 3)):
+        counts += [line.count for line in lane.beat((key_in(leaf, low), low))]
+    assert counts == [1 + (leaf & 3)]
+
+
+# Word bypass (R1)
+
+def run_neighbours(sequence, bypass):
+    """Run tuples for the leaves in sequence (None is an empty beat). Returns lane, tuples per leaf, lines."""
+    lane = Lane(bypass=bypass, threshold=0xFFFF)
+    sent = collections.Counter()
+    lines = []
+    for index, leaf in enumerate(sequence):
+        if leaf is None:
+            lines += lane.beat()
+        else:
+            sent[leaf] += 1
+            lines += lane.beat((key_in(leaf, index), index))
+    for _ in range(3):
+        lines += lane.beat()
+    return lane, sent, lines
+
+
+NEIGHBOUR_SEQUENCES = [
+    [4, 5, 4, 5] * 8,
+    [4, None, 5] * 8,
+    [4, 7, 5, 4, 6, 5, 5, 4, 4] * 4,
+]
+
+
+@pytest.mark.parametrize("sequence", NEIGHBOUR_SEQUENCES)
+def test_word_bypass(sequence):
+    lane, sent, lines = run_neighbours(sequence, "word")
+    assert lane.leaf_state.undefined_reads_used == 0
+    for leaf, number in sent.items():
+        record = lane.leaf_state.record(leaf)
+        delivered = sum(line.count for line in lines if line.leaf == leaf)
+        assert record.count == number
+        assert delivered + record.fill == number
+
+
+def test_leaf_bypass_loses_neighbour():
+    lane, sent, lines = run_neighbours([4, None, 5] * 8, "leaf")
+    assert lane.leaf_state.undefined_reads_used > 0
+    assert lane.leaf_state.record(5).count != sent[5]
+
+
+# Whole engine
+
+def random_beat(rng, lanes, valid=0.9):
+    return [(rng.getrandbits(64), rng.getrandbits(64)) if rng.random() < valid else None for _ in range(lanes)]
+
+
+def check_lines(model, taken):
+    """Every taken tuple leaves exactly once, in a line of its own leaf under the epoch it was hashed with."""
+    where = {}
+    for line in model.lines:
+        assert 1 <= line.count <= 4
+        for key, payload in line.tuples:
+            assert payload not in where, "tuple delivered twice"
+            where[payload] = line
+    assert set(where) == set(taken), "tuple lost"
+
+    maps = {}
+
+    def map_at(epoch):
+        if epoch not in maps:
+            maps[epoch] = model.map_at(epoch)
+        return maps[epoch]
+
+    for payload, (key, lane, cycle) in taken.items():
+        line = where[payload]
+        assert line.lane == lane
+        epoch = bisect.bisect_left(model.commit_cycles, cycle)
+        assert line.epoch >= epoch
+        for seen in (epoch, line.epoch):
+            assert leaf_of(map_at(seen)[hash(key)], key)[0] == line.leaf
+
+
+def test_exactly_once_with_flush():
+    rng = random.Random(7)
+    lanes = 8
+    model = Model(lanes=lanes, threshold=24)
+    taken = {}
+    serial = 0
+    for _ in range(3000):
+        beat = random_beat(rng, lanes)
+        beat = [None if t is None else (t[0], serial + n) for n, t in enumerate(beat)]
+        serial += lanes
+        cycle = model.offer(beat)
+        for n, t in enumerate(beat):
+            if t is not None:
+                taken[t[1]] = (t[0], n, cycle)
+    model.flush()
+
+    assert 50 < model.engine.commits < 384
+    assert model.engine.stale_drops > 0
+    assert all(lane.epoch == model.engine.commits for lane in model.lanes)
+    assert all(lane.map == model.map_at(model.engine.commits) for lane in model.lanes)
+    check_lines(model, taken)
+
+
+def test_back_to_back_commits():
+    # two partitions cross in the same beat in different lanes (R2)
+    model = Model(lanes=2, threshold=1)
+    model.offer([(key_in(17, 1), 1), (key_in(90, 2), 2)])
+    model.settle()
+    assert [commit.partition for commit in model.commit_log] == [17, 90]
+    assert model.commit_cycles[1] == model.commit_cycles[0] + 1
+    for lane in model.lanes:
+        assert lane.map[17].split1 and lane.map[90].split1
+        assert lane.map[17].leaves[2] == 128 and lane.map[90].leaves[2] == 129
+
+
+def test_pool_exhaustion():
+    rng = random.Random(3)
+    lanes = 8
+    model = Model(lanes=lanes, threshold=2)
+    while not model.engine.pool_empty:
+        model.offer(random_beat(rng, lanes, valid=1.0))
+    model.settle()
+
+    assert model.engine.commits == 384
+    assert model.engine.next_leaf == LEAVES
+    assert all(lane.pool_empty and lane.epoch == 384 for lane in model.lanes)
+    final = model.lanes[0].map
+    assert sorted(leaf for entry in final for leaf in entry.leaves) == list(range(LEAVES))
+    for entry in final:
+        assert entry.split1 and entry.split2_left and entry.split2_right and entry.version == 3
+        assert entry.seed2_left != entry.seed1 and entry.seed2_right != entry.seed1
+
+    for _ in range(200):
+        model.offer(random_beat(rng, lanes, valid=1.0))
+    model.settle()
+    assert model.engine.commits == 384
+    assert all(lane.report is None for lane in model.lanes)
+
+
+def test_commit_flushes_old_meaning():
+    lane = Lane(threshold=0xFFFF)
+    keys = [key_in(6, low) for low in range(2)]
+    lines = []
+    for low, key in enumerate(keys):
+        lines += lane.beat((key, low))
+    assert lines == []
+
+    split, _ = apply_split(lane.map[6], 0, 0, 128, 0)
+    lines = lane.beat(mark=Commit(6, 6, split))
+    assert len(lines) == 1
+    assert (lines[0].leaf, lines[0].epoch, lines[0].count) == (6, 0, 2)
+    assert lane.epoch == 1
+
+    lines = []
+    for low in range(3, 40):
+        key = key_in(6, low)
+        lines += lane.beat((key, low))
+    assert lines and all(line.epoch == 1 and line.leaf in (6, 128) for line in lines)
+    assert {line.leaf: line.count for line in lines if line.count != 4} == {6: 3, 128: 1}
