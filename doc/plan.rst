@@ -1,0 +1,474 @@
+Tamworth-RFC specification
+==========================
+
+Tamworth-RFC is the hash-repartitioning exchange engine of one HBM stack. It takes
+one 128-bit tuple (a 64-bit key and a 64-bit payload) per lane and cycle on eight
+lanes, sends every tuple to one of 512 leaves through a split map, packs the tuples
+of a leaf four at a time into 512-bit lines and sends the lines out on two 536-bit
+egress ports. The map grows while traffic runs. When a leaf has taken more tuples
+than the threshold, the split engine moves half of its keys to a new leaf, and every
+lane applies the new map entry at one common ingress beat.
+
+The engine is built in ASAP7 at 1.47 GHz (680 ps) as eight placed copies of one
+hardened lane partition, ``rfc_lane``, and a top, ``rfc_top``. The number of lanes is
+the parameter ``LANES`` of ``rfc_top`` (8 as planned, 5 to 8 accepted, throughput
+scales with it). Ports, the egress word and the registers are specified in the
+interface document. This document covers the design, its floorplan and its clocking.
+
+Units
+-----
+
+The top contains the ingress pipeline, the split engine, the two egress merges, the
+AXI4-Lite register file, the clock divider with the reset synchronizers, and the scan
+chain ends. The ingress pipeline carries every beat through exactly three register
+stages (the input register at the port and two more) to every lane, so a beat number
+means the same cycle in every lane. ``in_ready`` is one registered signal for the
+whole beat, so it stalls all lanes at once.
+
+A lane hashes the key into one of 128 base partitions, reads the partition's map
+entry, rehashes with the seeds recorded in the entry to pick the leaf, updates the
+leaf's state, stages the tuple and builds lines. The lane never stalls inside. Its
+pipeline is shown below. The same stages carry the two marks that the top puts into
+empty beats: the commit mark, which applies a split, and the flush step, which
+empties one leaf.
+
+============ ====================================================== =====================================================
+Stage        Tuple                                                  Commit mark or flush step
+============ ====================================================== =====================================================
+L0           input register: tuple, valid and marks                 same
+L1 to L3     base hash ``p = (base * key mod 2^64) >> 57``           carried
+L4           map read at ``p`` (single-port 128x64)                 commit writes the new entry at its partition instead
+                                                                    of the read and steps the lane's epoch counter
+L5           entry decode and seed select                           carried
+L6 to L8     three rehash bits, bit 63 of ``seed * key mod 2^64``,  carried
+             for ``seed1``, ``seed2_left`` and ``seed2_right``
+L9           leaf select, 9-bit leaf id                             leaf taken from the mark's data
+L10          leaf-state read of word ``leaf[8:1]``                  same
+L11          record update, line decision, crossing detect          clears fill and started (a commit also clears the
+                                                                    running count), partial line if fill > 0
+L12          staging write of slot ``fill``, or read of the         read of the staged slots
+             staged slots for a line
+L13          line assembly, line queue write                        partial line assembly and queue write
+============ ====================================================== =====================================================
+
+The map entry, the leaf select rule, the split rule and the seed rule are given bit
+by bit in the interface document. Every entry starts as leaf ``p`` with no splits.
+A split at level 0 sets ``split1``, a split at level 1 sets one of the level-2 flags,
+and a level-2 leaf is never split again. Leaves are never freed, so 128 partitions
+of four leaves fill the 512 leaves exactly.
+
+Memories
+--------
+
+Each lane holds 11 macros of four kinds, 88 in the engine. Each macro sits behind a
+wrapper (``rfc_sram_*``) whose instance names are used by the layout scripts.
+
+============ ======================= ============== ======== ============== =============================
+Use          Macro                   Size (um)      Per lane Area (um2)     Instances
+============ ======================= ============== ======== ============== =============================
+Split map    ``fakeram7_128x64``     16.72 x 21.60  1        361            ``u_map``
+Leaf state   ``fakeregfile_128x64``  8.36 x 33.60   2        562            ``u_leaf_0``, ``u_leaf_1``
+Staging      ``fakeram_256x128``     16.72 x 84.00  6        8,427          ``u_stage_0`` to ``u_stage_5``
+Line queue   ``fakeram7_64x256``     33.25 x 46.80  2        3,112          ``u_queue_lo``, ``u_queue_hi``
+Total                                               11       12,462
+============ ======================= ============== ======== ============== =============================
+
+All four have a clock-to-output of 218 ps, 50 ps setup and hold, and a typical view
+only. Timing through them is therefore an estimate and carries a 10% derate. Their
+pins lie on the west edge on M4, and they block M1 to M4.
+
+**Split map.** The single port reads one entry per beat. A commit beat writes its
+entry in place of the read, and the beat behind it reads the new entry in the next
+cycle, so no bypass is needed.
+
+**Leaf state.** A leaf record is 32 bits and a 64-bit word holds two leaves.
+``leaf[8]`` selects the macro, ``leaf[7:1]`` the word and ``leaf[0]`` the half. The
+word is read in L10 and returns in L11, where the record is updated, and the whole
+updated word is written back two cycles after its read. A tuple for either leaf of
+that word in the next two beats would read the old word, so the stage keeps the two
+words in flight with their word address ``leaf[8:1]`` and forwards the newest match
+in place of the macro's data. For example, leaves 4 and 5 share word 2 of
+``u_leaf_0``: in the sequence 4, 5, 4 and in 4, x, 5 every tuple sees the updates of
+the tuples ahead of it. The macro's read during a write to the same address is never
+used, and every write carries all 64 bits.
+
+**Staging.** Slot ``k`` of leaf ``l`` is held in macro ``2k + l[8]`` at address
+``l[7:0]``, one tuple a word. Leaf 300 (``l[8]`` = 1, ``l[7:0]`` = 44), for example,
+keeps its slots at address 44 of ``u_stage_1``, ``u_stage_3`` and ``u_stage_5``. A
+tuple either writes one macro or reads the staged slots of its leaf, never both, so
+a single port never sees two accesses in one cycle.
+
+**Line length.** A leaf that has not yet closed a line since reset, a flush step or
+its own commit (its started bit is 0) closes its first line at ``1 + leaf[1:0]``
+tuples. After that, every line holds four tuples. The reason is given under egress.
+
+**Line queue.** The two 64x256 macros hold the low and high halves of a line at the
+same address, 64 lines. The 20-bit tags (leaf, epoch, count less one) do not fit in
+the macros and are kept in 64 x 20 flops beside them. The single port takes writes
+first and reads in the cycles between, into a small output buffer that drives
+``ln_``. The lane sends a line only when it holds a credit. It starts with
+``LINE_CREDITS`` = 4, which is the depth of the top's line buffer for the lane.
+
+The SRAM inputs are launched from registers beside the macro pins, and the macro
+clock pins hang on the register tree after clock tree synthesis. A lane has about
+1,700 SRAM inputs, and repairing their hold with buffers would cost about 8,600
+cells.
+
+Split engine and the commit beat
+--------------------------------
+
+A lane makes a crossing report for every tuple whose leaf is splittable (level 0 or
+1) and whose running count after the tuple is at or above the threshold. The report
+register of the lane keeps the newest report and is cleared when a commit mark
+passes L11. The reports reach the engine through one lane output register and three
+top register stages. The engine takes them round-robin, drops a report whose entry
+version differs from its own version table, builds the new entry and schedules a
+commit beat.
+
+A commit beat is an empty ingress beat (``in_ready`` low) that carries the
+partition, the split leaf and the new entry in its data field down the ingress
+pipeline. Because the pipeline has the same depth to every lane, all lanes write the
+entry at the same beat. Two commits can't overtake each other, and no lane holds a
+pending entry. In each lane the commit writes the map at L4 and steps the epoch
+there, so tuples behind it carry the new epoch. At L11 it clears the split leaf's
+running count, fill and started bits and sends its staged tuples as a partial line
+tagged with the old epoch. A line therefore never mixes tuples of two meanings of
+its leaf.
+
+A dropped report comes again with the next tuple of its leaf. A sibling that crossed
+during another split of its partition, or a leaf already past a lowered threshold,
+still splits. When the last free leaf (511) is used, the engine writes pool empty to
+every lane and the lanes stop reporting.
+
+**Commit latency.** The requirements count from the cycle in which the lane's L11
+register takes the crossing to the commit beat at the ingress port, at most 12
+cycles without contention. We use 7:
+
+=========================================== =======
+Step                                        Cycles
+=========================================== =======
+lane report register                        1
+top stages from the lane to the engine      3
+engine: version check, new entry            2
+registered ``in_ready`` (the commit beat)   1
+Total                                       7
+=========================================== =======
+
+This leaves 5 cycles for distance. If timing needs another stage, it is taken from
+those 5.
+
+**Overshoot.** A tuple accepted in beat ``b`` passes the three top stages and L0 to
+L11, so it is in the L11 register in cycle ``b + 15``, and the commit beat follows at
+``b + 22``. Every tuple accepted in beats ``b + 1`` to ``b + 21`` is hashed with the
+old map. In the worst case all of them belong to the crossing leaf, so a leaf can
+take 21 tuples per lane beyond the crossing tuple. At the 12-cycle limit this grows
+to 26. The receivers must buffer that overshoot for the whole engine:
+
+================== ============= =========== ================== ==================
+Case               Cycles        Per lane    Engine, 8 lanes    Engine, 5 lanes
+================== ============= =========== ================== ==================
+Plan               15 + 7        21 tuples   168 (2,688 bytes)  105 (1,680 bytes)
+Limit              15 + 12       26 tuples   208 (3,328 bytes)  130 (2,080 bytes)
+================== ============= =========== ================== ==================
+
+Stalled beats accept no tuple, so back-pressure delays a commit without adding to
+the overshoot. With contention, each commit ahead in the round robin adds its own
+wait, which the requirements leave out of the 12 cycles.
+
+Flush
+-----
+
+A write of ``CTRL.FLUSH`` holds ingress and then injects 512 flush steps, one for
+each leaf from 0 to 511, as marked beats through the same ingress pipeline. Every
+tuple accepted before the flush is ahead of the first step, so no step can overtake
+a tuple. A step does at L11 what a commit does to its leaf, without the map write,
+the epoch step and the running-count clear. A commit and a flush step that are due in
+the same beat go in turn, the commit first. The flush is done when the last step has
+passed every lane, every lane is idle and the top's line buffers and egress
+registers are empty. Ingress then resumes if it is enabled. A flush takes at least
+512 beats and the pipeline depth. A full sweep can send up to 2,048 partial lines
+through one port, so a flush under full queues is paced by the queue threshold.
+
+Egress
+------
+
+Egress port 0 merges lanes 0 to 3 and port 1 merges lanes 4 to ``LANES - 1``. Each
+merge is round-robin over per-lane line buffers of four entries, pipelined with
+credits, and can issue one line every cycle. At full ingress a lane makes a quarter
+of a line per cycle, so four lanes load a port to exactly 100%. A port can only keep
+up if the merge never idles while a line buffer holds a line, and if four lanes with
+four credits each can refill the buffers at one line a cycle, so the credit loop
+(lane queue read to top buffer and credit back) must be 16 cycles or less.
+
+With no spare capacity, every partial line is paid for by a later ingress stall. A
+partial line of ``n`` tuples wastes ``(4 - n)/4`` of a line slot. A commit frees one
+slot per port with its empty beat. It costs up to three slots per port in the partial
+lines that it flushes in four lanes, and up to three more for each of the two leaves
+whose next line is a short first line (the split leaf and the new one).
+
+**Stagger of first lines.** Regular keys fill leaves in step. The base hash spreads
+sequential keys almost evenly (128 consecutive keys reach 113 of the 128
+partitions), so after about 384 beats most leaves of a lane hold three tuples, and in
+the next 128 beats nearly every tuple completes a line. Each lane then makes about
+one line per cycle instead of a quarter, and a port is asked for four lines a cycle.
+Each queue gains three quarters of a line per cycle and reaches its threshold within
+about 53 beats, and ingress then runs at a quarter of its rate until the burst has
+drained. Without the threshold the queues would overrun. A leaf's first line therefore closes at ``1 + leaf[1:0]``
+tuples, which spreads the leaves over the four phases of a line. In any window of
+128 such beats only a quarter of the leaves complete lines, and the load stays at
+100%. The first lines cost each port about 192 slots once (four lanes, 128 leaves,
+3/8 of a slot each), so ingress stalls for about 192 beats soon after a reset or a
+flush.
+
+**Queue threshold.** The round trip from a queue to ``in_ready`` and back is 22
+beats: 17 from the ingress port to the queue write (three top stages and L0 to L13),
+and 5 from the queue to the port (the lane's ``st_queue_high`` register, three top
+stages and the registered ``in_ready``). Every beat adds at most one line to a queue,
+because a tuple completes at most one line and a mark flushes at most one leaf. A
+queue may therefore take 22 lines after the one that reaches the threshold. The lane
+asserts ``st_queue_high`` while its queue holds 40 lines or more, which bounds it at
+62 of 64. ``in_ready`` falls, and commits and flush steps are held, while any lane
+asserts it.
+
+Clocks
+------
+
+==================== ======== ========== ==========================================================
+Clock                Mode     Period     Source
+==================== ======== ========== ==========================================================
+``clk``              func     680 ps     port ``clk``
+``axil_clk``         func     1,360 ps   ``clk`` through a clock gate whose enable toggles every
+                                         cycle
+``axil_clk_out``     func     1,360 ps   ``axil_clk`` forwarded on the output port of that name
+``clk``              shift    5,000 ps   port ``clk``, every register
+==================== ======== ========== ==========================================================
+
+``axil_clk`` is the gated ``clk`` and not a divided flop output, so the tree builder
+balances it with the core tree from the same root. The gate passes the high phase of
+every second ``clk`` cycle, so ``axil_clk`` is high for 340 ps of its 1,360 ps. In the
+constraints it is a generated clock on the gate output with edges 1, 2 and 5 of
+``clk``, and ``axil_clk_out`` is a generated clock on the port. Paths between the two
+clocks are single-cycle paths of 680 ps. A level from ``clk`` to ``axil_clk`` must be
+held for at least three ``clk`` cycles to be seen, and a one-cycle ``axil_clk`` pulse
+is seen in two ``clk`` cycles.
+
+The enable flop ``axil_enable`` toggles in every cycle, in reset too. A reset never
+holds it, because a held enable either stops ``axil_clk`` (no edge for the AXI4-Lite
+resets) or runs it at 680 ps (the AXI4-Lite ports miss their budget). In exactly one
+cycle at each assertion of the synchronized core reset it is loaded with the no-pulse
+value, so the gate stays closed in the next cycle. This gives the flop a known value
+in a four-state simulation, where a free toggle would stay unknown. One ``axil_clk``
+period can then stretch to 2,040 ps, and no period is ever shorter than 1,360 ps.
+
+The release of an asynchronous reset can land on either ``clk`` edge, so the phase of
+``axil_clk`` against ``clk`` is not known at the boundary. It is forwarded on
+``axil_clk_out`` from the west edge, and the AXI4-Lite ports are timed from that pin.
+
+Resets
+------
+
+``rst_n`` and ``axil_rst_n`` are active low and may be asserted and released
+asynchronously. Each passes a two-flop synchronizer in the top (``rst_n`` on
+``clk``, ``axil_rst_n`` on ``axil_clk``), and all logic behind them uses synchronous
+resets, because ASAP7's scan flops have no asynchronous reset. The lanes get the
+synchronized core reset from top flops.
+
+============== ============================== ============================================================
+Reset          Minimum at the pin             What it clears
+============== ============================== ============================================================
+``rst_n``      8 ``clk`` (4 ``axil_clk``)     core, lanes, split engine, register file, loads the divider
+``axil_rst_n`` 4 ``axil_clk`` (8 ``clk``)     AXI4-Lite protocol state only
+============== ============================== ============================================================
+
+The asynchronous edges may cost one cycle, so 8 ``clk`` cycles at the pin give at
+least 7 cycles of synchronized core reset. These contain at least two ``axil_clk``
+edges even when the divider load stretches one period to three ``clk`` cycles. The
+first edge resets the register file, which lives on ``axil_clk``, and the second
+holds the AXI4-Lite readies low for a whole cycle. Every core and lane register with
+a reset clears on one ``clk`` edge. Likewise, 4 ``axil_clk`` cycles of
+``axil_rst_n`` give at least 3 in the AXI4-Lite domain, one to clear the protocol
+state and one to hold the readies low, with one to spare.
+
+A core reset alone resets the core, the lanes, the split engine and the register
+file, and loads the divider once. ``axil_clk`` keeps running. Tuples in the pipeline,
+staged tuples, queued lines and a line shown on an egress port are lost. The
+AXI4-Lite protocol state is kept, so a response that was pending is given exactly
+once. An AXI4-Lite reset alone clears only the protocol state (pending responses and
+half-accepted writes), while the core, the register file and the traffic go on.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+readies stay low while either reset is active, the core reset as seen in the
+``axil_clk`` domain included. After a core reset, ``in_ready`` stays low until every
+lane has cleared its 128 map entries and leaf-state words, about 130 cycles
+(``STATUS.INIT_BUSY``), and until ``CTRL.ENABLE`` is set.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is high, ``clk`` runs
+at 200 MHz and the test enable of the ``axil_clk`` gate opens it, so every register
+shifts on ``clk``. The scan is full: every flop is a scan flop, and the macros are
+outside the chains.
+
+The top has 16 chains. Chain ``2n + c`` enters at ``scan_in[2n + c]``, passes chain
+``c`` of lane ``n`` and then a share of the top flops, and leaves at
+``scan_out[2n + c]``. The lane's two chains are stitched in its layout, and the top
+flops are shared out so that the 16 chains are about equal in length. With fewer
+than eight lanes the chains of the absent lanes hold top flops only. ``scan_en``
+gets a buffer tree.
+
+Every clock gate sits behind the ``rfc_clock_gate`` wrapper, with its test enable on
+``scan_en``. Besides the ``axil_clk`` gate, gates are used on wide registers that
+load rarely, such as the seeds and the lane configuration copies. The flow's
+constraints leave ``scan_en`` free, because a clock gate whose test enable is held at
+1 passes no edge in the timer, and only the sign-off modes set it by case analysis.
+
+Floorplan
+---------
+
+**Lane size.** A lane has about 34,000 cells, which at the plan's 0.176 um2 a cell
+take about 6,000 um2, and 12,460 um2 of macros. At 63% utilization of cells and
+macros together that needs (6,000 + 12,460) / 0.63 = 29,300 um2. We take 190 um by
+155 um (29,450 um2). The width lets four lanes and three 12 um channels fill the die
+east of the 60 um west band: 60 + 4 x 190 + 3 x 12 = 856 um. The outline is redone
+from the trial synthesis at RTL freeze.
+
+**Die.** The die is an L of 856 um by 597 um overall (1.43:1), 384,752 um2. The
+height is the south band, three lane rows, one channel and the upper spine:
+60 + 155 + 12 + 155 + 60 + 155 = 597 um. The notch for the HBM controller takes 45%
+of the width and 55% of the height, 385 um by 328 um, at the north-east, so the die
+has no cells for x above 471 um and y above 269 um.
+
+====================== ====================================== =======================================================
+Region                 Place (um)                             Contents
+====================== ====================================== =======================================================
+West band              x 0 to 60, full height                 ingress pins and input registers, AXI4-Lite, clock
+                                                              divider, reset synchronizers, split engine
+South band             y 0 to 60, x 60 to 856                 egress merges, egress registers and pins, ingress
+                                                              stages of lanes 0 to 3
+Lanes 0 to 3           y 60 to 215, x 60, 262, 464, 666       R0, pins down to the south band
+Lanes 4 and 5          y 227 to 382, x 60 and 262             MX, pins up to the spine
+Upper spine            y 382 to 442, x 60 to 452              ingress, broadcast and line stages of lanes 4 to 7
+Lanes 6 and 7          y 442 to 597, x 60 and 262             R0, pins down to the spine
+Top strips             x 452 to 471 from y 227, and           top cells for repeaters, decap and filler
+                       y 215 to 269 from x 452
+====================== ====================================== =======================================================
+
+Plain channels between lanes are 12 um. The M7 hop from the spine to the south band
+crosses lanes 4 and 0 (or 5 and 1), about 312 um without repeaters. Lanes 2 and 3
+sit under the notch far from the west edge, and lanes 6 and 7 are far from the south
+edge. Those distances are taken by top pipeline stages, so every top-to-lane path
+starts or ends at a top register in the band next to the lane.
+
+**Inside the lane.** Every signal pin of the lane is on its south edge, on M5, so the
+same abstract serves R0 and MX. Tuples enter in the west half and run through the
+hash and map to the leaf state in the middle, reach the staging macros along the
+north edge and come back south as lines to the queue beside the ``ln_`` pins. The
+macros face their pins to 16 um logic channels. Gaps under 14 um between macros, or
+between a macro and the lane edge, are blocked for placement, because such rows get
+no tap cells.
+
+==================================== ================================ ========== =================
+Instances                            Place                            Orient     Pins face
+==================================== ================================ ========== =================
+``u_stage_0``, ``u_stage_2``,        north edge, three pairs with a   MY         east
+``u_stage_4``                        16 um channel in each pair
+``u_stage_1``, ``u_stage_3``,        same pairs                       R0         west
+``u_stage_5``
+``u_queue_lo``                       south-east, over the ``ln_``     MY         east
+                                     pins
+``u_queue_hi``                       beside it, 16 um channel         R0         west
+``u_leaf_0``, ``u_leaf_1``           middle, a pair with a 16 um      MY, R0     east, west
+                                     channel
+``u_map``                            south-west, after the hash       MY         east
+==================================== ================================ ========== =================
+
+Each staging pair holds the two macros of one slot (``l[8]`` = 0 and 1), so the read
+select on ``l[8]`` sits in the pair's channel.
+
+**Pins.** Only the west and south edges carry pins, and the notch edges carry none.
+The west edge takes about 1,175 pins (1,024 tuple bits, the valids and
+``in_ready``, 105 AXI4-Lite pins, clock, resets, ``axil_clk_out`` and 33 scan pins)
+on M4 and M6, one every 0.51 um. The south edge takes 1,076 egress pins on M5 and
+M7, one every 0.80 um. The lane has about 827 pins on its 190 um south edge, one every
+0.23 um, which is about one M5 track in five.
+
+**Layers.** The lanes route on M1 to M6. The top routes signals up to M7, which is
+vertical and crosses the lanes. M8 (horizontal) and M9 (vertical) carry power.
+
+Power grid and IR drop
+----------------------
+
+The lane has its own grid up to M6, and the top joins the lane straps to M8 through
+M7 and carries the supply on M8 and M9. The specification's static IR limit of 2.5%
+a rail is shared between the levels, whose drops add: 0.75% in the lane and 1.75% at
+the top. At 0.63 V that is 4.7 mV and 11.0 mV. The lane gets the smaller share
+because its grid is short and fine, while the top carries the current of all eight
+lanes from the bumps.
+
+For the IR analysis the macros draw 1.5 mW a 256x128, 1.0 mW a 64x256, 0.8 mW a
+1R1W 128x64 and 0.6 mW a single-port 128x64, which is 13.2 mW a lane and 105.6 mW
+for eight lanes. The cells draw what the workload run's activity gives.
+
+**Bumps.** The supply bumps lie on a 50 um grid over the die, at
+``x = 25 + 50 i`` (i = 0 to 16) and ``y = 25 + 50 j`` (j = 0 to 11), leaving out every
+point with x above 471 and y above 269, which lies in the notch. Column ``i`` carries
+VDD where ``i`` is even and VSS where it is odd, which gives 148 bumps (80 VDD and
+68 VSS). The M9 straps run on the bump columns with each column's net, so every bump
+sits on a strap of its own net, and M8 straps cross them.
+
+Budgets
+-------
+
+================= ================================================================
+Item              Figure
+================= ================================================================
+Cells             about 34,000 a lane and 30,000 at the top, SRAM registers
+                  included
+Vt                SLVT at most 28% of the cells at each level
+Static IR drop    0.75% lane, 1.75% top
+Layers            lane M1 to M6, top signals to M7, power M8 and M9
+Utilization       63% in the lane (cells and macros), channels at most 12 um
+================= ================================================================
+
+**Top port budgets.** The specification gives the outside share of each top port.
+The inside share is the rest of the period less the 20 ps setup uncertainty, counted
+from the mean clock arrival at the port registers of the interface. The skew of the
+port registers is checked at sign-off, and the output registers are checked again
+by the flat timing across both levels.
+
+============= ============================== ======= ================== ============= ============
+Interface     Ports                          Edge    Clock              Outside (ps)  Inside (ps)
+============= ============================== ======= ================== ============= ============
+Ingress       ``in_valid``, ``in_data``,     west    ``clk``            270           390
+              ``in_ready``
+AXI4-Lite     ``s_axil_*``                   west    ``axil_clk_out``   750           590
+Egress        ``eg0_*``, ``eg1_*``           south   ``clk``            310           350
+============= ============================== ======= ================== ============= ============
+
+``eg*_ready`` enables all 536 output registers of its port, which makes it the
+longest egress input path.
+
+**Lane port budgets.** Every lane input comes from a top flop and every lane output
+goes to one, and on both sides the register sits within about 72 um of the pin (the
+band or spine depth and one channel). The 680 ps are therefore split in half: input
+and output delays of 340 ps, counted from the mean clock arrival at the lane's port
+registers, leave 320 ps inside after the uncertainty. The lane clock pin is driven
+early by the lane's own insertion delay, so the lane registers clock with the top's.
+In ``shift`` the same split applies to the 5,000 ps period.
+
+One budget file serves all eight instances unchanged. It can, because the far
+distances are inside the top between its own registers, and the outside share of
+every lane port depends only on the band beside the lane. The flat timing with
+extracted parasitics gives the slack of every lane port in every instance. The
+budget is redone once from the worst instance of each port, and the budget report
+lists the budgeted and flat slack per port and instance before and after.
+
+What the models leave out
+-------------------------
+
+The split protocol is model-checked in Murphi with two small models at the smallest
+size at which requests collide: one of the messages between the lanes and the split
+engine, and one of the lane pipeline cycle by cycle with its map, leaf-state bypass
+and marks. What each model leaves out, and what its writer had to decide, is listed
+here when the models have run.
