@@ -220,15 +220,16 @@ tuples, which spreads the leaves over the four phases of a line. In any window o
 3/8 of a slot each), so ingress stalls for about 192 beats soon after a reset or a
 flush.
 
-**Queue threshold.** The round trip from a queue to ``in_ready`` and back is 22
-beats: 17 from the ingress port to the queue write (three top stages and L0 to L13),
-and 5 from the queue to the port (the lane's ``st_queue_high`` register, three top
-stages and the registered ``in_ready``). Every beat adds at most one line to a queue,
-because a tuple completes at most one line and a mark flushes at most one leaf. A
-queue may therefore take 22 lines after the one that reaches the threshold. The lane
-asserts ``st_queue_high`` while its queue holds 40 lines or more, which bounds it at
-62 of 64. ``in_ready`` falls, and commits and flush steps are held, while any lane
-asserts it.
+**Queue threshold.** The round trip from a queue to ``in_ready`` and back is about
+22 beats: 17 from the ingress port to the queue write (three top stages and L0 to
+L13), and 5 from the queue to the port (the lane's ``st_queue_high`` register, three
+top stages and the registered ``in_ready``). Every beat adds at most one line to a
+queue, because a tuple completes at most one line and a mark flushes at most one
+leaf. The lane asserts ``st_queue_high`` while its queue holds 36 lines or more. That
+leaves 28 free lines, 13 for the beats in the lane and 15 for those in the top, which
+is 6 more than the planned round trip and covers stages that timing may add between
+the lanes and the top. ``in_ready`` falls, and commits and flush steps are held,
+while any lane asserts it.
 
 Clocks
 ------
