@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who
+had no part in it. They worked concrete cases through the plan and reported only
+faults that they could show. The table keeps each failing case, its severity, the
+fix that is now in the specification and the test or run that covers it. Bench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Leaves 4 and 5 share word 2 of a leaf-state macro. A tuple for leaf 5 two
+       beats behind one for leaf 4 reads word 2 while leaf 4's update is still being
+       written, and a bypass on leaf ids does not fire. The tuple takes stale state,
+       so a tuple is lost or sent twice.
+     - serious
+     - Bypass on the word address ``leaf[8:1]``, forward whole words, write all
+       64 bits.
+     - ``+test=leaf_neighbours`` (4, 5, 4, 5 and 4, x, 5), pipeline model
+   * - R2
+     - With one pending map entry per lane, partitions 17 and 90 commit two beats
+       apart, entry 90 overwrites entry 17 before the first mark reaches the map,
+       and partition 17 never changes or splits again.
+     - serious
+     - The commit beat carries partition, split leaf and entry in its own data
+       down the ingress pipeline. No pending store.
+     - ``+test=crossings`` (two partitions crossing in one cycle in different
+       lanes), message model
+   * - R3
+     - A core reset that holds the divider either stops ``axil_clk``, so the
+       AXI4-Lite logic gets no reset edge and a pending response is given twice,
+       or runs it at 680 ps, so the ports miss their budget.
+     - serious
+     - The divider toggles in every cycle and a reset never holds it. The
+       AXI4-Lite readies stay low while either reset is active.
+     - ``+test=resets`` (core reset alone with AXI4-Lite traffic, at minimum
+       length, in each phase of ``axil_clk``)
+   * - R4
+     - A reset release near a ``clk`` edge lets ``axil_clk`` rise on even or odd
+       ``clk`` edges. A master that assumed the other phase sees 680 ps where the
+       port budget needs 1,360 ps.
+     - serious
+     - ``axil_clk`` is forwarded on ``axil_clk_out`` and the AXI4-Lite ports are
+       timed from it.
+     - Sign-off timing of ``rfc_top`` against ``axil_clk_out``, ``+test=resets``
+       with the master on ``axil_clk_out``
+   * - R5
+     - Partition 5 splits into leaves 5 and 130. A report for leaf 130 that read the
+       old entry is dropped as stale, and with reports only on the step onto the
+       threshold, leaf 130 reports again only after 65,536 tuples. A lowered
+       threshold does the same.
+     - serious
+     - A splittable leaf reports on every tuple at or above the threshold until its
+       commit. The lanes stop when the pool is empty.
+     - ``+test=crossings`` (sibling race, lowered threshold),
+       ``+test=pool_exhaustion``
+   * - R6
+     - With ``eg0_ready`` low, lane 0's queue passes its threshold and the beats in
+       flight fill it. Two commits already in flight then write partial lines into
+       a full queue that cannot stall, and tuples are lost.
+     - serious
+     - Commits and flush steps are held while any queue is high, and the
+       threshold is set from the round trip.
+     - ``+test=egress_stall`` (crossings in flight, flush with egress held low)
+   * - R7
+     - Leaf 9 holds two tuples hashed with multiplier A1. Software writes A2 while
+       ingress is disabled, and leaf 9's next line mixes both hashes under one
+       epoch.
+     - serious
+     - Hash writes are accepted only between a core reset and the first enable,
+       and return SLVERR after it.
+     - ``+test=hash_writes``
+   * - R8
+     - Partition 3 splits at level 1 with seed 5 and its left child again with
+       seed 5. All its keys have the same rehash bit, so the new leaf gets nothing.
+     - minor
+     - A level-2 split skips its entry's level-1 seed.
+     - ``+test=seed_order``, message model
+   * - R9
+     - The lane's cell area left out about 5,800 scan flops, four multipliers, the
+       queue tags and about 8,600 hold buffers on the SRAM inputs.
+     - minor
+     - The lane is sized from about 6,000 um2 of cells, tags are kept in flops,
+       and SRAM inputs are launched from registers beside the pins.
+     - Trial synthesis cell count, placed lane utilization and hold buffer count
+       in the run record
+   * - R10
+     - In ``shift`` the timer passes no edge through the ``axil_clk`` gate with its
+       test enable held at 1, so the flow neither times nor repairs those shift
+       paths.
+     - minor
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off modes set
+       it.
+     - ``signoff run`` in ``shift`` at the fast corner on both levels
+
+The reviewers also checked these and found them sound: no single-port macro sees two
+accesses in a cycle, the commit fits in 7 of its 12 cycles, the flush of the split
+leaf fits in the empty beat, the egress load stays at or below 100% over time, the
+pin counts fit their edges, the SRAM read paths, the three-stage hash, the single
+M7 hop of about 312 um and the IR split.
+
+Second review
+-------------
+
+The fixes changed the architecture, so the plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A flush started while tuples are still in the pipeline sweeps a leaf before
+       its last tuples reach it, and those tuples stay staged after FLUSH_DONE.
+     - serious
+     - Flush steps are marked beats through the ingress pipeline behind the last
+       tuples, and the flush is done only after the lines have left.
+     - ``+test=flush_tail``, ``+test=egress_stall``
+   * - S2
+     - A reset that loads the divider in a cycle after a pulse gives the next pulse
+       one ``clk`` cycle later, a 680 ps ``axil_clk`` period.
+     - serious
+     - The reset loads only the no-pulse state, once at its assertion, so a period
+       can stretch to 2,040 ps but never shrink.
+     - ``+test=resets``, sign-off timing of ``axil_clk``
+   * - S3
+     - Regular keys, such as sequential ones, fill leaves in step, so every leaf
+       completes its line in the same 128 beats. Four lanes then ask one port for
+       four lines a cycle and the queues overrun.
+     - serious
+     - A leaf's first line closes at ``1 + leaf[1:0]`` tuples, which staggers the
+       leaves.
+     - ``+test=sequential_keys``
+   * - S4
+     - The egress and ``in_ready`` outputs have no budget for clock latency, so a
+       late output register could pass block timing and fail at the boundary.
+     - minor
+     - Port budgets count from the mean clock arrival at the port registers of the
+       interface.
+     - Sign-off timing at both levels: port budgets and port-register skew in
+       ``signoff``, and the flat timing across both levels for the output
+       registers
