@@ -11,6 +11,7 @@ module rfc_axil_regs #(
   input  logic axil_clk,
   input  logic axil_protocol_rst_n,
   input  logic core_rst_axil_n,
+  input  logic core_rst_ready_n,
   input  logic s_axil_awvalid,
   output logic s_axil_awready,
   input  logic [11:0] s_axil_awaddr,
@@ -85,7 +86,7 @@ module rfc_axil_regs #(
   endfunction
 
   // channels
-  assign blocked = !axil_protocol_rst_n || !core_rst_axil_n;
+  assign blocked = !axil_protocol_rst_n || !core_rst_ready_n;
   assign s_axil_awready = !aw_full && !blocked;
   assign s_axil_wready = !w_full && !blocked;
   assign s_axil_arready = !ar_full && !blocked;

@@ -14,6 +14,7 @@ module rfc_clock_reset (
   output logic axil_clk_out,
   output logic core_rst_n,
   output logic core_rst_axil_n,
+  output logic core_rst_ready_n,
   output logic axil_protocol_rst_n
 );
 
@@ -59,8 +60,10 @@ module rfc_clock_reset (
     .sync_out(axil_protocol_rst_n)
   );
 
+  // A second copy with few loads holds the AXI4-Lite readies low, clear of the register file reset tree.
   always_ff @(posedge axil_clk) begin
     core_rst_axil_n <= core_rst_n;
+    core_rst_ready_n <= core_rst_n;
   end
 
 endmodule

@@ -3,8 +3,9 @@
 // Each lane's lines are captured by one register and written into a four-entry line buffer, which
 // the lane may fill without asking because it holds one credit per entry. The merge pops one buffered
 // line a cycle, round-robin over the lanes with a line, adds the lane number to the tag and returns
-// the lane's credit. The output register drives eg_valid and eg_data, and a skid register behind it
-// takes the one line that the merge may send in a cycle in which eg_ready is low.
+// the lane's credit. The pop of the next cycle is chosen a cycle ahead and held in registers, so the
+// wide read multiplexer starts at flops. The output register drives eg_valid and eg_data, and a skid
+// register behind it takes the one line that the merge may send in a cycle in which eg_ready is low.
 
 module rfc_egress_merge #(
   parameter int LANE_BASE = 0,
@@ -37,16 +38,23 @@ module rfc_egress_merge #(
   logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer;
   logic [LANE_COUNT-1:0][COUNT_W-1:0] count;
 
-  logic [LANE_COUNT-1:0] request;
-  logic [INDEX_W-1:0] last_lane;
-  logic [LANE_COUNT-1:0] later;
-  logic [LANE_COUNT-1:0] later_request;
   logic [LANE_COUNT-1:0] grant;
+  logic [LANE_COUNT-1:0][LINE_CREDITS-1:0] entry_select;
+  logic [INDEX_W-1:0] last_lane;
   logic [INDEX_W-1:0] grant_lane;
   logic merge_valid;
   logic [LINE_W-1:0] merge_line;
   logic [2:0] merge_lane;
   logic [535:0] merge_word;
+
+  logic [LANE_COUNT-1:0][COUNT_W-1:0] count_next;
+  logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer_next;
+  logic [LANE_COUNT-1:0] request_next;
+  logic [INDEX_W-1:0] last_lane_next;
+  logic [LANE_COUNT-1:0] later;
+  logic [LANE_COUNT-1:0] later_request;
+  logic [LANE_COUNT-1:0] grant_next;
+  logic skid_valid_next;
 
   logic load_out;
   logic out_clk;
@@ -60,18 +68,12 @@ module rfc_egress_merge #(
       if (!core_rst_n) begin
         capture_valid[j] <= 1'b0;
         write_pointer[j] <= '0;
-        read_pointer[j] <= '0;
-        count[j] <= '0;
         ln_credit[j] <= 1'b0;
       end else begin
         capture_valid[j] <= ln_valid[j];
         if (capture_valid[j]) begin
           write_pointer[j] <= write_pointer[j] + 1'b1;
         end
-        if (grant[j]) begin
-          read_pointer[j] <= read_pointer[j] + 1'b1;
-        end
-        count[j] <= count[j] + COUNT_W'(capture_valid[j]) - COUNT_W'(grant[j]);
         ln_credit[j] <= grant[j];
       end
     end
@@ -81,14 +83,14 @@ module rfc_egress_merge #(
     end
 
     for (genvar e = 0; e < LINE_CREDITS; e++) begin : g_entry
+      logic [LINE_W-1:0] stored;
+
       rfc_clock_gate u_entry_gate (
         .clk(clk),
         .enable(capture_valid[j] && write_pointer[j] == POINTER_W'(e)),
         .test_enable(scan_en),
         .gated_clk(entry_clk[j][e])
       );
-
-      logic [LINE_W-1:0] stored;
 
       always_ff @(posedge entry_clk[j][e]) begin
         stored <= capture_line[j];
@@ -97,64 +99,86 @@ module rfc_egress_merge #(
       assign entry[j][e] = stored;
     end
 
-    assign request[j] = count[j] != '0;
+    assign count_next[j] = count[j] + COUNT_W'(capture_valid[j]) - COUNT_W'(grant[j]);
+    assign read_pointer_next[j] = read_pointer[j] + POINTER_W'(grant[j]);
+    assign request_next[j] = count_next[j] != '0;
   end
 
-  // round-robin merge
+  // next pop, round-robin after the lane popped last
+  assign merge_valid = grant != '0;
+  assign load_out = !eg_valid || eg_ready;
+  assign skid_valid_next = !load_out && (skid_valid || merge_valid);
+
+  always_comb begin
+    grant_lane = '0;
+    for (int j = 0; j < LANE_COUNT; j++) begin
+      if (grant[j]) begin
+        grant_lane = grant_lane | INDEX_W'(j);
+      end
+    end
+    last_lane_next = merge_valid ? grant_lane : last_lane;
+  end
+
   always_comb begin
     for (int j = 0; j < LANE_COUNT; j++) begin
-      later[j] = j > int'(last_lane);
+      later[j] = j > int'(last_lane_next);
     end
-    later_request = request & later;
-    if (skid_valid) begin
-      grant = '0;
+    later_request = request_next & later;
+    if (skid_valid_next) begin
+      grant_next = '0;
     end else if (later_request != '0) begin
-      grant = later_request & (~later_request + 1'b1);
+      grant_next = later_request & (~later_request + 1'b1);
     end else begin
-      grant = request & (~request + 1'b1);
+      grant_next = request_next & (~request_next + 1'b1);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      count <= '0;
+      read_pointer <= '0;
+      last_lane <= '0;
+      grant <= '0;
+      entry_select <= '0;
+    end else begin
+      count <= count_next;
+      read_pointer <= read_pointer_next;
+      last_lane <= last_lane_next;
+      grant <= grant_next;
+      for (int j = 0; j < LANE_COUNT; j++) begin
+        for (int e = 0; e < LINE_CREDITS; e++) begin
+          entry_select[j][e] <= grant_next[j] && read_pointer_next[j] == POINTER_W'(e);
+        end
+      end
+    end
+  end
+
+  // read multiplexer
   always_comb begin
     merge_line = '0;
     merge_lane = '0;
-    grant_lane = '0;
     for (int j = 0; j < LANE_COUNT; j++) begin
       for (int e = 0; e < LINE_CREDITS; e++) begin
-        if (grant[j] && read_pointer[j] == POINTER_W'(e)) begin
+        if (entry_select[j][e]) begin
           merge_line = merge_line | entry[j][e];
         end
       end
       if (grant[j]) begin
         merge_lane = merge_lane | 3'(LANE_BASE + j);
-        grant_lane = grant_lane | INDEX_W'(j);
       end
     end
   end
 
-  assign merge_valid = grant != '0;
   assign merge_word = {1'b0, merge_lane, merge_line};
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      last_lane <= '0;
-    end else if (merge_valid) begin
-      last_lane <= grant_lane;
-    end
-  end
-
   // output register and skid
-  assign load_out = !eg_valid || eg_ready;
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       eg_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (load_out) begin
-      eg_valid <= skid_valid || merge_valid;
-      skid_valid <= 1'b0;
-    end else if (merge_valid) begin
-      skid_valid <= 1'b1;
+    end else begin
+      eg_valid <= load_out ? skid_valid || merge_valid : eg_valid;
+      skid_valid <= skid_valid_next;
     end
   end
 

@@ -31,6 +31,7 @@ module rfc_ingress #(
   output logic [LANES-1:0][127:0] lane_data
 );
 
+  logic beat_ready;
   logic mark_commit;
   logic mark_flush;
   logic [15:0] mark_low;
@@ -46,16 +47,20 @@ module rfc_ingress #(
   logic [LANES-1:0][127:0] middle_data;
 
   // beat scheduling
+  // beat_ready is a copy of in_ready that drives the wide multiplexers, so the port flop drives the
+  // port alone. Synthesis must keep both.
   assign commit_take = commit_request && !any_queue_high;
   assign flush_take = flush_request && !commit_request && !any_queue_high;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       in_ready <= 1'b0;
+      beat_ready <= 1'b0;
       mark_commit <= 1'b0;
       mark_flush <= 1'b0;
     end else begin
       in_ready <= enable && !any_busy && !flush_busy && !any_queue_high && !commit_request;
+      beat_ready <= enable && !any_busy && !flush_busy && !any_queue_high && !commit_request;
       mark_commit <= commit_take;
       mark_flush <= flush_take;
     end
@@ -80,7 +85,7 @@ module rfc_ingress #(
         lane_commit[n] <= 1'b0;
         lane_flush[n] <= 1'b0;
       end else begin
-        port_valid[n] <= in_valid[n] && in_ready;
+        port_valid[n] <= in_valid[n] && beat_ready;
         port_commit[n] <= mark_commit;
         port_flush[n] <= mark_flush;
         middle_valid[n] <= port_valid[n];
@@ -94,9 +99,9 @@ module rfc_ingress #(
 
     // A mark uses bits 15:0 and 127:64 only, so bits 63:16 take the port as it is in every beat.
     always_ff @(posedge clk) begin
-      port_data[n][15:0] <= in_ready ? in_data[128*n +: 16] : mark_low;
+      port_data[n][15:0] <= beat_ready ? in_data[128*n +: 16] : mark_low;
       port_data[n][63:16] <= in_data[128*n+16 +: 48];
-      port_data[n][127:64] <= in_ready ? in_data[128*n+64 +: 64] : mark_entry;
+      port_data[n][127:64] <= beat_ready ? in_data[128*n+64 +: 64] : mark_entry;
       middle_data[n] <= port_data[n];
       lane_data[n] <= middle_data[n];
     end

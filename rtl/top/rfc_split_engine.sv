@@ -39,20 +39,22 @@ module rfc_split_engine #(
 
   logic [LANES-1:0] capture_valid;
   logic [LANES-1:0] middle_valid;
-  logic [LANES-1:0] ready_valid;
   report_t [LANES-1:0] capture_report;
   report_t [LANES-1:0] middle_report;
   report_t [LANES-1:0] ready_report;
 
   logic [INDEX_W-1:0] last_lane;
+  logic [INDEX_W-1:0] last_lane_next;
   logic [LANES-1:0] later;
   logic [LANES-1:0] later_valid;
   logic [LANES-1:0] grant;
+  logic [LANES-1:0] grant_next;
   logic [INDEX_W-1:0] grant_lane;
   report_t granted;
 
   logic pick_valid;
   report_t pick;
+  logic [1:0] pick_version;
 
   logic [PARTITIONS-1:0][1:0] versions;
   logic [2:0] seed_next;
@@ -66,11 +68,9 @@ module rfc_split_engine #(
     if (!core_rst_n) begin
       capture_valid <= '0;
       middle_valid <= '0;
-      ready_valid <= '0;
     end else begin
       capture_valid <= xr_valid;
       middle_valid <= capture_valid;
-      ready_valid <= middle_valid;
     end
   end
 
@@ -82,49 +82,62 @@ module rfc_split_engine #(
     ready_report <= middle_report;
   end
 
-  // round-robin pick, starting after the last lane served
+  // round-robin pick
+  // The lane to take from the last stage is chosen a cycle ahead from the middle stage, so the
+  // version read below starts at a register.
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      later[n] = n > int'(last_lane);
-    end
-    later_valid = ready_valid & later;
-    if (later_valid != '0) begin
-      grant = later_valid & (~later_valid + 1'b1);
-    end else begin
-      grant = ready_valid & (~ready_valid + 1'b1);
-    end
-  end
-
-  always_comb begin
-    granted = '0;
     grant_lane = '0;
     for (int n = 0; n < LANES; n++) begin
       if (grant[n]) begin
-        granted = granted | ready_report[n];
         grant_lane = grant_lane | INDEX_W'(n);
       end
+    end
+    last_lane_next = grant != '0 ? grant_lane : last_lane;
+  end
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      later[n] = n > int'(last_lane_next);
+    end
+    later_valid = middle_valid & later;
+    if (later_valid != '0) begin
+      grant_next = later_valid & (~later_valid + 1'b1);
+    end else begin
+      grant_next = middle_valid & (~middle_valid + 1'b1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      pick_valid <= 1'b0;
+      grant <= '0;
       last_lane <= '0;
+      pick_valid <= 1'b0;
     end else begin
+      grant <= grant_next;
+      last_lane <= last_lane_next;
       pick_valid <= grant != '0;
-      if (grant != '0) begin
-        last_lane <= grant_lane;
+    end
+  end
+
+  always_comb begin
+    granted = '0;
+    for (int n = 0; n < LANES; n++) begin
+      if (grant[n]) begin
+        granted = granted | ready_report[n];
       end
     end
   end
 
+  // The table is read here, a cycle before the check. A write in the same cycle is for a commit,
+  // which blocks the next check anyway, so the old value read here is never used.
   always_ff @(posedge clk) begin
     pick <= granted;
+    pick_version <= versions[granted.part];
   end
 
   // version check and new entry
   assign old_entry = pick.entry;
-  assign accept = pick_valid && !pool_empty && !commit_request && old_entry.version == versions[pick.part];
+  assign accept = pick_valid && !pool_empty && !commit_request && old_entry.version == pick_version;
 
   always_comb begin
     if (old_entry.split1 && seed_next == old_entry.seed1) begin

@@ -49,6 +49,7 @@ module rfc_top #(
   logic axil_clk;
   logic core_rst_n;
   logic core_rst_axil_n;
+  logic core_rst_ready_n;
   logic axil_protocol_rst_n;
   logic [LANES-1:0] lane_rst_n;
 
@@ -112,6 +113,7 @@ module rfc_top #(
     .axil_clk_out(axil_clk_out),
     .core_rst_n(core_rst_n),
     .core_rst_axil_n(core_rst_axil_n),
+    .core_rst_ready_n(core_rst_ready_n),
     .axil_protocol_rst_n(axil_protocol_rst_n)
   );
 
@@ -121,6 +123,7 @@ module rfc_top #(
     .axil_clk(axil_clk),
     .axil_protocol_rst_n(axil_protocol_rst_n),
     .core_rst_axil_n(core_rst_axil_n),
+    .core_rst_ready_n(core_rst_ready_n),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
     .s_axil_awaddr(s_axil_awaddr),
