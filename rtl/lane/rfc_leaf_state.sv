@@ -1,0 +1,194 @@
+// Leaf-state read-modify-write on the two 1R1W macros. A beat reads the word of
+// its leaf, updates its half and writes the whole word two cycles after the read.
+// The two words still in flight are held here and forwarded by word address
+// (leaf[8:1]), because the neighbour leaf shares the word and the read in the
+// cycle of a write to the same address is not used. The update also decides the
+// staging action, the line tag and the crossing.
+
+module rfc_leaf_state
+  import rfc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear_active,
+  input  logic [PART_W-1:0] clear_index,
+  input  logic [THRESHOLD_W-1:0] threshold_less_one,
+  input  logic pool_empty,
+
+  // beat before the read registers
+  input  logic access_next,
+  input  logic [LEAF_W-1:0] leaf_next,
+  input  logic [1:0] position_next,
+  input  logic splittable_next,
+
+  // beat kind in the update stage
+  input  logic tuple_beat,
+  input  logic commit_beat,
+  input  logic flush_beat,
+
+  // update stage results
+  output logic [LEAF_W-1:0] leaf,
+  output logic [1:0] position,
+  output logic crossing,
+  output logic stage_store,
+  output logic [1:0] stage_fill,
+  output logic line_valid,
+  output logic line_tuple,
+  output line_tag_t line_tag
+);
+
+  // read stage
+  logic [LEAF_W-1:0] leaf_read;
+  logic [1:0] position_read;
+  logic splittable_read;
+
+  always_ff @(posedge clk) begin
+    leaf_read <= leaf_next;
+    position_read <= position_next;
+    splittable_read <= splittable_next;
+  end
+
+  // words in flight
+  logic pending_valid;
+  logic [LEAF_W-2:0] pending_word;
+  logic [63:0] pending_data;
+  logic [63:0] older_data;
+
+  // forward select, newest first
+  logic select_pending;
+  logic select_older;
+  logic select_bank0;
+  logic select_bank1;
+  logic hit_pending;
+  logic hit_older;
+  logic splittable;
+  logic active;
+
+  assign active = tuple_beat || commit_beat || flush_beat;
+
+  assign hit_pending = active && leaf_read[LEAF_W-1:1] == leaf[LEAF_W-1:1];
+  assign hit_older = pending_valid && leaf_read[LEAF_W-1:1] == pending_word;
+
+  always_ff @(posedge clk) begin
+    leaf <= leaf_read;
+    position <= position_read;
+    splittable <= splittable_read;
+    select_pending <= hit_pending;
+    select_older <= hit_older && !hit_pending;
+    select_bank0 <= !hit_pending && !hit_older && !leaf_read[LEAF_W-1];
+    select_bank1 <= !hit_pending && !hit_older && leaf_read[LEAF_W-1];
+  end
+
+  // macros
+  logic [1:0] read_bank;
+  logic [1:0] write_bank;
+  logic [6:0] write_address;
+  logic [63:0] write_data;
+  logic [63:0] read_data [2];
+  logic [63:0] new_word;
+
+  assign read_bank[0] = access_next && !leaf_next[LEAF_W-1];
+  assign read_bank[1] = access_next && leaf_next[LEAF_W-1];
+  assign write_bank[0] = clear_active || (active && !leaf[LEAF_W-1]);
+  assign write_bank[1] = clear_active || (active && leaf[LEAF_W-1]);
+  assign write_address = clear_active ? clear_index : leaf[LEAF_W-2:1];
+  assign write_data = clear_active ? '0 : new_word;
+
+  rfc_sram_leaf u_leaf_0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read(read_bank[0]),
+    .read_address(leaf_next[LEAF_W-2:1]),
+    .write(write_bank[0]),
+    .write_address(write_address),
+    .write_data(write_data),
+    .read_data(read_data[0])
+  );
+
+  rfc_sram_leaf u_leaf_1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read(read_bank[1]),
+    .read_address(leaf_next[LEAF_W-2:1]),
+    .write(write_bank[1]),
+    .write_address(write_address),
+    .write_data(write_data),
+    .read_data(read_data[1])
+  );
+
+  // current word and record
+  logic [63:0] word;
+  leaf_record_t record;
+  leaf_record_t other;
+  leaf_record_t updated;
+
+  assign word = ({64{select_pending}} & pending_data)
+              | ({64{select_older}} & older_data)
+              | ({64{select_bank0}} & read_data[0])
+              | ({64{select_bank1}} & read_data[1]);
+  assign record = leaf[0] ? word[63:32] : word[31:0];
+  assign other = leaf[0] ? word[31:0] : word[63:32];
+
+  // line length and completion
+  logic [1:0] last_slot;
+  logic complete;
+  logic [COUNT_W-1:0] count_next;
+  logic [EPOCH_W-1:0] epoch;
+
+  assign last_slot = record.started ? 2'd3 : leaf[1:0];
+  assign complete = record.fill == last_slot;
+  assign count_next = (&record.count) ? record.count : record.count + 1'b1;
+
+  always_comb begin
+    updated = record;
+    if (tuple_beat) begin
+      updated.fill = complete ? 2'd0 : record.fill + 1'b1;
+      updated.started = record.started || complete;
+      updated.count = count_next;
+      updated.epoch = epoch;
+    end else begin
+      updated.fill = 2'd0;
+      updated.started = 1'b0;
+      if (commit_beat) begin
+        updated.count = '0;
+      end
+    end
+  end
+
+  assign new_word = leaf[0] ? {updated, other} : {other, updated};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_word <= leaf[LEAF_W-1:1];
+    pending_data <= new_word;
+    older_data <= pending_data;
+  end
+
+  // The epoch steps as the commit passes this stage, which orders it against
+  // the tuples exactly as a step at the map read would.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+    end else if (commit_beat) begin
+      epoch <= epoch + 1'b1;
+    end
+  end
+
+  // staging action and line tag
+  assign crossing = tuple_beat && splittable && !pool_empty && record.count >= threshold_less_one;
+  assign stage_store = tuple_beat && !complete;
+  assign stage_fill = record.fill;
+  assign line_tuple = tuple_beat && complete;
+  assign line_valid = line_tuple || ((commit_beat || flush_beat) && record.fill != 2'd0);
+  assign line_tag.leaf = leaf;
+  assign line_tag.epoch = tuple_beat ? epoch : record.epoch;
+  assign line_tag.count_less_one = tuple_beat ? record.fill : record.fill - 1'b1;
+
+endmodule
