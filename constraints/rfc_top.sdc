@@ -1,0 +1,107 @@
+# rfc_top, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 680 [get_ports clk]
+
+# AXI4-Lite clock
+# The divider's gate is the ICGx1 that feeds axil_clk_out. It is found by its master because sign-off reads
+# the layout flat, and the egress merges hold clock gates of the same master.
+if {[info commands all_fanin] ne ""} {
+  set clock_out_fanin [all_fanin -to [get_ports axil_clk_out] -flat -only_cells]
+} else {
+  set clock_out_fanin [get_fanin -to [get_ports axil_clk_out] -only_cells]
+}
+set divider_gate {}
+foreach cell $clock_out_fanin {
+  if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} {
+    lappend divider_gate $cell
+  }
+}
+set divider_clock_pin [get_pins -of_objects $divider_gate -filter "direction == output"]
+
+# The gate passes every other clk pulse, so axil_clk rises on clk edge 1, falls on edge 2 and rises again
+# on edge 5 (1,360 ps period, 340 ps high).
+create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} $divider_clock_pin
+
+# forwarded AXI4-Lite clock
+create_generated_clock -name axil_clk_out -source $divider_clock_pin -master_clock axil_clk \
+  -divide_by 1 [get_ports axil_clk_out]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take 10% at every corner.
+set typical_only_macros [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+if {[llength $typical_only_macros]} {
+  set_timing_derate -early -cell_delay 0.90 $typical_only_macros
+  set_timing_derate -late -cell_delay 1.10 $typical_only_macros
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# scan enable
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  # Sign-off times the functional mode with shifting off.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free so that shift paths and the clock gates' test path are timed and repaired.
+  # scan_en only switches around a shift, which runs at 5,000 ps, so its own paths get seven core cycles.
+  set_multicycle_path -setup 7 -from [get_ports scan_en]
+  # Hold of the scan_en multicycle stays on the launch edge.
+  set_multicycle_path -hold 6 -from [get_ports scan_en]
+}
+
+# Port budgets count from the mean arrival of clk at the registers.
+set outside [at_mean_arrival clk]
+
+# ingress, west edge
+set_input_delay {*}$outside -max 270 [get_ports {in_valid* in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid* in_data*}]
+set_output_delay {*}$outside -max 270 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# egress, south edge
+set_input_delay {*}$outside -max 310 [get_ports {eg0_ready eg1_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {eg0_ready eg1_ready}]
+set_output_delay {*}$outside -max 310 [get_ports {eg0_valid eg0_data* eg1_valid eg1_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {eg0_valid eg0_data* eg1_valid eg1_data*}]
+
+# AXI4-Lite, west edge, from the forwarded clock
+set axil_inputs [get_ports -filter "direction == input" s_axil_*]
+set axil_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay -clock axil_clk_out -max 750 $axil_inputs
+set_input_delay -clock axil_clk_out -min 0 $axil_inputs
+set_output_delay -clock axil_clk_out -max 750 $axil_outputs
+set_output_delay -clock axil_clk_out -min 0 $axil_outputs
+
+# scan ports
+# They carry data only while shifting, so in this mode they leave the whole cycle to the chains.
+set_input_delay {*}$outside 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+
+# resets
+set_input_delay {*}$outside 0 [get_ports {rst_n axil_rst_n}]
+
+# rst_n is asserted and released at any time and feeds only its two-flop synchronizer, so it is bounded
+# to one core cycle instead of timed against a clock edge.
+set_max_delay -ignore_clock_latency 680 -from [get_ports rst_n]
+# No hold check on the asynchronous rst_n, whose synchronizer absorbs any arrival.
+set_false_path -hold -from [get_ports rst_n]
+# axil_rst_n is asynchronous like rst_n and feeds only the synchronizer on axil_clk, bounded to one core cycle.
+set_max_delay -ignore_clock_latency 680 -from [get_ports axil_rst_n]
+# No hold check on the asynchronous axil_rst_n, whose synchronizer absorbs any arrival.
+set_false_path -hold -from [get_ports axil_rst_n]
