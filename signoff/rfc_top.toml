@@ -1,0 +1,80 @@
+# Tamworth-RFC top level: implementation
+include = ["signoff/rfc_top.limits.toml", "signoff/rfc_top.bumps.toml"]
+design = "designs/rfc_top.json"
+
+# The top times eight lane views and 300,000 cells of bench logic, so its tools get three times as long.
+patience = 3
+
+[files]
+synth = "build/rfc_top/1_synth.v"
+def = "build/rfc_top/6_final.def"
+gds = "build/rfc_top/6_final.gds"
+
+# SRAM macros inside the lanes
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# hardened lane
+[[macro]]
+name = "rfc_lane"
+lef = "build/rfc_lane/views/rfc_lane.lef"
+gds = "build/rfc_lane/views/rfc_lane.gds"
+lib = { slow = "build/rfc_lane/views/rfc_lane_ss.lib", typical = "build/rfc_lane/views/rfc_lane_tt.lib", fast = "build/rfc_lane/views/rfc_lane_ff.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfc_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers and the chains are stitched in the layout, so the RTL ties scan_out low"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted and released at any time, into its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+modes = ["func"]
+reason = "AXI4-Lite reset pin, asserted and released at any time, into its two-flop synchronizer on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "while shifting, the synchronizers' scan muxes take the chain, so the reset pins reach no register"
+
+[power]
+workload = "test=workload"
