@@ -1,7 +1,7 @@
 """Reference model of the exchange engine, beat by beat."""
 
 from collections import deque
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass, replace
 import random
 
 MASK64 = (1 << 64) - 1
