@@ -182,7 +182,29 @@ module rfc_leaf_state
   end
 
   // staging action and line tag
-  assign crossing = tuple_beat && splittable && !pool_empty && record.count >= threshold_less_one;
+  // The count is compared in every word that can be forwarded, in parallel with
+  // the word select, because the macro data arrives late and the report register
+  // is wide.
+  logic [1:0] over_pending;
+  logic [1:0] over_older;
+  logic [1:0] over_bank0;
+  logic [1:0] over_bank1;
+  logic [1:0] over;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    localparam int COUNT_LSB = 32 * h + RECORD_COUNT_LSB;
+
+    assign over_pending[h] = pending_data[COUNT_LSB +: COUNT_W] >= threshold_less_one;
+    assign over_older[h] = older_data[COUNT_LSB +: COUNT_W] >= threshold_less_one;
+    assign over_bank0[h] = read_data[0][COUNT_LSB +: COUNT_W] >= threshold_less_one;
+    assign over_bank1[h] = read_data[1][COUNT_LSB +: COUNT_W] >= threshold_less_one;
+    assign over[h] = (select_pending && over_pending[h])
+                   || (select_older && over_older[h])
+                   || (select_bank0 && over_bank0[h])
+                   || (select_bank1 && over_bank1[h]);
+  end
+
+  assign crossing = tuple_beat && splittable && !pool_empty && over[leaf[0]];
   assign stage_store = tuple_beat && !complete;
   assign stage_fill = record.fill;
   assign line_tuple = tuple_beat && complete;
