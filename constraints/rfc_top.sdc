@@ -89,9 +89,12 @@ set_output_delay -clock axil_clk_out -max 750 $axil_outputs
 set_output_delay -clock axil_clk_out -min 0 $axil_outputs
 
 # scan ports
-# They carry data only while shifting, so in this mode they leave the whole cycle to the chains.
-set_input_delay {*}$outside 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# They carry data only while shifting, so in this mode they take a nominal 100 ps outside and leave most
+# of the cycle to the wires between the west edge and the far lanes.
+set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # resets
 set_input_delay {*}$outside 0 [get_ports {rst_n axil_rst_n}]

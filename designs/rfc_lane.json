@@ -54,7 +54,7 @@
     {"name": "fakeram7_64x256", "model": "rtl/macros/fakeram7_64x256.sv"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/rfc_lane/level.mk", "sdc": ["constraints/rfc_lane.sdc", "constraints/rfc_lane_ports.sdc"]},
+  "flow": {"config": "flow/rfc_lane/level.mk", "sdc": ["constraints/rfc_lane.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

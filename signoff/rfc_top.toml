@@ -10,6 +10,69 @@ synth = "build/rfc_top/1_synth.v"
 def = "build/rfc_top/6_final.def"
 gds = "build/rfc_top/6_final.gds"
 
+# Ports that the specification's limits leave open: clock, resets, scan, and the shift mode
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axil_clk_out"
+modes = ["func", "shift"]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "eg*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # SRAM macros inside the lanes
 [[macro]]
 name = "fakeram7_128x64"
