@@ -1,0 +1,146 @@
+# Layout flow: stage rules for every level
+#
+#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL views-LEVEL
+#   make images-LEVEL     pictures of the placed and routed level for doc/images
+#
+# A level has these files in flow/LEVEL/:
+#   level.mk        make variables: SOURCES_LEVEL (RTL, package first), SDC_FILES_LEVEL (the SDC and
+#                   every file that it reads), MACROS_LEVEL (kit macro names), and for hardened blocks
+#                   MACRO_LEFS_LEVEL, MACRO_GDS_LEVEL; GDS_ALLOW_EMPTY_LEVEL names cells without layout
+#   settings.tcl    Tcl variables in sections general, synthesis, floorplan, place, cts, grt, route,
+#                   final, views; a stage reruns when its section or general changes
+#   floorplan.tcl   outline, macros and pins, sourced by the floorplan stage
+#   pdn.tcl         power grid, sourced by the floorplan stage before pdngen
+#
+# Hooks: flow/LEVEL/NAME.tcl, sourced at global scope where it exists:
+#   post_floorplan     after taps and grid, before the scan swap
+#   post_global_place  after the first global placement and scan stitching
+#   post_place         after setup repair of the placement
+#   pre_cts            with the macro clock pins off the clock net, before the tree
+#   post_cts           after hold repair behind the tree
+#   pre_global_route, post_global_route, pre_detail_route, post_route, pre_final
+#   views              at the end of each corner's views session
+#
+# A stage is redone when the content of its inputs changes: build/LEVEL/N.hash holds the sum of
+# its inputs from the last good run.
+
+BUILD ?= build
+FLOW_LEVELS ?= $(notdir $(patsubst %/level.mk,%,$(wildcard flow/*/level.mk)))
+
+include $(wildcard flow/*/level.mk)
+
+STAGE_CHECK = $(PYTHON) flow/stage_hash.py check
+STAGE_DONE  = $(PYTHON) flow/stage_hash.py write
+KIT         = $(FLOW_HOME)/platforms/asap7
+
+# synthesis libraries at the slow corner
+SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)))
+
+hook_files = $(wildcard $(foreach hook,$(2),flow/$(1)/$(hook).tcl))
+
+# $(1) level, $(2) stamp, $(3) stage, $(4) outputs, $(5) inputs
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/$(2).hash $(addprefix $(BUILD)/$(1)/,$(4)) -- \
+	    flow/scripts/common.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl@$(3) $(5); then \
+	  echo "$(3)-$(1): inputs unchanged"; \
+	else \
+	  echo "$(3)-$(1): running, log in $(BUILD)/$(1)/logs/$(2)_$(3).log"; \
+	  LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" $(PNR_RUN) flow/scripts/$(3).tcl \
+	    > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
+	    && $(STAGE_DONE) $(BUILD)/$(1)/$(2).hash \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1; }; \
+	fi
+endef
+
+define flow_level
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) images-$(1)
+
+synth-$(1):
+	@mkdir -p $(BUILD)/$(1)/logs
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/1.hash $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc -- \
+	    $(SOURCES_$(1)) $(SDC_FILES_$(1)) $(SYNTH_SCRIPT) tools/tools.mk flow/$(1)/settings.tcl@synthesis \
+	    $(SYNTH_LIBS) $(foreach macro,$(MACROS_$(1)),$(KIT)/lib/NLDM/$(macro).lib); then \
+	  echo "synth-$(1): inputs unchanged"; \
+	else \
+	  echo "synth-$(1): running, log in $(BUILD)/$(1)/logs/1_synth.log"; \
+	  LEVEL=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_SDC=$(firstword $(SDC_FILES_$(1))) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	  SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
+	  SYNTH_MACRO_LIBS="$(foreach macro,$(MACROS_$(1)),$(KIT)/lib/NLDM/$(macro).lib)" \
+	  SYNTH_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	  SYNTH_WIRE_RC=$(KIT)/setRC.tcl \
+	  $(call SYNTH_RUN,$(BUILD)/$(1)/logs/1_synth.record.json) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	    && $(STAGE_DONE) $(BUILD)/$(1)/1.hash \
+	    || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }; \
+	fi
+
+floorplan-$(1): synth-$(1)
+	$(call pnr_stage,$(1),2,floorplan,2_floorplan.odb,flow/scripts/scan_swap.tcl \
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(call hook_files,$(1),post_floorplan) \
+	  $(BUILD)/$(1)/1_synth.v $(SDC_FILES_$(1)))
+
+place-$(1): floorplan-$(1)
+	$(call pnr_stage,$(1),3,place,3_place.odb,flow/scripts/scan_stitch.tcl \
+	  $(call hook_files,$(1),post_global_place post_place) $(BUILD)/$(1)/2_floorplan.odb $(SDC_FILES_$(1)))
+
+cts-$(1): place-$(1)
+	$(call pnr_stage,$(1),4,cts,4_cts.odb,$(call hook_files,$(1),pre_cts post_cts) \
+	  $(BUILD)/$(1)/3_place.odb $(SDC_FILES_$(1)))
+
+grt-$(1): cts-$(1)
+	$(call pnr_stage,$(1),5_1,grt,5_1_grt.odb,$(call hook_files,$(1),pre_global_route post_global_route) \
+	  $(BUILD)/$(1)/4_cts.odb $(SDC_FILES_$(1)))
+
+route-$(1): grt-$(1)
+	$(call pnr_stage,$(1),5_2,route,5_2_route.odb,$(call hook_files,$(1),pre_detail_route post_route) \
+	  $(BUILD)/$(1)/5_1_grt.odb $(SDC_FILES_$(1)))
+
+final-$(1): route-$(1)
+	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
+	  $(BUILD)/$(1)/5_2_route.odb $(SDC_FILES_$(1)))
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py \
+	    $(BUILD)/$(1)/6_final.def; then \
+	  echo "gds-$(1): inputs unchanged"; \
+	else \
+	  $(GDS_RUN) flow/scripts/gds_merge.py -rd def_file=$(BUILD)/$(1)/6_final.def \
+	    -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	      $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) $(MACRO_LEFS_$(1))" \
+	    -rd gds="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(MACRO_GDS_$(1))" \
+	    -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY_$(1))' \
+	    -rd out_file=$(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	    && $(STAGE_DONE) $(BUILD)/$(1)/6_gds.hash \
+	    || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }; \
+	fi
+
+views-$(1): final-$(1)
+	@mkdir -p $(BUILD)/$(1)/views
+	@for corner in slow typical fast; do \
+	  if $(STAGE_CHECK) $(BUILD)/$(1)/7_$$$${corner}.hash $(BUILD)/$(1)/views -- flow/scripts/common.tcl \
+	      flow/scripts/views.tcl flow/$(1)/settings.tcl@views $(call hook_files,$(1),views) \
+	      $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(SDC_FILES_$(1)); then \
+	    echo "views-$(1) $$$$corner: inputs unchanged"; \
+	  else \
+	    echo "views-$(1) $$$$corner: running"; \
+	    LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" VIEW_CORNER=$$$$corner $(PNR_RUN) flow/scripts/views.tcl \
+	      > $(BUILD)/$(1)/logs/7_views_$$$$corner.log 2>&1 \
+	      && $(STAGE_DONE) $(BUILD)/$(1)/7_$$$${corner}.hash \
+	      || { tail -20 $(BUILD)/$(1)/logs/7_views_$$$$corner.log; exit 1; }; \
+	  fi; \
+	done
+	@cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).gds
+
+images-$(1):
+	@mkdir -p $(BUILD)/$(1)/images
+	LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" PICTURE_DEF=$(BUILD)/$(1)/3_place.def PICTURE_ROUTED=0 \
+	  PICTURE_OUT=$(BUILD)/$(1)/images/$(1)_place.png $(PICTURE_RUN) flow/scripts/picture.tcl \
+	  > $(BUILD)/$(1)/logs/images_place.log 2>&1
+	if [ -f $(BUILD)/$(1)/6_final.def ]; then \
+	  LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" PICTURE_DEF=$(BUILD)/$(1)/6_final.def PICTURE_ROUTED=1 \
+	    PICTURE_OUT=$(BUILD)/$(1)/images/$(1)_route.png $(PICTURE_RUN) flow/scripts/picture.tcl \
+	    > $(BUILD)/$(1)/logs/images_route.log 2>&1; \
+	fi
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

@@ -1,0 +1,63 @@
+# Lane partition settings by stage
+
+# general
+set top_module rfc_lane
+set sdc_file constraints/rfc_lane.sdc
+set clock_port clk
+set signal_layers M2-M6
+set clock_layers M4-M6
+set slew_margin 10
+set cap_margin 10
+set setup_margin 10.0
+set hold_margin 10.0
+# The kit's thin cells crowd pin access; flops without a scan twin and the scan flops of the
+# other edge stay out of every repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx*DC_*}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# synthesis
+# The wrappers keep each macro beside the registers that launch its inputs.
+set synth_keep_modules {rfc_sram_map rfc_sram_leaf rfc_sram_stage rfc_sram_queue}
+
+# floorplan
+# Outline from the trial synthesis: cells and macros at 63% of the core (see floorplan.tcl).
+set core_utilization 0.63
+set core_aspect [expr { 190.0 / 155.0 }]
+set core_width 0
+set core_height 0
+set core_margin {0.27 0.27 0.216 0.216}
+set pin_layer M5
+set pin_corner_keepout 2.0
+set macro_channel 16.0
+set macro_min_gap 14.0
+set tap_distance 25
+set tap_halo 2
+set scan_chains 2
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# place
+set place_density 0.62
+set place_seed 1
+set scan_strip_um 12.0
+set scan_not_last ""
+
+# cts
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 30
+
+# grt
+set route_adjustment 0.25
+
+# route
+set route_iterations 64
+
+# final
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

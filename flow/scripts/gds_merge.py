@@ -1,0 +1,45 @@
+# GDS of a routed level: its DEF streamed with the kit's LEF/DEF layer map, cells merged in
+#
+# klayout -zz -r flow/scripts/gds_merge.py -rd def_file=DEF -rd lefs="LEF.." -rd gds="GDS.."
+#   -rd tech_file=LYT -rd out_file=GDS [-rd allow_empty=REGEX]
+
+import re
+import sys
+
+import pya
+
+tech = pya.Technology()
+tech.load(tech_file)  # noqa: F821 (given by -rd)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs.split()  # noqa: F821
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)  # noqa: F821
+top = layout.top_cell()
+
+# cells from their own GDS, in place of the LEF outlines
+for path in gds.split():  # noqa: F821
+    layout.read(path)
+
+allow_empty = globals().get("allow_empty", "")
+empty = re.compile(allow_empty) if allow_empty else None
+missing = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_empty() and cell.child_cells() == 0 and cell.parent_cells() > 0:
+        if empty is None or not empty.match(cell.name):
+            missing.append(cell.name)
+if missing:
+    print("gds: cells without layout: " + " ".join(sorted(missing)[:20]))
+    sys.exit(1)
+
+# Layers of other cell files can leave a second top cell behind.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.delete()
+
+layout.write(out_file)  # noqa: F821
+print(f"gds: {out_file} written, top cell {top.name}")

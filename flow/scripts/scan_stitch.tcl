@@ -1,0 +1,117 @@
+# Scan chains stitched by location after the first global placement
+#
+# The flops are split at the median x into one group a chain, and each group is walked in
+# vertical strips, up one and down the next, so that every chain starts and ends near the south
+# edge where the scan pins are. SDFH has only QN, so each flop shifts in the complement of its
+# neighbour; the shift test counts the inversions.
+
+set block [ord::get_db_block]
+
+proc flop_location { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    lappend flops [list $inst {*}[flop_location $inst]]
+  }
+}
+set count [llength $flops]
+if { $count < $scan_chains } {
+  error "scan: $count flops for $scan_chains chains"
+}
+
+# groups of equal size, west to east
+set flops [lsort -integer -index 1 $flops]
+set groups {}
+for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+  set first [expr { $chain * $count / $scan_chains }]
+  set last [expr { ($chain + 1) * $count / $scan_chains - 1 }]
+  lappend groups [lrange $flops $first $last]
+}
+
+proc strip_order { group strip_width } {
+  set x0 [lindex [lsort -integer -index 1 $group] 0 1]
+  set x1 [lindex [lsort -integer -index 1 $group] end 1]
+  set strips [expr { max(2, 2 * round(($x1 - $x0) / (2.0 * $strip_width))) }]
+  set width [expr { max(1.0, ($x1 - $x0 + 1.0) / $strips) }]
+  set order {}
+  for { set strip 0 } { $strip < $strips } { incr strip } {
+    set members {}
+    foreach flop $group {
+      set index [expr { min($strips - 1, int(([lindex $flop 1] - $x0) / $width)) }]
+      if { $index == $strip } {
+        lappend members $flop
+      }
+    }
+    set direction [expr { $strip % 2 ? "-decreasing" : "-increasing" }]
+    lappend order {*}[lsort -integer $direction -index 2 $members]
+  }
+  return $order
+}
+
+set strip_width [expr { $scan_strip_um * [$block getDbUnitsPerMicron] }]
+
+proc output_net { inst } {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# A chain must not end on the first stage of a synchronizer, so such a flop moves to the front.
+proc keep_off_end { order } {
+  set end [lindex $order end 0]
+  if { $::scan_not_last eq "" || ![string match $::scan_not_last [$end getName]] } {
+    return $order
+  }
+  for { set index [expr { [llength $order] - 2 }] } { $index >= 0 } { incr index -1 } {
+    if { ![string match $::scan_not_last [[lindex $order $index 0] getName]] } {
+      return [concat [lrange $order 0 $index-1] [lrange $order $index+1 end] [list [lindex $order $index]]]
+    }
+  }
+  error "scan: every flop of a chain matches $::scan_not_last"
+}
+
+set report [open $reports/scan_chains.txt w]
+for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+  set order [keep_off_end [strip_order [lindex $groups $chain] $strip_width]]
+  set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
+  set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+
+  set previous [$scan_in getNet]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    set pin [$inst findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The RTL ties the scan output low; the last flop drives it through a buffer of its own.
+  set old [$scan_out getNet]
+  foreach pin [$old getITerms] {
+    $pin disconnect
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $old
+  set last [lindex $order end 0]
+  $buffer setLocation {*}[lrange [flop_location $last] 0 1]
+  $buffer setPlacementStatus PLACED
+
+  puts $report "chain $chain: [llength $order] flops, first [[lindex $order 0 0] getName], last [$last getName]"
+  foreach flop $order {
+    puts $report "  [[lindex $flop 0] getName]"
+  }
+}
+close $report
+
+remove_idle_ties
+
+puts "scan: $count flops in $scan_chains chains, see $reports/scan_chains.txt"
