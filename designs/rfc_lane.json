@@ -43,7 +43,19 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sequential",
+      "+test=random +seed=1",
+      "+test=stall",
+      "+test=flush",
+      "+test=neighbour",
+      "+test=commits",
+      "+test=pool",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axil"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rfc_model.py",
