@@ -1,0 +1,35 @@
+# Power grid of rfc_top
+#
+# The bands have the kit's usual rails (M1, M2) and straps (M5, M6). M7 straps cross the whole die
+# and join the bands' M6 straps and every lane's M6 supply pins. M8 and M9 carry power from the
+# bumps. The straps stop at the lanes on M1 to M6 and at the notch on every layer.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# band and die straps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
+# The M9 pair repeats every 20 um with VDD centred at x = 5 + 20 i, so that the bump grid of the
+# IR analysis (VDD at x = 25 + 100 i, VSS at 75 + 100 i) lands on straps of its own net.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20.0 -offset 5.0 -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Cuts of the default via arrays stand closer than the V6 and V8 spacing rules allow.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# lanes
+define_pdn_grid -name lanes -macro -cells rfc_lane -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+

@@ -1,0 +1,55 @@
+# Top level settings by stage
+
+# general
+set top_module rfc_top
+set sdc_file constraints/rfc_top.sdc
+set clock_port clk
+# Over the lanes only M7 is free for the top's signals.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set slew_margin 10
+set cap_margin 10
+set setup_margin 10.0
+set hold_margin 10.0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx*DC_*}
+set port_buffer BUFx2_ASAP7_75t_R
+set block_lefs [list $::env(BUILD)/rfc_lane/views/rfc_lane.lef]
+set block_libs [list \
+  slow $::env(BUILD)/rfc_lane/views/rfc_lane_ss.lib \
+  typical $::env(BUILD)/rfc_lane/views/rfc_lane_tt.lib \
+  fast $::env(BUILD)/rfc_lane/views/rfc_lane_ff.lib]
+
+# synthesis
+set synth_blackboxes {rfc_lane}
+
+# floorplan
+# The halo is small so that the channel between lane rows keeps its rows (see floorplan.tcl).
+set tap_distance 25
+set tap_halo 1.0
+set scan_chains 0
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# place
+set place_density 0.55
+set place_seed 1
+set scan_strip_um 12.0
+set scan_not_last ""
+
+# cts
+# The lanes stay on the clock net, so that the tree builder reaches each lane's clock pin early
+# by the insertion delay of its timing view.
+set macro_clock_pins {}
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_cluster_diameter 60
+set clock_max_skew 40
+
+# grt
+set route_adjustment 0.25
+
+# route
+set route_iterations 64
