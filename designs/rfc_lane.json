@@ -38,6 +38,7 @@
       "rtl/top/rfc_top.sv",
       "tb/rfc_tb_pkg.sv",
       "tb/rfc_tb_scoreboard.sv",
+      "tb/rfc_tb_model.sv",
       "tb/rfc_tb_axil_master.sv",
       "tb/rfc_top_tb.sv"
     ],

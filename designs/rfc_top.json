@@ -35,7 +35,7 @@
   "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rfc_top_tb",
-    "files": ["tb/rfc_tb_pkg.sv", "tb/rfc_tb_scoreboard.sv", "tb/rfc_tb_axil_master.sv", "tb/rfc_top_tb.sv"],
+    "files": ["tb/rfc_tb_pkg.sv", "tb/rfc_tb_scoreboard.sv", "tb/rfc_tb_model.sv", "tb/rfc_tb_axil_master.sv", "tb/rfc_top_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": [
