@@ -1,0 +1,679 @@
+// Scoreboard: accepted tuples, egress lines and the map history rebuilt from them
+
+package rfc_tb_scoreboard_pkg;
+
+  import rfc_tb_pkg::*;
+
+  typedef struct packed {
+    logic [63:0] key;
+    int era;
+    int segment;
+    longint accept_cycle;
+    bit seen;
+    bit may_drop;
+  } tuple_record_t;
+
+  typedef struct packed {
+    int port;
+    int lane;
+    int leaf;
+    int epoch;
+    int count;
+    int era;
+    int segment;
+    longint cycle;
+    logic [3:0][63:0] keys;
+  } line_record_t;
+
+  typedef struct packed {
+    int era;
+    int partition;
+    int leaf;
+    int epoch_low;
+    int epoch_high;
+    int seed;
+    int level;
+  } split_expectation_t;
+
+  class rfc_tb_scoreboard;
+
+    tuple_record_t tuples [LANES][$];
+    int first_open [LANES];
+    line_record_t lines [$];
+    hash_config_t era_hash [$];
+    int era_segments [$];
+    int era_epoch_final [$];
+    split_expectation_t expectations [$];
+    int era;
+    bit core_reset_active;
+    bit verbose;
+
+    // order within a lane and leaf, current era
+    longint last_sequence [LANES * LEAVES];
+    int last_epoch [LANES * LEAVES];
+
+    // results of the last reconstruction
+    logic [63:0] map_history [];
+    int commit_partition [];
+    int commit_leaf [];
+    int commit_seed [];
+    int commit_level [];
+    bit commit_known [];
+    int commits;
+
+    // statistics
+    longint accepted_total;
+    longint seen_total;
+    longint lines_total;
+    longint partial_total;
+    int open_commits_total;
+    int open_lines_total;
+    longint unrouted_total;
+    int ambiguous_total;
+
+    function new();
+      era = 0;
+      core_reset_active = 0;
+      verbose = $test$plusargs("verbose");
+      era_hash.push_back(hash_reset());
+      era_segments.push_back(0);
+      era_epoch_final.push_back(-1);
+      for (int lane = 0; lane < LANES; lane++) first_open[lane] = 0;
+      clear_order();
+      accepted_total = 0;
+      seen_total = 0;
+      lines_total = 0;
+      partial_total = 0;
+      open_commits_total = 0;
+      open_lines_total = 0;
+      unrouted_total = 0;
+      ambiguous_total = 0;
+      commits = 0;
+    endfunction
+
+    function void clear_order();
+      for (int index = 0; index < LANES * LEAVES; index++) begin
+        last_sequence[index] = -1;
+        last_epoch[index] = 0;
+      end
+    endfunction
+
+    // era and segment bookkeeping
+    function void set_hash(hash_config_t hash);
+      era_hash[era] = hash;
+    endfunction
+
+    function void set_epoch_final(int epoch);
+      era_epoch_final[era] = epoch;
+    endfunction
+
+    function void flush_boundary();
+      era_segments[era]++;
+    endfunction
+
+    function int segment();
+      return era_segments[era];
+    endfunction
+
+    function void core_reset_fall();
+      core_reset_active = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = first_open[lane]; index < tuples[lane].size(); index++) begin
+          if (!tuples[lane][index].seen) tuples[lane][index].may_drop = 1;
+        end
+      end
+    endfunction
+
+    function void core_reset_rise();
+      core_reset_active = 0;
+      era++;
+      era_hash.push_back(hash_reset());
+      era_segments.push_back(0);
+      era_epoch_final.push_back(-1);
+      clear_order();
+    endfunction
+
+    function longint next_sequence(int lane);
+      return tuples[lane].size();
+    endfunction
+
+    function void accept(int lane, longint serial, logic [63:0] key);
+      tuple_record_t record;
+      if (serial != tuples[lane].size()) begin
+        fail($sformatf("bench: lane %0d accepted serial %0d out of turn", lane, serial));
+      end
+      record.key = key;
+      record.era = era;
+      record.segment = era_segments[era];
+      record.accept_cycle = cycle;
+      record.seen = 0;
+      record.may_drop = core_reset_active;
+      tuples[lane].push_back(record);
+      accepted_total++;
+    endfunction
+
+    // one egress line as handed over
+    function void line(int port, logic [EGRESS_W-1:0] data);
+      line_record_t record;
+      logic [127:0] tuple;
+      logic [63:0] payload;
+      int tuple_lane;
+      longint serial;
+      int stream;
+      bit first;
+
+      if ($isunknown(data[535:512])) begin
+        fail($sformatf("egress %0d: unknown bits in the tag %h", port, data[535:512]));
+        return;
+      end
+      record.port = port;
+      record.leaf = int'(data[520:512]);
+      record.epoch = int'(data[529:521]);
+      record.count = int'(data[531:530]) + 1;
+      record.lane = int'(data[534:532]);
+      record.cycle = cycle;
+      record.keys = '0;
+      record.era = era;
+      record.segment = 0;
+      if (data[535]) fail($sformatf("egress %0d: reserved tag bit set", port));
+      if (record.lane >= LANES) begin
+        fail($sformatf("egress %0d: source lane %0d does not exist", port, record.lane));
+        return;
+      end
+      if ((record.lane < 4 ? 0 : 1) != port) begin
+        fail($sformatf("egress %0d: line of lane %0d on the wrong port", port, record.lane));
+      end
+      if (record.leaf >= FIRST_NEW_LEAF && record.epoch < record.leaf - 127) begin
+        fail($sformatf("egress %0d: leaf %0d tagged with epoch %0d, before the commit that allocates it",
+                       port, record.leaf, record.epoch));
+      end
+
+      stream = record.lane * LEAVES + record.leaf;
+      first = 1;
+      for (int slot = 0; slot < record.count; slot++) begin
+        tuple = data[128 * slot +: 128];
+        payload = tuple[127:64];
+        record.keys[slot] = tuple[63:0];
+        if ($isunknown(tuple)) begin
+          fail($sformatf("egress %0d: unknown bits in tuple %0d of a line of lane %0d leaf %0d",
+                         port, slot, record.lane, record.leaf));
+          continue;
+        end
+        tuple_lane = int'(payload[55:48]);
+        serial = longint'(payload[47:0]);
+        if (payload[63:56] != PAYLOAD_MARK || tuple_lane >= LANES || serial >= tuples[tuple_lane].size()) begin
+          fail($sformatf("egress %0d: tuple %0d of lane %0d leaf %0d was never accepted (payload %h)",
+                         port, slot, record.lane, record.leaf, payload));
+          continue;
+        end
+        if (tuple_lane != record.lane) begin
+          fail($sformatf("egress %0d: tuple of lane %0d in a line tagged lane %0d", port, tuple_lane, record.lane));
+        end
+        if (tuples[tuple_lane][serial].seen) begin
+          fail($sformatf("egress %0d: tuple %0d of lane %0d left twice (leaf %0d)",
+                         port, serial, tuple_lane, record.leaf));
+          continue;
+        end
+        if (tuples[tuple_lane][serial].key !== tuple[63:0]) begin
+          fail($sformatf("egress %0d: tuple %0d of lane %0d carries key %h, accepted with %h",
+                         port, serial, tuple_lane, tuple[63:0], tuples[tuple_lane][serial].key));
+        end
+        tuples[tuple_lane][serial].seen = 1;
+        seen_total++;
+        if (first) begin
+          record.era = tuples[tuple_lane][serial].era;
+          record.segment = tuples[tuple_lane][serial].segment;
+          first = 0;
+        end else if (record.era != tuples[tuple_lane][serial].era) begin
+          fail($sformatf("egress %0d: line of lane %0d leaf %0d mixes tuples from both sides of a core reset",
+                         port, record.lane, record.leaf));
+        end else if (record.segment != tuples[tuple_lane][serial].segment) begin
+          fail($sformatf("egress %0d: line of lane %0d leaf %0d mixes tuples from both sides of a flush",
+                         port, record.lane, record.leaf));
+        end
+        if (tuple_lane == record.lane && record.era == era) begin
+          if (serial <= last_sequence[stream]) begin
+            fail($sformatf("egress %0d: tuple %0d of lane %0d leaf %0d overtook tuple %0d of the same leaf",
+                           port, serial, tuple_lane, record.leaf, last_sequence[stream]));
+          end
+          last_sequence[stream] = serial;
+        end
+      end
+      while (first_open[record.lane] < tuples[record.lane].size() && tuples[record.lane][first_open[record.lane]].seen)
+        first_open[record.lane]++;
+
+      if (record.era != era) begin
+        if (!core_reset_active) begin
+          fail($sformatf("egress %0d: line of lane %0d leaf %0d holds tuples from before the last core reset",
+                         port, record.lane, record.leaf));
+        end
+      end else begin
+        if (record.epoch < last_epoch[stream]) begin
+          fail($sformatf("egress %0d: lane %0d leaf %0d epoch went back from %0d to %0d",
+                         port, record.lane, record.leaf, last_epoch[stream], record.epoch));
+        end
+        last_epoch[stream] = record.epoch;
+      end
+      lines.push_back(record);
+      lines_total++;
+    endfunction
+
+    // every tuple accepted before the current flush segment has left
+    function int outstanding(bit before_segment_only);
+      int total;
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = first_open[lane]; index < tuples[lane].size(); index++) begin
+          if (tuples[lane][index].seen || tuples[lane][index].may_drop) continue;
+          if (before_segment_only && tuples[lane][index].era == era
+              && tuples[lane][index].segment >= era_segments[era]) continue;
+          total++;
+        end
+      end
+      return total;
+    endfunction
+
+    function void check_drained(string where, bit before_segment_only);
+      int total;
+      total = outstanding(before_segment_only);
+      if (total != 0) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int index = first_open[lane]; index < tuples[lane].size(); index++) begin
+            if (tuples[lane][index].seen || tuples[lane][index].may_drop) continue;
+            if (before_segment_only && tuples[lane][index].era == era
+                && tuples[lane][index].segment >= era_segments[era]) continue;
+            fail($sformatf("%s: %0d tuples never left, first lane %0d tuple %0d key %h accepted in cycle %0d",
+                           where, total, lane, index, tuples[lane][index].key, tuples[lane][index].accept_cycle));
+            return;
+          end
+        end
+      end
+    endfunction
+
+    function void expect_split(int era_index, int leaf, int epoch_low, int epoch_high, int seed, int level);
+      split_expectation_t expectation;
+      expectation.era = era_index;
+      expectation.partition = -1;
+      expectation.leaf = leaf;
+      expectation.epoch_low = epoch_low;
+      expectation.epoch_high = epoch_high;
+      expectation.seed = seed;
+      expectation.level = level;
+      expectations.push_back(expectation);
+    endfunction
+
+    function void expect_partition_split(int era_index, int partition, int epoch_low, int epoch_high);
+      split_expectation_t expectation;
+      expectation.era = era_index;
+      expectation.partition = partition;
+      expectation.leaf = -1;
+      expectation.epoch_low = epoch_low;
+      expectation.epoch_high = epoch_high;
+      expectation.seed = -1;
+      expectation.level = -1;
+      expectations.push_back(expectation);
+    endfunction
+
+    // Rebuild the map history of one era from its lines: the n-th commit takes leaf 127 + n, the keys of
+    // that leaf give the partition and the split leaf, and the keys on both sides pin down the seed.
+    function void reconstruct(int era_index, ref int line_index [$], ref int by_leaf [LEAVES][$],
+                              ref bit partition_ambiguous [PARTITIONS], ref int ambiguous_epoch [PARTITIONS]);
+      hash_config_t hash;
+      int last;
+      bit [7:0] seed_states;
+      bit loose;
+      logic [63:0] keys [$];
+      logic [63:0] entry;
+      int partition;
+      route_t first_route;
+      route_t this_route;
+      bit consistent;
+      bit [7:0] rule_set;
+      bit [7:0] data_set;
+      bit [7:0] chosen_set;
+      int chosen;
+      int split_leaf;
+      bit [7:0] next_states;
+      int choices;
+
+      hash = era_hash[era_index];
+      last = era_epoch_final[era_index] < 0 ? 0 : era_epoch_final[era_index];
+      foreach (line_index[i]) begin
+        line_record_t record;
+        record = lines[line_index[i]];
+        if (record.epoch > last) last = record.epoch;
+        if (record.leaf >= FIRST_NEW_LEAF && record.leaf - 127 > last) last = record.leaf - 127;
+      end
+      if (era_epoch_final[era_index] >= 0 && last > era_epoch_final[era_index]) begin
+        fail($sformatf("era %0d: lines show commit %0d, EPOCH read %0d", era_index, last, era_epoch_final[era_index]));
+      end
+      if (last > POOL_LEAVES) begin
+        fail($sformatf("era %0d: %0d commits, more than the %0d free leaves", era_index, last, POOL_LEAVES));
+        last = POOL_LEAVES;
+      end
+      commits = last;
+      map_history = new[(last + 1) * PARTITIONS];
+      commit_partition = new[last + 1];
+      commit_leaf = new[last + 1];
+      commit_seed = new[last + 1];
+      commit_level = new[last + 1];
+      commit_known = new[last + 1];
+      for (int p = 0; p < PARTITIONS; p++) begin
+        map_history[p] = entry_reset(p);
+        partition_ambiguous[p] = 0;
+        ambiguous_epoch[p] = 0;
+      end
+      seed_states = 8'b0000_0001;
+      loose = 0;
+
+      for (int n = 1; n <= last; n++) begin
+        int new_leaf;
+        new_leaf = 127 + n;
+        for (int p = 0; p < PARTITIONS; p++) map_history[n * PARTITIONS + p] = map_history[(n - 1) * PARTITIONS + p];
+        commit_known[n] = 0;
+        commit_partition[n] = -1;
+        commit_leaf[n] = -1;
+        commit_seed[n] = -1;
+        commit_level[n] = -1;
+        keys.delete();
+        foreach (by_leaf[new_leaf][i]) begin
+          line_record_t record;
+          record = lines[by_leaf[new_leaf][i]];
+          for (int slot = 0; slot < record.count; slot++) keys.push_back(record.keys[slot]);
+        end
+
+        // no tuple ever reached the new leaf
+        if (keys.size() == 0) begin
+          open_commits_total++;
+          note($sformatf("era %0d: commit %0d (leaf %0d) never carried a tuple, so its partition, kind and seed stay unchecked",
+                         era_index, n, new_leaf));
+          next_states = 0;
+          for (int s = 0; s < 8; s++) begin
+            if (seed_states[s]) begin
+              next_states[(s + 1) % 8] = 1;
+              next_states[(s + 2) % 8] = 1;
+            end
+          end
+          seed_states = next_states;
+          loose = 1;
+          continue;
+        end
+
+        partition = partition_of(hash.base, keys[0]);
+        consistent = 1;
+        foreach (keys[i]) begin
+          if (partition_of(hash.base, keys[i]) != partition) begin
+            fail($sformatf("era %0d: new leaf %0d holds keys of partitions %0d and %0d",
+                           era_index, new_leaf, partition, partition_of(hash.base, keys[i])));
+            consistent = 0;
+            break;
+          end
+        end
+        if (!consistent) continue;
+        entry = map_history[(n - 1) * PARTITIONS + partition];
+        first_route = route(entry, hash, keys[0]);
+        foreach (keys[i]) begin
+          this_route = route(entry, hash, keys[i]);
+          if (this_route.leaf != first_route.leaf) begin
+            fail($sformatf("era %0d: new leaf %0d took keys of leaves %0d and %0d", era_index, new_leaf,
+                           first_route.leaf, this_route.leaf));
+            consistent = 0;
+            break;
+          end
+        end
+        if (!consistent) continue;
+        split_leaf = first_route.leaf;
+        if (first_route.level == 2) begin
+          fail($sformatf("era %0d: commit %0d split leaf %0d, which is at level 2", era_index, n, split_leaf));
+          partition_ambiguous[partition] = 1;
+          continue;
+        end
+
+        // seeds allowed by the rule
+        rule_set = 0;
+        for (int s = 0; s < 8; s++) begin
+          if (!seed_states[s]) continue;
+          if (loose) begin
+            rule_set[s] = 1;
+            rule_set[(s + 1) % 8] = 1;
+          end else begin
+            rule_set[seed_choice(s, first_route.level, entry)] = 1;
+          end
+        end
+
+        // seeds that fit the keys of both leaves
+        data_set = 0;
+        for (int c = 0; c < 8; c++) begin
+          bit fits;
+          fits = 1;
+          foreach (keys[i]) if (!rehash_bit(hash.seeds[c], keys[i])) fits = 0;
+          foreach (by_leaf[split_leaf][i]) begin
+            line_record_t record;
+            record = lines[by_leaf[split_leaf][i]];
+            if (record.epoch < n) continue;
+            for (int slot = 0; slot < record.count; slot++) begin
+              if (partition_of(hash.base, record.keys[slot]) == partition
+                  && rehash_bit(hash.seeds[c], record.keys[slot])) fits = 0;
+            end
+          end
+          data_set[c] = fits;
+        end
+
+        chosen_set = rule_set & data_set;
+        if (chosen_set == 0) begin
+          fail($sformatf("era %0d: commit %0d (leaf %0d of partition %0d, level %0d) used a seed outside the seed rule: rule allows %b, keys fit %b",
+                         era_index, n, split_leaf, partition, first_route.level, rule_set, data_set));
+          chosen_set = data_set;
+        end
+        choices = $countones(chosen_set);
+        chosen = -1;
+        for (int c = 0; c < 8; c++) if (chosen_set[c] && chosen < 0) chosen = c;
+        if (choices == 0) begin
+          partition_ambiguous[partition] = 1;
+          continue;
+        end
+        if (choices > 1) begin
+          ambiguous_total++;
+          if (!partition_ambiguous[partition]) ambiguous_epoch[partition] = n;
+          partition_ambiguous[partition] = 1;
+          note($sformatf("era %0d: commit %0d fits seeds %b, so partition %0d stays unchecked from epoch %0d",
+                         era_index, n, chosen_set, partition, n));
+        end
+        next_states = 0;
+        for (int c = 0; c < 8; c++) if (chosen_set[c]) next_states[(c + 1) % 8] = 1;
+        seed_states = next_states;
+
+        commit_known[n] = 1;
+        commit_partition[n] = partition;
+        commit_leaf[n] = split_leaf;
+        commit_seed[n] = chosen;
+        commit_level[n] = first_route.level;
+        map_history[n * PARTITIONS + partition] = split_entry(entry, first_route.level, first_route.position,
+                                                                chosen, new_leaf);
+        if (verbose) begin
+          $display("era %0d commit %0d: leaf %0d of partition %0d at level %0d, seed %0d, new leaf %0d with %0d tuples",
+                   era_index, n, split_leaf, partition, first_route.level, chosen, new_leaf, keys.size());
+        end
+      end
+    endfunction
+
+    // line length: stagger of first lines, four tuples otherwise, partial lines only at a commit or a flush
+    function void check_line_lengths(int era_index, ref int line_index [$]);
+      int streams [int][$];
+      int stream;
+      int started;
+      int full;
+      line_record_t current;
+      line_record_t previous;
+      line_record_t following;
+      bit has_following;
+      bit explained;
+
+      foreach (line_index[i]) begin
+        stream = lines[line_index[i]].lane * LEAVES + lines[line_index[i]].leaf;
+        streams[stream].push_back(line_index[i]);
+      end
+      foreach (streams[key]) begin
+        started = 0;
+        for (int i = 0; i < streams[key].size(); i++) begin
+          current = lines[streams[key][i]];
+          if (i > 0) begin
+            previous = lines[streams[key][i - 1]];
+            if (current.segment != previous.segment) started = 0;
+            for (int n = previous.epoch + 1; n <= current.epoch && n <= commits; n++) begin
+              if (commit_known[n] && commit_leaf[n] == current.leaf) started = 0;
+            end
+          end
+          full = started ? 4 : 1 + current.leaf % 4;
+          if (current.count == full) begin
+            started = 1;
+            continue;
+          end
+          if (current.count > full) begin
+            fail($sformatf("era %0d: lane %0d leaf %0d line of %0d tuples where the rule allows %0d (epoch %0d, cycle %0d)",
+                           era_index, current.lane, current.leaf, current.count, full, current.epoch, current.cycle));
+            started = 1;
+            continue;
+          end
+
+          // a restart that only an unchecked commit explains
+          if (started && i > 0 && current.count == 1 + current.leaf % 4) begin
+            explained = 0;
+            for (int n = previous.epoch + 1; n <= current.epoch && n <= commits; n++) begin
+              if (!commit_known[n]) explained = 1;
+            end
+            if (explained) begin
+              open_lines_total++;
+              continue;
+            end
+          end
+
+          // a partial line needs a commit of its leaf or a flush right behind it
+          has_following = i + 1 < streams[key].size();
+          if (has_following) following = lines[streams[key][i + 1]];
+          explained = 0;
+          if (has_following ? following.segment != current.segment : current.segment < era_segments[era_index]) begin
+            explained = 1;
+          end
+          for (int n = current.epoch + 1; n <= commits; n++) begin
+            if (has_following && following.epoch < n) break;
+            if (commit_known[n] && commit_leaf[n] == current.leaf) explained = 1;
+          end
+          if (explained) begin
+            partial_total++;
+            started = 0;
+            continue;
+          end
+          for (int n = current.epoch + 1; n <= commits; n++) begin
+            if (has_following && following.epoch < n) break;
+            if (!commit_known[n]) explained = 1;
+          end
+          // an era cut by a core reset may hold commits that no line shows
+          if (!has_following && era_epoch_final[era_index] < 0) explained = 1;
+          if (explained) begin
+            open_lines_total++;
+            started = 0;
+            continue;
+          end
+          fail($sformatf("era %0d: lane %0d leaf %0d partial line of %0d tuples (epoch %0d, cycle %0d) with no commit or flush behind it",
+                         era_index, current.lane, current.leaf, current.count, current.epoch, current.cycle));
+          started = 0;
+        end
+      end
+    endfunction
+
+    // every tuple went to the leaf that the map of its line's epoch gives
+    function void check_routes(int era_index, ref int line_index [$], ref bit partition_ambiguous [PARTITIONS],
+                               ref int ambiguous_epoch [PARTITIONS]);
+      hash_config_t hash;
+      line_record_t record;
+      int partition;
+      route_t expected;
+      hash = era_hash[era_index];
+      foreach (line_index[i]) begin
+        record = lines[line_index[i]];
+        if (record.epoch > commits) continue;
+        for (int slot = 0; slot < record.count; slot++) begin
+          partition = partition_of(hash.base, record.keys[slot]);
+          if (partition_ambiguous[partition] && record.epoch >= ambiguous_epoch[partition]) begin
+            unrouted_total++;
+            continue;
+          end
+          expected = route(map_history[record.epoch * PARTITIONS + partition], hash, record.keys[slot]);
+          if (expected.leaf != record.leaf) begin
+            fail($sformatf("era %0d: key %h of lane %0d in leaf %0d at epoch %0d, the map gives leaf %0d (partition %0d, cycle %0d)",
+                           era_index, record.keys[slot], record.lane, record.leaf, record.epoch, expected.leaf,
+                           partition, record.cycle));
+          end
+        end
+      end
+    endfunction
+
+    function void check_expectations(int era_index);
+      bit found;
+      foreach (expectations[i]) begin
+        if (expectations[i].era != era_index) continue;
+        found = 0;
+        for (int n = expectations[i].epoch_low; n <= expectations[i].epoch_high && n <= commits; n++) begin
+          if (!commit_known[n]) continue;
+          if (expectations[i].leaf >= 0 && commit_leaf[n] != expectations[i].leaf) continue;
+          if (expectations[i].partition >= 0 && commit_partition[n] != expectations[i].partition) continue;
+          found = 1;
+          if (expectations[i].seed >= 0 && commit_seed[n] != expectations[i].seed) begin
+            fail($sformatf("era %0d: commit %0d split leaf %0d with seed %0d, expected seed %0d",
+                           era_index, n, expectations[i].leaf, commit_seed[n], expectations[i].seed));
+          end
+          if (expectations[i].level >= 0 && commit_level[n] != expectations[i].level) begin
+            fail($sformatf("era %0d: commit %0d split leaf %0d at level %0d, expected level %0d",
+                           era_index, n, expectations[i].leaf, commit_level[n], expectations[i].level));
+          end
+        end
+        if (!found) begin
+          fail($sformatf("era %0d: no commit between epochs %0d and %0d split leaf %0d of partition %0d", era_index,
+                         expectations[i].epoch_low, expectations[i].epoch_high, expectations[i].leaf,
+                         expectations[i].partition));
+        end
+      end
+    endfunction
+
+    function void analyze_era(int era_index);
+      int line_index [$];
+      int by_leaf [LEAVES][$];
+      bit partition_ambiguous [PARTITIONS];
+      int ambiguous_epoch [PARTITIONS];
+      int known;
+      int open_before;
+      foreach (lines[i]) begin
+        if (lines[i].era != era_index) continue;
+        line_index.push_back(i);
+        by_leaf[lines[i].leaf].push_back(i);
+      end
+      open_before = open_commits_total;
+      reconstruct(era_index, line_index, by_leaf, partition_ambiguous, ambiguous_epoch);
+      check_routes(era_index, line_index, partition_ambiguous, ambiguous_epoch);
+      check_line_lengths(era_index, line_index);
+      check_expectations(era_index);
+      known = 0;
+      for (int n = 1; n <= commits; n++) if (commit_known[n]) known++;
+      if (line_index.size() > 0 || commits > 0) begin
+        $display("SCOREBOARD era %0d: %0d lines, %0d commits rebuilt, %0d open, %0d flushes",
+                 era_index, line_index.size(), known, open_commits_total - open_before, era_segments[era_index]);
+      end
+    endfunction
+
+    function void analyze();
+      longint dropped;
+      for (int index = 0; index <= era; index++) analyze_era(index);
+      dropped = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (tuples[lane][i]) if (!tuples[lane][i].seen && tuples[lane][i].may_drop) dropped++;
+      end
+      $display("SCOREBOARD %0d tuples accepted, %0d left in %0d lines (%0d partial), %0d lost to core resets",
+               accepted_total, seen_total, lines_total, partial_total, dropped);
+      $display("SCOREBOARD open checks: %0d commits without tuples, %0d lines explained only by them, %0d tuples not routed, %0d ambiguous seeds",
+               open_commits_total, open_lines_total, unrouted_total, ambiguous_total);
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1440 @@
+// Self-checking top-level testbench of rfc_top
+
+module rfc_top_tb;
+
+  import rfc_tb_pkg::*;
+  import rfc_tb_scoreboard_pkg::*;
+  import rfc_tb_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clock, resets and ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  logic axil_clk_out;
+  logic [LANES-1:0] in_valid = '0;
+  logic [128*LANES-1:0] in_data = '0;
+  logic in_ready;
+  logic eg0_valid;
+  logic [EGRESS_W-1:0] eg0_data;
+  logic eg0_ready = 1'b0;
+  logic eg1_valid;
+  logic [EGRESS_W-1:0] eg1_data;
+  logic eg1_ready = 1'b0;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rfc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axil_rst_n(axil_rst_n),
+    .axil_clk_out(axil_clk_out),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_ready(in_ready),
+    .eg0_valid(eg0_valid),
+    .eg0_data(eg0_data),
+    .eg0_ready(eg0_ready),
+    .eg1_valid(eg1_valid),
+    .eg1_data(eg1_data),
+    .eg1_ready(eg1_ready),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rfc_tb_axil_master u_axil (
+    .axil_clk_out(axil_clk_out),
+    .rst_n(rst_n),
+    .axil_rst_n(axil_rst_n),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .awaddr(s_axil_awaddr),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .araddr(s_axil_araddr),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp)
+  );
+
+  rfc_tb_scoreboard board = new();
+  rfc_tb_model model = new(board);
+
+  string test_name = "workload";
+  longint watchdog_cycles = 200000;
+
+  // traffic sources
+  localparam int KEYS_IDLE = 0;
+  localparam int KEYS_RANDOM = 1;
+  localparam int KEYS_SEQUENTIAL = 2;
+  localparam int KEYS_SCRIPT = 3;
+  localparam int KEYS_PARTITIONS = 4;
+
+  typedef struct packed {
+    bit bubble;
+    logic [63:0] key;
+  } script_item_t;
+
+  int key_mode = KEYS_IDLE;
+  int valid_pct = 100;
+  logic [63:0] sequential_key [LANES];
+  int partition_set [$];
+  script_item_t script [LANES][$];
+  bit offer_active [LANES];
+  bit offer_bubble [LANES];
+  logic [63:0] offer_key [LANES];
+  longint offer_sequence [LANES];
+  bit accept_pending [LANES];
+  bit offer_scripted [LANES];
+  int ready_pct [2];
+
+  // egress samples of the last tick
+  logic eg_valid_q [2];
+  logic [EGRESS_W-1:0] eg_data_q [2];
+  logic eg_ready_q [2];
+
+  // statistics and windows
+  longint accepted_count = 0;
+  longint ready_low_count = 0;
+  int low_run = 0;
+  bit window_on = 0;
+  longint window_cycles = 0;
+  longint window_accepted = 0;
+  longint window_low = 0;
+  longint last_accept_cycle = 0;
+  int low_after_accept = -1;
+
+  // reset windows, in clk ticks
+  bit checks_on = 0;
+  int core_low_ticks = 0;
+  longint core_after_ticks = 1000000;
+  bit core_reset_seen = 0;
+  longint core_rise_axil_tick = 0;
+
+  // flush bookkeeping
+  bit flush_armed = 0;
+  bit flush_boundary_done = 0;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sequential_key[lane] = 0;
+      offer_active[lane] = 0;
+      offer_bubble[lane] = 0;
+      offer_key[lane] = 0;
+      offer_sequence[lane] = 0;
+      accept_pending[lane] = 0;
+      offer_scripted[lane] = 0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      ready_pct[port] = 100;
+      eg_valid_q[port] = 0;
+      eg_data_q[port] = '0;
+      eg_ready_q[port] = 0;
+    end
+  end
+
+  // clock
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) period_ns = value;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // one bench tick per clk cycle, at the outside share of the ingress budget
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(0.4 * period_ns);
+      cycle++;
+      now_ns = $realtime;
+      clock_tick();
+    end
+  end
+
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int id;
+    id = u_axil.post_write(address, data, strobe);
+    u_axil.wait_done(id);
+    model.check_write(address, data, strobe, u_axil.result_resp[id]);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int id;
+    id = u_axil.post_read(address);
+    u_axil.wait_done(id);
+    data = u_axil.result_data[id];
+    model.check_read(address, data, u_axil.result_resp[id]);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address);
+    logic [31:0] data;
+    reg_read(address, data);
+    model.check_value(address, data);
+  endtask
+
+  task automatic set_threshold(int value);
+    reg_write(REG_THRESHOLD, 32'(value));
+  endtask
+
+  task automatic set_enable(bit on);
+    reg_write(REG_CTRL, {31'd0, on});
+  endtask
+
+  task automatic read_epoch(output int epoch);
+    logic [31:0] data;
+    reg_read(REG_EPOCH, data);
+    epoch = int'(data[8:0]);
+    if (data[31:9] !== 0) fail($sformatf("EPOCH reads %h, bits above 8 set", data));
+  endtask
+
+  task automatic read_status(output logic [31:0] data);
+    reg_read(REG_STATUS, data);
+    if (data[31:6] !== 0) fail($sformatf("STATUS reads %h, bits above 5 set", data));
+  endtask
+
+  task automatic wait_cycles(int count);
+    longint target;
+    target = cycle + count;
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  task automatic wait_ingress_ready(int limit);
+    longint start;
+    start = cycle;
+    while (in_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("in_ready still low %0d cycles after enable", limit));
+        return;
+      end
+    end
+  endtask
+
+  // commits counted from the EPOCH register
+  task automatic wait_epoch(int target, int limit);
+    int epoch;
+    longint start;
+    start = cycle;
+    forever begin
+      read_epoch(epoch);
+      if (epoch == target % 512) return;
+      if (epoch > target) begin
+        fail($sformatf("EPOCH reads %0d, expected it to stop at %0d", epoch, target));
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("EPOCH reads %0d, expected %0d within %0d cycles", epoch, target, limit));
+        return;
+      end
+      wait_cycles(20);
+    end
+  endtask
+
+  // traffic control
+  task automatic stop_traffic();
+    key_mode = KEYS_IDLE;
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_scripts(int limit = 20000);
+    longint start;
+    bit busy;
+    start = cycle;
+    forever begin
+      busy = 0;
+      for (int lane = 0; lane < LANES; lane++) if (script[lane].size() > 0 || offer_active[lane]) busy = 1;
+      if (!busy) return;
+      if (cycle - start > limit) begin
+        fail("scripted tuples not accepted in time");
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void push_key(int lane, logic [63:0] key);
+    script_item_t item;
+    item.bubble = 0;
+    item.key = key;
+    script[lane].push_back(item);
+  endfunction
+
+  function automatic void push_bubble(int lane);
+    script_item_t item;
+    item.bubble = 1;
+    item.key = 0;
+    script[lane].push_back(item);
+  endfunction
+
+  // flush with its check that every tuple ahead of it has left
+  task automatic start_flush(bit enable);
+    flush_boundary_done = 0;
+    reg_write(REG_CTRL, {30'd0, 1'b1, enable});
+    flush_armed = 1;
+  endtask
+
+  task automatic wait_flush_done(string where, int limit = 40000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[STATUS_FLUSH_DONE]) break;
+      if (!status[STATUS_FLUSH_BUSY] && cycle - start > 2000) begin
+        fail($sformatf("%s: flush neither busy nor done", where));
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: flush not done after %0d cycles", where, limit));
+        return;
+      end
+      wait_cycles(40);
+    end
+    if (status[STATUS_FLUSH_BUSY]) fail($sformatf("%s: FLUSH_DONE and FLUSH_BUSY both set", where));
+    if (!flush_boundary_done) begin
+      fail($sformatf("%s: flush done without holding ingress for 512 beats", where));
+      flush_armed = 0;
+      board.flush_boundary();
+    end
+    board.check_drained(where, 1);
+  endtask
+
+  task automatic drain(string where);
+    int epoch;
+    int epoch_again;
+    logic [31:0] data;
+    stop_traffic();
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_cycles(100);
+    start_flush(model.enable);
+    wait_flush_done(where);
+    board.check_drained(where, 0);
+    read_epoch(epoch);
+    wait_cycles(60);
+    read_epoch(epoch_again);
+    if (epoch_again != epoch) fail($sformatf("%s: EPOCH moved from %0d to %0d with no traffic", where, epoch, epoch_again));
+    board.set_epoch_final(epoch_again);
+    reg_read(REG_NEXT_LEAF, data);
+    if (data !== 32'(epoch_again >= POOL_LEAVES ? 512 : 128 + epoch_again)) begin
+      fail($sformatf("%s: NEXT_LEAF reads %0d after %0d commits", where, data, epoch_again));
+    end
+    read_status(data);
+    if (data[STATUS_POOL_EMPTY] != (epoch_again >= POOL_LEAVES)) begin
+      fail($sformatf("%s: POOL_EMPTY reads %b after %0d commits", where, data[STATUS_POOL_EMPTY], epoch_again));
+    end
+  endtask
+
+  // resets at the pins, away from the bench ticks
+  task automatic core_reset(int cycles, real phase = 0.15);
+    @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 1'b0;
+    board.core_reset_fall();
+    #(cycles * period_ns);
+    rst_n = 1'b1;
+    core_rise_axil_tick = u_axil.tick;
+    board.core_reset_rise();
+    model.mirror_reset();
+    model.map_reset();
+    core_reset_seen = 1;
+  endtask
+
+  task automatic axil_reset(int cycles, real phase = 0.15);
+    @(posedge clk);
+    #(phase * period_ns);
+    axil_rst_n = 1'b0;
+    #(cycles * period_ns);
+    axil_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(int cycles, real phase = 0.15);
+    @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    board.core_reset_fall();
+    #(cycles * period_ns);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    board.core_reset_rise();
+    model.mirror_reset();
+    model.map_reset();
+    core_reset_seen = 1;
+  endtask
+
+  // the first access after a core reset enables ingress, which must still wait for the lanes
+  task automatic bring_up(int threshold);
+    set_enable(1);
+    if (threshold != THRESHOLD_RESET) set_threshold(threshold);
+    wait_ingress_ready(2000);
+  endtask
+
+  // bench tick
+  task automatic clock_tick();
+    logic in_ready_now;
+    logic eg_valid_now [2];
+    logic [EGRESS_W-1:0] eg_data_now [2];
+    bit accepted_any;
+
+    // ingress beats taken at the edge just passed
+    accepted_any = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!accept_pending[lane]) continue;
+      if (!offer_bubble[lane]) begin
+        board.accept(lane, offer_sequence[lane], offer_key[lane]);
+        accepted_count++;
+        accepted_any = 1;
+        if (window_on) window_accepted++;
+      end
+      offer_active[lane] = 0;
+    end
+    if (accepted_any) begin
+      last_accept_cycle = cycle;
+      low_after_accept = -1;
+    end
+
+    // egress lines taken at the edge just passed
+    for (int port = 0; port < 2; port++) begin
+      if (eg_valid_q[port] === 1'b1 && eg_ready_q[port]) board.line(port, eg_data_q[port]);
+    end
+
+    // reset windows
+    if (!rst_n) begin
+      core_low_ticks++;
+      core_after_ticks = 0;
+    end else begin
+      core_low_ticks = 0;
+      core_after_ticks++;
+    end
+
+    // outputs now
+    in_ready_now = in_ready;
+    eg_valid_now[0] = eg0_valid;
+    eg_valid_now[1] = eg1_valid;
+    eg_data_now[0] = eg0_data;
+    eg_data_now[1] = eg1_data;
+    u_axil.check_running($realtime);
+
+    if (checks_on) begin
+      if ($isunknown({in_ready_now, eg_valid_now[0], eg_valid_now[1], axil_clk_out, scan_out})) begin
+        fail($sformatf("control output unknown: in_ready %b eg0_valid %b eg1_valid %b axil_clk_out %b scan_out %h",
+                       in_ready_now, eg_valid_now[0], eg_valid_now[1], axil_clk_out, scan_out));
+      end
+      if (core_low_ticks > 4 && (in_ready_now !== 1'b0 || eg_valid_now[0] !== 1'b0 || eg_valid_now[1] !== 1'b0)) begin
+        fail($sformatf("core reset: in_ready %b eg0_valid %b eg1_valid %b, expected all low",
+                       in_ready_now, eg_valid_now[0], eg_valid_now[1]));
+      end
+      if (core_reset_seen && rst_n && core_after_ticks <= 128 && in_ready_now !== 1'b0) begin
+        fail($sformatf("in_ready high %0d cycles after a core reset, before the lanes can have cleared their maps",
+                       core_after_ticks));
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (rst_n && eg_valid_q[port] === 1'b1 && !eg_ready_q[port]
+            && (eg_valid_now[port] !== 1'b1 || eg_data_now[port] !== eg_data_q[port])) begin
+          fail($sformatf("egress %0d: line changed or withdrawn before it was taken", port));
+        end
+      end
+    end
+
+    // ready statistics and flush boundary
+    if (in_ready_now !== 1'b1) begin
+      ready_low_count++;
+      low_run++;
+      if (low_after_accept < 0) low_after_accept = int'(cycle - last_accept_cycle);
+    end else begin
+      low_run = 0;
+    end
+    if (window_on) begin
+      window_cycles++;
+      if (in_ready_now !== 1'b1) window_low++;
+    end
+    if (flush_armed && low_run >= 400) begin
+      board.flush_boundary();
+      flush_armed = 0;
+      flush_boundary_done = 1;
+    end
+
+    // next offers
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (key_mode == KEYS_IDLE) offer_active[lane] = 0;
+      if (offer_active[lane]) continue;
+      offer_bubble[lane] = 0;
+      offer_scripted[lane] = 0;
+      case (key_mode)
+        KEYS_RANDOM: begin
+          if (model.percent(valid_pct)) begin
+            offer_active[lane] = 1;
+            offer_key[lane] = model.random64();
+          end
+        end
+        KEYS_SEQUENTIAL: begin
+          offer_active[lane] = 1;
+          offer_key[lane] = sequential_key[lane];
+          sequential_key[lane]++;
+        end
+        KEYS_PARTITIONS: begin
+          if (partition_set.size() > 0 && model.percent(valid_pct)) begin
+            offer_active[lane] = 1;
+            offer_key[lane] = model.key_in_partition(partition_set[model.random64() % partition_set.size()]);
+          end
+        end
+        KEYS_SCRIPT: begin
+          if (script[lane].size() > 0) begin
+            script_item_t item;
+            item = script[lane].pop_front();
+            offer_active[lane] = 1;
+            offer_bubble[lane] = item.bubble;
+            offer_key[lane] = item.key;
+            offer_scripted[lane] = 1;
+          end
+        end
+        default: ;
+      endcase
+      offer_sequence[lane] = board.next_sequence(lane);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      in_valid[lane] = offer_active[lane] && !offer_bubble[lane];
+      in_data[128 * lane +: 128] = offer_active[lane] ? {payload_of(lane, offer_sequence[lane]), offer_key[lane]}
+                                                      : '0;
+      accept_pending[lane] = offer_active[lane] && (in_ready_now === 1'b1);
+    end
+
+    // egress readies for the next edge
+    eg0_ready = model.percent(ready_pct[0]);
+    eg1_ready = model.percent(ready_pct[1]);
+    eg_ready_q[0] = eg0_ready;
+    eg_ready_q[1] = eg1_ready;
+    eg_valid_q[0] = eg_valid_now[0];
+    eg_valid_q[1] = eg_valid_now[1];
+    eg_data_q[0] = eg_data_now[0];
+    eg_data_q[1] = eg_data_now[1];
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  endtask
+
+  // protocol assertions
+  property egress_holds(logic valid, logic ready, logic [EGRESS_W-1:0] data);
+    @(posedge clk) disable iff (!checks_on || !rst_n)
+      valid && !ready |=> valid && $stable(data);
+  endproperty
+
+  assert property (egress_holds(eg0_valid, eg0_ready, eg0_data))
+    else fail("assertion: eg0_data or eg0_valid changed while not ready");
+  assert property (egress_holds(eg1_valid, eg1_ready, eg1_data))
+    else fail("assertion: eg1_data or eg1_valid changed while not ready");
+  assert property (@(posedge clk) disable iff (!checks_on) !$isunknown({in_ready, eg0_valid, eg1_valid}))
+    else fail("assertion: ingress or egress control output unknown");
+  assert property (@(posedge axil_clk_out) disable iff (!checks_on)
+                   !$isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+    else fail("assertion: AXI4-Lite control output unknown");
+
+  // end of a run
+  task automatic finish_run();
+    board.analyze();
+    $display("SUMMARY run %s: %0d cycles, %0d tuples accepted, in_ready low in %0d cycles, axil_clk_out period %0.3f to %0.3f ns",
+             test_name, cycle, accepted_count, ready_low_count, u_axil.shortest_ns, u_axil.longest_ns);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+      $error("bench found %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // efficiency over a window bounded by two EPOCH reads
+  task automatic measure_window(int length, output real efficiency, output int commits_in_window);
+    int epoch_start;
+    int epoch_end;
+    read_epoch(epoch_start);
+    window_cycles = 0;
+    window_accepted = 0;
+    window_low = 0;
+    window_on = 1;
+    wait_cycles(length);
+    read_epoch(epoch_end);
+    window_on = 0;
+    commits_in_window = (epoch_end - epoch_start + 512) % 512;
+    efficiency = real'(window_accepted) / (real'(LANES) * real'(window_cycles - commits_in_window));
+    note($sformatf("window of %0d cycles: %0d tuples, %0d commit beats, in_ready low in %0d cycles",
+                   window_cycles, window_accepted, commits_in_window, window_low));
+  endtask
+
+  // directed crossing of one leaf in one lane, with its commit checked against the model
+  task automatic cross_leaf(int lane, int leaf, int count);
+    int seed;
+    int level;
+    key_mode = KEYS_SCRIPT;
+    repeat (count) push_key(lane, model.key_for_leaf(leaf));
+    wait_scripts();
+    wait_epoch(model.epoch + 1, 4000);
+    if (low_after_accept >= 0) begin
+      if (low_after_accept + 1 > 27) begin
+        fail($sformatf("commit beat %0d beats after the crossing tuple, over the 15 + 12 allowed", low_after_accept + 1));
+      end
+    end
+    model.commit(leaf, seed, level);
+    board.expect_split(board.era, leaf, model.epoch, model.epoch, seed, level);
+    note($sformatf("commit %0d: leaf %0d at level %0d, seed %0d expected, commit beat %0d beats after the crossing tuple",
+                   model.epoch, leaf, level, seed, low_after_accept + 1));
+  endtask
+
+  // tuples for every leaf of a partition, in lanes 2 to 7, so new leaves carry tuples
+  task automatic populate(int partition, int per_lane = 2);
+    key_mode = KEYS_SCRIPT;
+    for (int lane = 2; lane < LANES; lane++) repeat (per_lane) push_key(lane, model.key_in_partition(partition));
+    wait_scripts();
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int threshold;
+    real efficiency;
+    int commits_in_window;
+    watchdog_cycles = 30000;
+    threshold = 56;
+    if ($value$plusargs("threshold=%d", threshold)) note($sformatf("threshold %0d", threshold));
+    set_threshold(threshold);
+    bring_up(threshold);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    wait_cycles(1200);
+    measure_window(4200, efficiency, commits_in_window);
+    $display("FIGURE ingress_efficiency %0.5f", efficiency);
+    if (commits_in_window == 0) fail("workload: no split in the measured window");
+    drain("workload");
+  endtask
+
+  task automatic test_sequential();
+    real efficiency;
+    int commits_in_window;
+    watchdog_cycles = 30000;
+    bring_up(16'hFFFF);
+    for (int lane = 0; lane < LANES; lane++) sequential_key[lane] = 0;
+    key_mode = KEYS_SEQUENTIAL;
+    wait_cycles(1500);
+    measure_window(3000, efficiency, commits_in_window);
+    note($sformatf("sequential keys: ingress efficiency %0.5f", efficiency));
+    if (efficiency < 0.998) fail($sformatf("sequential keys: ingress efficiency %0.5f, below 0.998", efficiency));
+    drain("sequential");
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 40000;
+    bring_up(6);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 80;
+    ready_pct[0] = 70;
+    ready_pct[1] = 90;
+    wait_cycles(2000);
+    set_threshold(200);
+    ready_pct[0] = 95;
+    ready_pct[1] = 40;
+    wait_cycles(1000);
+    set_threshold(3);
+    valid_pct = 100;
+    wait_cycles(1000);
+    start_flush(1);
+    wait_flush_done("random: flush in traffic");
+    ready_pct[0] = 50;
+    ready_pct[1] = 50;
+    set_threshold(10);
+    wait_cycles(1500);
+    drain("random");
+  endtask
+
+  task automatic test_stall();
+    watchdog_cycles = 40000;
+    bring_up(5);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    wait_cycles(600);
+
+    // one port held while crossings are in flight
+    ready_pct[0] = 0;
+    wait_cycles(700);
+    ready_pct[0] = 100;
+    wait_cycles(400);
+
+    // both ports held
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+    wait_cycles(400);
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_cycles(300);
+    ready_pct[0] = 20;
+    ready_pct[1] = 60;
+    wait_cycles(1000);
+
+    // flush with egress held low
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+    start_flush(1);
+    wait_cycles(900);
+    begin
+      logic [31:0] status;
+      read_status(status);
+      if (status[STATUS_FLUSH_DONE]) fail("stall: flush done while both egress ports were held");
+      if (!status[STATUS_FLUSH_BUSY]) fail("stall: flush not busy while both egress ports were held");
+    end
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_flush_done("stall: flush under stall");
+    wait_cycles(300);
+    drain("stall");
+  endtask
+
+  task automatic test_flush();
+    logic [31:0] status;
+    watchdog_cycles = 60000;
+    bring_up(16'hFFFF);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    wait_cycles(500);
+
+    // the last accepted beat right ahead of the flush, at several distances
+    for (int round = 0; round < 4; round++) begin
+      int gap;
+      gap = round == 3 ? 40 : 3 * round;
+      fork
+        start_flush(1);
+        begin
+          wait (s_axil_awvalid === 1'b1);
+          wait_cycles(gap);
+          key_mode = KEYS_IDLE;
+        end
+      join
+      wait_flush_done($sformatf("flush: behind the last beat, gap %0d", gap));
+      board.check_drained("flush: every tuple left", 0);
+      read_status(status);
+      if (!status[STATUS_FLUSH_DONE]) fail("flush: FLUSH_DONE cleared without a new flush");
+      key_mode = KEYS_RANDOM;
+      wait_cycles(300);
+    end
+
+    // a flush while traffic runs on, commits in flight and egress back-pressure, and a second
+    // FLUSH write while it runs
+    set_threshold(4);
+    ready_pct[0] = 60;
+    ready_pct[1] = 80;
+    wait_cycles(800);
+    start_flush(1);
+    read_status(status);
+    if (!status[STATUS_FLUSH_BUSY]) fail("flush: FLUSH_BUSY clear after the FLUSH write");
+    reg_write(REG_CTRL, 32'h3);
+    wait_flush_done("flush: commits in flight");
+    wait_cycles(500);
+
+    // a flush that also disables ingress
+    start_flush(0);
+    wait_flush_done("flush: with ingress disabled");
+    board.check_drained("flush: ingress disabled", 0);
+    wait_cycles(50);
+    if (in_ready !== 1'b0) fail("flush: in_ready high with ENABLE cleared");
+    read_status(status);
+    if (status[STATUS_INGRESS_READY]) fail("flush: INGRESS_READY set with ENABLE cleared");
+    reg_expect(REG_CTRL);
+    set_enable(1);
+    read_status(status);
+    if (!status[STATUS_FLUSH_DONE]) fail("flush: FLUSH_DONE cleared by an ENABLE write");
+    wait_ingress_ready(1000);
+    wait_cycles(500);
+    drain("flush");
+  endtask
+
+  task automatic test_neighbour();
+    watchdog_cycles = 40000;
+    bring_up(16'hFFFF);
+    key_mode = KEYS_SCRIPT;
+
+    // neighbour leaves of one word, no splits
+    for (int i = 0; i < 48; i++) begin
+      push_key(0, model.key_for_leaf(i % 2 == 0 ? 4 : 5));
+      if (i % 2 == 0) push_key(1, model.key_for_leaf(4 + (i / 2) % 2)); else push_bubble(1);
+      push_key(2, model.key_for_leaf(4 + (i / 2) % 2));
+      if (i % 3 == 0) push_key(3, model.key_for_leaf(4 + (i / 3) % 2)); else push_bubble(3);
+      push_key(4, model.key_for_leaf(4));
+      push_key(5, model.key_for_leaf(4 + int'(model.random64() % 2)));
+      push_key(6, model.key_for_leaf(4 + i % 4));
+      push_key(7, model.key_for_leaf(2 + i % 2));
+    end
+    wait_scripts();
+    for (int i = 0; i < 40; i++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((i + lane) % 3 == 0) push_bubble(lane); else push_key(lane, model.key_for_leaf(4 + (i + lane) % 2));
+      end
+    end
+    wait_scripts();
+    start_flush(1);
+    wait_flush_done("neighbour: leaves 4 and 5");
+
+    // new leaves 128 and 129 share a word too
+    set_threshold(24);
+    cross_leaf(0, 8, 24);
+    populate(8);
+    cross_leaf(0, 9, 24);
+    populate(9);
+    key_mode = KEYS_SCRIPT;
+    for (int i = 0; i < 20; i++) begin
+      push_key(1, model.key_for_leaf(i % 2 == 0 ? 128 : 129));
+      if (i % 2 == 0) push_key(2, model.key_for_leaf(128 + (i / 2) % 2)); else push_bubble(2);
+      push_key(3, model.key_for_leaf(8 + i % 2));
+      push_key(4, model.key_for_leaf(i % 2 == 0 ? 129 : 9));
+    end
+    wait_scripts();
+
+    // a split in the middle of a neighbour stream
+    for (int i = 0; i < 60; i++) push_key(0, model.key_for_leaf(i % 2 == 0 ? 128 : 129));
+    wait_scripts();
+    wait_epoch(model.epoch + 2, 4000);
+    board.expect_split(board.era, 128, 3, 4, -1, 1);
+    board.expect_split(board.era, 129, 3, 4, -1, 1);
+    for (int round = 0; round < 3; round++) begin
+      populate(8);
+      populate(9);
+    end
+    drain("neighbour");
+  endtask
+
+  task automatic test_commits();
+    int seed;
+    int level;
+    int sibling;
+    int epoch_before;
+    int epoch_after;
+    watchdog_cycles = 60000;
+    bring_up(16);
+
+    // a level-2 split that would reuse the level-1 seed
+    cross_leaf(0, 3, 16);
+    populate(3);
+    for (int i = 0; i < 7; i++) begin
+      cross_leaf(0, 10 + 10 * i, 16);
+      populate(10 + 10 * i);
+    end
+    cross_leaf(0, 3, 16);
+    populate(3);
+    for (int i = 0; i < 6; i++) begin
+      cross_leaf(0, 11 + 10 * i, 16);
+      populate(11 + 10 * i);
+    end
+    cross_leaf(0, 128, 16);
+    populate(3);
+    populate(3);
+
+    // sibling race: the loser's report goes stale and must come again
+    cross_leaf(0, 80, 16);
+    populate(80);
+    sibling = 127 + model.epoch;
+    epoch_before = model.epoch;
+    key_mode = KEYS_SCRIPT;
+    for (int i = 0; i < 40; i++) begin
+      push_key(0, model.key_for_leaf(80));
+      push_key(1, model.key_for_leaf(sibling));
+    end
+    wait_scripts();
+    wait_epoch(epoch_before + 2, 4000);
+    board.expect_split(board.era, 80, epoch_before + 1, epoch_before + 2, -1, 1);
+    board.expect_split(board.era, sibling, epoch_before + 1, epoch_before + 2, -1, 1);
+    model.commit(80, seed, level);
+    model.commit(sibling, seed, level);
+    populate(80);
+    populate(80);
+
+    // leaves already past a lowered threshold
+    set_threshold(1000);
+    key_mode = KEYS_SCRIPT;
+    for (int i = 0; i < 40; i++) begin
+      push_key(2, model.key_for_leaf(90));
+      push_key(2, model.key_for_leaf(91));
+      push_key(2, model.key_for_leaf(92));
+    end
+    wait_scripts();
+    wait_cycles(100);
+    wait_epoch(model.epoch, 100);
+    set_threshold(20);
+    wait_cycles(100);
+    wait_epoch(model.epoch, 100);
+    for (int leaf = 90; leaf <= 92; leaf++) begin
+      cross_leaf(2, leaf, 1);
+      populate(leaf);
+    end
+
+    // two crossings in one cycle in different lanes
+    set_threshold(16);
+    epoch_before = model.epoch;
+    key_mode = KEYS_SCRIPT;
+    for (int i = 0; i < 16; i++) begin
+      push_key(3, model.key_for_leaf(17));
+      push_key(4, model.key_for_leaf(100));
+    end
+    wait_scripts();
+    wait_epoch(epoch_before + 2, 4000);
+    board.expect_split(board.era, 17, epoch_before + 1, epoch_before + 2, -1, 0);
+    board.expect_split(board.era, 100, epoch_before + 1, epoch_before + 2, -1, 0);
+    populate(17);
+    populate(100);
+
+    // partition 17 splits again
+    epoch_before += 2;
+    key_mode = KEYS_SCRIPT;
+    for (int i = 0; i < 40; i++) push_key(5, model.key_in_partition(17));
+    wait_scripts();
+    wait_cycles(60);
+    read_epoch(epoch_after);
+    if (epoch_after != epoch_before + 1 && epoch_after != epoch_before + 2) begin
+      fail($sformatf("partition 17 split again %0d times, expected one or two", epoch_after - epoch_before));
+    end
+    board.expect_partition_split(board.era, 17, epoch_before + 1, epoch_before + 2);
+    note($sformatf("partition 17 split again: EPOCH %0d", epoch_after));
+    repeat (5) populate(17);
+    drain("commits");
+  endtask
+
+  task automatic test_pool();
+    logic [31:0] data;
+    int epoch;
+    longint start;
+    watchdog_cycles = 60000;
+    set_threshold(1);
+    bring_up(1);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    start = cycle;
+    forever begin
+      wait_cycles(200);
+      reg_read(REG_NEXT_LEAF, data);
+      if (data == 512) break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("pool: NEXT_LEAF still %0d after %0d cycles", data, cycle - start));
+        break;
+      end
+    end
+    note($sformatf("pool: leaf pool empty after %0d cycles", cycle - start));
+    read_status(data);
+    if (!data[STATUS_POOL_EMPTY]) fail("pool: POOL_EMPTY clear with NEXT_LEAF at 512");
+    read_epoch(epoch);
+    if (epoch != POOL_LEAVES) fail($sformatf("pool: EPOCH %0d with the pool empty", epoch));
+    wait_cycles(1500);
+    read_epoch(epoch);
+    if (epoch != POOL_LEAVES) fail($sformatf("pool: EPOCH moved to %0d after the pool emptied", epoch));
+    set_threshold(0);
+    wait_cycles(300);
+    drain("pool");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int write_id;
+    int read_id;
+    logic [11:0] unmapped [10] = '{12'h018, 12'h01C, 12'h028, 12'h02C, 12'h03C, 12'h080, 12'h084, 12'h100,
+                                   12'h7FC, 12'hFFC};
+    hash_config_t chosen;
+    watchdog_cycles = 60000;
+
+    // reset values
+    reg_expect(REG_ID);
+    reg_expect(REG_CTRL);
+    reg_expect(REG_THRESHOLD);
+    for (int address = REG_BASE_LO; address <= REG_BASE_HI; address += 4) reg_expect(12'(address));
+    for (int address = REG_SEED_LO; address <= 12'h07C; address += 4) reg_expect(12'(address));
+    read_epoch(data);
+    if (data != 0) fail($sformatf("EPOCH %0d after reset", data));
+    reg_read(REG_NEXT_LEAF, data);
+    if (data != 128) fail($sformatf("NEXT_LEAF %0d after reset", data));
+    wait_cycles(200);
+    read_status(data);
+    if (data !== 32'h0) fail($sformatf("STATUS %h after reset and init, expected 0", data));
+
+    // unmapped offsets and read-only registers
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data);
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_EPOCH, 32'h0000_01FF);
+    reg_write(REG_NEXT_LEAF, 32'h0000_0155);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID);
+    read_epoch(data);
+    if (data != 0) fail("EPOCH changed by a write");
+    reg_read(REG_NEXT_LEAF, data);
+    if (data != 128) fail("NEXT_LEAF changed by a write");
+    reg_expect(REG_CTRL);
+    reg_expect(REG_THRESHOLD);
+
+    // byte strobes
+    reg_write(REG_THRESHOLD, 32'h0000_1234);
+    reg_expect(REG_THRESHOLD);
+    reg_write(REG_THRESHOLD, 32'hFFFF_AB99, 4'b0010);
+    reg_expect(REG_THRESHOLD);
+    reg_write(REG_THRESHOLD, 32'hFFFF_FFFF, 4'b1100);
+    reg_expect(REG_THRESHOLD);
+    reg_write(REG_THRESHOLD, 32'h0000_0000, 4'b0000);
+    reg_expect(REG_THRESHOLD);
+    reg_write(REG_BASE_LO, 32'h1234_5678, 4'b0101);
+    reg_expect(REG_BASE_LO);
+    reg_write(REG_SEED_LO + 12'h01C, 32'hAABB_CCDD, 4'b1001);
+    reg_expect(REG_SEED_LO + 12'h01C);
+    reg_write(REG_CTRL, 32'h0000_0001, 4'b0000);
+    reg_expect(REG_CTRL);
+    read_status(data);
+    if (data[STATUS_HASH_LOCKED]) fail("HASH_LOCKED set by a CTRL write without byte 0");
+
+    // a new hash before the first enable, with even values to see bit 0 forced
+    chosen.base = {model.random64() | 64'd1} ^ 64'd1;
+    for (int s = 0; s < 8; s++) chosen.seeds[s] = model.random64() & ~64'd1;
+    reg_write(REG_BASE_LO, chosen.base[31:0]);
+    reg_write(REG_BASE_HI, chosen.base[63:32]);
+    for (int s = 0; s < 8; s++) begin
+      reg_write(REG_SEED_LO + 12'(8 * s), chosen.seeds[s][31:0]);
+      reg_write(REG_SEED_LO + 12'(8 * s + 4), chosen.seeds[s][63:32]);
+    end
+    for (int address = REG_BASE_LO; address <= REG_BASE_HI; address += 4) reg_expect(12'(address));
+    for (int address = REG_SEED_LO; address <= 12'h07C; address += 4) reg_expect(12'(address));
+
+    // the first enable locks the hash
+    set_threshold(10);
+    set_enable(1);
+    read_status(data);
+    if (!data[STATUS_HASH_LOCKED]) fail("HASH_LOCKED clear after ENABLE");
+    reg_write(REG_BASE_LO, 32'h0000_0003);
+    reg_write(REG_SEED_LO + 12'h014, 32'hDEAD_BEEF);
+    for (int address = REG_BASE_LO; address <= REG_BASE_HI; address += 4) reg_expect(12'(address));
+    reg_expect(REG_SEED_LO + 12'h014);
+    wait_ingress_ready(1000);
+    read_status(data);
+    if (!data[STATUS_INGRESS_READY]) fail("INGRESS_READY clear while in_ready is high");
+
+    // traffic under the new hash, with splits to use the seeds
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    wait_cycles(1500);
+    set_enable(0);
+    read_status(data);
+    if (!data[STATUS_HASH_LOCKED]) fail("HASH_LOCKED cleared by disabling ingress");
+    reg_write(REG_BASE_HI, 32'h1111_1111);
+    reg_write(REG_SEED_LO, 32'h2222_2223);
+    reg_expect(REG_BASE_HI);
+    reg_expect(REG_SEED_LO);
+    set_enable(1);
+    wait_cycles(800);
+
+    // a read and a write of one register in one cycle: the read returns the old value
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] old_value;
+      logic [31:0] value;
+      old_value = model.mirror_value(REG_THRESHOLD);
+      value = 32'(20 + round);
+      write_id = u_axil.post_write(REG_THRESHOLD, value, 4'hF, round % 3, (round + 1) % 3);
+      read_id = u_axil.post_read(REG_THRESHOLD, round % 2);
+      u_axil.wait_done(write_id);
+      u_axil.wait_done(read_id);
+      if (u_axil.result_resp[write_id] !== RESP_OKAY) fail("THRESHOLD write refused");
+      model.apply_write(REG_THRESHOLD, value, 4'hF);
+      if (u_axil.accept_tick[read_id] <= u_axil.accept_tick[write_id]) begin
+        if (u_axil.result_data[read_id] !== old_value) begin
+          fail($sformatf("read with a write of THRESHOLD returned %h, expected the old %h",
+                         u_axil.result_data[read_id], old_value));
+        end
+      end else if (u_axil.accept_tick[read_id] > u_axil.response_tick[write_id]) begin
+        if (u_axil.result_data[read_id] !== value) fail("read after a write's response returned the old value");
+      end else if (u_axil.result_data[read_id] !== old_value && u_axil.result_data[read_id] !== value) begin
+        fail($sformatf("THRESHOLD read %h, neither old nor new", u_axil.result_data[read_id]));
+      end
+    end
+
+    // back-pressure on the responses
+    u_axil.response_ready_pct = 30;
+    for (int i = 0; i < 12; i++) begin
+      reg_expect(REG_ID);
+      reg_write(REG_THRESHOLD, 32'(12 + i));
+      reg_read(12'h0F0, data);
+    end
+    u_axil.response_ready_pct = 100;
+    drain("registers: first hash");
+
+    // FLUSH reads 0 and FLUSH_DONE clears at the next flush
+    reg_expect(REG_CTRL);
+    read_status(data);
+    if (!data[STATUS_FLUSH_DONE]) fail("FLUSH_DONE clear after a flush");
+
+    // a core reset unlocks the hash and restores every register
+    core_reset(8);
+    read_status(data);
+    if (data !== 32'h2) fail($sformatf("STATUS %h right after a core reset, expected INIT_BUSY alone", data));
+    wait_cycles(200);
+    read_status(data);
+    if (data !== 32'h0) fail($sformatf("STATUS %h after a core reset, expected 0", data));
+    for (int address = REG_BASE_LO; address <= REG_BASE_HI; address += 4) reg_expect(12'(address));
+    for (int address = REG_SEED_LO; address <= 12'h07C; address += 4) reg_expect(12'(address));
+    reg_expect(REG_THRESHOLD);
+    reg_expect(REG_CTRL);
+    chosen.base = model.random64() | 64'd1;
+    reg_write(REG_BASE_HI, chosen.base[63:32]);
+    reg_write(REG_SEED_LO + 12'h034, 32'h0BAD_F00D);
+    reg_write(REG_SEED_LO + 12'h018, 32'h7777_7776, 4'b0011);
+    bring_up(8);
+    reg_write(REG_SEED_LO + 12'h018, 32'h0);
+    key_mode = KEYS_RANDOM;
+    wait_cycles(1500);
+    drain("registers: second hash");
+  endtask
+
+  // core resets in mid-traffic, at every offset from an AXI4-Lite transfer
+  task automatic test_reset_core();
+    int id;
+    logic [31:0] data;
+    watchdog_cycles = 80000;
+    bring_up(6);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    ready_pct[0] = 80;
+    ready_pct[1] = 100;
+    wait_cycles(600);
+
+    // alone in mid-traffic with reads in flight, at the minimum length and longer
+    for (int round = 0; round < 4; round++) begin
+      id = u_axil.post_read(REG_EPOCH);
+      fork
+        u_axil.wait_done(id);
+        core_reset(round == 3 ? 20 : 8, round % 2 == 0 ? 0.15 : 0.65);
+      join
+      if (u_axil.abandoned.exists(id)) fail("core reset: the open read got no response");
+      bring_up(6);
+      reg_expect(REG_THRESHOLD);
+      wait_cycles(400);
+    end
+
+    // one write crossing into the core, reset at every clk offset after its acceptance
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] value;
+      id = u_axil.post_write(REG_THRESHOLD, 32'(100 + offset), 4'hF);
+      while (!u_axil.accept_tick.exists(id) && !u_axil.done.exists(id)) @(posedge clk);
+      wait_cycles(offset);
+      core_reset(8, 0.15);
+      u_axil.wait_done(id);
+      if (u_axil.abandoned.exists(id)) fail($sformatf("core reset %0d cycles after a write: no B response", offset));
+      reg_read(REG_THRESHOLD, value);
+      if (value !== 32'(100 + offset) && value !== 32'(THRESHOLD_RESET)) begin
+        fail($sformatf("THRESHOLD %h after a core reset %0d cycles behind its write", value, offset));
+      end
+      model.threshold = value[15:0];
+      bring_up(6);
+      wait_cycles(250);
+    end
+
+    // a write held behind an untaken response must take effect on the reset register file
+    for (int offset = 0; offset < 4; offset++) begin
+      int first_id;
+      u_axil.hold_responses = 12;
+      first_id = u_axil.post_write(REG_THRESHOLD, 32'h0000_0300, 4'hF);
+      id = u_axil.post_write(REG_THRESHOLD, 32'(32'h0000_0301 + offset), 4'hF);
+      wait_cycles(6 + 2 * offset);
+      core_reset(8, 0.65);
+      u_axil.wait_done(first_id);
+      u_axil.wait_done(id);
+      if (u_axil.abandoned.exists(first_id) || u_axil.abandoned.exists(id)) fail("core reset: a held write lost its response");
+      model.threshold = 16'(16'h0301 + offset);
+      reg_expect(REG_THRESHOLD);
+      bring_up(6);
+      wait_cycles(250);
+    end
+
+    // reads and responses held by the master across the reset
+    for (int offset = 0; offset < 8; offset++) begin
+      u_axil.hold_responses = 6;
+      id = u_axil.post_read(REG_ID);
+      while (!u_axil.accept_tick.exists(id) && !u_axil.done.exists(id)) @(posedge clk);
+      wait_cycles(offset);
+      core_reset(8, 0.65);
+      u_axil.wait_done(id);
+      if (u_axil.abandoned.exists(id)) fail($sformatf("core reset %0d cycles after a read: no R response", offset));
+      bring_up(6);
+      wait_cycles(250);
+    end
+
+    // a write presented through the whole reset: taken after the release it must hold
+    for (int offset = 0; offset < 2; offset++) begin
+      logic [31:0] value;
+      fork
+        core_reset(8, 0.15 + 0.5 * offset);
+        begin
+          wait_cycles(2);
+          id = u_axil.post_write(REG_THRESHOLD, 32'h0000_0777, 4'hF);
+        end
+      join
+      u_axil.wait_done(id);
+      reg_read(REG_THRESHOLD, value);
+      if (u_axil.accept_tick.exists(id) && u_axil.accept_tick[id] > core_rise_axil_tick) begin
+        if (value !== 32'h777) fail($sformatf("THRESHOLD %h after a write taken after a core reset, expected 777", value));
+      end else if (value !== 32'h777 && value !== 32'(THRESHOLD_RESET)) begin
+        fail($sformatf("THRESHOLD %h after a write across a core reset", value));
+      end
+      model.threshold = value[15:0];
+      bring_up(6);
+      wait_cycles(250);
+    end
+
+    // both resets together in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      id = u_axil.post_read(REG_STATUS);
+      both_reset(8, round == 0 ? 0.15 : 0.65);
+      u_axil.wait_done(id);
+      bring_up(6);
+      reg_expect(REG_THRESHOLD);
+      wait_cycles(400);
+    end
+    drain("reset_core");
+  endtask
+
+  // AXI4-Lite resets alone: the core and the traffic go on
+  task automatic test_reset_axil();
+    int id;
+    logic [31:0] data;
+    longint accepted_before;
+    watchdog_cycles = 60000;
+    bring_up(12);
+    key_mode = KEYS_RANDOM;
+    valid_pct = 100;
+    wait_cycles(500);
+
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] value;
+      value = 32'(200 + offset);
+      id = u_axil.post_write(REG_THRESHOLD, value, 4'hF, offset % 2, 0);
+      while (!u_axil.accept_tick.exists(id) && !u_axil.done.exists(id)) @(posedge clk);
+      wait_cycles(offset);
+      accepted_before = accepted_count;
+      axil_reset(8, offset % 2 == 0 ? 0.15 : 0.65);
+      if (accepted_count - accepted_before < 4) fail("AXI4-Lite reset stopped ingress");
+
+      // the first access after the reset
+      reg_read(REG_THRESHOLD, data);
+      if (data !== model.mirror_value(REG_THRESHOLD) && data !== value) begin
+        fail($sformatf("THRESHOLD %h after an AXI4-Lite reset, expected %h or %h", data, model.mirror_value(REG_THRESHOLD), value));
+      end
+      model.threshold = data[15:0];
+      reg_expect(REG_CTRL);
+      wait_cycles(100);
+    end
+
+    // reads cut at every offset, with the response held back
+    for (int offset = 0; offset < 6; offset++) begin
+      u_axil.hold_responses = 4;
+      id = u_axil.post_read(REG_EPOCH);
+      wait_cycles(offset);
+      axil_reset(8, 0.65);
+      reg_expect(REG_ID);
+      reg_write(REG_THRESHOLD, 32'(40 + offset));
+      reg_expect(REG_THRESHOLD);
+    end
+
+    // a write whose address went ahead of its data
+    id = u_axil.post_write(REG_THRESHOLD, 32'h55, 4'hF, 0, 6);
+    wait_cycles(4);
+    axil_reset(8, 0.15);
+    reg_expect(REG_ID);
+    reg_read(REG_THRESHOLD, data);
+    model.threshold = data[15:0];
+    reg_expect(REG_CTRL);
+    read_status(data);
+    if (!data[STATUS_HASH_LOCKED]) fail("HASH_LOCKED lost at an AXI4-Lite reset");
+    reg_write(REG_BASE_LO, 32'h5);
+    wait_cycles(300);
+    drain("reset_axil");
+  endtask
+
+  // main serial
+  initial begin
+    longint seed;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) model.random_state = model.random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    u_axil.random_state = model.random_state ^ 64'h1234_5678_9ABC_DEF0;
+    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+
+    // both resets from the start, longer than their minimum
+    #(0.15 * period_ns);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    #(24 * period_ns);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    board.core_reset_rise();
+    core_reset_seen = 1;
+    u_axil.period_checks_on = 1;
+    wait_cycles(4);
+    checks_on = 1;
+    u_axil.checks_on = 1;
+
+    ->run_start;
+  end
+
+  // one process per run keeps each run's sequence a separate routine
+  event run_start;
+  bit known_run = 0;
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      known_run = 1;
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "sequential") begin
+      known_run = 1;
+      test_sequential();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "random") begin
+      known_run = 1;
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "stall") begin
+      known_run = 1;
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "flush") begin
+      known_run = 1;
+      test_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "neighbour") begin
+      known_run = 1;
+      test_neighbour();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "commits") begin
+      known_run = 1;
+      test_commits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "pool") begin
+      known_run = 1;
+      test_pool();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "registers") begin
+      known_run = 1;
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "reset_core") begin
+      known_run = 1;
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "reset_axil") begin
+      known_run = 1;
+      test_reset_axil();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    #(period_ns);
+    if (!known_run) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+endmodule
