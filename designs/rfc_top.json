@@ -62,7 +62,7 @@
     {"name": "rfc_lane"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rfc_top.sdc"]},
+  "flow": {"config": "flow/rfc_top/level.mk", "sdc": ["constraints/rfc_top.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
