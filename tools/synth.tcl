@@ -58,7 +58,7 @@ foreach module $synth_keep_modules {
 set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits [setting SYNTH_CLOCK_GATE_BITS 8]
 
 # constraints
-# The budgets count from the mean clock arrival by the sign-off's helper, which lies outside the
+# The budgets count from the mean clock arrival by the sign-off's procedures, which lie outside the
 # constraints folder, so the SDC may read there too.
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
