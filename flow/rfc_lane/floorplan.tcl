@@ -62,6 +62,18 @@ proc put_macro { inst x y orientation } {
   set x [expr { $x + $::margin_left }]
   set y [expr { $y + $::margin_bottom }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  # A pin column that lies exactly on an M5 track puts every access via on one track, which the
+  # router could not clear at the leaf-state macro (337 violations); a quarter pitch off it routes.
+  set box [$inst getBBox]
+  set half_pin [um 0.012]
+  set pitch [um 0.048]
+  set pin_x [expr { $orientation eq "MY" ? [$box xMax] - $half_pin : [$box xMin] + $half_pin }]
+  set offset [expr { ($pin_x - [um 0.012]) % $pitch }]
+  if { $offset < $pitch / 8 || $offset > $pitch - $pitch / 8 } {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr { [$box xMin] + $pitch / 4 }] [$box yMin]
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -78,7 +90,7 @@ if { [llength $stages] != 6 || [llength $queues] != 2 || [llength $leaves] != 2 
 lassign [lef_size [lindex $stages 0]] stage_width stage_height
 set pair_width [expr { 2 * $stage_width + $macro_channel }]
 set pair_gap [expr { ($core_width - 3 * $pair_width) / 2.0 }]
-set stage_y [expr { $core_height - $stage_height }]
+set stage_y [expr { $row_height * floor(($core_height - $stage_height) / $row_height) }]
 for { set pair 0 } { $pair < 3 } { incr pair } {
   set x [expr { $pair * ($pair_width + $pair_gap) }]
   put_macro [lindex $stages [expr { 2 * $pair }]] $x $stage_y MY

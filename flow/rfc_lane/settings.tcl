@@ -53,11 +53,18 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 
 # grt
-set route_adjustment 0.25
+# Cells reach their pins on M2 and M3, so these lose more tracks to access than M5 and M6,
+# which cross the macros and carry the long wires.
+set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15}
 
 # route
 set route_iterations 64
 
 # final
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each Vt has its own implant, so each gets fillers of its own.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -148,15 +148,19 @@ proc report_stage { name { parasitics placement } } {
   set hold_slow [worst_slack -min -corner slow]
   set area 0.0
   set cells 0
+  set slvt 0
   set macros 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set size [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
     if { [$master isBlock] } {
       set macros [expr { $macros + $size }]
-    } elseif { [$master getType] eq "CORE" } {
+    } elseif { [$master getType] eq "CORE" && ![string match {DECAP*} [$master getName]] } {
       set area [expr { $area + $size }]
       incr cells
+      if { [string match *_SL [$master getName]] } {
+        incr slvt
+      }
     }
   }
   set core [[ord::get_db_block] getCoreArea]
@@ -174,9 +178,11 @@ proc report_stage { name { parasitics placement } } {
   puts $out "macro_area_um2 [format %.1f $macros]"
   puts $out "core_area_um2 [format %.1f $core_area]"
   puts $out "utilization_pct [format %.1f $utilization]"
+  puts $out "slvt_pct [format %.1f [expr { 100.0 * $slvt / max(1, $cells) }]]"
   close $out
   puts "stage $name: setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns (fast) $hold_slow (slow),\
-    $cells cells, [format %.0f $area] um2, utilization [format %.1f $utilization]%"
+    $cells cells, [format %.0f $area] um2, utilization [format %.1f $utilization]%,\
+    SLVT [format %.1f [expr { 100.0 * $slvt / max(1, $cells) }]]%"
 
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $file

@@ -5,15 +5,19 @@ open_stage 4_cts 1
 
 run_hook pre_global_route
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach { layer adjustment } $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt_routed global_routing
 
 # Repairs move and add cells, whose nets are then routed again.
+# The few ends that miss on routed wires are mended cell by cell: a repair of all sizes at once
+# turned 7,900 cells into SLVT for 32 ends and broke the Vt mix.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Hold a placed lane DEF to its floorplan and scan targets (a macro turned to MX fails it, see runs/)."""
+
+import argparse
+import gzip
+import os
+import re
+import sys
+from collections import Counter
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+# targets of the lane floorplan
+UTILIZATION = (0.60, 0.73)
+MACRO_ORIENTATIONS = {"N", "FN"}
+PIN_LAYERS = {"M5"}
+TOP_LAYER = 6
+MACRO_HALO_UM = 2.0
+SCAN_CHAINS = 2
+CHAIN_SPREAD = 1
+
+
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt", encoding="utf-8", errors="replace") as handle:
+        return handle.read()
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = read_text(path)
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def parse_def(path):
+    text = read_text(path)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+
+    rows = [(float(x) / units, float(y) / units, int(nx), float(sx) / units)
+            for x, y, nx, sx in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)]
+
+    components = {}
+    for name, master, status, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)\s*(?:\+ SOURCE \w+\s*)?\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\w+)",
+            section(text, "COMPONENTS"), re.M):
+        components[name] = (master, status, float(x) / units, float(y) / units, orient)
+
+    pins = {}
+    for block in section(text, "PINS").split(";\n"):
+        name = re.search(r"- (\S+)", block)
+        if not name:
+            continue
+        use = re.search(r"\+ USE (\w+)", block)
+        layer = re.search(r"\+ LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
+        pins[name.group(1)] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "place": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+        }
+
+    nets = {}
+    for block in re.split(r";\s*\n", section(text, "NETS")):
+        name = re.search(r"^\s*- (\S+)", block)
+        if name:
+            nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
+    layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section(text, "NETS")))
+    supply_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section(text, "SPECIALNETS")))
+    return die, rows, components, pins, nets, layers, supply_layers
+
+
+def check(def_path, lef_paths):
+    failures = []
+    die, rows, components, pins, nets, layers, supply_layers = parse_def(def_path)
+    sizes = lef_sizes(lef_paths)
+
+    # utilization over the core (the rows' extent)
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    macros = {}
+    for name, (master, _, x, y, orient) in components.items():
+        if master not in sizes:
+            failures.append(f"no LEF size for {master}")
+            continue
+        width, height, kind = sizes[master]
+        if kind == "BLOCK":
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros[name] = (master, x, y, x + width, y + height, orient)
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        used += width * height
+    utilization = used / core_area
+    print(f"utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
+    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+        failures.append(f"utilization {100 * utilization:.1f}% outside {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}")
+
+    # macro orientations and keep-outs
+    for name, (master, x0, y0, x1, y1, orient) in sorted(macros.items()):
+        if orient not in MACRO_ORIENTATIONS:
+            failures.append(f"macro {name} ({master}) is {orient}, not R0 or MY")
+        if x0 < core[0] - 1e-3 or y0 < core[1] - 1e-3 or x1 > core[2] + 1e-3 or y1 > core[3] + 1e-3:
+            failures.append(f"macro {name} leaves the core")
+    print(f"macros {len(macros)}, orientations {dict(Counter(m[5] for m in macros.values()))}")
+    intruders = 0
+    for name, (master, _, x, y, _) in components.items():
+        width, height, kind = sizes.get(master, (0, 0, ""))
+        if kind == "BLOCK" or not kind.startswith("CORE") or master.startswith("TAPCELL"):
+            continue
+        for mname, (_, x0, y0, x1, y1, _) in macros.items():
+            if (x < x1 + MACRO_HALO_UM - 1e-3 and x + width > x0 - MACRO_HALO_UM + 1e-3
+                    and y < y1 + MACRO_HALO_UM - 1e-3 and y + height > y0 - MACRO_HALO_UM + 1e-3):
+                intruders += 1
+                if intruders <= 5:
+                    failures.append(f"cell {name} lies within {MACRO_HALO_UM} um of macro {mname}")
+    if intruders > 5:
+        failures.append(f"{intruders} cells in macro halos in all")
+
+    # pins: every signal pin on the south edge, on a vertical layer
+    signal_pins = {n: p for n, p in pins.items() if p["use"] not in ("POWER", "GROUND")}
+    sides = Counter()
+    for name, pin in signal_pins.items():
+        if pin["place"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["place"]
+        side = "south" if abs(y - die[1]) < 0.2 else "north" if abs(y - die[3]) < 0.2 else \
+            "west" if abs(x - die[0]) < 0.2 else "east" if abs(x - die[2]) < 0.2 else "inside"
+        sides[side] += 1
+        if side != "south":
+            failures.append(f"pin {name} is on the {side} edge")
+        if pin["layer"] not in PIN_LAYERS:
+            failures.append(f"pin {name} is on {pin['layer']}")
+    print(f"signal pins {len(signal_pins)}: {dict(sides)}")
+
+    # routing layers
+    top = max([int(layer[1:]) for layer in layers | supply_layers] or [0])
+    print(f"layers in use: signal {sorted(layers) or 'none yet'}, supply {sorted(supply_layers)}")
+    if top > TOP_LAYER:
+        failures.append(f"wires on M{top}, above M{TOP_LAYER}")
+
+    # scan chains: scan_in[c] through the SI pins of scan flops to scan_out[c]
+    flops = {n for n, c in components.items() if c[0].startswith("SDF")}
+    pins_of = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            pins_of.setdefault(inst, {})[pin] = net
+
+    def port_net(name):
+        return next((net for net, terms in nets.items() if ("PIN", name) in terms), None)
+
+    def past_buffers(net):
+        """The nets that a net reaches through buffers and inverters alone, itself first."""
+        reached = [net]
+        for current in reached:
+            for inst, pin in nets.get(current, []):
+                if pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "HB", "INV")):
+                    output = pins_of[inst].get("Y")
+                    if output is not None and output not in reached:
+                        reached.append(output)
+        return reached
+
+    lengths = []
+    seen = set()
+    for chain in range(SCAN_CHAINS):
+        net, length = port_net(f"scan_in[{chain}]"), 0
+        while net is not None:
+            step = [inst for reached in past_buffers(net) for inst, pin in nets.get(reached, [])
+                    if pin == "SI" and inst in flops]
+            if len(step) != 1 or step[0] in seen:
+                break
+            seen.add(step[0])
+            length += 1
+            net = pins_of[step[0]].get("QN")
+        end_port = ("PIN", f"scan_out[{chain}]")
+        ends = net is not None and any(end_port in nets.get(reached, []) for reached in past_buffers(net))
+        if not ends:
+            failures.append(f"chain {chain} does not reach scan_out[{chain}] ({length} flops)")
+        lengths.append(length)
+    print(f"scan chains {len(lengths)}: {lengths} flops of {len(flops)}")
+    if len(flops) != sum(lengths):
+        failures.append(f"{len(flops) - sum(lengths)} scan flops are in no chain")
+    if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD:
+        failures.append(f"chain lengths {lengths} differ by more than {CHAIN_SPREAD}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed (or later) DEF of the lane")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files (macros)")
+    args = parser.parse_args()
+    lefs = [os.path.join(KIT, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    lefs += [os.path.join(KIT, "lef", f"{name}.lef") for name in
+             ("fakeram7_128x64", "fakeregfile_128x64", "fakeram_256x128", "fakeram7_64x256")]
+    failures = check(args.def_file, lefs + args.lef)
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("floorplan check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
