@@ -6,8 +6,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 680 [get_ports clk]
 
 # AXI4-Lite clock
-# The divider's gate is the ICGx1 that feeds axil_clk_out. It is found by its master because sign-off reads
-# the layout flat, and the egress merges hold clock gates of the same master.
+# The divider's gate is the clock gate that feeds axil_clk_out. It is found by its master because sign-off
+# reads the layout flat, and any size or Vt of ICGx is taken because repair may swap it. The egress merges
+# hold clock gates of the same master, which lie outside this fan-in.
 if {[info commands all_fanin] ne ""} {
   set clock_out_fanin [all_fanin -to [get_ports axil_clk_out] -flat -only_cells]
 } else {
@@ -15,7 +16,7 @@ if {[info commands all_fanin] ne ""} {
 }
 set divider_gate {}
 foreach cell $clock_out_fanin {
-  if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} {
+  if {[string match "ICGx*_ASAP7_75t_*" [get_property $cell ref_name]]} {
     lappend divider_gate $cell
   }
 }

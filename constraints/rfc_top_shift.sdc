@@ -14,7 +14,7 @@ if {[info commands all_fanin] ne ""} {
 }
 set divider_gate {}
 foreach cell $clock_out_fanin {
-  if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} {
+  if {[string match "ICGx*_ASAP7_75t_*" [get_property $cell ref_name]]} {
     lappend divider_gate $cell
   }
 }
