@@ -45,6 +45,8 @@ module rfc_tb_axil_master
   longint accept_tick [int];
   longint response_tick [int];
   longint busy_since [int];
+  longint accept_cycle [int];
+  longint response_cycle [int];
   int next_id = 1;
   longint tick = 0;
   int timeout_ticks = 4000;
@@ -281,11 +283,13 @@ module rfc_tb_axil_master
     if (write_busy && address_sent && data_sent) begin
       writes_open.push_back(write_current.id);
       accept_tick[write_current.id] = tick;
+      accept_cycle[write_current.id] = cycle;
       write_busy = 0;
     end
     if (ar_fire) begin
       reads_open.push_back(read_current.id);
       accept_tick[read_current.id] = tick;
+      accept_cycle[read_current.id] = cycle;
       read_busy = 0;
     end
     if (b_fire) begin
@@ -297,6 +301,7 @@ module rfc_tb_axil_master
         done[id] = 1;
         result_resp[id] = bresp_q;
         response_tick[id] = tick;
+        response_cycle[id] = cycle;
       end
     end
     if (r_fire) begin
@@ -309,6 +314,7 @@ module rfc_tb_axil_master
         result_resp[id] = rresp_q;
         result_data[id] = rdata_q;
         response_tick[id] = tick;
+        response_cycle[id] = cycle;
       end
     end
 

@@ -23,7 +23,15 @@ package rfc_tb_scoreboard_pkg;
     int segment;
     longint cycle;
     logic [3:0][63:0] keys;
+    logic [3:0][47:0] serials;
   } line_record_t;
+
+  typedef struct packed {
+    int era;
+    longint accept_cycle;
+    longint response_cycle;
+    int value;
+  } epoch_read_t;
 
   typedef struct packed {
     int era;
@@ -44,6 +52,7 @@ package rfc_tb_scoreboard_pkg;
     int era_segments [$];
     int era_epoch_final [$];
     split_expectation_t expectations [$];
+    epoch_read_t epoch_reads [$];
     int era;
     bit core_reset_active;
     bit verbose;
@@ -173,6 +182,7 @@ package rfc_tb_scoreboard_pkg;
       record.lane = int'(data[534:532]);
       record.cycle = cycle;
       record.keys = '0;
+      record.serials = '0;
       record.era = era;
       record.segment = 0;
       if (data[535]) fail($sformatf("egress %0d: reserved tag bit set", port));
@@ -194,6 +204,7 @@ package rfc_tb_scoreboard_pkg;
         tuple = data[128 * slot +: 128];
         payload = tuple[127:64];
         record.keys[slot] = tuple[63:0];
+        record.serials[slot] = tuple[111:64];
         if ($isunknown(tuple)) begin
           fail($sformatf("egress %0d: unknown bits in tuple %0d of a line of lane %0d leaf %0d",
                          port, slot, record.lane, record.leaf));
@@ -288,6 +299,87 @@ package rfc_tb_scoreboard_pkg;
           end
         end
       end
+    endfunction
+
+    // an EPOCH read bounds the epoch of tuples accepted well before or after it
+    function void epoch_read(longint accept_cycle, longint response_cycle, int value);
+      epoch_read_t read_record;
+      read_record.era = era;
+      read_record.accept_cycle = accept_cycle;
+      read_record.response_cycle = response_cycle;
+      read_record.value = value;
+      epoch_reads.push_back(read_record);
+    endfunction
+
+    // The tag carries the epoch of the newest tuple, which EPOCH reads before and after its beat bound.
+    // The margin covers the path from the commit beat to the register.
+    function void check_tag_epochs(int era_index, ref int line_index [$]);
+      localparam longint MARGIN = 16;
+      epoch_read_t reads [$];
+      line_record_t record;
+      longint accepted;
+      int low;
+      int high;
+      int first;
+      int last;
+      int middle;
+      foreach (epoch_reads[i]) if (epoch_reads[i].era == era_index) reads.push_back(epoch_reads[i]);
+      if (reads.size() == 0) return;
+      foreach (line_index[i]) begin
+        record = lines[line_index[i]];
+        accepted = tuples[record.lane][record.serials[record.count - 1]].accept_cycle;
+
+        // newest read answered well before the beat
+        low = -1;
+        first = 0;
+        last = reads.size() - 1;
+        while (first <= last) begin
+          middle = (first + last) / 2;
+          if (reads[middle].response_cycle < accepted - MARGIN) begin
+            low = reads[middle].value;
+            first = middle + 1;
+          end else begin
+            last = middle - 1;
+          end
+        end
+
+        // oldest read accepted well after the beat
+        high = -1;
+        first = 0;
+        last = reads.size() - 1;
+        while (first <= last) begin
+          middle = (first + last) / 2;
+          if (reads[middle].accept_cycle > accepted + MARGIN) begin
+            high = reads[middle].value;
+            last = middle - 1;
+          end else begin
+            first = middle + 1;
+          end
+        end
+
+        if (low >= 0 && record.epoch < low) begin
+          fail($sformatf("era %0d: lane %0d leaf %0d line tagged epoch %0d, its newest tuple came after EPOCH read %0d (cycle %0d)",
+                         era_index, record.lane, record.leaf, record.epoch, low, record.cycle));
+        end
+        if (high >= 0 && record.epoch > high) begin
+          fail($sformatf("era %0d: lane %0d leaf %0d line tagged epoch %0d, its newest tuple came before EPOCH read %0d (cycle %0d)",
+                         era_index, record.lane, record.leaf, record.epoch, high, record.cycle));
+        end
+      end
+    endfunction
+
+    // last cycle in which a line of tuples accepted before the current flush segment left
+    function longint last_line_before_segment();
+      longint last;
+      last = 0;
+      for (int i = lines.size() - 1; i >= 0; i--) begin
+        if (lines[i].era != era) break;
+        if (lines[i].segment < era_segments[era]) begin
+          last = lines[i].cycle;
+          break;
+        end
+      end
+      return last;
     endfunction
 
     function void expect_split(int era_index, int leaf, int epoch_low, int epoch_high, int seed, int level);
@@ -651,6 +743,7 @@ package rfc_tb_scoreboard_pkg;
       open_before = open_commits_total;
       reconstruct(era_index, line_index, by_leaf, partition_ambiguous, ambiguous_epoch);
       check_routes(era_index, line_index, partition_ambiguous, ambiguous_epoch);
+      check_tag_epochs(era_index, line_index);
       check_line_lengths(era_index, line_index);
       check_expectations(era_index);
       known = 0;

@@ -229,10 +229,19 @@ module rfc_top_tb;
   endtask
 
   task automatic read_epoch(output int epoch);
+    int id;
+    int era_before;
     logic [31:0] data;
-    reg_read(REG_EPOCH, data);
+    era_before = board.era;
+    id = u_axil.post_read(REG_EPOCH);
+    u_axil.wait_done(id);
+    data = u_axil.result_data[id];
+    model.check_read(REG_EPOCH, data, u_axil.result_resp[id]);
     epoch = int'(data[8:0]);
     if (data[31:9] !== 0) fail($sformatf("EPOCH reads %h, bits above 8 set", data));
+    if (board.era == era_before && !board.core_reset_active && !u_axil.abandoned.exists(id) && rst_n) begin
+      board.epoch_read(u_axil.accept_cycle[id], u_axil.response_cycle[id], epoch);
+    end
   endtask
 
   task automatic read_status(output logic [31:0] data);
@@ -321,12 +330,19 @@ module rfc_top_tb;
     flush_armed = 1;
   endtask
 
+  // FLUSH_DONE is polled back to back, so a line of the flush that leaves after the read that saw it
+  // set shows a done flag raised too early
   task automatic wait_flush_done(string where, int limit = 40000);
+    int id;
     logic [31:0] status;
     longint start;
+    longint last_line;
     start = cycle;
     forever begin
-      read_status(status);
+      id = u_axil.post_read(REG_STATUS);
+      u_axil.wait_done(id);
+      status = u_axil.result_data[id];
+      model.check_read(REG_STATUS, status, u_axil.result_resp[id]);
       if (status[STATUS_FLUSH_DONE]) break;
       if (!status[STATUS_FLUSH_BUSY] && cycle - start > 2000) begin
         fail($sformatf("%s: flush neither busy nor done", where));
@@ -336,13 +352,17 @@ module rfc_top_tb;
         fail($sformatf("%s: flush not done after %0d cycles", where, limit));
         return;
       end
-      wait_cycles(40);
     end
     if (status[STATUS_FLUSH_BUSY]) fail($sformatf("%s: FLUSH_DONE and FLUSH_BUSY both set", where));
     if (!flush_boundary_done) begin
       fail($sformatf("%s: flush done without holding ingress for 512 beats", where));
       flush_armed = 0;
       board.flush_boundary();
+    end
+    last_line = board.last_line_before_segment();
+    if (last_line > u_axil.accept_cycle[id] + 4) begin
+      fail($sformatf("%s: FLUSH_DONE read as set in cycle %0d, a line of the flush left in cycle %0d",
+                     where, u_axil.accept_cycle[id], last_line));
     end
     board.check_drained(where, 1);
   endtask
@@ -1141,7 +1161,7 @@ module rfc_top_tb;
     int id;
     logic [31:0] data;
     watchdog_cycles = 80000;
-    bring_up(6);
+    bring_up(24);
     key_mode = KEYS_RANDOM;
     valid_pct = 100;
     ready_pct[0] = 80;
@@ -1156,7 +1176,7 @@ module rfc_top_tb;
         core_reset(round == 3 ? 20 : 8, round % 2 == 0 ? 0.15 : 0.65);
       join
       if (u_axil.abandoned.exists(id)) fail("core reset: the open read got no response");
-      bring_up(6);
+      bring_up(24);
       reg_expect(REG_THRESHOLD);
       wait_cycles(400);
     end
@@ -1175,7 +1195,7 @@ module rfc_top_tb;
         fail($sformatf("THRESHOLD %h after a core reset %0d cycles behind its write", value, offset));
       end
       model.threshold = value[15:0];
-      bring_up(6);
+      bring_up(24);
       wait_cycles(250);
     end
 
@@ -1192,20 +1212,20 @@ module rfc_top_tb;
       if (u_axil.abandoned.exists(first_id) || u_axil.abandoned.exists(id)) fail("core reset: a held write lost its response");
       model.threshold = 16'(16'h0301 + offset);
       reg_expect(REG_THRESHOLD);
-      bring_up(6);
+      bring_up(24);
       wait_cycles(250);
     end
 
     // reads and responses held by the master across the reset
     for (int offset = 0; offset < 8; offset++) begin
       u_axil.hold_responses = 6;
-      id = u_axil.post_read(REG_ID);
+      id = u_axil.post_read(REG_STATUS);
       while (!u_axil.accept_tick.exists(id) && !u_axil.done.exists(id)) @(posedge clk);
       wait_cycles(offset);
       core_reset(8, 0.65);
       u_axil.wait_done(id);
       if (u_axil.abandoned.exists(id)) fail($sformatf("core reset %0d cycles after a read: no R response", offset));
-      bring_up(6);
+      bring_up(24);
       wait_cycles(250);
     end
 
@@ -1227,7 +1247,7 @@ module rfc_top_tb;
         fail($sformatf("THRESHOLD %h after a write across a core reset", value));
       end
       model.threshold = value[15:0];
-      bring_up(6);
+      bring_up(24);
       wait_cycles(250);
     end
 
@@ -1236,7 +1256,7 @@ module rfc_top_tb;
       id = u_axil.post_read(REG_STATUS);
       both_reset(8, round == 0 ? 0.15 : 0.65);
       u_axil.wait_done(id);
-      bring_up(6);
+      bring_up(24);
       reg_expect(REG_THRESHOLD);
       wait_cycles(400);
     end
