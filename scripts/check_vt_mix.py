@@ -11,7 +11,7 @@ from collections import Counter
 # the specification's Vt mix: SLVT at most 28% of cells
 SLVT_LIMIT = 0.28
 
-# newest first
+# A later stage may be left over from an earlier run, so the newest file is taken.
 STAGE_FILES = ["6_final.def", "5_2_route.def", "3_place.def", "2_floorplan.def", "1_synth.v"]
 
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
@@ -79,7 +79,7 @@ def main():
         if not found:
             print(f"vt mix {args.level}: FAIL, no layout or netlist in {args.build}/{args.level}")
             return 1
-        path = found[0]
+        path = max(found, key=os.path.getmtime)
 
     is_def = path.endswith(".def") or path.endswith(".def.gz")
     masters = def_masters(path) if is_def else verilog_masters(path, args.level)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a flat netlist with output ports turned into inner wires."""
+"""Copy of a flat netlist with output ports turned into inner wires (make equiv-LEVEL)."""
 
 import argparse
 import re

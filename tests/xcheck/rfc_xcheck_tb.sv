@@ -1,4 +1,4 @@
-// Four-state check that no control output of rfc_top is unknown once reset has acted
+// Four-state check that no control output of rfc_top is unknown once reset has acted (make xcheck)
 
 module rfc_xcheck_tb;
 
