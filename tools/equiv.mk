@@ -15,10 +15,9 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# $(1) level, $(2) netlist written from the level's newest stored layout
-check_netlist = db=; for stage in $(CHECK_STAGES); do \
-	  if [ -f $(BUILD)/$(1)/$$stage.odb ]; then db=$(BUILD)/$(1)/$$stage.odb; break; fi; \
-	done; \
+# $(1) level, $(2) netlist written from the level's most recently stored layout. A later stage may be
+# left over from an earlier run, so the age of the file decides, not the stage.
+check_netlist = db=$$(ls -1t $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage).odb) 2>/dev/null | head -1); \
 	test -n "$$db" || { echo "$(1): no layout in $(BUILD)/$(1)"; exit 1; }; \
 	echo "$(1): netlist of $$db"; \
 	NETLIST_DB=$$db NETLIST_OUT=$(2) $(PNR) -exit -no_init -no_splash -threads $(CHECK_THREADS) \
