@@ -462,9 +462,9 @@ module rfc_top_tb;
       low_after_accept = -1;
     end
 
-    // egress lines taken at the edge just passed
+    // egress lines taken at the edge just passed, once the first reset has acted
     for (int port = 0; port < 2; port++) begin
-      if (eg_valid_q[port] === 1'b1 && eg_ready_q[port]) board.line(port, eg_data_q[port]);
+      if (checks_on && eg_valid_q[port] === 1'b1 && eg_ready_q[port]) board.line(port, eg_data_q[port]);
     end
 
     // reset windows
@@ -569,8 +569,8 @@ module rfc_top_tb;
     end
 
     // egress readies for the next edge
-    eg0_ready = model.percent(ready_pct[0]);
-    eg1_ready = model.percent(ready_pct[1]);
+    eg0_ready = checks_on && model.percent(ready_pct[0]);
+    eg1_ready = checks_on && model.percent(ready_pct[1]);
     eg_ready_q[0] = eg0_ready;
     eg_ready_q[1] = eg1_ready;
     eg_valid_q[0] = eg_valid_now[0];
