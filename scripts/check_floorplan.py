@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed lane DEF to its floorplan and scan targets (a macro turned to MX fails it, see runs/)."""
+"""Hold a placed level to its floorplan and scan targets (a lane macro turned to MX fails it: runs/rfc_lane_01_floorplan.rst)."""
 
 import argparse
 import gzip
@@ -10,14 +10,31 @@ from collections import Counter
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# targets of the lane floorplan
-UTILIZATION = (0.60, 0.73)
-MACRO_ORIENTATIONS = {"N", "FN"}
-PIN_LAYERS = {"M5"}
-TOP_LAYER = 6
-MACRO_HALO_UM = 2.0
-SCAN_CHAINS = 2
-CHAIN_SPREAD = 1
+# floorplan and scan targets by level
+TARGETS = {
+    "rfc_lane": {
+        "utilization": (0.60, 0.73),
+        "orientations": {"N", "FN"},
+        "pin_sides": {"south"},
+        "pin_layers": {"M5"},
+        "top_layer": 6,
+        "top_supply_layer": 6,
+        "halo_um": 2.0,
+        "chains": 2,
+        "spread": 1,
+    },
+    "rfc_top": {
+        "utilization": None,
+        "orientations": {"N", "FS"},
+        "pin_sides": {"west", "south"},
+        "pin_layers": None,
+        "top_layer": 7,
+        "top_supply_layer": 9,
+        "halo_um": 0.0,
+        "chains": 16,
+        "spread": None,
+    },
+}
 
 
 def read_text(path):
@@ -81,7 +98,7 @@ def parse_def(path):
     return die, rows, components, pins, nets, layers, supply_layers
 
 
-def check(def_path, lef_paths):
+def check(def_path, lef_paths, target):
     failures = []
     die, rows, components, pins, nets, layers, supply_layers = parse_def(def_path)
     sizes = lef_sizes(lef_paths)
@@ -106,31 +123,33 @@ def check(def_path, lef_paths):
         used += width * height
     utilization = used / core_area
     print(f"utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        failures.append(f"utilization {100 * utilization:.1f}% outside {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}")
+    window = target["utilization"]
+    if window and not window[0] <= utilization <= window[1]:
+        failures.append(f"utilization {100 * utilization:.1f}% outside {window[0]:.0%} to {window[1]:.0%}")
 
     # macro orientations and keep-outs
     for name, (master, x0, y0, x1, y1, orient) in sorted(macros.items()):
-        if orient not in MACRO_ORIENTATIONS:
-            failures.append(f"macro {name} ({master}) is {orient}, not R0 or MY")
+        if orient not in target["orientations"]:
+            failures.append(f"macro {name} ({master}) is {orient}, not one of {sorted(target['orientations'])}")
         if x0 < core[0] - 1e-3 or y0 < core[1] - 1e-3 or x1 > core[2] + 1e-3 or y1 > core[3] + 1e-3:
             failures.append(f"macro {name} leaves the core")
     print(f"macros {len(macros)}, orientations {dict(Counter(m[5] for m in macros.values()))}")
     intruders = 0
+    halo = target["halo_um"]
     for name, (master, _, x, y, _) in components.items():
         width, height, kind = sizes.get(master, (0, 0, ""))
         if kind == "BLOCK" or not kind.startswith("CORE") or master.startswith("TAPCELL"):
             continue
         for mname, (_, x0, y0, x1, y1, _) in macros.items():
-            if (x < x1 + MACRO_HALO_UM - 1e-3 and x + width > x0 - MACRO_HALO_UM + 1e-3
-                    and y < y1 + MACRO_HALO_UM - 1e-3 and y + height > y0 - MACRO_HALO_UM + 1e-3):
+            if (x < x1 + halo - 1e-3 and x + width > x0 - halo + 1e-3
+                    and y < y1 + halo - 1e-3 and y + height > y0 - halo + 1e-3):
                 intruders += 1
                 if intruders <= 5:
-                    failures.append(f"cell {name} lies within {MACRO_HALO_UM} um of macro {mname}")
+                    failures.append(f"cell {name} lies within {halo} um of macro {mname}")
     if intruders > 5:
         failures.append(f"{intruders} cells in macro halos in all")
 
-    # pins: every signal pin on the south edge, on a vertical layer
+    # pins on their edges and layers
     signal_pins = {n: p for n, p in pins.items() if p["use"] not in ("POWER", "GROUND")}
     sides = Counter()
     for name, pin in signal_pins.items():
@@ -141,17 +160,20 @@ def check(def_path, lef_paths):
         side = "south" if abs(y - die[1]) < 0.2 else "north" if abs(y - die[3]) < 0.2 else \
             "west" if abs(x - die[0]) < 0.2 else "east" if abs(x - die[2]) < 0.2 else "inside"
         sides[side] += 1
-        if side != "south":
+        if side not in target["pin_sides"]:
             failures.append(f"pin {name} is on the {side} edge")
-        if pin["layer"] not in PIN_LAYERS:
+        if target["pin_layers"] and pin["layer"] not in target["pin_layers"]:
             failures.append(f"pin {name} is on {pin['layer']}")
     print(f"signal pins {len(signal_pins)}: {dict(sides)}")
 
     # routing layers
-    top = max([int(layer[1:]) for layer in layers | supply_layers] or [0])
     print(f"layers in use: signal {sorted(layers) or 'none yet'}, supply {sorted(supply_layers)}")
-    if top > TOP_LAYER:
-        failures.append(f"wires on M{top}, above M{TOP_LAYER}")
+    top = max([int(layer[1:]) for layer in layers] or [0])
+    if top > target["top_layer"]:
+        failures.append(f"signal wires on M{top}, above M{target['top_layer']}")
+    top = max([int(layer[1:]) for layer in supply_layers] or [0])
+    if top > target["top_supply_layer"]:
+        failures.append(f"supply wires on M{top}, above M{target['top_supply_layer']}")
 
     # scan chains: scan_in[c] through the SI pins of scan flops to scan_out[c]
     flops = {n for n, c in components.items() if c[0].startswith("SDF")}
@@ -176,7 +198,7 @@ def check(def_path, lef_paths):
 
     lengths = []
     seen = set()
-    for chain in range(SCAN_CHAINS):
+    for chain in range(target["chains"]):
         net, length = port_net(f"scan_in[{chain}]"), 0
         while net is not None:
             step = [inst for reached in past_buffers(net) for inst, pin in nets.get(reached, [])
@@ -194,20 +216,33 @@ def check(def_path, lef_paths):
     print(f"scan chains {len(lengths)}: {lengths} flops of {len(flops)}")
     if len(flops) != sum(lengths):
         failures.append(f"{len(flops) - sum(lengths)} scan flops are in no chain")
-    if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD:
-        failures.append(f"chain lengths {lengths} differ by more than {CHAIN_SPREAD}")
+    if target["spread"] is not None and lengths and max(lengths) - min(lengths) > target["spread"]:
+        failures.append(f"chain lengths {lengths} differ by more than {target['spread']}")
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="placed (or later) DEF of the lane")
-    parser.add_argument("--lef", action="append", default=[], help="further LEF files (macros)")
+    parser.add_argument("level", help="rfc_lane or rfc_top; the latest of its DEFs in build/ is read")
+    parser.add_argument("--def", dest="def_file", help="this DEF in place of the latest")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files (hardened blocks)")
     args = parser.parse_args()
+    target = TARGETS[args.level]
+    def_file = args.def_file
+    if def_file is None:
+        stages = ["6_final.def", "5_2_route.def", "3_place.def"]
+        found = [os.path.join("build", args.level, s) for s in stages if os.path.exists(os.path.join("build", args.level, s))]
+        if not found:
+            print(f"FAIL no placed DEF of {args.level} in build/")
+            return 1
+        def_file = max(found, key=os.path.getmtime)
+    if args.level == "rfc_top" and os.path.exists("build/rfc_lane/views/rfc_lane.lef"):
+        args.lef.append("build/rfc_lane/views/rfc_lane.lef")
+    print(f"{args.level}: {def_file}")
     lefs = [os.path.join(KIT, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(KIT, "lef", f"{name}.lef") for name in
              ("fakeram7_128x64", "fakeregfile_128x64", "fakeram_256x128", "fakeram7_64x256")]
-    failures = check(args.def_file, lefs + args.lef)
+    failures = check(def_file, lefs + args.lef, target)
     for failure in failures:
         print(f"FAIL {failure}")
     print("floorplan check " + ("failed" if failures else "passed"))

@@ -1,0 +1,37 @@
+rfc_lane run 05: the lane to GDS and its views
+=============================================
+
+With the fixes of runs 01 to 04 the lane ran from the trial synthesis to GDS and
+the views for the top. Synthesis gave 37,084 instances with 8,264 registers (8,500
+after the scan swap), 5,870 um2 of cells and 12,462 um2 of macros, and the
+floorplan made a core of 188.838 um by 154.170 um (die 189.27 um by 154.71 um).
+Two scan chains of 4,250 flops each run from ``scan_in`` to ``scan_out`` on the
+south edge, and ``scan_en`` reaches every scan flop and clock gate through a buffer
+tree.
+
+============= ========= ========= ========= ========== ======= ======== ======
+Stage         WNS SS    TNS SS    hold FF   overflow   DRC     cells    SLVT
+============= ========= ========= ========= ========== ======= ======== ======
+place         +23.4     0         -6.1                         41,140   10.1%
+cts           +14.2     0         +10.0                        44,420   14.8%
+grt           +17.2     0         +10.3     28                 45,835   14.7%
+route                                       28         0       45,835
+final         +16.3     0         +8.9                 0       45,835   14.7%
+============= ========= ========= ========= ========== ======= ======== ======
+
+Times are in ps at SS with the constraints' 5% derates and uncertainty, and hold at
+FF; final times use extracted wires. Cell area ended at 7,329 um2, a utilization of
+68.0% of the core. The sign-off command's slack and electrical checks, run on the
+final DEF, passed in both modes and every corner::
+
+    figures: period_ns=0.68 setup_slack_ns=0.022545 hold_slack_ns=0.008338
+
+Paths through the SRAMs rest on their typical-only views and are estimates.
+
+The global route still ends with 28 gcell edges one track over their adjusted
+capacity, on M6 where the staging channels cross the macros beside their pin
+edges, and on M2 and M4 in the band above the queue. The router reports free tracks
+at all of them and the detailed route is clean, but the global route is not yet
+free of overflow. The views were written one corner a session without the
+constraints' driving cells. Not run here: the whole sign-off (DRC, LVS, IR and the
+function checks) and the equivalence check of the routed netlist.

@@ -1,0 +1,17 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+rfc_lane_01a,rfc_lane,a32a9d0,grt,18.0,0.0,10.2,98,,7364,45356,queue flush east 15 um up; blocked 8.6 um gap under the staging row congests M6
+rfc_lane_01b,rfc_lane,6411e51,grt,23.8,0.0,10.2,108,,7341,45223,queue flush with the south edge; crowd moves to the pins under it
+rfc_lane_01c,rfc_lane,6411e51,grt,21.5,0.0,10.4,63,,7448,46311,queue midway at the east edge; only side gaps blocked
+rfc_lane_01d,rfc_lane,6411e51,grt,14.5,0.0,10.1,5,,7384,45727,queue channel under the gap between the second and third staging pairs
+rfc_lane_02a,rfc_lane,bd4a4c9,cts,-20.5,-117.7,9.1,,,7565,48707,macro clocks on the nearest register leaf: 6189 hold buffers
+rfc_lane_02b,rfc_lane,bd4a4c9,cts,-62.4,-3746.7,3.4,,,7612,49214,macro clocks on the launching registers' leaf through BUFx4: 6599 hold buffers
+rfc_lane_02c,rfc_lane,bd4a4c9,cts,14.9,0.0,9.7,,,7248,44277,macro clocks from the level above that leaf through BUFx12f: 2587 hold buffers
+rfc_lane_03a,rfc_lane,f5017a5,route,,,,5,337,7384,45727,leaf_1 pin column on an M5 track; router stops after 4 rounds
+rfc_lane_03b,rfc_lane,f5017a5,route,,,,5,0,7412,45831,pin columns moved a quarter pitch off the track
+rfc_lane_04a,rfc_lane,f5017a5,grt,21.1,0.0,10.2,5,,7412,45831,repair of all sizes at once: SLVT 30.8% of cells
+rfc_lane_04b,rfc_lane,e5dd0bf,grt,19.6,0.0,10.2,24,,7327,45806,repair a few cells at a time: SLVT 14.6%
+rfc_lane_05,rfc_lane,e5dd0bf,place,23.4,0.0,-6.1,,,6835,41140,full flow at route adjustments 0.45/0.35/0.25/0.15/0.15; SLVT 10.1%
+rfc_lane_05,rfc_lane,e5dd0bf,cts,14.2,0.0,10.0,,,7205,44420,tree latency 318 to 332 ps; SLVT 14.8%
+rfc_lane_05,rfc_lane,e5dd0bf,grt,17.2,0.0,10.3,28,,7329,45835,28 edges over adjusted capacity by one track each; SLVT 14.7%
+rfc_lane_05,rfc_lane,e5dd0bf,route,,,,28,0,7329,45835,detailed route clean
+rfc_lane_05,rfc_lane,e5dd0bf,final,16.3,0.0,8.9,,0,7329,45835,extracted; sign-off slack and electrical pass (setup +22.5 ps, hold +8.3 ps)
