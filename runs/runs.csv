@@ -10,8 +10,9 @@ rfc_lane_03a,rfc_lane,f5017a5,route,,,,5,337,7384,45727,leaf_1 pin column on an 
 rfc_lane_03b,rfc_lane,f5017a5,route,,,,5,0,7412,45831,pin columns moved a quarter pitch off the track
 rfc_lane_04a,rfc_lane,f5017a5,grt,21.1,0.0,10.2,5,,7412,45831,repair of all sizes at once: SLVT 30.8% of cells
 rfc_lane_04b,rfc_lane,e5dd0bf,grt,19.6,0.0,10.2,24,,7327,45806,repair a few cells at a time: SLVT 14.6%
-rfc_lane_05,rfc_lane,e5dd0bf,place,23.4,0.0,-6.1,,,6835,41140,full flow at route adjustments 0.45/0.35/0.25/0.15/0.15; SLVT 10.1%
+rfc_lane_05,rfc_lane,e5dd0bf,place,23.4,0.0,-6.1,,,6835,41140,full flow; SLVT 10.1%
 rfc_lane_05,rfc_lane,e5dd0bf,cts,14.2,0.0,10.0,,,7205,44420,tree latency 318 to 332 ps; SLVT 14.8%
-rfc_lane_05,rfc_lane,e5dd0bf,grt,17.2,0.0,10.3,28,,7329,45835,28 edges over adjusted capacity by one track each; SLVT 14.7%
-rfc_lane_05,rfc_lane,e5dd0bf,route,,,,28,0,7329,45835,detailed route clean
-rfc_lane_05,rfc_lane,e5dd0bf,final,16.3,0.0,8.9,,0,7329,45835,extracted; sign-off slack and electrical pass (setup +22.5 ps, hold +8.3 ps)
+rfc_lane_05,rfc_lane,e5dd0bf,grt,17.2,0.0,10.3,28,,7329,45835,route adjustments 0.45/0.35/0.25/0.15/0.15 on M2 to M6
+rfc_lane_06,rfc_lane,0648898,grt,19.6,0.0,10.2,24,,7327,45806,platform's 0.25 on M2 to M6; one track over at each edge; SLVT 14.6%
+rfc_lane_06,rfc_lane,0648898,route,,,,24,0,7327,45806,detailed route clean
+rfc_lane_06,rfc_lane,0648898,final,21.0,0.0,9.4,,0,7327,45806,extracted; views written

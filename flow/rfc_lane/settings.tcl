@@ -53,9 +53,7 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 
 # grt
-# Cells reach their pins on M2 and M3, so these lose more tracks to access than M5 and M6,
-# which cross the macros and carry the long wires.
-set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15}
+set route_adjustments {M2-M6 0.25}
 
 # route
 set route_iterations 64
