@@ -51,3 +51,6 @@ reason = "scan flops replace the registers and the chains are stitched in the la
 
 [power]
 workload = "test=workload"
+# activity over the workload's measured window, after the pipeline has filled
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -141,3 +141,6 @@ reason = "while shifting, the synchronizers' scan muxes take the chain, so the r
 
 [power]
 workload = "test=workload"
+# activity over the workload's measured window, after the pipeline has filled
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
