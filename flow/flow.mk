@@ -1,22 +1,28 @@
 # Layout flow: stage rules for every level
 #
 #   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL views-LEVEL
+#   make equiv-LEVEL      the routed netlist proved equal to the RTL, scan held off
 #   make images-LEVEL     pictures of the placed and routed level for doc/images
 #
 # A level has these files in flow/LEVEL/:
 #   level.mk        make variables: SOURCES_LEVEL (RTL, package first), SDC_FILES_LEVEL (the SDC and
 #                   every file that it reads), MACROS_LEVEL (kit macro names), and for hardened blocks
-#                   MACRO_LEFS_LEVEL, MACRO_GDS_LEVEL; GDS_ALLOW_EMPTY_LEVEL names cells without layout
+#                   MACRO_LEFS_LEVEL, MACRO_LIBS_LEVEL, MACRO_GDS_LEVEL; GDS_ALLOW_EMPTY_LEVEL names
+#                   cells without layout
 #   settings.tcl    Tcl variables in sections general, synthesis, floorplan, place, cts, grt, route,
 #                   final, views; a stage reruns when its section or general changes
 #   floorplan.tcl   outline, macros and pins, sourced by the floorplan stage
 #   pdn.tcl         power grid, sourced by the floorplan stage before pdngen
+# Settings the stages read beside the level's own: block_lefs, block_libs (a dict by corner)
+# for hardened blocks, place_options, scan_chain_start (port, or port_net where a chain
+# passes a block first) and scan_not_last (a pattern of flops no chain may end on).
 #
 # Hooks: flow/LEVEL/NAME.tcl, sourced at global scope where it exists:
 #   post_floorplan     after taps and grid, before the scan swap
 #   post_global_place  after the first global placement and scan stitching
 #   post_place         after setup repair of the placement
 #   pre_cts            with the macro clock pins off the clock net, before the tree
+#   post_cts_tree      with the macros back on the tree, before the constraints are read again
 #   post_cts           after hold repair behind the tree
 #   pre_global_route, post_global_route, pre_detail_route, post_route, pre_final
 #   views              at the end of each corner's views session
@@ -38,6 +44,12 @@ SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)))
 
 hook_files = $(wildcard $(foreach hook,$(2),flow/$(1)/$(hook).tcl))
+LATER_HOOKS = post_global_place post_place pre_cts post_cts_tree post_cts pre_global_route \
+  post_global_route pre_detail_route post_route pre_final views
+
+# the level's floorplan scripts: all but its settings and the hooks of later stages
+floorplan_files = $(filter-out flow/$(1)/settings.tcl $(foreach hook,$(LATER_HOOKS),flow/$(1)/$(hook).tcl), \
+  $(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)))
 
 # $(1) level, $(2) stamp, $(3) stage, $(4) outputs, $(5) inputs
 define pnr_stage
@@ -55,7 +67,8 @@ define pnr_stage
 endef
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) images-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) images-$(1) \
+  equiv-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -78,28 +91,29 @@ synth-$(1):
 
 floorplan-$(1): synth-$(1)
 	$(call pnr_stage,$(1),2,floorplan,2_floorplan.odb,flow/scripts/scan_swap.tcl \
-	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(call hook_files,$(1),post_floorplan) \
+	  $(call floorplan_files,$(1)) $(MACRO_LEFS_$(1)) \
 	  $(BUILD)/$(1)/1_synth.v $(SDC_FILES_$(1)))
 
 place-$(1): floorplan-$(1)
 	$(call pnr_stage,$(1),3,place,3_place.odb,flow/scripts/scan_stitch.tcl \
-	  $(call hook_files,$(1),post_global_place post_place) $(BUILD)/$(1)/2_floorplan.odb $(SDC_FILES_$(1)))
+	  $(call hook_files,$(1),post_global_place post_place) $(BUILD)/$(1)/2_floorplan.odb $(SDC_FILES_$(1)) \
+	  $(MACRO_LIBS_$(1)))
 
 cts-$(1): place-$(1)
-	$(call pnr_stage,$(1),4,cts,4_cts.odb,$(call hook_files,$(1),pre_cts post_cts) \
-	  $(BUILD)/$(1)/3_place.odb $(SDC_FILES_$(1)))
+	$(call pnr_stage,$(1),4,cts,4_cts.odb,$(call hook_files,$(1),pre_cts post_cts_tree post_cts) \
+	  $(BUILD)/$(1)/3_place.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
 grt-$(1): cts-$(1)
 	$(call pnr_stage,$(1),5_1,grt,5_1_grt.odb,$(call hook_files,$(1),pre_global_route post_global_route) \
-	  $(BUILD)/$(1)/4_cts.odb $(SDC_FILES_$(1)))
+	  $(BUILD)/$(1)/4_cts.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
 route-$(1): grt-$(1)
 	$(call pnr_stage,$(1),5_2,route,5_2_route.odb,$(call hook_files,$(1),pre_detail_route post_route) \
-	  $(BUILD)/$(1)/5_1_grt.odb $(SDC_FILES_$(1)))
+	  $(BUILD)/$(1)/5_1_grt.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
 final-$(1): route-$(1)
 	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
-	  $(BUILD)/$(1)/5_2_route.odb $(SDC_FILES_$(1)))
+	  $(BUILD)/$(1)/5_2_route.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py \
 	    $(BUILD)/$(1)/6_final.def; then \
 	  echo "gds-$(1): inputs unchanged"; \
@@ -130,6 +144,19 @@ views-$(1): final-$(1)
 	  fi; \
 	done
 	@cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).gds
+
+equiv-$(1): route-$(1)
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/8_equiv.hash $(BUILD)/$(1)/equiv/job.yaml -- tools/equiv_job.py \
+	    $(BUILD)/$(1)/5_2_route.v $(SOURCES_$(1)); then \
+	  echo "equiv-$(1): inputs unchanged"; \
+	else \
+	  echo "equiv-$(1): running, log in $(BUILD)/$(1)/logs/8_equiv.log"; \
+	  work=$$$$($(EQUIV_PREPARE) $(1) $(BUILD) $(BUILD)/$(1)/5_2_route.v "$(SOURCES_$(1))" "$(SYNTH_LIBS)" \
+	    "$(foreach macro,$(MACROS_$(1)),$(KIT)/lib/NLDM/$(macro).lib)" $(THREADS) | tail -1) \
+	    && (cd $$$$work && $(EQUIV_RUN)) > $(BUILD)/$(1)/logs/8_equiv.log 2>&1 \
+	    && $(STAGE_DONE) $(BUILD)/$(1)/8_equiv.hash \
+	    || { tail -20 $(BUILD)/$(1)/logs/8_equiv.log; exit 1; }; \
+	fi
 
 images-$(1):
 	@mkdir -p $(BUILD)/$(1)/images

@@ -39,6 +39,11 @@ proc make_kit_tracks {} {
 
 # level settings
 set macro_masters $::env(LEVEL_MACROS)
+set block_lefs {}
+set block_libs {}
+set place_options {}
+set scan_chain_start port
+set scan_not_last ""
 set hold_margin 0.0
 set setup_margin 0.0
 source flow/$level/settings.tcl
@@ -68,6 +73,9 @@ proc load_lefs {} {
   foreach lef [macro_lefs] {
     read_lef -library $lef
   }
+  foreach lef $::block_lefs {
+    read_lef -library $lef
+  }
 }
 
 # Setup is judged at the slow corner and hold at the fast one. The macros have a typical view only,
@@ -81,6 +89,11 @@ proc load_libraries { { corners { slow fast } } } {
     }
     foreach lib [macro_libs] {
       read_liberty -corner $corner $lib
+    }
+
+    # A hardened block's view may be missing early on: its pins are then untimed.
+    if { [dict exists $::block_libs $corner] && [file exists [dict get $::block_libs $corner]] } {
+      read_liberty -corner $corner [dict get $::block_libs $corner]
     }
   }
   set_dont_use $::dont_use_cells
@@ -180,9 +193,9 @@ proc report_stage { name { parasitics placement } } {
   puts $out "utilization_pct [format %.1f $utilization]"
   puts $out "slvt_pct [format %.1f [expr { 100.0 * $slvt / max(1, $cells) }]]"
   close $out
-  puts "stage $name: setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns (fast) $hold_slow (slow),\
-    $cells cells, [format %.0f $area] um2, utilization [format %.1f $utilization]%,\
-    SLVT [format %.1f [expr { 100.0 * $slvt / max(1, $cells) }]]%"
+  puts [format "stage %s: setup WNS %.1f TNS %.1f, hold WNS %.1f (fast) %.1f (slow), %d cells, %.0f um2,\
+    utilization %.1f%%, SLVT %.1f%%" $name $setup_wns $setup_tns $hold_wns $hold_slow $cells $area \
+    $utilization [expr { 100.0 * $slvt / max(1, $cells) }]]
 
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $file

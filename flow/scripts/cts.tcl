@@ -111,6 +111,15 @@ foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
+  set clock_pins {}
+  foreach pin $macro_clocks {
+    if { [$pin getInst] eq $inst } {
+      lappend clock_pins $pin
+    }
+  }
+  if { ![llength $clock_pins] } {
+    continue
+  }
   set votes {}
   foreach pin [$inst getITerms] {
     if { ![$pin isInputSignal] || [[$pin getMTerm] getName] in $macro_clock_pins } {
@@ -127,12 +136,6 @@ foreach inst [$block getInsts] {
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   set leaf_driver [[driver_of [$block findNet $best]] getInst]
   set source [[lindex [lmap input [$leaf_driver getITerms] { if { ![$input isInputSignal] } continue; set input }] 0] getNet]
-  set clock_pins {}
-  foreach pin $macro_clocks {
-    if { [$pin getInst] eq $inst } {
-      lappend clock_pins $pin
-    }
-  }
   lassign [[lindex $clock_pins 0] getAvgXY] found x y
   set name "macro_clock_buffer_$macro_buffers"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
@@ -150,6 +153,7 @@ foreach inst [$block getInsts] {
     ([dict get $votes $best] of [tcl::mathop::+ {*}[dict values $votes]] launching registers)"
 }
 detailed_placement
+run_hook post_cts_tree
 
 # port budgets now follow the tree
 load_constraints 1

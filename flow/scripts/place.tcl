@@ -11,7 +11,8 @@ if { $scan_chains > 0 } {
 run_hook post_global_place
 
 # timing-driven placement of the stitched netlist
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
+  {*}$place_options
 estimate_parasitics -placement
 
 # ports and design rules

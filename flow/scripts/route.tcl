@@ -11,3 +11,4 @@ check_antennas -report_file $reports/5_2_antenna.rpt
 
 run_hook post_route
 save_stage 5_2_route 1
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $build/5_2_route.v

@@ -84,7 +84,16 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
   set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
 
-  set previous [$scan_in getNet]
+  # A level whose chains pass a hardened block first starts each chain at the block's output on
+  # the scan_out port's net, and gives the port a net of its own.
+  if { $scan_chain_start eq "port_net" } {
+    set previous [$scan_out getNet]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $scan_out disconnect
+    $scan_out connect $port_net
+  } else {
+    set previous [$scan_in getNet]
+  }
   foreach flop $order {
     set inst [lindex $flop 0]
     set pin [$inst findITerm SI]
@@ -95,8 +104,10 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
 
   # The RTL ties the scan output low; the last flop drives it through a buffer of its own.
   set old [$scan_out getNet]
-  foreach pin [$old getITerms] {
-    $pin disconnect
+  if { $scan_chain_start ne "port_net" } {
+    foreach pin [$old getITerms] {
+      $pin disconnect
+    }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
