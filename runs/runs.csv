@@ -15,4 +15,5 @@ rfc_lane_05,rfc_lane,e5dd0bf,cts,14.2,0.0,10.0,,,7205,44420,tree latency 318 to 
 rfc_lane_05,rfc_lane,e5dd0bf,grt,17.2,0.0,10.3,28,,7329,45835,route adjustments 0.45/0.35/0.25/0.15/0.15 on M2 to M6
 rfc_lane_06,rfc_lane,0648898,grt,19.6,0.0,10.2,24,,7327,45806,platform's 0.25 on M2 to M6; one track over at each edge; SLVT 14.6%
 rfc_lane_06,rfc_lane,0648898,route,,,,24,0,7327,45806,detailed route clean
-rfc_lane_06,rfc_lane,0648898,final,21.0,0.0,9.4,,0,7327,45806,extracted; views written
+rfc_lane_06,rfc_lane,0648898,final,21.0,0.0,9.4,,0,7327,45806,extracted; sign-off slack and electrical pass (setup +31.3 ps, hold +9.7 ps)
+rfc_lane_07,rfc_lane,2de9dd1,grt,19.1,0.0,10.2,63,,7384,46606,band above the queue held to 50% cell density: worse (placed WNS -29.1 ps); dropped
