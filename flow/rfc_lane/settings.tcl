@@ -28,6 +28,9 @@ set core_height 0
 set core_margin {0.27 0.27 0.216 0.216}
 set pin_layer M5
 set pin_corner_keepout 2.0
+# A channel gives each macro of a pair 8 um along its pin edge: some 670 um2 beside a staging
+# macro, against about 100 um2 for its 138 input registers with five hold buffers an input.
+# The rest is room for the wires to its 267 pins. Taps keep a 2 um halo round every macro.
 set macro_channel 16.0
 set macro_min_gap 14.0
 set tap_distance 25
