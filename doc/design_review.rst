@@ -24,7 +24,7 @@ are named by their ``+test`` argument.
      - serious
      - Bypass on the word address ``leaf[8:1]``, forward whole words, write all
        64 bits.
-     - ``+test=leaf_neighbours`` (4, 5, 4, 5 and 4, x, 5), pipeline model
+     - ``+test=neighbour`` (4, 5, 4, 5 and 4, x, 5), leaf-state model
    * - R2
      - With one pending map entry per lane, partitions 17 and 90 commit two beats
        apart, entry 90 overwrites entry 17 before the first mark reaches the map,
@@ -32,7 +32,7 @@ are named by their ``+test`` argument.
      - serious
      - The commit beat carries partition, split leaf and entry in its own data
        down the ingress pipeline. No pending store.
-     - ``+test=crossings`` (two partitions crossing in one cycle in different
+     - ``+test=commits`` (two partitions crossing in one cycle in different
        lanes), message model
    * - R3
      - A core reset that holds the divider either stops ``axil_clk``, so the
@@ -41,8 +41,8 @@ are named by their ``+test`` argument.
      - serious
      - The divider toggles in every cycle and a reset never holds it. The
        AXI4-Lite readies stay low while either reset is active.
-     - ``+test=resets`` (core reset alone with AXI4-Lite traffic, at minimum
-       length, in each phase of ``axil_clk``)
+     - ``+test=reset_core`` (core reset alone with AXI4-Lite traffic, at minimum
+       length, in each phase of ``axil_clk``), ``+test=reset_axil``
    * - R4
      - A reset release near a ``clk`` edge lets ``axil_clk`` rise on even or odd
        ``clk`` edges. A master that assumed the other phase sees 680 ps where the
@@ -50,8 +50,8 @@ are named by their ``+test`` argument.
      - serious
      - ``axil_clk`` is forwarded on ``axil_clk_out`` and the AXI4-Lite ports are
        timed from it.
-     - Sign-off timing of ``rfc_top`` against ``axil_clk_out``, ``+test=resets``
-       with the master on ``axil_clk_out``
+     - Every bench run (the master runs on ``axil_clk_out``), sign-off timing of
+       the AXI4-Lite ports of ``rfc_top`` against ``axil_clk_out``
    * - R5
      - Partition 5 splits into leaves 5 and 130. A report for leaf 130 that read the
        old entry is dropped as stale, and with reports only on the step onto the
@@ -60,8 +60,7 @@ are named by their ``+test`` argument.
      - serious
      - A splittable leaf reports on every tuple at or above the threshold until its
        commit. The lanes stop when the pool is empty.
-     - ``+test=crossings`` (sibling race, lowered threshold),
-       ``+test=pool_exhaustion``
+     - ``+test=commits`` (sibling race, lowered threshold), ``+test=pool``
    * - R6
      - With ``eg0_ready`` low, lane 0's queue passes its threshold and the beats in
        flight fill it. Two commits already in flight then write partial lines into
@@ -69,7 +68,7 @@ are named by their ``+test`` argument.
      - serious
      - Commits and flush steps are held while any queue is high, and the
        threshold is set from the round trip.
-     - ``+test=egress_stall`` (crossings in flight, flush with egress held low)
+     - ``+test=stall`` (crossings in flight, flush with egress held low)
    * - R7
      - Leaf 9 holds two tuples hashed with multiplier A1. Software writes A2 while
        ingress is disabled, and leaf 9's next line mixes both hashes under one
@@ -77,21 +76,23 @@ are named by their ``+test`` argument.
      - serious
      - Hash writes are accepted only between a core reset and the first enable,
        and return SLVERR after it.
-     - ``+test=hash_writes``
+     - ``+test=registers``
    * - R8
      - Partition 3 splits at level 1 with seed 5 and its left child again with
        seed 5. All its keys have the same rehash bit, so the new leaf gets nothing.
      - minor
      - A level-2 split skips its entry's level-1 seed.
-     - ``+test=seed_order``, message model
+     - ``+test=commits`` (forced seed order)
    * - R9
      - The lane's cell area left out about 5,800 scan flops, four multipliers, the
        queue tags and about 8,600 hold buffers on the SRAM inputs.
      - minor
      - The lane is sized from about 6,000 um2 of cells, tags are kept in flops,
        and SRAM inputs are launched from registers beside the pins.
-     - Trial synthesis cell count, placed lane utilization and hold buffer count
-       in the run record
+     - Lane run record 01 (trial synthesis: 37,084 instances, 5,870 um2 of
+       cells), run 02 (2,587 hold buffers with the macro clocks above the
+       registers' leaf) and run 05 (68.0% utilization after routing), and the
+       runs table
    * - R10
      - In ``shift`` the timer passes no edge through the ``axil_clk`` gate with its
        test enable held at 1, so the flow neither times nor repairs those shift
@@ -99,7 +100,7 @@ are named by their ``+test`` argument.
      - minor
      - The flow's constraints leave ``scan_en`` free. Only the sign-off modes set
        it.
-     - ``signoff run`` in ``shift`` at the fast corner on both levels
+     - Sign-off in mode ``shift`` on both levels
 
 The reviewers also checked these and found them sound: no single-port macro sees two
 accesses in a cycle, the commit fits in 7 of its 12 cycles, the flush of the split
@@ -127,14 +128,15 @@ The fixes changed the architecture, so the plan was reviewed again in the same w
      - serious
      - Flush steps are marked beats through the ingress pipeline behind the last
        tuples, and the flush is done only after the lines have left.
-     - ``+test=flush_tail``, ``+test=egress_stall``
+     - ``+test=flush``
    * - S2
      - A reset that loads the divider in a cycle after a pulse gives the next pulse
        one ``clk`` cycle later, a 680 ps ``axil_clk`` period.
      - serious
      - The reset loads only the no-pulse state, once at its assertion, so a period
        can stretch to 2,040 ps but never shrink.
-     - ``+test=resets``, sign-off timing of ``axil_clk``
+     - ``+test=reset_core`` (``axil_clk_out`` periods measured from 1.360 to
+       2.040 ns), the X check of the own checks record
    * - S3
      - Regular keys, such as sequential ones, fill leaves in step, so every leaf
        completes its line in the same 128 beats. Four lanes then ask one port for
@@ -142,13 +144,12 @@ The fixes changed the architecture, so the plan was reviewed again in the same w
      - serious
      - A leaf's first line closes at ``1 + leaf[1:0]`` tuples, which staggers the
        leaves.
-     - ``+test=sequential_keys``
+     - ``+test=sequential`` (ingress efficiency 1.0 measured)
    * - S4
      - The egress and ``in_ready`` outputs have no budget for clock latency, so a
        late output register could pass block timing and fail at the boundary.
      - minor
      - Port budgets count from the mean clock arrival at the port registers of the
        interface.
-     - Sign-off timing at both levels: port budgets and port-register skew in
-       ``signoff``, and the flat timing across both levels for the output
-       registers
+     - Sign-off port budgets, counted from the mean clock arrival, and the flat
+       timing across both levels

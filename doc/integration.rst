@@ -39,7 +39,11 @@ reset, and none is ever shorter than 1,360 ps.
 
 ``rst_n`` and ``axil_rst_n`` are active low and may be asserted and released
 asynchronously. The block synchronizes both. ``rst_n`` must stay low for at least
-8 ``clk`` cycles, and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles. The AXI4-Lite
+8 ``clk`` cycles, and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles. At power-up
+both must be high for at least 4 ``clk`` cycles after the clock starts and then be
+asserted for at least those lengths. The ``axil_clk`` divider runs free and takes a
+known state only when the core reset is asserted after having been high, so without
+this sequence ``axil_clk_out`` stays unknown in a four-state simulation. The AXI4-Lite
 master should share ``axil_rst_n``. After ``rst_n`` the block needs about 130 cycles
 to clear its state before ``in_ready`` can rise, and software must set
 ``CTRL.ENABLE``.
@@ -50,7 +54,8 @@ Scan
 The block has full scan with 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]`` on
 the west edge, shifted on ``clk`` at 200 MHz with ``scan_en`` high. Chain ``2n + c``
 passes chain ``c`` of lane ``n`` and then top flops. The test enable of every clock
-gate is ``scan_en``, so ``axil_clk`` runs with ``clk`` in shift. The macros are
+gate, inferred by synthesis or instantiated in the RTL, is on ``scan_en``, so
+``axil_clk`` runs with ``clk`` in shift. The macros are
 outside the chains.
 
 Outline and pins

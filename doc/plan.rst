@@ -36,20 +36,29 @@ empties one leaf.
 Stage        Tuple                                                  Commit mark or flush step
 ============ ====================================================== =====================================================
 L0           input register: tuple, valid and marks                 same
-L1 to L3     base hash ``p = (base * key mod 2^64) >> 57``           carried
+L1 and L2    base hash ``p = (base * key mod 2^64) >> 57``, carry   carried
+             save
+L3           final add of the base hash, map address registers      commit: map write registers
 L4           map read at ``p`` (single-port 128x64)                 commit writes the new entry at its partition instead
-                                                                    of the read and steps the lane's epoch counter
+                                                                    of the read
 L5           entry decode and seed select                           carried
-L6 to L8     three rehash bits, bit 63 of ``seed * key mod 2^64``,  carried
-             for ``seed1``, ``seed2_left`` and ``seed2_right``
-L9           leaf select, 9-bit leaf id                             leaf taken from the mark's data
-L10          leaf-state read of word ``leaf[8:1]``                  same
-L11          record update, line decision, crossing detect          clears fill and started (a commit also clears the
-                                                                    running count), partial line if fill > 0
-L12          staging write of slot ``fill``, or read of the         read of the staged slots
-             staged slots for a line
-L13          line assembly, line queue write                        partial line assembly and queue write
+L6 and L7    three rehash bits, bit 63 of ``seed * key mod 2^64``,  carried
+             for ``seed1``, ``seed2_left`` and ``seed2_right``,
+             carry save
+L8           final add of the rehash and leaf select, 9-bit leaf    leaf taken from the mark's data
+             id, leaf-state read registers
+L9           record update, line decision, crossing detect          clears fill and started (a commit also clears the
+                                                                    running count and steps the lane's epoch counter),
+                                                                    partial line if fill > 0
+L10          report register, staging write of slot ``fill``, or    read of the staged slots
+             read of the staged slots for a line
+L11          line assembly                                          partial line assembly
+L12          line queue write                                       same
 ============ ====================================================== =====================================================
+
+Besides the pipeline, the lane's status unit ``rfc_lane_monitor`` clears the map and
+the leaf state after a reset and drives ``st_busy`` and ``st_idle``. At the top,
+``rfc_lane_status`` takes the status of every lane through three register stages.
 
 The map entry, the leaf select rule, the split rule and the seed rule are given bit
 by bit in the interface document. Every entry starts as leaf ``p`` with no splits.
@@ -83,8 +92,8 @@ cycle, so no bypass is needed.
 
 **Leaf state.** A leaf record is 32 bits and a 64-bit word holds two leaves.
 ``leaf[8]`` selects the macro, ``leaf[7:1]`` the word and ``leaf[0]`` the half. The
-word is read in L10 and returns in L11, where the record is updated, and the whole
-updated word is written back two cycles after its read. A tuple for either leaf of
+word address is registered in L8, the word returns in L9, where the record is
+updated, and the whole updated word is written back two cycles after its read. A tuple for either leaf of
 that word in the next two beats would read the old word, so the stage keeps the two
 words in flight with their word address ``leaf[8:1]`` and forwards the newest match
 in place of the macro's data. For example, leaves 4 and 5 share word 2 of
@@ -119,9 +128,9 @@ Split engine and the commit beat
 
 A lane makes a crossing report for every tuple whose leaf is splittable (level 0 or
 1) and whose running count after the tuple is at or above the threshold. The report
-register of the lane keeps the newest report and is cleared when a commit mark
-passes L11. The reports reach the engine through one lane output register and three
-top register stages. The engine takes them round-robin, drops a report whose entry
+register of the lane (L10) keeps the newest report and is cleared when a commit mark
+passes L9. It is also the lane's output register, and the reports reach the engine
+through three top register stages. The engine takes them round-robin, drops a report whose entry
 version differs from its own version table, builds the new entry and schedules a
 commit beat.
 
@@ -129,10 +138,12 @@ A commit beat is an empty ingress beat (``in_ready`` low) that carries the
 partition, the split leaf and the new entry in its data field down the ingress
 pipeline. Because the pipeline has the same depth to every lane, all lanes write the
 entry at the same beat. Two commits can't overtake each other, and no lane holds a
-pending entry. In each lane the commit writes the map at L4 and steps the epoch
-there, so tuples behind it carry the new epoch. At L11 it clears the split leaf's
-running count, fill and started bits and sends its staged tuples as a partial line
-tagged with the old epoch. A line therefore never mixes tuples of two meanings of
+pending entry. In each lane the commit writes the map at L4. At L9 it steps the
+lane's epoch counter, clears the split leaf's running count, fill and started bits
+and sends its staged tuples as a partial line tagged with the old epoch. The epoch
+is only read at L9 and beats keep their order, so every tuple behind the commit
+takes the new epoch and every tuple ahead of it the old one, exactly as with a step
+at the map. A line therefore never mixes tuples of two meanings of
 its leaf.
 
 A dropped report comes again with the next tuple of its leaf. A sibling that crossed
@@ -140,35 +151,37 @@ during another split of its partition, or a leaf already past a lowered threshol
 still splits. When the last free leaf (511) is used, the engine writes pool empty to
 every lane and the lanes stop reporting.
 
-**Commit latency.** The requirements count from the cycle in which the lane's L11
+**Commit latency.** The requirements count from the cycle in which the lane's
 register takes the crossing to the commit beat at the ingress port, at most 12
-cycles without contention. We use 7:
+cycles without contention. As built, the register that takes the crossing is the
+report register at L10, and the count is 6:
 
 =========================================== =======
 Step                                        Cycles
 =========================================== =======
-lane report register                        1
 top stages from the lane to the engine      3
-engine: version check, new entry            2
+engine: version read, version check and     2
+new entry
 registered ``in_ready`` (the commit beat)   1
-Total                                       7
+Total                                       6
 =========================================== =======
 
-This leaves 5 cycles for distance. If timing needs another stage, it is taken from
-those 5.
+This leaves 6 cycles for distance. If timing needs another stage, it is taken from
+those 6.
 
 **Overshoot.** A tuple accepted in beat ``b`` passes the three top stages and L0 to
-L11, so it is in the L11 register in cycle ``b + 15``, and the commit beat follows at
-``b + 22``. Every tuple accepted in beats ``b + 1`` to ``b + 21`` is hashed with the
-old map. In the worst case all of them belong to the crossing leaf, so a leaf can
-take 21 tuples per lane beyond the crossing tuple. At the 12-cycle limit this grows
-to 26. The receivers must buffer that overshoot for the whole engine:
+L10, so it is in the report register in cycle ``b + 14``, and the commit beat follows
+at ``b + 20``. Every tuple accepted in beats ``b + 1`` to ``b + 19`` is hashed with
+the old map. In the worst case all of them belong to the crossing leaf, so a leaf can
+take 19 tuples per lane beyond the crossing tuple. At the 12-cycle limit this grows
+to 25. The bench's ``commits`` run sees every commit beat 20 beats after its
+crossing tuple. The receivers must buffer that overshoot for the whole engine:
 
 ================== ============= =========== ================== ==================
 Case               Cycles        Per lane    Engine, 8 lanes    Engine, 5 lanes
 ================== ============= =========== ================== ==================
-Plan               15 + 7        21 tuples   168 (2,688 bytes)  105 (1,680 bytes)
-Limit              15 + 12       26 tuples   208 (3,328 bytes)  130 (2,080 bytes)
+As built           14 + 6        19 tuples   152 (2,432 bytes)  95 (1,520 bytes)
+Limit              14 + 12       25 tuples   200 (3,200 bytes)  125 (2,000 bytes)
 ================== ============= =========== ================== ==================
 
 Stalled beats accept no tuple, so back-pressure delays a commit without adding to
@@ -181,7 +194,7 @@ Flush
 A write of ``CTRL.FLUSH`` holds ingress and then injects 512 flush steps, one for
 each leaf from 0 to 511, as marked beats through the same ingress pipeline. Every
 tuple accepted before the flush is ahead of the first step, so no step can overtake
-a tuple. A step does at L11 what a commit does to its leaf, without the map write,
+a tuple. A step does at L9 what a commit does to its leaf, without the map write,
 the epoch step and the running-count clear. A commit and a flush step that are due in
 the same beat go in turn, the commit first. The flush is done when the last step has
 passed every lane, every lane is idle and the top's line buffers and egress
@@ -193,12 +206,17 @@ Egress
 ------
 
 Egress port 0 merges lanes 0 to 3 and port 1 merges lanes 4 to ``LANES - 1``. Each
-merge is round-robin over per-lane line buffers of four entries, pipelined with
-credits, and can issue one line every cycle. At full ingress a lane makes a quarter
-of a line per cycle, so four lanes load a port to exactly 100%. A port can only keep
-up if the merge never idles while a line buffer holds a line, and if four lanes with
-four credits each can refill the buffers at one line a cycle, so the credit loop
-(lane queue read to top buffer and credit back) must be 16 cycles or less.
+merge is round-robin over per-lane line buffers of four entries (``LINE_CREDITS``),
+pipelined with credits, and can issue one line every cycle. A lane holds one credit
+per entry of its buffer, and a credit comes back 7 cycles after the queue read that
+used it. The lane's queue read and output register take 3 of them, the top's
+capture register and the pop 2, and the ``ln_credit`` register and the lane's
+counter the last 2. A single busy lane therefore
+gets 4 lines per credit round trip, not one line every cycle, and a port reaches one
+line a cycle only when at least two of its lanes have lines waiting. At full ingress
+a lane makes a quarter of a line per cycle, so four lanes load a port to exactly
+100%. A port keeps up because the merge never idles while a line buffer holds a line,
+and four lanes with four credits each cover a credit loop of up to 16 cycles.
 
 With no spare capacity, every partial line is paid for by a later ingress stall. A
 partial line of ``n`` tuples wastes ``(4 - n)/4`` of a line slot. A commit frees one
@@ -213,23 +231,26 @@ the next 128 beats nearly every tuple completes a line. Each lane then makes abo
 one line per cycle instead of a quarter, and a port is asked for four lines a cycle.
 Each queue gains three quarters of a line per cycle and reaches its threshold within
 about 53 beats, and ingress then runs at a quarter of its rate until the burst has
-drained. Without the threshold the queues would overrun. A leaf's first line therefore closes at ``1 + leaf[1:0]``
-tuples, which spreads the leaves over the four phases of a line. In any window of
+drained. Without the threshold the queues would overrun. A leaf's first line
+therefore closes at ``1 + leaf[1:0]`` tuples, which spreads the leaves over the four phases of a line. In any window of
 128 such beats only a quarter of the leaves complete lines, and the load stays at
 100%. The first lines cost each port about 192 slots once (four lanes, 128 leaves,
 3/8 of a slot each), so ingress stalls for about 192 beats soon after a reset or a
 flush.
 
-**Queue threshold.** The round trip from a queue to ``in_ready`` and back is about
-22 beats: 17 from the ingress port to the queue write (three top stages and L0 to
-L13), and 5 from the queue to the port (the lane's ``st_queue_high`` register, three
-top stages and the registered ``in_ready``). Every beat adds at most one line to a
-queue, because a tuple completes at most one line and a mark flushes at most one
-leaf. The lane asserts ``st_queue_high`` while its queue holds 36 lines or more. That
-leaves 28 free lines, 13 for the beats in the lane and 15 for those in the top, which
-is 6 more than the planned round trip and covers stages that timing may add between
-the lanes and the top. ``in_ready`` falls, and commits and flush steps are held,
-while any lane asserts it.
+**Queue threshold.** The round trip from a queue to ``in_ready`` and back is 20
+beats: 16 from the ingress port to the queue write (three top stages and L0 to L12),
+and 4 from the queue to the port. ``st_queue_high`` is registered with the queue
+count, in the cycle of the write, and passes three top register stages and the
+registered ``in_ready``. Every beat adds at most one line to a queue, because a
+tuple completes at most one line and a mark flushes at most one leaf. The lane
+asserts ``st_queue_high`` while its queue holds 40 lines or more. After the write of
+the 40th line, the beats accepted in the next 19 cycles can still reach the queue,
+so it holds at most 59 of its 64 lines. Up to three marks can still be scheduled
+after ``st_queue_high`` rises, because commits and flush steps are held only once the
+top's third stage has seen it, and they are among those 19 beats. That leaves 5 lines for stages that timing may add between the
+lanes and the top. ``in_ready`` falls, and commits and flush steps are held, while
+any lane asserts it.
 
 Clocks
 ------
@@ -257,9 +278,11 @@ The enable flop ``axil_enable`` toggles in every cycle, in reset too. A reset ne
 holds it, because a held enable either stops ``axil_clk`` (no edge for the AXI4-Lite
 resets) or runs it at 680 ps (the AXI4-Lite ports miss their budget). In exactly one
 cycle at each assertion of the synchronized core reset it is loaded with the no-pulse
-value, so the gate stays closed in the next cycle. This gives the flop a known value
-in a four-state simulation, where a free toggle would stay unknown. One ``axil_clk``
-period can then stretch to 2,040 ps, and no period is ever shorter than 1,360 ps.
+value, so the gate stays closed in the next cycle. One ``axil_clk`` period can then
+stretch to 2,040 ps, and no period is ever shorter than 1,360 ps. Apart from that load
+the divider is free-running, so in a four-state simulation it is unknown until the
+first assertion edge of the synchronized core reset. The power-up sequence under
+Resets makes sure that such an edge comes.
 
 The release of an asynchronous reset can land on either ``clk`` edge, so the phase of
 ``axil_clk`` against ``clk`` is not known at the boundary. It is forwarded on
@@ -273,6 +296,12 @@ asynchronously. Each passes a two-flop synchronizer in the top (``rst_n`` on
 ``clk``, ``axil_rst_n`` on ``axil_clk``), and all logic behind them uses synchronous
 resets, because ASAP7's scan flops have no asynchronous reset. The lanes get the
 synchronized core reset from top flops.
+
+At power-up, ``rst_n`` and ``axil_rst_n`` must be high for at least 4 ``clk`` cycles
+after the clock starts and then asserted for at least their minimum lengths below.
+The divider is loaded only when the synchronized core reset falls while the register
+behind the synchronizer still holds 1, so a reset that is low from the first clock
+edge never loads it, and ``axil_clk`` stays unknown in a four-state simulation.
 
 ============== ============================== ============================================================
 Reset          Minimum at the pin             What it clears
@@ -307,8 +336,8 @@ Modes, scan and clock gating
 ----------------------------
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is high, ``clk`` runs
-at 200 MHz and the test enable of the ``axil_clk`` gate opens it, so every register
-shifts on ``clk``. The scan is full: every flop is a scan flop, and the macros are
+at 200 MHz and ``scan_en`` opens every clock gate through its test enable, the
+``axil_clk`` gate included, so every register shifts on ``clk``. The scan is full: every flop is a scan flop, and the macros are
 outside the chains.
 
 The top has 16 chains. Chain ``2n + c`` enters at ``scan_in[2n + c]``, passes chain
@@ -318,10 +347,14 @@ flops are shared out so that the 16 chains are about equal in length. With fewer
 than eight lanes the chains of the absent lanes hold top flops only. ``scan_en``
 gets a buffer tree.
 
-Every clock gate sits behind the ``rfc_clock_gate`` wrapper, with its test enable on
-``scan_en``. Besides the ``axil_clk`` gate, gates are used on wide registers that
-load rarely, such as the seeds and the lane configuration copies. The flow's
-constraints leave ``scan_en`` free, because a clock gate whose test enable is held at
+The lane and most of the top leave register clock gating to synthesis, which infers
+integrated clock-gate cells (``ICGx1``) for enabled registers of 8 bits or more, such
+as the seeds, the lane configuration copies and the SRAM input registers. The RTL
+instantiates a gate through the ``rfc_clock_gate`` wrapper in two places only: the
+``axil_clk`` divider, and the egress merges, which gate each line buffer entry, the
+output register and the skid register. The wrapper ties the test enable to
+``scan_en``, and the layout's scan step connects the test enable of every inferred
+gate to ``scan_en`` as well. The flow's constraints leave ``scan_en`` free, because a clock gate whose test enable is held at
 1 passes no edge in the timer, and only the sign-off modes set it by case analysis.
 
 Floorplan
@@ -468,8 +501,30 @@ lists the budgeted and flat slack per port and instance before and after.
 What the models leave out
 -------------------------
 
-The split protocol is model-checked in Murphi with two small models at the smallest
-size at which requests collide: one of the messages between the lanes and the split
-engine, and one of the lane pipeline cycle by cycle with its map, leaf-state bypass
-and marks. What each model leaves out, and what its writer had to decide, is listed
-here when the models have run.
+The split protocol is model-checked in Murphi (``make model``) with two small models
+at the smallest size at which requests collide. The message model has two lanes and
+the split engine with its version table, commit beats, flush steps and leaf pool. The
+leaf-state model follows one lane's leaf-state read-modify-write cycle by cycle, with
+its bypass and the marks, on four leaves that share two words of the two macros.
+
+The message model abstracts a leaf's running count to one bit that says whether it is
+at or above the threshold, and it leaves out the seeds and the stagger of first
+lines. It has two start states. With one partition it follows one tuple from its lane
+to its line. With two partitions sharing the pool it follows no tuple, because one
+followed tuple with two partitions ran past the five-minute limit at 3.5 million
+states. Ownership of tuples across partitions is therefore checked only in the
+Python reference model. Note that the liveness properties of rumur say that from
+every state some path reaches the property, not that every fair run does.
+
+The leaf-state model keeps fill and running count modulo 2, which is enough to show
+the first lost or doubled update. It leaves out the epoch field, the started bit and
+line lengths.
+
+The models forced these decisions on the design:
+
+* The leaf-state bypass needs two forwarding registers, one for each word in flight,
+  and the newer match wins.
+* The engine holds one decided commit and takes no report while it is full.
+* The engine checks pool empty before the version.
+* After pool empty, a lane's report register keeps its last report until a commit
+  clears it, and the engine drops that report on every scan.
