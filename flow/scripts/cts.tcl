@@ -76,6 +76,14 @@ proc driver_of { net } {
   return ""
 }
 
+proc first_input { inst } {
+  foreach pin [$inst getITerms] {
+    if { [$pin isInputSignal] } {
+      return $pin
+    }
+  }
+}
+
 proc launch_clock_net { pin } {
   set net [$pin getNet]
   for { set step 0 } { $step < 4 && $net ne "NULL" } { incr step } {
@@ -96,12 +104,7 @@ proc launch_clock_net { pin } {
     if { ![regexp {^(BUF|INV|HB)} $master] } {
       return ""
     }
-    foreach input [$inst getITerms] {
-      if { [$input isInputSignal] } {
-        set net [$input getNet]
-        break
-      }
-    }
+    set net [[first_input $inst] getNet]
   }
   return ""
 }
@@ -135,7 +138,7 @@ foreach inst [$block getInsts] {
   }
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   set leaf_driver [[driver_of [$block findNet $best]] getInst]
-  set source [[lindex [lmap input [$leaf_driver getITerms] { if { ![$input isInputSignal] } continue; set input }] 0] getNet]
+  set source [[first_input $leaf_driver] getNet]
   lassign [[lindex $clock_pins 0] getAvgXY] found x y
   set name "macro_clock_buffer_$macro_buffers"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
