@@ -43,6 +43,19 @@ package rfc_tb_scoreboard_pkg;
     int level;
   } split_expectation_t;
 
+  typedef struct packed {
+    int era;
+    int base;
+    longint first_cycle;
+    longint last_cycle;
+    int spans_needed;
+  } epoch_window_t;
+
+  typedef struct packed {
+    int window;
+    longint cycle;
+  } commit_beat_t;
+
   class rfc_tb_scoreboard;
 
     tuple_record_t tuples [LANES][$];
@@ -53,6 +66,9 @@ package rfc_tb_scoreboard_pkg;
     int era_epoch_final [$];
     split_expectation_t expectations [$];
     epoch_read_t epoch_reads [$];
+    epoch_window_t epoch_windows [$];
+    commit_beat_t commit_beats [$];
+    bit epoch_window_open;
     int era;
     bit core_reset_active;
     bit verbose;
@@ -83,6 +99,7 @@ package rfc_tb_scoreboard_pkg;
     function new();
       era = 0;
       core_reset_active = 0;
+      epoch_window_open = 0;
       verbose = $test$plusargs("verbose");
       era_hash.push_back(hash_reset());
       era_segments.push_back(0);
@@ -364,6 +381,73 @@ package rfc_tb_scoreboard_pkg;
         if (high >= 0 && record.epoch > high) begin
           fail($sformatf("era %0d: lane %0d leaf %0d line tagged epoch %0d, its newest tuple came before EPOCH read %0d (cycle %0d)",
                          era_index, record.lane, record.leaf, record.epoch, high, record.cycle));
+        end
+      end
+    endfunction
+
+    // Exact epochs: while a window is open every empty ingress beat is a commit beat, so a tuple's
+    // epoch is the base plus the commit beats ahead of it, and each line carries its newest tuple's.
+    function void open_epoch_window(int base, int spans_needed);
+      epoch_window_t window;
+      window.era = era;
+      window.base = base;
+      window.first_cycle = cycle;
+      window.last_cycle = -1;
+      window.spans_needed = spans_needed;
+      epoch_windows.push_back(window);
+      epoch_window_open = 1;
+    endfunction
+
+    function void close_epoch_window();
+      if (!epoch_window_open) return;
+      epoch_windows[epoch_windows.size() - 1].last_cycle = cycle;
+      epoch_window_open = 0;
+    endfunction
+
+    function void commit_beat(longint beat_cycle);
+      commit_beat_t beat;
+      if (!epoch_window_open) return;
+      beat.window = epoch_windows.size() - 1;
+      beat.cycle = beat_cycle;
+      commit_beats.push_back(beat);
+    endfunction
+
+    function int beats_before(int window, longint at_cycle);
+      int total;
+      total = 0;
+      foreach (commit_beats[i]) if (commit_beats[i].window == window && commit_beats[i].cycle < at_cycle) total++;
+      return total;
+    endfunction
+
+    function void check_epoch_windows(int era_index, ref int line_index [$]);
+      line_record_t record;
+      longint newest;
+      longint oldest;
+      int expected;
+      int checked;
+      int spans;
+      foreach (epoch_windows[w]) begin
+        if (epoch_windows[w].era != era_index) continue;
+        checked = 0;
+        spans = 0;
+        foreach (line_index[i]) begin
+          record = lines[line_index[i]];
+          newest = tuples[record.lane][record.serials[record.count - 1]].accept_cycle;
+          oldest = tuples[record.lane][record.serials[0]].accept_cycle;
+          if (newest < epoch_windows[w].first_cycle || newest > epoch_windows[w].last_cycle) continue;
+          expected = (epoch_windows[w].base + beats_before(w, newest)) % 512;
+          checked++;
+          if (oldest >= epoch_windows[w].first_cycle && beats_before(w, oldest) != beats_before(w, newest)) spans++;
+          if (record.epoch != expected) begin
+            fail($sformatf("era %0d: lane %0d leaf %0d line tagged epoch %0d, its newest tuple (cycle %0d) came behind commit %0d",
+                           era_index, record.lane, record.leaf, record.epoch, newest, expected));
+          end
+        end
+        $display("SCOREBOARD era %0d: exact epochs from cycle %0d to %0d: %0d lines, %0d across a commit beat",
+                 era_index, epoch_windows[w].first_cycle, epoch_windows[w].last_cycle, checked, spans);
+        if (spans < epoch_windows[w].spans_needed) begin
+          fail($sformatf("era %0d: %0d lines span a commit beat from cycle %0d, expected at least %0d",
+                         era_index, spans, epoch_windows[w].first_cycle, epoch_windows[w].spans_needed));
         end
       end
     endfunction
@@ -744,6 +828,7 @@ package rfc_tb_scoreboard_pkg;
       reconstruct(era_index, line_index, by_leaf, partition_ambiguous, ambiguous_epoch);
       check_routes(era_index, line_index, partition_ambiguous, ambiguous_epoch);
       check_tag_epochs(era_index, line_index);
+      check_epoch_windows(era_index, line_index);
       check_line_lengths(era_index, line_index);
       check_expectations(era_index);
       known = 0;

@@ -11,8 +11,8 @@ module rfc_top_tb;
 
   // clock, resets and ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axil_rst_n = 1'b1;
   logic axil_clk_out;
   logic [LANES-1:0] in_valid = '0;
   logic [128*LANES-1:0] in_data = '0;
@@ -162,6 +162,11 @@ module rfc_top_tb;
   // flush bookkeeping
   bit flush_armed = 0;
   bit flush_boundary_done = 0;
+
+  // directed cases: commit beats seen in an exact-epoch window, and the leaf each scripted key was made for
+  longint commit_beat_log [$];
+  int scripted_leaf [logic [63:0]];
+  localparam int SPLIT_SPACING = 26;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -324,6 +329,40 @@ module rfc_top_tb;
     item.key = 0;
     script[lane].push_back(item);
   endfunction
+
+  function automatic void push_leaf(int lane, int leaf);
+    logic [63:0] key;
+    key = model.key_for_leaf(leaf);
+    scripted_leaf[key] = leaf;
+    push_key(lane, key);
+  endfunction
+
+  // leaf of the scripted tuple that a lane took in a beat: -1 for none, -2 for an unscripted key
+  function automatic int leaf_taken(int lane, longint beat);
+    for (int index = board.tuples[lane].size() - 1; index >= 0; index--) begin
+      if (board.tuples[lane][index].accept_cycle < beat) break;
+      if (board.tuples[lane][index].accept_cycle == beat) begin
+        return scripted_leaf.exists(board.tuples[lane][index].key) ? scripted_leaf[board.tuples[lane][index].key] : -2;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Splits one at a time from lane 0. Each crossing tuple trails the last commit beat, so the engine
+  // holds one report at a time and takes them in this order.
+  task automatic split_in_order(int leaves [$]);
+    int seed;
+    int level;
+    key_mode = KEYS_SCRIPT;
+    foreach (leaves[i]) begin
+      push_leaf(0, leaves[i]);
+      model.commit(leaves[i], seed, level);
+      board.expect_split(board.era, leaves[i], model.epoch, model.epoch, seed, level);
+      repeat (SPLIT_SPACING - 1) push_bubble(0);
+    end
+    wait_scripts(SPLIT_SPACING * 2 * leaves.size() + 1000);
+    wait_epoch(model.epoch, 4000);
+  endtask
 
   // flush with its check that every tuple ahead of it has left
   task automatic start_flush(bit enable);
@@ -505,6 +544,12 @@ module rfc_top_tb;
           fail($sformatf("egress %0d: line changed or withdrawn before it was taken", port));
         end
       end
+    end
+
+    // commit beats of an exact-epoch window, numbered like the beats that accept tuples
+    if (board.epoch_window_open && in_ready_now !== 1'b1) begin
+      board.commit_beat(cycle + 1);
+      commit_beat_log.push_back(cycle + 1);
     end
 
     // ready statistics and flush boundary
@@ -940,6 +985,67 @@ module rfc_top_tb;
       populate(leaf);
     end
 
+    // Sibling race inside one commit's latency: the sibling crosses a few beats behind its leaf, its
+    // report carries the old entry version and is dropped, and it comes again with the next tuple.
+    // Lanes 2 to 7 stream another leaf, so some lines span the commit beat.
+    set_threshold(16);
+    for (int race = 0; race < 2; race++) begin
+      int leaf;
+      int sibling_leaf;
+      int stream_leaf;
+      int gap;
+      int first_serial;
+      logic [63:0] last_key;
+      longint crossing_beat;
+      longint sibling_beat;
+      longint beat;
+      leaf = race == 0 ? 33 : 44;
+      stream_leaf = race == 0 ? 36 : 47;
+      gap = race == 0 ? 2 : 10;
+      cross_leaf(0, leaf, 16);
+      populate(leaf);
+      sibling_leaf = 127 + model.epoch;
+      epoch_before = model.epoch;
+      board.open_epoch_window(epoch_before, 1);
+      commit_beat_log.delete();
+      first_serial = board.tuples[1].size();
+      key_mode = KEYS_SCRIPT;
+      repeat (16) push_key(0, model.key_for_leaf(leaf));
+      repeat (gap) push_bubble(1);
+      repeat (16) push_key(1, model.key_for_leaf(sibling_leaf));
+      repeat (60) push_bubble(1);
+      for (int lane = 2; lane < LANES; lane++) begin
+        repeat (26 + lane) push_bubble(lane);
+        repeat (13) push_key(lane, model.key_for_leaf(stream_leaf));
+      end
+      last_key = model.key_for_leaf(sibling_leaf);
+      wait_scripts();
+      read_epoch(epoch_after);
+      if (epoch_after != epoch_before + 1) begin
+        fail($sformatf("sibling race, gap %0d: EPOCH %0d, expected %0d with the sibling's report stale",
+                       gap, epoch_after, epoch_before + 1));
+      end
+      crossing_beat = board.tuples[0][board.tuples[0].size() - 1].accept_cycle;
+      sibling_beat = board.tuples[1][first_serial + 15].accept_cycle;
+      beat = commit_beat_log.size() > 0 ? commit_beat_log[0] : 0;
+      if (sibling_beat <= crossing_beat || sibling_beat >= beat) begin
+        fail($sformatf("bench: sibling crossing in beat %0d is not between the crossing in beat %0d and the commit beat %0d",
+                       sibling_beat, crossing_beat, beat));
+      end
+      note($sformatf("sibling race: leaf %0d crossed in beat %0d, sibling %0d in beat %0d, commit beat %0d",
+                     leaf, crossing_beat, sibling_leaf, sibling_beat, beat));
+      push_key(1, last_key);
+      wait_scripts();
+      wait_epoch(epoch_before + 2, 4000);
+      board.close_epoch_window();
+      model.commit(leaf, seed, level);
+      board.expect_split(board.era, leaf, epoch_before + 1, epoch_before + 1, seed, level);
+      model.commit(sibling_leaf, seed, level);
+      board.expect_split(board.era, sibling_leaf, epoch_before + 2, epoch_before + 2, seed, level);
+      populate(leaf);
+      populate(leaf);
+    end
+
     // two crossings in one cycle in different lanes
     set_threshold(16);
     epoch_before = model.epoch;
@@ -1001,6 +1107,158 @@ module rfc_top_tb;
     set_threshold(0);
     wait_cycles(300);
     drain("pool");
+
+    core_reset(8);
+    pool_in_order();
+  endtask
+
+  // The pool again after a core reset, every split in a known order. Commit 133 splits leaf 4 into
+  // leaf 260, the other leaf at word 2, and the last commit empties the pool in mid-traffic.
+  task automatic pool_in_order();
+    int leaves [$];
+    int seed;
+    int level;
+    int epoch;
+    longint beat;
+    bit after_one;
+    bit after_two;
+    bit around;
+    logic [31:0] data;
+    bring_up(1);
+    board.open_epoch_window(0, 0);
+    commit_beat_log.delete();
+
+    // level 0 of every partition, then level 1 of leaves 0 to 3
+    for (int leaf = 0; leaf < PARTITIONS; leaf++) leaves.push_back(leaf);
+    for (int leaf = 0; leaf < 4; leaf++) leaves.push_back(leaf);
+    split_in_order(leaves);
+    if (model.epoch != 132) fail($sformatf("bench: %0d commits ahead of leaf 4, expected 132", model.epoch));
+
+    // commit of leaf 4 with tuples of leaf 5 right behind it, at every phase across the lanes
+    set_threshold(32);
+    key_mode = KEYS_SCRIPT;
+    repeat (32) push_leaf(0, 4);
+    repeat (30) push_leaf(0, 5);
+    repeat (7) push_leaf(1, 4);
+    repeat (7) push_leaf(2, 4);
+    for (int i = 0; i < 30; i++) begin
+      push_leaf(1, 5);
+      push_bubble(1);
+      push_bubble(2);
+      push_leaf(2, 5);
+      push_leaf(3, 4);
+      push_leaf(3, 5);
+      push_leaf(7, 4);
+      push_bubble(7);
+    end
+    for (int i = 0; i < 22; i++) begin
+      push_leaf(4, 4);
+      push_bubble(4);
+      push_leaf(4, 5);
+      push_leaf(6, 5);
+      push_bubble(6);
+      push_bubble(6);
+    end
+    for (int i = 0; i < 15; i++) begin
+      push_leaf(5, 4);
+      push_leaf(5, 4);
+      push_leaf(5, 5);
+      push_leaf(5, 5);
+    end
+    wait_scripts();
+    wait_epoch(133, 4000);
+    model.commit(4, seed, level);
+    board.expect_split(board.era, 4, 133, 133, seed, 1);
+    if (entry_leaf(model.entries[4], 1) != 260) fail("bench: commit 133 did not give leaf 260 to partition 4");
+    beat = commit_beat_log.size() > 0 ? commit_beat_log[commit_beat_log.size() - 1] : 0;
+    after_one = 0;
+    after_two = 0;
+    around = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (leaf_taken(lane, beat + 1) == 5) after_one = 1;
+      if (leaf_taken(lane, beat + 1) == -1 && leaf_taken(lane, beat + 2) == 5) after_two = 1;
+      if (leaf_taken(lane, beat - 1) == 4 && leaf_taken(lane, beat + 1) == 5) around = 1;
+    end
+    if (!after_one || !after_two || !around) begin
+      fail($sformatf("bench: commit beat %0d of leaf 4 not followed by leaf 5 at every distance (%b%b%b)",
+                     beat, after_one, after_two, around));
+    end
+    note($sformatf("pool: commit 133 of leaf 4 in beat %0d, leaf 5 one beat behind %b, two beats behind %b",
+                   beat, after_one, after_two));
+
+    // leaves 4 and 260 alternating, both at level 2, with leaf 5 and 132 beside them
+    for (int i = 0; i < 24; i++) begin
+      push_leaf(0, 4);
+      push_leaf(0, 260);
+      push_leaf(2, 260);
+      push_leaf(2, 4);
+      push_leaf(7, 5);
+      push_leaf(7, 260);
+    end
+    for (int i = 0; i < 16; i++) begin
+      push_leaf(1, 4);
+      push_bubble(1);
+      push_leaf(1, 260);
+      push_leaf(4, 4);
+      push_leaf(4, 260);
+      push_leaf(4, 132);
+      push_leaf(5, 260);
+      push_bubble(5);
+      push_leaf(5, 4);
+    end
+    for (int i = 0; i < 12; i++) begin
+      push_leaf(3, 4);
+      push_leaf(3, 4);
+      push_leaf(3, 260);
+      push_leaf(3, 260);
+    end
+    for (int i = 0; i < 48; i++) push_leaf(6, model.random64() % 2 == 0 ? 4 : 260);
+    wait_scripts();
+    wait_cycles(40);
+    read_epoch(epoch);
+    if (epoch != 133) fail($sformatf("pool: EPOCH %0d after traffic to leaves 4 and 260, expected 133", epoch));
+    board.close_epoch_window();
+
+    // the flush sweeps leaves 4, 5 and 260 with tuples staged in each
+    start_flush(1);
+    wait_flush_done("pool: leaves 4, 5 and 260");
+
+    // the rest of the pool in order
+    set_threshold(1);
+    board.open_epoch_window(133, 0);
+    commit_beat_log.delete();
+    leaves.delete();
+    for (int leaf = 5; leaf < PARTITIONS; leaf++) leaves.push_back(leaf);
+    for (int leaf = 128; leaf < 255; leaf++) leaves.push_back(leaf);
+    split_in_order(leaves);
+
+    // The last split while every lane sends its leaf: the lanes hold reports of it while the
+    // engine has already taken the last free leaf, and traffic goes on behind the commit.
+    key_mode = KEYS_SCRIPT;
+    for (int lane = 0; lane < LANES; lane++) begin
+      repeat (lane) push_bubble(lane);
+      repeat (24) push_leaf(lane, 255);
+    end
+    wait_scripts();
+    wait_epoch(POOL_LEAVES, 4000);
+    model.commit(255, seed, level);
+    board.expect_split(board.era, 255, POOL_LEAVES, POOL_LEAVES, seed, 1);
+    reg_read(REG_NEXT_LEAF, data);
+    if (data !== 32'd512) fail($sformatf("pool: NEXT_LEAF %0d after the last commit", data));
+    read_status(data);
+    if (!data[STATUS_POOL_EMPTY]) fail("pool: POOL_EMPTY clear after the last commit");
+
+    // traffic to every partition once the pool is empty
+    wait_cycles(200);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      for (int lane = 0; lane < LANES; lane++) repeat (4) push_key(lane, model.key_in_partition(partition));
+    end
+    wait_scripts();
+    wait_cycles(300);
+    read_epoch(epoch);
+    if (epoch != POOL_LEAVES) fail($sformatf("pool: EPOCH %0d after traffic with the pool empty", epoch));
+    board.close_epoch_window();
+    drain("pool: in order");
   endtask
 
   task automatic test_registers();
@@ -1334,10 +1592,13 @@ module rfc_top_tb;
     u_axil.random_state = model.random_state ^ 64'h1234_5678_9ABC_DEF0;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
 
-    // both resets from the start, longer than their minimum
-    #(0.15 * period_ns);
+    // Power-up: both resets stay high for six clk cycles and are then asserted together. The divider
+    // is loaded only at an assertion edge of the synchronized core reset, so a reset held low from
+    // time zero would leave axil_clk unknown in a four-state start.
+    #(6.15 * period_ns);
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
+    board.core_reset_fall();
     #(24 * period_ns);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
