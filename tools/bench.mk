@@ -1,0 +1,60 @@
+# Top-level testbench runs in Verilator and in the simulator
+#
+#   make bench-verilator          every run of designs/rfc_top.json, logs in build/bench/verilator
+#   make bench-poppy              the same in four states
+#   make bench-poppy-random       the same from a random two-state start of rfc_top
+#
+# Each target fails when any run fails, after all runs have been tried.
+
+SIM       ?= poppy
+PYTHON    ?= python3
+VERILATOR ?= verilator
+
+BENCH_DESIGN  ?= designs/rfc_top.json
+BENCH_OUT     ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_SEED    ?= 1
+
+# runs as words: "+test=random +seed=1" becomes test=random,seed=1
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); \
+  print(" ".join(p.replace("+", "").replace(" ", ",") for p in d["bench"]["plusargs"]))')
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
+
+# $(1): log folder, $(2): command that takes the plusargs of one run
+define bench_loop
+	@mkdir -p $(1)
+	@failed=""; for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  start=$$(date +%s.%N); \
+	  $(2) $$args > $(1)/$$run.log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$run.log \
+	     && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)/$$run.log; then \
+	    printf '%-22s pass %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-22s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -E 'BENCH FAIL|ERROR|%Error' $(1)/$$run.log)"; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
+endef
+
+.PHONY: bench-verilator bench-poppy bench-poppy-random
+
+bench-verilator:
+	@mkdir -p $(BENCH_OUT)/verilator
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --top-module $(BENCH_TOP) -f tb/bench.f \
+	  -Mdir $(BENCH_OUT)/verilator/obj -o $(BENCH_TOP) > $(BENCH_OUT)/verilator/build.log 2>&1 \
+	  || { tail -20 $(BENCH_OUT)/verilator/build.log; exit 1; }
+	$(call bench_loop,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/obj/$(BENCH_TOP))
+
+# Four states from power-up: no --x-initial or -initreg.
+bench-poppy:
+	$(call bench_loop,$(BENCH_OUT)/poppy,$(SIM) sim -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	  --threads $(BENCH_THREADS) --cache $(BENCH_OUT)/poppy/cache)
+
+bench-poppy-random:
+	$(call bench_loop,$(BENCH_OUT)/poppy_random,$(SIM) sim -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	  --two-state=random:$(BENCH_SEED) --two-state-module rfc_top --threads $(BENCH_THREADS) \
+	  --cache $(BENCH_OUT)/poppy_random/cache)
