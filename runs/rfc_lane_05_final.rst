@@ -38,7 +38,8 @@ M6 in place of the platform's 0.25 gave 28 edges, and a fresh full global route 
 the same placement gave 45 to 68, so the count moves by tens with small changes of
 the router's model; the platform's 0.25 stays. A soft blockage that held the cells of
 the band above the queue to half its area, to free M2 there, made it worse (63 edges,
-placed WNS -29.1 ps) and was dropped. A taller lane would widen that band,
+placed WNS -29.1 ps) and was dropped, and a placement density of 0.55 in place of 0.62
+left 29 edges and missed setup by 3.8 ps after the global route. A taller lane would widen that band,
 but the width cannot shrink much below 176 um without closing the gaps between the
 staging pairs, and the top's floorplan follows the present outline.
 The views were written one corner a session without the

@@ -17,3 +17,4 @@ rfc_lane_06,rfc_lane,0648898,grt,19.6,0.0,10.2,24,,7327,45806,platform's 0.25 on
 rfc_lane_06,rfc_lane,0648898,route,,,,24,0,7327,45806,detailed route clean
 rfc_lane_06,rfc_lane,0648898,final,21.0,0.0,9.4,,0,7327,45806,extracted; sign-off slack and electrical pass (setup +31.3 ps, hold +9.7 ps)
 rfc_lane_07,rfc_lane,2de9dd1,grt,19.1,0.0,10.2,63,,7384,46606,band above the queue held to 50% cell density: worse (placed WNS -29.1 ps); dropped
+rfc_lane_08,rfc_lane,c103c74,grt,-3.8,-3.8,10.3,29,0,7446,46683,placement density 0.55 in place of 0.62: no fewer overflowing edges and a slower lane; dropped
