@@ -84,7 +84,7 @@ Bits         Width   Field
 535          1       reserved, 0
 ============ ======= ==============================================================
 
-Tuples past the count in a short line carry no meaning and are not checked. Every
+Tuple positions past the count in a short line are all zero. Every
 tuple of a line belongs to the line's leaf under the map of its own epoch. A line
 holds four tuples, except a leaf's first line after reset, a flush step or its own
 commit, which holds ``1 + leaf[1:0]`` tuples, and a partial line sent by a commit or
