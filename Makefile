@@ -9,6 +9,7 @@ include model/model.mk
 include tools/xcheck.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
+include tools/bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -43,7 +44,7 @@ check-vt-%: route-%
 	$(PYTHON) scripts/check_vt_mix.py $*
 
 .PHONY: ci
-ci: function route-rfc_lane route-rfc_top early checks equiv-rfc_lane equiv-rfc_top
+ci: function bench-poppy route-rfc_lane route-rfc_top early checks equiv-rfc_lane equiv-rfc_top
 
 .PHONY: signoff
 signoff: final-rfc_lane views-rfc_lane final-rfc_top
