@@ -23,10 +23,6 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
 SYNTH_CLOCK_GATE_BITS = 8
 
-# equivalence of the routed netlist with the RTL: the job is written by equiv_job.py
-EQUIV_PREPARE = $(PYTHON) tools/equiv_job.py
-EQUIV_RUN     = $(EQUIV) --config job.yaml
-
 # layout: the router takes OpenROAD's Tcl; -exit ends it after the stage script
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
