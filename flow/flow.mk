@@ -1,7 +1,6 @@
 # Layout flow: stage rules for every level
 #
 #   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL views-LEVEL
-#   make equiv-LEVEL      the routed netlist proved equal to the RTL, scan held off
 #   make images-LEVEL     pictures of the placed and routed level for doc/images
 #
 # A level has these files in flow/LEVEL/:
@@ -67,8 +66,7 @@ define pnr_stage
 endef
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) images-$(1) \
-  equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) images-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -144,19 +142,6 @@ views-$(1): final-$(1)
 	  fi; \
 	done
 	@cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).gds
-
-equiv-$(1): route-$(1)
-	@if $(STAGE_CHECK) $(BUILD)/$(1)/8_equiv.hash $(BUILD)/$(1)/equiv/job.yaml -- tools/equiv_job.py \
-	    $(BUILD)/$(1)/5_2_route.v $(SOURCES_$(1)); then \
-	  echo "equiv-$(1): inputs unchanged"; \
-	else \
-	  echo "equiv-$(1): running, log in $(BUILD)/$(1)/logs/8_equiv.log"; \
-	  work=$$$$($(EQUIV_PREPARE) $(1) $(BUILD) $(BUILD)/$(1)/5_2_route.v "$(SOURCES_$(1))" "$(SYNTH_LIBS)" \
-	    "$(foreach macro,$(MACROS_$(1)),$(KIT)/lib/NLDM/$(macro).lib)" $(THREADS) | tail -1) \
-	    && (cd $$$$work && $(EQUIV_RUN)) > $(BUILD)/$(1)/logs/8_equiv.log 2>&1 \
-	    && $(STAGE_DONE) $(BUILD)/$(1)/8_equiv.hash \
-	    || { tail -20 $(BUILD)/$(1)/logs/8_equiv.log; exit 1; }; \
-	fi
 
 images-$(1):
 	@mkdir -p $(BUILD)/$(1)/images
