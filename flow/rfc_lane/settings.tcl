@@ -10,8 +10,8 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 10.0
 set hold_margin 10.0
-# The kit's thin cells crowd pin access; flops without a scan twin and the scan flops of the
-# other edge stay out of every repair.
+# The kit's thin cells crowd pin access, and flops and latches without a scan twin would leave
+# the chains; every repair keeps off them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx*DC_*}
 set port_buffer BUFx2_ASAP7_75t_R
 
@@ -20,11 +20,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 set synth_keep_modules {rfc_sram_map rfc_sram_leaf rfc_sram_stage rfc_sram_queue}
 
 # floorplan
-# Outline from the trial synthesis: cells and macros at 63% of the core (see floorplan.tcl).
+# Outline from the trial synthesis: 5,870 um2 of cells and 12,462 um2 of macros at 63% of the
+# core, in the plan's aspect of 190 to 155, on whole sites and rows. A width of 0 sizes the core
+# from the netlist again (floorplan.tcl).
 set core_utilization 0.63
 set core_aspect [expr { 190.0 / 155.0 }]
-set core_width 0
-set core_height 0
+set core_width 188.838
+set core_height 154.170
 set core_margin {0.27 0.27 0.216 0.216}
 set pin_layer M5
 set pin_corner_keepout 2.0
