@@ -215,6 +215,14 @@ package rfc_tb_scoreboard_pkg;
                        port, record.leaf, record.epoch));
       end
 
+      // positions past the count
+      for (int slot = record.count; slot < 4; slot++) begin
+        if (data[128 * slot +: 128] !== '0) begin
+          fail($sformatf("egress %0d: line of lane %0d leaf %0d with %0d tuples holds %h in unused position %0d",
+                         port, record.lane, record.leaf, record.count, data[128 * slot +: 128], slot));
+        end
+      end
+
       stream = record.lane * LEAVES + record.leaf;
       first = 1;
       for (int slot = 0; slot < record.count; slot++) begin
