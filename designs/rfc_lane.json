@@ -53,6 +53,7 @@
       "+test=neighbour",
       "+test=commits",
       "+test=pool",
+      "+test=carry",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil"

@@ -684,21 +684,42 @@ module rfc_top_tb;
 
   // directed crossing of one leaf in one lane, with its commit checked against the model
   task automatic cross_leaf(int lane, int leaf, int count);
-    int seed;
-    int level;
     key_mode = KEYS_SCRIPT;
     repeat (count) push_key(lane, model.key_for_leaf(leaf));
+    cross_scripted(leaf);
+  endtask
+
+  // With no other report in flight the commit beat comes a fixed number of beats after the crossing
+  // tuple, so a crossing decided one tuple early or late shows as a different distance.
+  localparam int COMMIT_DISTANCE = 20;
+
+  task automatic cross_scripted(int leaf);
+    int seed;
+    int level;
     wait_scripts();
     wait_epoch(model.epoch + 1, 4000);
-    if (low_after_accept >= 0) begin
-      if (low_after_accept + 1 > 27) begin
-        fail($sformatf("commit beat %0d beats after the crossing tuple, over the 15 + 12 allowed", low_after_accept + 1));
-      end
+    if (low_after_accept < 0) begin
+      fail($sformatf("commit of leaf %0d came before the last scripted tuple", leaf));
+    end else if (low_after_accept + 1 != COMMIT_DISTANCE) begin
+      fail($sformatf("commit beat of leaf %0d %0d beats after the crossing tuple, expected %0d",
+                     leaf, low_after_accept + 1, COMMIT_DISTANCE));
     end
     model.commit(leaf, seed, level);
     board.expect_split(board.era, leaf, model.epoch, model.epoch, seed, level);
     note($sformatf("commit %0d: leaf %0d at level %0d, seed %0d expected, commit beat %0d beats after the crossing tuple",
                    model.epoch, leaf, level, seed, low_after_accept + 1));
+  endtask
+
+  // One lane alone crosses a leaf, either from spaced tuples that read the leaf-state macro or right
+  // behind tuples of its own word, whose count is forwarded.
+  task automatic cross_alone(int lane, int leaf, int neighbour, int count, int gap);
+    key_mode = KEYS_SCRIPT;
+    for (int i = 0; i < count; i++) begin
+      if (neighbour >= 0 && i < count - 2) push_key(lane, model.key_for_leaf(neighbour));
+      push_key(lane, model.key_for_leaf(leaf));
+      if (i < count - 1) repeat (gap) push_bubble(lane);
+    end
+    cross_scripted(leaf);
   endtask
 
   // tuples for every leaf of a partition, in lanes 2 to 7, so new leaves carry tuples
@@ -918,7 +939,114 @@ module rfc_top_tb;
       populate(8);
       populate(9);
     end
+
     drain("neighbour");
+
+    // every lane alone crosses an even and an odd leaf, spaced and forwarded
+    core_reset(8);
+    bring_up(12);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int first;
+      first = 48 + 8 * lane;
+      cross_alone(lane, first, -1, 12, 3);
+      cross_alone(lane, first + 3, -1, 12, 3);
+      cross_alone(lane, first + 5, first + 4, 12, 0);
+      cross_alone(lane, first + 6, first + 7, 12, 0);
+      populate(first);
+      populate(first + 3);
+      populate(first + 5);
+      populate(first + 6);
+    end
+    drain("neighbour: lanes alone");
+  endtask
+
+  // Keys whose product with one seed is within a small distance r of 2^63 or of 0 mod 2^64 need a
+  // carry through almost every product bit, so a fault in a low partial product flips bit 63. Each
+  // seed is the base multiplier times the inverse of a small odd c, so such a key's base product is
+  // c times the seed product and lands in partition 63, 64, 127 or 0 next to a partition border,
+  // where the same carry moves the partition. Those four partitions are split on both sides first.
+  localparam int CARRY_PARTITIONS [4] = '{63, 64, 127, 0};
+
+  function automatic logic [63:0] carry_key(int partition, logic [63:0] seed);
+    logic [63:0] value;
+    logic [63:0] distance;
+    logic [63:0] product;
+    int width;
+    value = model.random64();
+    width = int'(value[63:58]) % 52;
+    distance = model.random64() & ((64'd1 << width) - 64'd1);
+    case (partition)
+      63: product = 64'h7FFF_FFFF_FFFF_FFFF - distance;
+      64: product = 64'h8000_0000_0000_0000 + distance;
+      127: product = 64'hFFFF_FFFF_FFFF_FFFF - distance;
+      default: product = distance;
+    endcase
+    return product * odd_inverse(seed);
+  endfunction
+
+  task automatic carry_era(logic [63:0] base, int factor_first, int keys_per_lane);
+    logic [63:0] seed;
+    logic [63:0] entry;
+    logic [63:0] key;
+    int leaves [$];
+    int partition;
+    int unit;
+    reg_write(REG_BASE_LO, base[31:0]);
+    reg_write(REG_BASE_HI, base[63:32]);
+    for (int s = 0; s < 8; s++) begin
+      seed = base * odd_inverse(64'(factor_first + 2 * s));
+      reg_write(REG_SEED_LO + 12'(8 * s), seed[31:0]);
+      reg_write(REG_SEED_LO + 12'(8 * s + 4), seed[63:32]);
+    end
+    reg_expect(REG_BASE_LO);
+    reg_expect(REG_SEED_LO + 12'h3C);
+    bring_up(1);
+
+    // level 0, then both level-1 leaves of each partition
+    foreach (CARRY_PARTITIONS[i]) leaves.push_back(CARRY_PARTITIONS[i]);
+    split_in_order(leaves);
+    leaves.delete();
+    foreach (CARRY_PARTITIONS[i]) begin
+      leaves.push_back(CARRY_PARTITIONS[i]);
+      leaves.push_back(entry_leaf(model.entries[CARRY_PARTITIONS[i]], 2));
+    end
+    split_in_order(leaves);
+    foreach (CARRY_PARTITIONS[i]) begin
+      entry = model.entries[CARRY_PARTITIONS[i]];
+      if (entry[2:0] != 3'b111) fail($sformatf("bench: partition %0d not split on both sides", CARRY_PARTITIONS[i]));
+    end
+
+    // carry keys for the seed of each rehash level, and plain keys for every leaf
+    key_mode = KEYS_SCRIPT;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < keys_per_lane; n++) begin
+        partition = CARRY_PARTITIONS[model.random64() % 4];
+        entry = model.entries[partition];
+        unit = int'(model.random64() % 4);
+        case (unit)
+          0: seed = model.hash.seeds[entry[5:3]];
+          1: seed = model.hash.seeds[entry[8:6]];
+          2: seed = model.hash.seeds[entry[11:9]];
+          default: seed = model.hash.seeds[model.random64() % 8];
+        endcase
+        key = carry_key(partition, seed);
+        if (partition_of(model.hash.base, key) != partition) begin
+          fail($sformatf("bench: carry key %h falls in partition %0d, not %0d", key,
+                         partition_of(model.hash.base, key), partition));
+        end
+        push_key(lane, key);
+        if (n % 8 == 0) push_key(lane, model.key_in_partition(partition));
+      end
+    end
+    wait_scripts(40000);
+    drain("carry");
+  endtask
+
+  task automatic test_carry();
+    watchdog_cycles = 60000;
+    carry_era(BASE_RESET, 3, 600);
+    core_reset(8);
+    carry_era(~BASE_RESET | 64'd1, 19, 600);
   endtask
 
   task automatic test_commits();
@@ -1684,6 +1812,15 @@ module rfc_top_tb;
     if (test_name == "pool") begin
       known_run = 1;
       test_pool();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "carry") begin
+      known_run = 1;
+      test_carry();
       finish_run();
     end
   end
