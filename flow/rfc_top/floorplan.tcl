@@ -107,14 +107,30 @@ source [file join [file dirname [info script]] lanes.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # plain channels
-# The channels between lanes of a row carry wires only, and their blockages also clear them of
-# taps. The channel between lane rows 0 and 1 keeps its rows, since it lies halfway along the
-# vertical wires from the south band to the spine and takes their repeaters.
+# The channels between lanes carry wires only, and their blockages also clear them of taps.
+# Repeaters that the placer packed into the channel between lane rows 0 and 1 made it the worst
+# spot of global routing, so that channel is blocked too, from the west band to the notch.
 foreach row [list [list $row0_y $row0_top 3] [list $row1_y $row1_top 1] [list $row2_y $die_height 1]] {
   lassign $row y0 y1 channels
   for {set column 0} {$column < $channels} {incr column} {
     set x0 [expr {$column_x0 + $column * $column_pitch + $lane_width}]
     odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $channel_x}] $y1
+  }
+}
+odb::dbBlockage_create $block $column_x0 $row0_top $column_east $row1_y
+
+# The global router took the channels between lanes, where every layer is free, for the buses
+# from the spine to the south band, and overflowed at their mouths. Below M7 they are closed to
+# wires, so those buses cross on M7 over the lanes, spread over the width of the lane column.
+foreach layer_name {M2 M3 M4 M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  foreach column {0 1 2} {
+    set x0 [expr {$column_x0 + $column * $column_pitch + $lane_width}]
+    odb::dbObstruction_create $block $layer $x0 $row0_y [expr {$x0 + $channel_x}] $row0_top
+    if {$column == 0} {
+      odb::dbObstruction_create $block $layer $x0 $row1_y [expr {$x0 + $channel_x}] $row1_top
+      odb::dbObstruction_create $block $layer $x0 $row2_y [expr {$x0 + $channel_x}] $die_height
+    }
   }
 }
 
