@@ -15,6 +15,9 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := rfc_lane rfc_top
 
+# The top's floorplan reads the lane's views
+floorplan-rfc_top: views-rfc_lane
+
 .PHONY: help
 help:
 	@echo "make ci         what CI runs: function checks, flow to detailed route, early checks, own checks"
@@ -25,26 +28,59 @@ help:
 # Function checks on the sources
 .PHONY: function
 function:
-	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci/rfc_top.function
-	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff-ci/rfc_lane.function
+	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci/rfc_top.function
+	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci/rfc_lane.function
 
 # Early constraint checks on each placed level
 .PHONY: early
-early: build/rfc_lane/3_place.def build/rfc_top/3_place.def
+early: place-rfc_lane place-rfc_top
 	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) --early build/rfc_lane/3_place.def --out build/signoff-ci/rfc_lane.early
 	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) --early build/rfc_top/3_place.def --out build/signoff-ci/rfc_top.early
 
-# Own checks on the layout
-.PHONY: checks
-checks: check-vt-rfc_lane check-vt-rfc_top xcheck scan-shift-rfc_lane scan-shift-rfc_top
-	python3 scripts/check_floorplan.py rfc_lane
-	python3 scripts/check_floorplan.py rfc_top
+# Layout checks of the sign-off command on each routed level: illegal macros, unconnected
+# supplies, opens, router DRC and slack, each failing unless signoff/pending lists it
+.PHONY: layout-checks
+layout-checks: final-rfc_lane final-rfc_top
+	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,slack --out build/signoff-ci/rfc_lane.layout
+	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,slack --out build/signoff-ci/rfc_top.layout
 
-check-vt-%: route-%
-	$(PYTHON) scripts/check_vt_mix.py $*
+# Own checks: a miss passes only where signoff/pending lists its key
+CHECK = scripts/run_check.sh
+.PHONY: checks
+checks: final-rfc_lane final-rfc_top
+	@rm -f build/checks_summary.txt
+	$(CHECK) floorplan_rfc_lane -- $(PYTHON) scripts/check_floorplan.py rfc_lane
+	$(CHECK) floorplan_rfc_top -- $(PYTHON) scripts/check_floorplan.py rfc_top
+	$(CHECK) vt_mix_rfc_lane -- $(PYTHON) scripts/check_vt_mix.py rfc_lane
+	$(CHECK) vt_mix_rfc_top -- $(PYTHON) scripts/check_vt_mix.py rfc_top
+	$(CHECK) xcheck -- $(MAKE) --no-print-directory xcheck
+	$(CHECK) scan_shift_rfc_lane -- $(MAKE) --no-print-directory scan-shift-rfc_lane
+	$(CHECK) scan_shift_rfc_top -- $(MAKE) --no-print-directory scan-shift-rfc_top
+	$(CHECK) equiv_rfc_lane -- $(MAKE) --no-print-directory equiv-rfc_lane
+	$(CHECK) equiv_rfc_top -- $(MAKE) --no-print-directory equiv-rfc_top
+	$(CHECK) budget_report -- $(MAKE) --no-print-directory budget-report
+	@echo "own checks: $$(grep -c ^PASS build/checks_summary.txt) passed, $$(grep -c ^OPEN build/checks_summary.txt) open"
+
+# Flat timing of both levels and the lane port budget report
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_THREADS ?= 4
+
+.PHONY: flat budget-report
+flat: final-rfc_lane final-rfc_top
+	@mkdir -p $(BUILD)/flat
+	@for level in rfc_lane rfc_top; do for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  log=$(BUILD)/flat/$${level}_$${corner}_$$mode.log; echo "flat $$level $$corner $$mode, log in $$log"; \
+	  BUILD=$(BUILD) FLAT_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	done; done; done
+
+budget-report: flat
+	$(PYTHON) scripts/budget_report.py
 
 .PHONY: ci
-ci: function bench-poppy route-rfc_lane route-rfc_top early checks equiv-rfc_lane equiv-rfc_top
+ci: function model-reference bench-poppy early layout-checks checks
 
 .PHONY: signoff
 signoff: final-rfc_lane views-rfc_lane final-rfc_top
