@@ -762,6 +762,54 @@ module rfc_top_tb;
     note($sformatf("sequential keys: ingress efficiency %0.5f", efficiency));
     if (efficiency < 0.998) fail($sformatf("sequential keys: ingress efficiency %0.5f, below 0.998", efficiency));
     drain("sequential");
+    queue_level();
+  endtask
+
+  // With egress held and every lane closing the same lines on the same beats, ingress stops when
+  // the line queues reach their high level, after a fixed number of tuples. The first lines of the
+  // leaves are one, two and three tuples long after the flush, so the lines come fast.
+  localparam int QUEUE_STOP_TUPLES = 75;
+
+  task automatic queue_level();
+    int accepted_before;
+    int accepted_stop;
+    int accepted_later;
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+    key_mode = KEYS_SCRIPT;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int length = 1; length <= 3; length++) begin
+        for (int leaf = length - 1; leaf < PARTITIONS; leaf += 4) repeat (length) push_key(lane, model.key_for_leaf(leaf));
+      end
+    end
+    accepted_before = board.tuples[0].size();
+    wait (in_ready === 1'b1);
+    while (in_ready === 1'b1) begin
+      @(posedge clk);
+      #(0.2 * period_ns);
+    end
+    wait_cycles(2);
+    accepted_stop = board.tuples[0].size() - accepted_before;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (board.tuples[lane].size() != board.tuples[0].size()) begin
+        fail($sformatf("queue level: lane %0d took %0d tuples, lane 0 %0d", lane, board.tuples[lane].size(),
+                       board.tuples[0].size()));
+      end
+    end
+    note($sformatf("queue level: ingress stopped after %0d tuples a lane", accepted_stop));
+    if (accepted_stop != QUEUE_STOP_TUPLES) begin
+      fail($sformatf("queue level: ingress stopped after %0d tuples a lane with egress held, expected %0d",
+                     accepted_stop, QUEUE_STOP_TUPLES));
+    end
+    wait_cycles(400);
+    accepted_later = board.tuples[0].size() - accepted_before;
+    if (accepted_later != accepted_stop) begin
+      fail($sformatf("queue level: %0d more tuples taken while egress was held", accepted_later - accepted_stop));
+    end
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_scripts();
+    drain("sequential: queue level");
   endtask
 
   task automatic test_random();
@@ -828,6 +876,27 @@ module rfc_top_tb;
     wait_flush_done("stall: flush under stall");
     wait_cycles(300);
     drain("stall");
+
+    // A flush with one line held in each egress register and every buffer behind it empty.
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+    key_mode = KEYS_SCRIPT;
+    push_key(0, model.random64());
+    push_key(4, model.random64());
+    wait_scripts();
+    wait_cycles(100);
+    start_flush(1);
+    wait_cycles(1500);
+    begin
+      logic [31:0] status;
+      read_status(status);
+      if (status[STATUS_FLUSH_DONE]) fail("stall: flush done with a line held in the egress register");
+      if (!status[STATUS_FLUSH_BUSY]) fail("stall: flush not busy with a line held in the egress register");
+    end
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_flush_done("stall: one line held");
+    drain("stall: one line held");
   endtask
 
   task automatic test_flush();
@@ -1044,9 +1113,9 @@ module rfc_top_tb;
 
   task automatic test_carry();
     watchdog_cycles = 60000;
-    carry_era(BASE_RESET, 3, 600);
+    carry_era(BASE_RESET, 3, 1500);
     core_reset(8);
-    carry_era(~BASE_RESET | 64'd1, 19, 600);
+    carry_era(~BASE_RESET | 64'd1, 19, 1500);
   endtask
 
   task automatic test_commits();
