@@ -107,30 +107,61 @@ source [file join [file dirname [info script]] lanes.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # plain channels
-# The channels between lanes carry wires only, and their blockages also clear them of taps.
-# Repeaters that the placer packed into the channel between lane rows 0 and 1 made it the worst
-# spot of global routing, so that channel is blocked too, from the west band to the notch.
-foreach row [list [list $row0_y $row0_top 3] [list $row1_y $row1_top 1] [list $row2_y $die_height 1]] {
-  lassign $row y0 y1 channels
-  for {set column 0} {$column < $channels} {incr column} {
-    set x0 [expr {$column_x0 + $column * $column_pitch + $lane_width}]
-    odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $channel_x}] $y1
+# The channels between lanes carry wires only: their rows are removed, so that no rail or end
+# cap is left there without a grid. Repeaters that the placer packed into the channel between
+# lane rows 0 and 1 made it the worst spot of global routing, so that channel is plain too.
+proc remove_rows_in {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_end - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
   }
 }
-odb::dbBlockage_create $block $column_x0 $row0_top $column_east $row1_y
+
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+  set x0 [expr {$column_x0 + $column * $column_pitch + $lane_width}]
+  lappend channels [list $x0 $row0_y [expr {$x0 + $channel_x}] $row0_top]
+  if {$column == 0} {
+    lappend channels [list $x0 $row1_y [expr {$x0 + $channel_x}] $row1_top]
+    lappend channels [list $x0 $row2_y [expr {$x0 + $channel_x}] $die_height]
+  }
+}
+lappend channels [list $column_x0 $row0_top $column_east $row1_y]
+
+# The global placer ignores missing rows, so the channels get placement blockages as well.
+foreach channel $channels {
+  remove_rows_in {*}$channel
+  odb::dbBlockage_create $block {*}$channel
+}
 
 # The global router took the channels between lanes, where every layer is free, for the buses
 # from the spine to the south band, and overflowed at their mouths. Below M7 they are closed to
-# wires, so those buses cross on M7 over the lanes, spread over the width of the lane column.
+# wires, so those buses cross on M7 over the lanes. The closure stops a row short of each end,
+# so that the rails of the band rows there keep their vias.
 foreach layer_name {M2 M3 M4 M5 M6} {
   set layer [$tech findLayer $layer_name]
-  foreach column {0 1 2} {
-    set x0 [expr {$column_x0 + $column * $column_pitch + $lane_width}]
-    odb::dbObstruction_create $block $layer $x0 $row0_y [expr {$x0 + $channel_x}] $row0_top
-    if {$column == 0} {
-      odb::dbObstruction_create $block $layer $x0 $row1_y [expr {$x0 + $channel_x}] $row1_top
-      odb::dbObstruction_create $block $layer $x0 $row2_y [expr {$x0 + $channel_x}] $die_height
-    }
+  foreach channel [lrange $channels 0 end-1] {
+    lassign $channel x0 y0 x1 y1
+    odb::dbObstruction_create $block $layer $x0 [expr {$y0 + $grid_y}] $x1 [expr {$y1 - $grid_y}]
   }
 }
 

@@ -1,10 +1,10 @@
 # Pin placement
 #
 # Only the west and south edges carry pins. On the west edge, lanes 0 to 3 take the stretch
-# beside their own row, lanes 4 to 7 the stretch centred on the spine, and clock, resets,
-# AXI4-Lite and scan the stretch between, with clk in its middle. Egress port 1, merged in the
-# spine, leaves below the lane column 4 to 7, and port 0 east of it. Each group is spread evenly
-# over its stretch in bit order, so that the registers behind it can spread too.
+# beside their own row, lanes 4 to 7 the stretch centred on the spine, and resets, AXI4-Lite and
+# scan the stretch between. Egress port 1, merged in the spine, leaves below the lane column 4
+# to 7, and port 0 east of it. Each group is spread evenly over its stretch in bit order, so
+# that the registers behind it can spread too.
 
 proc bus_bits {name first count} {
   set bits {}
@@ -69,10 +69,18 @@ set high_lanes_begin [expr {$row1_y + $lane_height / 2}]
 set high_lanes_end [expr {$row2_y + $lane_height / 2}]
 set low_lane_span [expr {($low_lanes_end - $edge_margin) / 4}]
 set high_lane_span [expr {($high_lanes_end - $high_lanes_begin) / 4}]
+set clock_y [expr {$edge_margin + 2 * $low_lane_span}]
+set clock_gap [expr {$dbu / 2}]
 for {set lane 0} {$lane < $lane_ports} {incr lane} {
   if {$lane < 4} {
     set begin [expr {$edge_margin + $lane * $low_lane_span}]
     set span $low_lane_span
+    if {$lane == 1} {
+      set span [expr {$span - $clock_gap}]
+    } elseif {$lane == 2} {
+      set begin [expr {$begin + $clock_gap}]
+      set span [expr {$span - $clock_gap}]
+    }
   } else {
     set begin [expr {$high_lanes_begin + ($lane - 4) * $high_lane_span}]
     set span $high_lane_span
@@ -81,13 +89,17 @@ for {set lane 0} {$lane < $lane_ports} {incr lane} {
   spread_pins $names left $begin [expr {$begin + $span}] M4
 }
 
-# clock, resets, AXI4-Lite and scan
+# clock
+# clk enters between the ingress of lanes 1 and 2. The tree's latency follows the root's distance
+# to the far end of the south band, where most of the registers are: from there it was 60 ps
+# shorter than from the middle of the west edge.
+spread_pins {clk} left [expr {$clock_y - $clock_gap}] [expr {$clock_y + $clock_gap}] M4
+
+# resets, AXI4-Lite and scan
 set control_names [concat \
   [port_names {rst_n axil_rst_n axil_clk_out in_ready}] \
   [port_names {s_axil_*}] \
   [port_names {scan_en scan_in* scan_out*}]]
-set middle [expr {[llength $control_names] / 2}]
-set control_names [linsert $control_names $middle clk]
 spread_pins $control_names left $low_lanes_end $high_lanes_begin M4
 
 # egress
