@@ -76,7 +76,7 @@ synth-$(1):
 	  echo "synth-$(1): inputs unchanged"; \
 	else \
 	  echo "synth-$(1): running, log in $(BUILD)/$(1)/logs/1_synth.log"; \
-	  LEVEL=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_SDC=$(firstword $(SDC_FILES_$(1))) \
+	  LEVEL=$(1) BUILD=$(BUILD) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_SDC=$(firstword $(SDC_FILES_$(1))) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	  SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
 	  SYNTH_MACRO_LIBS="$(foreach macro,$(MACROS_$(1)),$(KIT)/lib/NLDM/$(macro).lib)" \
