@@ -19,7 +19,14 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.top_cell()
 
-# cells from their own GDS, in place of the LEF outlines
+# Cells keep only their own layout. The LEF geometry of a cell is an abstract, not metal: the
+# kit's memories put a pin 24 nm from a supply bar, which the deck reads as an M4 spacing fault
+# inside the memory. A cell without layout stays empty, as in the stock flow.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# cells from their own GDS
 for path in gds.split():  # noqa: F821
     layout.read(path)
 
