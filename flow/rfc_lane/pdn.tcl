@@ -6,11 +6,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core
-# The top joins the M6 straps from M7; their pitch sets the lane's share of the static drop.
+# The top joins the M6 straps from M7. The drop is made on the thin M1 and M2 rails: a row piece
+# that ends at a macro's halo is fed from one side only, so the M5 straps stand 2.7 um apart,
+# which keeps the 5.4 um pattern and puts three straps of each net over the narrowest macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
