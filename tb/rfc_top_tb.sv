@@ -1026,6 +1026,7 @@ module rfc_top_tb;
       populate(first + 5);
       populate(first + 6);
     end
+    grant_order();
     drain("neighbour: lanes alone");
   endtask
 
@@ -1116,6 +1117,57 @@ module rfc_top_tb;
     carry_era(BASE_RESET, 3, 1500);
     core_reset(8);
     carry_era(~BASE_RESET | 64'd1, 19, 1500);
+  endtask
+
+  // Round-robin order of the split engine: lane n alone crosses, then two lanes cross in the same beat.
+  // The first commit must take lane n + 1 (or the lowest lane when n is the last), while the other
+  // lane sits where a wrong last-served lane would put it first.
+  task automatic grant_order();
+    int leaves [$];
+    int first_lane;
+    int second_lane;
+    int first_leaf;
+    int second_leaf;
+    int epoch_before;
+    int epoch;
+    int seed;
+    int level;
+    wait_cycles(100);
+    set_threshold(1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      cross_alone(lane, 16 + 3 * lane, -1, 1, 0);
+      leaves.push_back(16 + 3 * lane);
+      first_lane = (lane + 1) % LANES;
+      if (lane == 5) second_lane = 0;
+      else second_lane = (lane & 2) == 0 ? lane + 3 : lane - 1;
+      first_leaf = 17 + 3 * lane;
+      second_leaf = 18 + 3 * lane;
+      epoch_before = model.epoch;
+      key_mode = KEYS_SCRIPT;
+      push_key(first_lane, model.key_for_leaf(first_leaf));
+      push_key(second_lane, model.key_for_leaf(second_leaf));
+      wait_scripts();
+      wait_cycles(120);
+      read_epoch(epoch);
+      if (epoch != epoch_before + 1 && epoch != epoch_before + 2) begin
+        fail($sformatf("grant order: %0d commits after lanes %0d and %0d crossed together, expected 1 or 2",
+                       epoch - epoch_before, first_lane, second_lane));
+      end
+      model.commit(first_leaf, seed, level);
+      board.expect_split(board.era, first_leaf, epoch_before + 1, epoch_before + 1, seed, level);
+      leaves.push_back(first_leaf);
+      if (epoch == epoch_before + 2) begin
+        model.commit(second_leaf, seed, level);
+        board.expect_split(board.era, second_leaf, epoch_before + 2, epoch_before + 2, seed, level);
+        leaves.push_back(second_leaf);
+      end
+      note($sformatf("grant order: after lane %0d, lanes %0d and %0d together gave %0d commits",
+                     lane, first_lane, second_lane, epoch - epoch_before));
+    end
+
+    // tuples for the new leaves, below any crossing
+    set_threshold(16'hFFFF);
+    foreach (leaves[i]) populate(leaves[i], 4);
   endtask
 
   task automatic test_commits();
