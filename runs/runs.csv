@@ -18,3 +18,6 @@ rfc_lane_06,rfc_lane,0648898,route,,,,24,0,7327,45806,detailed route clean
 rfc_lane_06,rfc_lane,0648898,final,21.0,0.0,9.4,,0,7327,45806,extracted; sign-off slack and electrical pass (setup +31.3 ps, hold +9.7 ps)
 rfc_lane_07,rfc_lane,2de9dd1,grt,19.1,0.0,10.2,63,,7384,46606,band above the queue held to 50% cell density: worse (placed WNS -29.1 ps); dropped
 rfc_lane_08,rfc_lane,c103c74,grt,-3.8,-3.8,10.3,29,0,7446,46683,placement density 0.55 in place of 0.62: no fewer overflowing edges and a slower lane; dropped
+rfc_lane_09,rfc_lane,9ddbb3c,final,23.4,0.0,9.3,,0,7340,45631,GDS keeps each cell's own layout: kit memories empty as in the stock flow; sign-off M4.S.2 178 -> 0; LVS passes
+rfc_lane_10,rfc_lane,9ddbb3c,grt,21.0,0.0,10.2,36,,7340,45631,M5 straps every 2.7 um (old positions kept); overflow 24 -> 36 (30 on M6 at u_stage_1 and u_stage_3)
+rfc_lane_10,rfc_lane,9ddbb3c,final,23.4,0.0,9.3,,0,7340,45631,sign-off drop VDD 1.02 -> 0.59% and VSS 1.29 -> 0.45%; sign-off setup +29.2 ps and hold +8.9 ps; SLVT 14.4%
