@@ -22,19 +22,23 @@ top = layout.top_cell()
 # Cells keep only their own layout. The LEF geometry of a cell is an abstract, not metal: the
 # kit's memories put a pin 24 nm from a supply bar, which the deck reads as an M4 spacing fault
 # inside the memory. A cell without layout stays empty, as in the stock flow.
+placed = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        placed.add(cell.name)
         cell.clear()
 
 # cells from their own GDS
 for path in gds.split():  # noqa: F821
     layout.read(path)
 
+# Every cell that this level places needs layout. Cells inside a hardened block's GDS were
+# judged when that block was streamed.
 allow_empty = globals().get("allow_empty", "")
 empty = re.compile(allow_empty) if allow_empty else None
 missing = []
 for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index():
+    if cell.name not in placed:
         continue
     if cell.is_empty() and cell.child_cells() == 0 and cell.parent_cells() > 0:
         if empty is None or not empty.match(cell.name):
