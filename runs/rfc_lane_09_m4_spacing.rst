@@ -40,4 +40,5 @@ The second column also has the grid of run 10, whose doubled via stacks account 
 of the rise in stock markers (V2.M3.AUX.2 2,745 to 5,671, V4.M5.AUX.2 6,475 to 13,257).
 M4.S.3 fell from 366 to 59 with the memories' pins gone, and GATE.S.1 (a stock rule)
 appeared with 22 markers on the new placement. The deck ran on a fifth of the windows
-only, as in the first whole run.
+only, as in the first whole run. A second draw of 61 other windows (``--seed 2``) found no
+judged marker either, and 38,444 in the stock rules.

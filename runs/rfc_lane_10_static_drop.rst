@@ -13,7 +13,7 @@ halo: beside ``u_leaf_0`` (the BUFx12f that clocks it, 45 uW), at the west end o
 queue channel and beside ``u_queue_lo``. Such a piece is fed from one side only, and with
 M5 straps 5.4 um apart the nearest via stack could be 4.5 um away, on M1 and M2 rails of
 18 nm that measure about 28 ohm/um together. The rail currents in ``ir/VDD.current.csv``
-showed 43 uA flowing 4.4 um along the rail to the buffer, which is the 7 mV by itself. The
+showed some 45 uA flowing 4.2 um along the rail to the buffer, about 5 mV of the 7. The
 leaf-state macros came next (5.8 mV at their pins): each is 8.36 um wide and had a single
 strap of each net to take its 12.6 mA.
 
