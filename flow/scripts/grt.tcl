@@ -5,8 +5,10 @@ open_stage 4_cts 1
 
 run_hook pre_global_route
 
-foreach { layer adjustment } $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {[info exists route_adjustments]} {
+  foreach { layer adjustment } $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
