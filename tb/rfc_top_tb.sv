@@ -877,25 +877,25 @@ module rfc_top_tb;
     wait_cycles(300);
     drain("stall");
 
-    // A flush with one line held in each egress register and every buffer behind it empty.
-    ready_pct[0] = 0;
-    ready_pct[1] = 0;
-    key_mode = KEYS_SCRIPT;
-    push_key(0, model.random64());
-    push_key(4, model.random64());
-    wait_scripts();
-    wait_cycles(100);
-    start_flush(1);
-    wait_cycles(1500);
-    begin
+    // A flush with one line held in one egress register and every buffer behind it empty, while
+    // the other port has nothing at all.
+    for (int port = 0; port < 2; port++) begin
       logic [31:0] status;
+      ready_pct[0] = 0;
+      ready_pct[1] = 0;
+      key_mode = KEYS_SCRIPT;
+      push_key(4 * port, model.random64());
+      wait_scripts();
+      wait_cycles(100);
+      start_flush(1);
+      wait_cycles(1500);
       read_status(status);
-      if (status[STATUS_FLUSH_DONE]) fail("stall: flush done with a line held in the egress register");
-      if (!status[STATUS_FLUSH_BUSY]) fail("stall: flush not busy with a line held in the egress register");
+      if (status[STATUS_FLUSH_DONE]) fail($sformatf("stall: flush done with a line held in egress register %0d", port));
+      if (!status[STATUS_FLUSH_BUSY]) fail($sformatf("stall: flush not busy with a line held in egress register %0d", port));
+      ready_pct[0] = 100;
+      ready_pct[1] = 100;
+      wait_flush_done($sformatf("stall: one line held at port %0d", port));
     end
-    ready_pct[0] = 100;
-    ready_pct[1] = 100;
-    wait_flush_done("stall: one line held");
     drain("stall: one line held");
   endtask
 
