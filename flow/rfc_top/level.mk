@@ -8,4 +8,5 @@ SOURCES_rfc_top = rtl/common/rfc_pkg.sv \
 SDC_FILES_rfc_top = constraints/rfc_top.sdc /opt/signoff/sdc.tcl
 MACROS_rfc_top =
 MACRO_LEFS_rfc_top = $(BUILD)/rfc_lane/views/rfc_lane.lef
+MACRO_LIBS_rfc_top = $(foreach corner,ss tt ff,$(BUILD)/rfc_lane/views/rfc_lane_$(corner).lib)
 MACRO_GDS_rfc_top = $(BUILD)/rfc_lane/views/rfc_lane.gds

@@ -26,7 +26,9 @@ set synth_blackboxes {rfc_lane}
 # The halo is small so that the channel between lane rows keeps its rows (see floorplan.tcl).
 set tap_distance 25
 set tap_halo 1.0
-set scan_chains 0
+# Chain 2n + c passes lane n's chain c first, then top flops.
+set scan_chains 16
+set scan_chain_start port_net
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -35,7 +37,7 @@ set scan_out_port scan_out
 set place_density 0.55
 set place_seed 1
 set scan_strip_um 12.0
-set scan_not_last ""
+set scan_not_last {*_sync.meta*}
 
 # cts
 # The lanes stay on the clock net, so that the tree builder reaches each lane's clock pin early
@@ -51,7 +53,7 @@ set clock_cluster_diameter 60
 set clock_max_skew 100
 
 # grt
-set route_adjustment 0.25
+set route_adjustments {M2-M7 0.25}
 
 # route
 set route_iterations 64

@@ -1,0 +1,64 @@
+# Members of the top's placement regions, by register name
+#
+# Lane port registers are found by bus slice: 128 ingress bits, 64 broadcast data and 4 address
+# bits, 82 report bits and 532 line bits a lane.
+
+set lane_slices {
+  {^u_ingress\.lane_data\[(\d+)\]} 128 0
+  {^u_ingress\.lane_(?:valid|commit|flush)\[(\d+)\]} 1 0
+  {^u_config_broadcast\.bc_data\[(\d+)\]} 64 0
+  {^u_config_broadcast\.bc_addr\[(\d+)\]} 4 0
+  {^u_config_broadcast\.bc_valid\[(\d+)\]} 1 0
+  {^u_split_engine\.capture_report\[(\d+)\]} 82 0
+  {^u_split_engine\.capture_valid\[(\d+)\]} 1 0
+  {^u_egress_low\.capture_line\[(\d+)\]} 532 0
+  {^u_egress_low\.(?:capture_valid|ln_credit)\[(\d+)\]} 1 0
+  {^u_egress_high\.capture_line\[(\d+)\]} 532 4
+  {^u_egress_high\.(?:capture_valid|ln_credit)\[(\d+)\]} 1 4
+  {^u_lane_status\.\w+_capture\[(\d+)\]} 1 0
+  {^lane_rst_n\[(\d+)\]} 1 0
+}
+
+set region_patterns {
+  split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
+  egress_port_1 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_port_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
+}
+
+proc region_of {name} {
+  foreach {pattern width base} $::lane_slices {
+    if {[regexp $pattern $name match bit]} {
+      return lane_ports_[expr {$base + $bit / $width}]
+    }
+  }
+  foreach {region pattern} $::region_patterns {
+    if {[regexp $pattern $name]} {
+      return $region
+    }
+  }
+  return ""
+}
+
+# Cells that joined no group yet go to the group of their region. The scan swap replaces every
+# flop by a new instance, so this runs again after it.
+proc fill_regions {} {
+  set block [ord::get_db_block]
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set region [region_of [string map {\\ {}} [$inst getName]]]
+    if {$region eq ""} {
+      continue
+    }
+    set group [$block findGroup $region]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      dict incr counts $region
+    }
+  }
+  dict for {region count} $counts {
+    puts "rfc_top regions: $region takes $count cells"
+  }
+}
