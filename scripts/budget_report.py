@@ -87,6 +87,19 @@ def read_table(path, level, corner, mode):
     return slacks, parasitics.pop()
 
 
+def read_digests(path):
+    """{role: sha1} of the inputs that a flat timing session read."""
+    if not path.exists():
+        raise ReportError(f"missing input record {path} (run make flat)")
+    digests = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise ReportError(f"{path}:{number}: unparsed line {line!r}")
+        digests[fields[0]] = fields[1]
+    return digests
+
+
 def cell(value):
     return "no path" if value is None else f"{value:.1f}"
 
@@ -121,6 +134,11 @@ def build_report(args):
         lane, lane_parasitics = read_table(args.flat_dir / f"rfc_lane_{corner}_{args.mode}.csv", "rfc_lane", corner, args.mode)
         top, top_parasitics = read_table(args.flat_dir / f"rfc_top_{corner}_{args.mode}.csv", "rfc_top", corner, args.mode)
         sources.add((lane_parasitics, top_parasitics))
+        lane_inputs = read_digests(args.flat_dir / f"rfc_lane_{corner}_{args.mode}.inputs")
+        top_inputs = read_digests(args.flat_dir / f"rfc_top_{corner}_{args.mode}.inputs")
+        for role in ("lane_netlist", "lane_spef"):
+            if role not in lane_inputs or lane_inputs.get(role) != top_inputs.get(role):
+                raise ReportError(f"{corner}: the lane alone and the top were timed from different {role.replace('_', ' ')}s")
         flat_instances = sorted({key[1] for key in top if key[0] == "port"})
         extra = sorted(set(flat_instances) - set(instances))
         if extra:
@@ -168,6 +186,8 @@ def build_report(args):
     ]
     if any("estimated" in pair for pair in sources):
         lines += ["", "The top was not yet routed, so its wires are estimated from placement."]
+    if args.note:
+        lines += ["", args.note]
     lines += ["", "Summary", "-------", ""]
     if worst:
         value, corner, check, instance, group = min(worst)
@@ -189,6 +209,7 @@ def main():
     parser.add_argument("--budget", type=pathlib.Path, default=ROOT / "constraints" / "lane_budget.csv")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--stage", default="before rebudget")
+    parser.add_argument("--note", default="", help="a sentence on where the tables came from")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "runs" / "budget_report.rst")
     args = parser.parse_args()
     try:

@@ -48,6 +48,14 @@ foreach file $inputs {
 file mkdir $out_dir
 set out_base $out_dir/${level}_${corner}_$mode
 
+# The budget report compares tables only where they were timed from the same lane.
+set digests [open $out_base.inputs w]
+foreach {role file} [concat [list lane_netlist $lane_netlist lane_spef $lane_spef] \
+    [expr {$level eq "rfc_top" ? [list top_netlist $top_netlist top_spef $top_spef] : {}}]] {
+  puts $digests "$role [lindex [exec sha1sum $file] 0] [file normalize $file]"
+}
+close $digests
+
 # libraries
 # The macros have a typical view only, which serves both corners under the constraints' 10% derate.
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -205,16 +213,11 @@ if {$level eq "rfc_top"} {
     }
     return $owned
   }
-  # Unloaded drivers and some macro clock pins count as endpoints too, but can't end a path group.
-  set clock_pins [all_registers -clock_pins]
-  set startpoints_of [by_owner $clock_pins]
-  set clock_pin_set {}
-  foreach pin $clock_pins {
-    dict set clock_pin_set $pin 1
-  }
+  # Unloaded drivers and the register files' write clocks count as endpoints too, but can't end a path group.
+  set startpoints_of [by_owner [all_registers -clock_pins]]
   set endpoints {}
   foreach pin [sta::endpoints] {
-    if {[get_property $pin direction] ne "output" && ![dict exists $clock_pin_set $pin]} {
+    if {[get_property $pin direction] ne "output" && ![sta::is_clock $pin]} {
       lappend endpoints $pin
     }
   }
