@@ -360,18 +360,25 @@ gate to ``scan_en`` as well. The flow's constraints leave ``scan_en`` free, beca
 Floorplan
 ---------
 
-**Lane size.** A lane has about 34,000 cells, which at the plan's 0.176 um2 a cell
-take about 6,000 um2, and 12,460 um2 of macros. At 63% utilization of cells and
-macros together that needs (6,000 + 12,460) / 0.63 = 29,300 um2. We take 190 um by
-155 um (29,450 um2). The width lets four lanes and three 12 um channels fill the die
-east of the 60 um west band: 60 + 4 x 190 + 3 x 12 = 856 um. The outline is redone
-from the trial synthesis at RTL freeze.
+**Lane size.** The plan sized the lane from about 34,000 cells at 0.176 um2 a cell,
+about 6,000 um2, and 12,460 um2 of macros: at 63% utilization of cells and macros
+together that needs (6,000 + 12,460) / 0.63 = 29,300 um2, or about 190 um by 155 um.
+The trial synthesis at RTL freeze (lane run 01 in runs/) gave 37,084 cells of
+5,870 um2. With the macros that is (5,870 + 12,462) / 0.63 = 29,098 um2, and the lane
+core is fixed at 188.838 um by 154.170 um (29,113 um2), snapped to the row and track
+grid. The core keeps this outline from RTL freeze on, so later RTL changes move the
+utilization and never the lane's edges under the top. The width lets four lanes and
+three channels of at most 12 um fill the die east of the 60 um west band.
 
-**Die.** The die is an L of 856 um by 597 um overall (1.43:1), 384,752 um2. The
-height is the south band, three lane rows, one channel and the upper spine:
-60 + 155 + 12 + 155 + 60 + 155 = 597 um. The notch for the HBM controller takes 45%
-of the width and 55% of the height, 385 um by 328 um, at the north-east, so the die
-has no cells for x above 471 um and y above 269 um.
+**Die.** The die is an L that follows from the lane outline. Its width is the west
+band, four lanes and three channels, 60.210 + 4 x 189.27 + 3 x 11.610 = 850.230 um, and
+its height is the south band, three lane rows, one channel and the upper spine,
+594.810 um (1.43:1), with channels of 11.610 um between lanes in a row and 11.880 um
+between the two lower rows. The notch for the HBM controller takes 45% of the width
+and 55% of the height, 382.320 um by 326.970 um, at the north-east from
+(467.910, 267.840) um, so the die has no cells there. The plan's lane of 190 um by
+155 um gave 856 um by 597 um in the same way. The figures in the region table below
+are the plan's and differ from the built die by under 6 um.
 
 ====================== ====================================== =======================================================
 Region                 Place (um)                             Contents
