@@ -371,8 +371,8 @@ utilization and never the lane's edges under the top. The width lets four lanes 
 three channels of at most 12 um fill the die east of the 60 um west band.
 
 **Die.** The die is an L that follows from the lane outline. Its width is the west
-band, four lanes and three channels, 60.210 + 4 x 189.27 + 3 x 11.610 = 850.230 um, and
-its height is the south band, three lane rows, one channel and the upper spine,
+band, four lanes and three channels, about 60 + 4 x 188.8 + 3 x 11.6 um, which the
+floorplan script snaps to the grid as 850.230 um, and its height is the south band, three lane rows, one channel and the upper spine,
 594.810 um (1.43:1), with channels of 11.610 um between lanes in a row and 11.880 um
 between the two lower rows. The notch for the HBM controller takes 45% of the width
 and 55% of the height, 382.320 um by 326.970 um, at the north-east from
