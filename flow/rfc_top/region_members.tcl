@@ -23,6 +23,7 @@ set region_patterns {
   split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
   egress_port_1 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
   egress_port_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  ingress_ports {^u_ingress\.(port_|in_ready)}
 }
 
 proc region_of {name} {

@@ -33,8 +33,14 @@ foreach entry $lanes {
 # split engine
 # Its region lies behind the stretch of the west edge that carries AXI4-Lite and scan, so that
 # it neither crowds the ingress registers nor stands in their way.
+set edge_strip [expr {12 * $dbu}]
 set west_east [expr {$column_x0 - round($tap_halo * $dbu)}]
-add_region split_engine [list 0 $low_lanes_end $west_east $high_lanes_begin]
+add_region split_engine [list $edge_strip $low_lanes_end $west_east $high_lanes_begin]
+
+# ingress input registers
+# The input registers and in_ready lie in a strip along the west edge, so that the pins' share
+# of the cycle is spent on the wire in from the edge only.
+add_region ingress_ports [list 0 0 $edge_strip $die_height]
 
 # egress
 # Both merges sit beside their lanes' lines: port 0 in the south band, port 1 in the spine, so
