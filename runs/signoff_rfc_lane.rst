@@ -1,0 +1,50 @@
+rfc_lane whole sign-off runs
+============================
+
+Each row is one whole run of the sign-off command on the lane, in the order they were
+made. Between runs the flow was rerun from the stage that changed.
+
+=========== ======== ================================================================ ===============
+Run         Commit   Misses                                                           Verdict
+=========== ======== ================================================================ ===============
+A (21:13)   9790d96  mutants 23 of 30, drc M4.S.2 178 markers, ir 1.02% VDD and      FAIL
+                     1.29% VSS, record, and every pending row written before layout
+B (22:43)   d7f3af3  record                                                           OPEN
+C (23:03)   48e914a  the pending row of the record, once the record was written       FAIL
+D (23:21)   96c9f32  see the last section                                             see below
+=========== ======== ================================================================ ===============
+
+Run A
+-----
+
+The first whole run came after the first routed lane. Slack, clocks, electrical, gate
+simulation, equivalence, LVS and routing passed at once::
+
+    FAIL  mutants      all: 76.667 % (at least 85), 23 of 30 caught
+    OPEN  drc          rule/M4.S.2: 178 of 'Min. horizontal spacing between M4 : 40nm'
+    OPEN  ir           drop/VDD: 1.0201 % (at most 0.75), drop/VSS: 1.292 %
+
+The mutant survivors were low partial-product bits of the multiply-shift units, which
+random keys almost never carry to bit 63, the queue-high level, the crossing compare of
+a forwarded word and the staging of partial lines. The bench gained carry-chain keys,
+an exact check of the crossing-to-commit distance in every lane, the exact stop of
+ingress at the queue threshold, and zero positions past a line's count. The spacing
+markers were the kit memories' LEF pins streamed as metal (lane run 09), and the drop
+came from rail ends beside the macros fed from one side (lane run 10).
+
+Runs B to D
+-----------
+
+================= ============ ============ ============
+Figure            Run A        Run B        Run C
+================= ============ ============ ============
+Setup slack (ps)  +31.3        +29.2        +29.2
+Hold slack (ps)   +9.7         +8.9         +8.9
+Drop VDD / VSS    1.02 / 1.29% 0.59 / 0.45% 0.59 / 0.45%
+DRC judged        178          0            0
+Mutants (all)     23 of 30     29 of 30     29 of 30
+Power (mW)        107.1        108.4        108.4
+================= ============ ============ ============
+
+Run C was made with ``--record`` and wrote ``runs/signoff.csv``. Its only miss was the
+pending row of the record, which had nothing left under it and was removed.
