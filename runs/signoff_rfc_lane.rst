@@ -11,7 +11,7 @@ A (21:13)   9790d96  mutants 23 of 30, drc M4.S.2 178 markers, ir 1.02% VDD and 
                      1.29% VSS, record, and every pending row written before layout
 B (22:43)   d7f3af3  record                                                           OPEN
 C (23:03)   48e914a  the pending row of the record, once the record was written       FAIL
-D (23:21)   96c9f32  see the last section                                             see below
+D (23:21)   96c9f32  none                                                             PASS
 =========== ======== ================================================================ ===============
 
 Run A
@@ -48,3 +48,16 @@ Power (mW)        107.1        108.4        108.4
 
 Run C was made with ``--record`` and wrote ``runs/signoff.csv``. Its only miss was the
 pending row of the record, which had nothing left under it and was removed.
+
+Run D
+-----
+
+Run D, on the same layout after the record was committed, gave
+``SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+goals, faults``. Its whole output is kept in ``runs/rfc_lane_signoff_pass.txt``. The
+lane's figures in the README come from it: setup +29.2 ps at SS, hold +8.9 ps at FF,
+108.4 mW on the workload, 7,351 um2 of cells on a 29,113 um2 core, drop 0.59% on VDD
+and 0.45% on VSS, 29 of 30 mutants and 19 of 20 control mutants caught.
+
+Not judged by these runs: antenna (the kit has no antenna rules), flat timing of the
+lane inside the top, and the lane's Liberty against its layout.
