@@ -10,10 +10,10 @@
 #
 # The notch must clear the lane column 4 to 7 (B + 2 W + c <= 0.55 width) and the lane row 0 to 3
 # (B + H <= 0.45 height). The plan's lane of 190 by 155 um gives 856 by 597 um (1.43:1) and a notch
-# of 385 by 328 um. The lane floorplan's abstract of 188.838 by 154.170 um gives 850.230 by
-# 594.810 um (1.43:1), channels of 11.610 um (x) and 11.880 um (y), a spine of 60.210 um and a
-# notch of 382.320 by 326.970 um from (467.910, 267.840), which leaves 18.6 um beside lanes 5 and
-# 7 and 53.5 um above lanes 2 and 3.
+# of 385 by 328 um. The hardened lane's abstract of 189.270 by 154.710 um (its 188.838 by 154.170 um
+# core and margins) gives 851.958 by 596.430 um (1.43:1), channels of 11.610 um (x) and 11.880 um
+# (y), a spine of 60.210 um and a notch of 383.184 by 327.780 um from (468.774, 268.650), which
+# leaves 18.6 um beside lanes 5 and 7 and 53.7 um above lanes 2 and 3.
 #
 # Every size is snapped before use. Lane x positions sit on 0.432 um, a common multiple of the
 # site (0.054) and of the M3 and M5 pitches (0.036, 0.048) that carry the lane pins, so every

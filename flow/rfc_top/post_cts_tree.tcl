@@ -38,6 +38,8 @@ set block [ord::get_db_block]
 set lane_clock_buffer BUFx12f_ASAP7_75t_R
 set tolerance 15.0
 set buffer_delay 30.0
+# A BUFx2 and its wire in front of a lane pin add about 36 ps.
+set delay_step 36.0
 estimate_parasitics -placement
 
 proc rise_arrival {pin_name} {
@@ -124,12 +126,12 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # early: delay cells in front of the pin until it is within the tolerance
+  # early: delay cells in front of the pin while one brings it closer to its aim
   detailed_placement
   estimate_parasitics -placement
   set after [rise_arrival $pin_name]
   set step 0
-  while {$after < $target - $tolerance && $step < 8} {
+  while {$after < $target - $delay_step / 2 && $step < 8} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
       -buffer_name lane_clock_delay_${index}_$step -net_name lane_clock_delay_${index}_$step
     detailed_placement
