@@ -32,10 +32,13 @@ foreach entry $lanes {
 
 # split engine
 # Its region lies behind the stretch of the west edge that carries AXI4-Lite and scan, so that
-# it neither crowds the ingress registers nor stands in their way.
+# it neither crowds the ingress registers nor stands in their way. The AXI4-Lite registers keep
+# the 18 um between it and the edge strip: pushed out of that stretch, they crowded the corner
+# where the ingress of lanes 4 to 7 begins (global routing at 164% there).
 set edge_strip [expr {12 * $dbu}]
 set west_east [expr {$column_x0 - round($tap_halo * $dbu)}]
-add_region split_engine [list $edge_strip $low_lanes_end $west_east $high_lanes_begin]
+set engine_west [expr {30 * $dbu}]
+add_region split_engine [list $engine_west $low_lanes_end $west_east $high_lanes_begin]
 
 # ingress input registers
 # The input registers and in_ready lie in a strip along the west edge, so that the pins' share
