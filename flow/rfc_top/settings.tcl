@@ -23,7 +23,8 @@ set block_libs [list \
 set synth_blackboxes {rfc_lane}
 
 # floorplan
-# The halo is small so that the channel between lane rows keeps its rows (see floorplan.tcl).
+# floorplan.tcl clears the channels of rows itself, so the halo only keeps rows off the lanes'
+# edges and the bands keep their depth.
 set tap_distance 25
 set tap_halo 1.0
 # Chain 2n + c passes lane n's chain c first, then top flops.
