@@ -10,7 +10,9 @@ if {[info exists route_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+# A level that does not route yet still goes on, so its overflow and timing are reported.
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose \
+  -allow_congestion
 estimate_parasitics -global_routing
 report_stage 5_1_grt_routed global_routing
 
