@@ -48,6 +48,13 @@ Port 0's line buffers sit by its merge below lane 2, so lane 0's lines travel ab
 400 um in their one cycle from capture; port 1's merge needs the register stage of
 run 02; the split engine and broadcast pipelines cross the die in two stages each.
 
+A further try put each lane's middle pipeline registers (ingress, broadcast, reports,
+status) in a region halfway along the bands between the split engine and the lane.
+Placement and the tree improved a little (-350 ps and -431 ps), but the middle hops
+failed as before (-317 to -435 ps after global routing), overflow rose to 4,954 edges
+and TNS after routing to -511 ns, so it was not kept. In both runs the repair after
+global routing made TNS worse (-217 to -311 ns here, -283 to -511 ns there).
+
 These runs used a copy of the flow in which the scan swap keeps each flop in its
 placement region; without that the chains are ordered before the regions apply (run
 03). Not done: detailed routing, sign-off timing and IR, the fast-corner hold, which
