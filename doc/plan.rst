@@ -370,13 +370,14 @@ grid. The core keeps this outline from RTL freeze on, so later RTL changes move 
 utilization and never the lane's edges under the top. The width lets four lanes and
 three channels of at most 12 um fill the die east of the 60 um west band.
 
-**Die.** The die is an L that follows from the lane outline. Its width is the west
-band, four lanes and three channels, about 60 + 4 x 188.8 + 3 x 11.6 um, which the
-floorplan script snaps to the grid as 850.230 um, and its height is the south band, three lane rows, one channel and the upper spine,
-594.810 um (1.43:1), with channels of 11.610 um between lanes in a row and 11.880 um
-between the two lower rows. The notch for the HBM controller takes 45% of the width
-and 55% of the height, 382.320 um by 326.970 um, at the north-east from
-(467.910, 267.840) um, so the die has no cells there. The plan's lane of 190 um by
+**Die.** The die is an L that follows from the lane's abstract, 189.270 um by
+154.710 um (the core and its margin). Its width is the west band, four lanes and three
+channels, about 60 + 4 x 189.3 + 3 x 11.6 um, which the floorplan script snaps to the
+grid as 851.958 um, and its height is the south band, three lane rows, one channel and
+the upper spine, 596.430 um (1.43:1), with channels of 11.610 um between lanes in a row
+and 11.880 um between the two lower rows. The notch for the HBM controller takes 45% of
+the width and 55% of the height, 383.184 um by 327.780 um, at the north-east from
+(468.774, 268.650) um, so the die has no cells there. The plan's lane of 190 um by
 155 um gave 856 um by 597 um in the same way. The figures in the region table below
 are the plan's and differ from the built die by under 6 um.
 

@@ -41,3 +41,20 @@ Detailed routing did not converge. It started from 136,000 violations and was at
 No GDS, final netlist or whole sign-off run of the top exists from this build. Later
 commits add the top's scan stitching and strips for its port registers (top runs 02
 and 03), and are not yet built from an empty folder.
+
+Build at 2b7236c
+----------------
+
+The same build from an empty folder at 2b7236c, with the top's scan stitching, the port
+register strips and the hardened lane's views, reached global route only with the
+router allowed past congestion. Its stage reports read::
+
+    stage 4_cts: setup WNS -1164.1 TNS -1088039.4, hold WNS -4019.8 (fast)
+    stage 5_1_grt: setup WNS -2355.8 TNS -2876658.9, hold WNS -3600.5 (fast)
+    grt: 16098 overflowing edges, SLVT 30.4%
+
+The hold figure comes from paths from ``scan_en``, whose multicycle in the flow's
+constraints counts its hold in the wrong clock's cycles, and the placement suffers
+because the scan swap drops each flop's placement region before the chains are
+ordered (runs/rfc_top_04_hardened_lane.rst). Both are open. The top's own runs in a
+scratch build with a fix of the scan swap reached -445 ps after global routing.

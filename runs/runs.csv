@@ -22,3 +22,4 @@ rfc_lane_09,rfc_lane,9ddbb3c,final,23.4,0.0,9.3,,0,7340,45631,GDS keeps each cel
 rfc_lane_10,rfc_lane,9ddbb3c,grt,21.0,0.0,10.2,36,,7340,45631,M5 straps every 2.7 um (old positions kept); overflow 24 -> 36 (30 on M6 at u_stage_1 and u_stage_3)
 rfc_lane_10,rfc_lane,9ddbb3c,final,23.4,0.0,9.3,,0,7340,45631,sign-off drop VDD 1.02 -> 0.59% and VSS 1.29 -> 0.45%; sign-off setup +29.2 ps and hold +8.9 ps; SLVT 14.4%
 rfc_top_build_f608f9d,rfc_top,f608f9d,grt,-674.7,-626497.8,0.8,0,,18361,136137,clean build as in CI; detailed route 3637 violations after 10 of 64 iterations, stopped
+rfc_top_build_2b7236c,rfc_top,2b7236c,grt,-2355.8,-2876658.9,-3600.5,16098,,25013,170193,clean build as in CI with top scan stitched and port strips; scan_en multicycle hold and scan swap dropping regions dominate

@@ -26,7 +26,7 @@ figures are the flow's own reports of a build from an empty folder at commit f60
 | SLVT share | at most 28% of cells | 14.4% | 29.3% after global route: **open** |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
-| Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 850.23 x 594.81 um (1.43:1), notch 382.32 x 326.97 um |
+| Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
 | Layers | lanes M1 to M6, top to M7, power M8 and M9 | routing check passes | global route only |
 | Router DRC, kit DRC, LVS | none | 0, 0, pass | detailed route not converged: **open** |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | |
@@ -39,7 +39,13 @@ figures are the flow's own reports of a build from an empty folder at commit f60
 Closed: the lane partition is signed off (`SIGNOFF PASS rfc_lane: 28 passed`), its
 views are written, and the function checks (bench, coverage, mutants) pass at both
 levels. The design as a whole is not signed off while the top is open.
-Open: the top level. Its timing misses by far after global routing, mostly on single
+Open: the top level. At the last commit the top stitches its flops into the 16 chains and
+holds its port registers in strips beside the lanes, but a build from an empty folder
+at 2b7236c read -2,356 ps of setup and -3,600 ps of hold at global route with 16,098
+overflowing edges. Most of that hold is the flow constraint's multicycle on `scan_en`,
+whose hold count uses the wrong clock's cycles, and the scan swap drops each flop's
+placement region before the chains are ordered (runs/rfc_top_04_hardened_lane.rst). The build at f608f9d,
+before those commits, is the best top so far. Its timing misses by far after global routing, mostly on single
 register hops that cross the die and on a clock latency of about 1.1 ns against the
 lanes' 330 ps, and its detailed route had not converged. Every open item is listed with
 its figure in `signoff/pending`.
