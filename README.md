@@ -7,7 +7,10 @@ each per cycle, hash it through a split map that grows while traffic runs into o
 536-bit egress ports. It is built in ASAP7 at 1.47 GHz (680 ps) as eight placed copies
 of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc_top`).
 
-![Routed lane partition](doc/images/rfc_lane_route.png)
+<img src="doc/images/rfc_top_place.png" width="480" alt="Placed top: eight lanes around the notch, cell density in the bands">
+
+The placed top with its eight lanes, the notch at the north-east and the cell density of
+the bands. The routed lane is in `doc/images/rfc_lane_route.png`.
 
 The design is **not signed off**. The table below says what is met and what is open.
 
@@ -33,7 +36,7 @@ figures are the flow's own reports of a build from an empty folder at commit f60
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 57,800 (black-box lanes) |
-| Scan | full scan, 16 top chains | 2 chains of 4,250 flops, shift simulation passes | top flops stitched in later commits, not yet built: **open** |
+| Scan | full scan, 16 top chains | 2 chains of 4,250 flops, shift simulation passes | lane chains pass through the top, but 30,786 top flops are in no chain in the build at 2b7236c: **open** |
 | Flat timing and budget report | no negative flat slack | | on a trial top with estimated wires only: **open** |
 
 Closed: the lane partition is signed off (`SIGNOFF PASS rfc_lane: 28 passed`), its
