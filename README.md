@@ -36,7 +36,7 @@ figures are the flow's own reports of a build from an empty folder at commit f60
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 57,800 (black-box lanes) |
-| Scan | full scan, 16 top chains | 2 chains of 4,250 flops, shift simulation passes | lane chains pass through the top, but 30,786 top flops are in no chain in the build at 2b7236c: **open** |
+| Scan | full scan, 16 top chains | 2 chains of 4,250 flops, shift simulation passes | 30,786 top flops are in no chain in the build at 2b7236c: **open** |
 | Flat timing and budget report | no negative flat slack | | on a trial top with estimated wires only: **open** |
 
 Closed: the lane partition is signed off (`SIGNOFF PASS rfc_lane: 28 passed`), its
