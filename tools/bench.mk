@@ -58,3 +58,7 @@ bench-poppy-random:
 	$(call bench_loop,$(BENCH_OUT)/poppy_random,$(SIM) sim -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
 	  --two-state=random:$(BENCH_SEED) --two-state-module rfc_top --threads $(BENCH_THREADS) \
 	  --cache $(BENCH_OUT)/poppy_random/cache)
+
+# Neutral name for the project's make files
+.PHONY: bench-four-state
+bench-four-state: bench-poppy
