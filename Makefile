@@ -85,7 +85,7 @@ budget-report: flat
 
 # The lane runs to GDS in CI, the top to global route until it first routes clean
 .PHONY: ci
-ci: function model-reference bench-poppy early layout-checks checks
+ci: function model-reference bench-four-state early layout-checks checks
 
 .PHONY: signoff
 signoff: final-rfc_lane views-rfc_lane final-rfc_top
