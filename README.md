@@ -59,6 +59,19 @@ from here on needs a reason from a report, a review or a failing test. The top's
 remaining misses call for such changes (a register stage after the spine merge of port
 1), which the run records name.
 
+Known weaknesses, found by runs and not yet answered:
+
+- The workload figure depends on the split rate. The bench's threshold of 56 gives 17
+  commits in the window and 1.0, a threshold of 44 gives 114 commits and 0.971, because
+  each partial line costs a later stall while egress is loaded to 100%.
+- The lane's global route keeps 36 edges one track over capacity at the staging
+  macros' pin edges, although its detailed route is clean (lane runs 06 to 10).
+- The clock divider is unknown in a four-state simulation until the first assertion of
+  the core reset, so the specification gives a power-up sequence (Resets).
+- One lane mutant (an epoch bit written with a fill of zero) and two control mutants
+  are believed unobservable and stay survivors.
+- The top synthesizes to about twice the estimate, mostly its 17,024 line-buffer flops.
+
 ## Building
 
 | Command | What it does |
