@@ -18,9 +18,11 @@ if { $scan_enable eq "NULL" } {
   error "scan: no net on port $scan_enable_port"
 }
 
-# The twin has two more pins, so it replaces the flop as a new instance under the same name.
+# The twin has two more pins, so it replaces the flop as a new instance under the same name, in the
+# same placement region: chains are ordered from a placement that must already honour the regions.
 proc swap_to_twin { inst twin } {
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin [$inst getITerms] {
     if { [$pin getNet] ne "NULL" } {
@@ -33,6 +35,9 @@ proc swap_to_twin { inst twin } {
     [$new findITerm $pin] connect $net
   }
   [$new findITerm SE] connect $::scan_enable
+  if { $group ne "NULL" } {
+    $group addInst $new
+  }
   return $new
 }
 
