@@ -60,10 +60,14 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that shift paths and the clock gates' test path are timed and repaired.
-  # scan_en only switches around a shift, which runs at 5,000 ps, so its own paths get seven core cycles.
-  set_multicycle_path -setup 7 -from [get_ports scan_en]
-  # Hold of the scan_en multicycle stays on the launch edge.
-  set_multicycle_path -hold 6 -from [get_ports scan_en]
+  # scan_en only switches around a shift, which runs at 5,000 ps, so its own paths get seven core cycles
+  # (4,760 ps) into clk registers and three axil_clk cycles (4,080 ps) into axil_clk registers. Each pair
+  # names its capturing clock, and the hold multiplier counts cycles of that clock (-end), so hold stays
+  # on the launch edge for both.
+  set_multicycle_path -setup 7 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 6 -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks axil_clk]
+  set_multicycle_path -hold 2 -end -from [get_ports scan_en] -to [get_clocks axil_clk]
 }
 
 # Port budgets count from the mean arrival of clk at the registers.
@@ -101,11 +105,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside 0 [get_ports {rst_n axil_rst_n}]
 
 # rst_n is asserted and released at any time and feeds only its two-flop synchronizer, so it is bounded
-# to one core cycle instead of timed against a clock edge.
-set_max_delay -ignore_clock_latency 680 -from [get_ports rst_n]
+# to one core cycle instead of timed against a clock edge. The bound counts from the port's input delay,
+# which starts at the mean clock arrival, to the synchronizer's clock pin, so clock latency stays in at
+# both ends and the cycle is left to the wire.
+set_max_delay 680 -from [get_ports rst_n]
 # No hold check on the asynchronous rst_n, whose synchronizer absorbs any arrival.
 set_false_path -hold -from [get_ports rst_n]
 # axil_rst_n is asynchronous like rst_n and feeds only the synchronizer on axil_clk, bounded to one core cycle.
-set_max_delay -ignore_clock_latency 680 -from [get_ports axil_rst_n]
+set_max_delay 680 -from [get_ports axil_rst_n]
 # No hold check on the asynchronous axil_rst_n, whose synchronizer absorbs any arrival.
 set_false_path -hold -from [get_ports axil_rst_n]

@@ -83,10 +83,10 @@ set_input_delay {*}$outside 0 [get_ports {rst_n axil_rst_n}]
 
 # rst_n is asserted and released at any time and feeds only its two-flop synchronizer, so it is bounded
 # to one functional core cycle instead of timed against a clock edge.
-set_max_delay -ignore_clock_latency 680 -from [get_ports rst_n]
+set_max_delay 680 -from [get_ports rst_n]
 # No hold check on the asynchronous rst_n, whose synchronizer absorbs any arrival.
 set_false_path -hold -from [get_ports rst_n]
 # axil_rst_n is asynchronous like rst_n and feeds only its synchronizer, bounded like it.
-set_max_delay -ignore_clock_latency 680 -from [get_ports axil_rst_n]
+set_max_delay 680 -from [get_ports axil_rst_n]
 # No hold check on the asynchronous axil_rst_n, whose synchronizer absorbs any arrival.
 set_false_path -hold -from [get_ports axil_rst_n]
