@@ -25,6 +25,8 @@ SYNTH_CLOCK_GATE_BITS = 8
 
 # layout: the router takes OpenROAD's Tcl; -exit ends it after the stage script
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+# procedures of the router's own that the layout stages call
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # pictures from a DEF, in OpenROAD's viewer without a display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit
@@ -32,4 +34,4 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -ex
 # GDS merge
 GDS_RUN = $(KLAYOUT) -zz -r
 
-export SYNTH PNR SIM EQUIV OPENROAD STA KLAYOUT THREADS
+export SYNTH PNR SIM EQUIV OPENROAD STA KLAYOUT THREADS PNR_HOOKS

@@ -1,0 +1,12 @@
+# Layout tool hooks: settings and options of the router's own, sourced by flow/scripts/common.tcl
+
+# Repair buffers nets over and into hardened blocks against neighbour switching, which no limit of
+# the specification asks for: at the top it added 16,000 buffers in one global-route repair.
+proc tool_stage_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Setup repair on global routes, a few cells at a time, so the Vt mix holds.
+proc tool_repair_setup_routed { margin } {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
