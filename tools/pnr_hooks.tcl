@@ -1,9 +1,12 @@
 # Layout tool hooks: settings and options of the router's own, sourced by flow/scripts/common.tcl
 
 # Repair buffers nets over and into hardened blocks against neighbour switching, which no limit of
-# the specification asks for: at the top it added 16,000 buffers in one global-route repair.
+# the specification asks for: at the top it added 16,000 buffers in one global-route repair. A level
+# that sets block_noise_repair to 0 goes without it.
 proc tool_stage_settings {} {
-  set_signoff_parts -noise_cures 0
+  if { !$::block_noise_repair } {
+    set_signoff_parts -noise_cures 0
+  }
 }
 
 # Setup repair on global routes, a few cells at a time, so the Vt mix holds.
