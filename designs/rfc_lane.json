@@ -35,6 +35,7 @@
       "rtl/top/rfc_split_engine.sv",
       "rtl/top/rfc_flush_control.sv",
       "rtl/top/rfc_egress_merge.sv",
+      "rtl/top/rfc_egress_slice.sv",
       "rtl/top/rfc_top.sv",
       "tb/rfc_tb_pkg.sv",
       "tb/rfc_tb_scoreboard.sv",

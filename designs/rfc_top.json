@@ -27,6 +27,7 @@
     "rtl/top/rfc_split_engine.sv",
     "rtl/top/rfc_flush_control.sv",
     "rtl/top/rfc_egress_merge.sv",
+    "rtl/top/rfc_egress_slice.sv",
     "rtl/top/rfc_top.sv"
   ],
   "inc": [],

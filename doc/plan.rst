@@ -218,6 +218,17 @@ a lane makes a quarter of a line per cycle, so four lanes load a port to exactly
 100%. A port keeps up because the merge never idles while a line buffer holds a line,
 and four lanes with four credits each cover a credit loop of up to 16 cycles.
 
+Each merge ends in an output register and a skid register, which takes the one line
+that the merge may already have popped in the cycle in which ready falls. Port 0's
+merge lies in the south band beside its pins. Port 1's merge lies in the spine beside
+lanes 4 to 7, about 400 um from its pins, and the read multiplexer and that distance
+do not fit one cycle. Port 1 therefore has a register slice at its pins: another
+output register and skid register, whose ready towards the merge is the skid
+register's empty flag, a flop. A line takes one cycle more to reach port 1 than
+port 0, and with ready low port 1 holds four lines outside its line buffers where
+port 0 holds two. Neither changes the rate, since the slice passes a line every
+cycle while ready stays high.
+
 With no spare capacity, every partial line is paid for by a later ingress stall. A
 partial line of ``n`` tuples wastes ``(4 - n)/4`` of a line slot. A commit frees one
 slot per port with its empty beat. It costs up to three slots per port in the partial

@@ -25,6 +25,7 @@ rtl/top/rfc_axil_regs.sv
 rtl/top/rfc_clock_reset.sv
 rtl/top/rfc_config_broadcast.sv
 rtl/top/rfc_egress_merge.sv
+rtl/top/rfc_egress_slice.sv
 rtl/top/rfc_flush_control.sv
 rtl/top/rfc_ingress.sv
 rtl/top/rfc_lane_status.sv

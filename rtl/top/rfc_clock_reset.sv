@@ -12,13 +12,13 @@ module rfc_clock_reset (
   input  logic scan_en,
   output logic axil_clk,
   output logic axil_clk_out,
+  output logic core_sync_n,
   output logic core_rst_n,
   output logic core_rst_axil_n,
   output logic core_rst_ready_n,
   output logic axil_protocol_rst_n
 );
 
-  logic core_sync_n;
   logic axil_enable;
 
   // core reset

@@ -10,6 +10,7 @@ module rfc_config_broadcast #(
 ) (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic [LANES-1:0] lane_side_rst_n,
   input  logic config_toggle,
   input  logic [3:0] config_address,
   input  logic [63:0] base,
@@ -69,13 +70,15 @@ module rfc_config_broadcast #(
   end
 
   // two stages per lane
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      middle_valid <= '0;
-      bc_valid <= '0;
-    end else begin
-      middle_valid <= {LANES{source_valid}};
-      bc_valid <= middle_valid;
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (!lane_side_rst_n[n]) begin
+        middle_valid[n] <= 1'b0;
+        bc_valid[n] <= 1'b0;
+      end else begin
+        middle_valid[n] <= source_valid;
+        bc_valid[n] <= middle_valid[n];
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module rfc_egress_merge #(
 ) (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic [LANE_COUNT-1:0] lane_side_rst_n,
   input  logic scan_en,
   input  logic [LANE_COUNT-1:0] ln_valid,
   input  logic [LANE_COUNT-1:0][511:0] ln_data,
@@ -65,7 +66,7 @@ module rfc_egress_merge #(
   // capture and line buffers
   for (genvar j = 0; j < LANE_COUNT; j++) begin : g_lane
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_side_rst_n[j]) begin
         capture_valid[j] <= 1'b0;
         write_pointer[j] <= '0;
         ln_credit[j] <= 1'b0;

@@ -10,6 +10,7 @@ module rfc_ingress #(
 ) (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic [LANES-1:0] lane_side_rst_n,
   input  logic [LANES-1:0] in_valid,
   input  logic [128*LANES-1:0] in_data,
   output logic in_ready,
@@ -31,7 +32,7 @@ module rfc_ingress #(
   output logic [LANES-1:0][127:0] lane_data
 );
 
-  logic beat_ready;
+  logic [LANES-1:0] beat_ready;
   logic mark_commit;
   logic mark_flush;
   logic [15:0] mark_low;
@@ -47,7 +48,7 @@ module rfc_ingress #(
   logic [LANES-1:0][127:0] middle_data;
 
   // beat scheduling
-  // beat_ready is a copy of in_ready that drives the wide multiplexers, so the port flop drives the
+  // beat_ready holds one copy of in_ready for each lane's 80 multiplexer bits, so the port flop drives the
   // port alone. Synthesis must keep both.
   assign commit_take = commit_request && !any_queue_high;
   assign flush_take = flush_request && !commit_request && !any_queue_high;
@@ -55,12 +56,12 @@ module rfc_ingress #(
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       in_ready <= 1'b0;
-      beat_ready <= 1'b0;
+      beat_ready <= '0;
       mark_commit <= 1'b0;
       mark_flush <= 1'b0;
     end else begin
       in_ready <= enable && !any_busy && !flush_busy && !any_queue_high && !commit_request;
-      beat_ready <= enable && !any_busy && !flush_busy && !any_queue_high && !commit_request;
+      beat_ready <= {LANES{enable && !any_busy && !flush_busy && !any_queue_high && !commit_request}};
       mark_commit <= commit_take;
       mark_flush <= flush_take;
     end
@@ -78,6 +79,15 @@ module rfc_ingress #(
         port_valid[n] <= 1'b0;
         port_commit[n] <= 1'b0;
         port_flush[n] <= 1'b0;
+      end else begin
+        port_valid[n] <= in_valid[n] && beat_ready[n];
+        port_commit[n] <= mark_commit;
+        port_flush[n] <= mark_flush;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!lane_side_rst_n[n]) begin
         middle_valid[n] <= 1'b0;
         middle_commit[n] <= 1'b0;
         middle_flush[n] <= 1'b0;
@@ -85,9 +95,6 @@ module rfc_ingress #(
         lane_commit[n] <= 1'b0;
         lane_flush[n] <= 1'b0;
       end else begin
-        port_valid[n] <= in_valid[n] && beat_ready;
-        port_commit[n] <= mark_commit;
-        port_flush[n] <= mark_flush;
         middle_valid[n] <= port_valid[n];
         middle_commit[n] <= port_commit[n];
         middle_flush[n] <= port_flush[n];
@@ -99,9 +106,9 @@ module rfc_ingress #(
 
     // A mark uses bits 15:0 and 127:64 only, so bits 63:16 take the port as it is in every beat.
     always_ff @(posedge clk) begin
-      port_data[n][15:0] <= beat_ready ? in_data[128*n +: 16] : mark_low;
+      port_data[n][15:0] <= beat_ready[n] ? in_data[128*n +: 16] : mark_low;
       port_data[n][63:16] <= in_data[128*n+16 +: 48];
-      port_data[n][127:64] <= beat_ready ? in_data[128*n+64 +: 64] : mark_entry;
+      port_data[n][127:64] <= beat_ready[n] ? in_data[128*n+64 +: 64] : mark_entry;
       middle_data[n] <= port_data[n];
       lane_data[n] <= middle_data[n];
     end

@@ -5,6 +5,7 @@ module rfc_lane_status #(
 ) (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic [LANES-1:0] lane_side_rst_n,
   input  logic [LANES-1:0] st_queue_high,
   input  logic [LANES-1:0] st_busy,
   input  logic [LANES-1:0] st_idle,
@@ -21,26 +22,34 @@ module rfc_lane_status #(
   logic [LANES-1:0] idle_middle;
 
   // Busy resets high so that ingress waits for the lanes' own busy flags to arrive.
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (!lane_side_rst_n[n]) begin
+        queue_high_capture[n] <= 1'b0;
+        queue_high_middle[n] <= 1'b0;
+        busy_capture[n] <= 1'b1;
+        busy_middle[n] <= 1'b1;
+        idle_capture[n] <= 1'b0;
+        idle_middle[n] <= 1'b0;
+      end else begin
+        queue_high_capture[n] <= st_queue_high[n];
+        queue_high_middle[n] <= queue_high_capture[n];
+        busy_capture[n] <= st_busy[n];
+        busy_middle[n] <= busy_capture[n];
+        idle_capture[n] <= st_idle[n];
+        idle_middle[n] <= idle_capture[n];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      queue_high_capture <= '0;
-      queue_high_middle <= '0;
       any_queue_high <= 1'b0;
-      busy_capture <= '1;
-      busy_middle <= '1;
       any_busy <= 1'b1;
-      idle_capture <= '0;
-      idle_middle <= '0;
       all_idle <= 1'b0;
     end else begin
-      queue_high_capture <= st_queue_high;
-      queue_high_middle <= queue_high_capture;
       any_queue_high <= |queue_high_middle;
-      busy_capture <= st_busy;
-      busy_middle <= busy_capture;
       any_busy <= |busy_middle;
-      idle_capture <= st_idle;
-      idle_middle <= idle_capture;
       all_idle <= &idle_middle;
     end
   end

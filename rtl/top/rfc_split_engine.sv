@@ -11,6 +11,7 @@ module rfc_split_engine #(
 ) (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic [LANES-1:0] lane_side_rst_n,
   input  logic [LANES-1:0] xr_valid,
   input  logic [LANES-1:0][6:0] xr_part,
   input  logic [LANES-1:0][8:0] xr_leaf,
@@ -64,13 +65,15 @@ module rfc_split_engine #(
   logic accept;
 
   // report intake
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      capture_valid <= '0;
-      middle_valid <= '0;
-    end else begin
-      capture_valid <= xr_valid;
-      middle_valid <= capture_valid;
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (!lane_side_rst_n[n]) begin
+        capture_valid[n] <= 1'b0;
+        middle_valid[n] <= 1'b0;
+      end else begin
+        capture_valid[n] <= xr_valid[n];
+        middle_valid[n] <= capture_valid[n];
+      end
     end
   end
 

@@ -47,7 +47,17 @@ module rfc_top #(
 
   // clocks and resets
   logic axil_clk;
+  logic core_sync_n;
   logic core_rst_n;
+  logic ingress_rst_n;
+  logic broadcast_rst_n;
+  logic status_rst_n;
+  logic engine_rst_n;
+  logic flush_rst_n;
+  logic egress_low_rst_n;
+  logic egress_high_rst_n;
+  logic slice_high_rst_n;
+  logic [LANES-1:0] lane_side_rst_n;
   logic core_rst_axil_n;
   logic core_rst_ready_n;
   logic axil_protocol_rst_n;
@@ -81,6 +91,10 @@ module rfc_top #(
   logic pool_empty;
   logic egress_low_idle;
   logic egress_high_idle;
+  logic slice_high_idle;
+  logic merge_high_valid;
+  logic [535:0] merge_high_data;
+  logic merge_high_ready;
 
   // lane ports
   logic [LANES-1:0] lane_in_valid;
@@ -111,11 +125,28 @@ module rfc_top #(
     .scan_en(scan_en),
     .axil_clk(axil_clk),
     .axil_clk_out(axil_clk_out),
+    .core_sync_n(core_sync_n),
     .core_rst_n(core_rst_n),
     .core_rst_axil_n(core_rst_axil_n),
     .core_rst_ready_n(core_rst_ready_n),
     .axil_protocol_rst_n(axil_protocol_rst_n)
   );
+
+  // core reset copies
+  // Every copy loads the synchronized reset as core_rst_n does, so all registers leave reset in the
+  // same cycle. One flop cannot reach the whole die in a cycle, so each unit and each lane's port
+  // strip has a copy of its own.
+  always_ff @(posedge clk) begin
+    ingress_rst_n <= core_sync_n;
+    broadcast_rst_n <= core_sync_n;
+    status_rst_n <= core_sync_n;
+    engine_rst_n <= core_sync_n;
+    flush_rst_n <= core_sync_n;
+    egress_low_rst_n <= core_sync_n;
+    egress_high_rst_n <= core_sync_n;
+    slice_high_rst_n <= core_sync_n;
+    lane_side_rst_n <= {LANES{core_sync_n}};
+  end
 
   rfc_axil_regs #(
     .LANES(LANES)
@@ -161,7 +192,8 @@ module rfc_top #(
     .LANES(LANES)
   ) u_config_broadcast (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(broadcast_rst_n),
+    .lane_side_rst_n(lane_side_rst_n),
     .config_toggle(config_toggle),
     .config_address(config_address),
     .base(base),
@@ -177,7 +209,8 @@ module rfc_top #(
     .LANES(LANES)
   ) u_lane_status (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(status_rst_n),
+    .lane_side_rst_n(lane_side_rst_n),
     .st_queue_high(lane_st_queue_high),
     .st_busy(lane_st_busy),
     .st_idle(lane_st_idle),
@@ -190,7 +223,8 @@ module rfc_top #(
     .LANES(LANES)
   ) u_ingress (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(ingress_rst_n),
+    .lane_side_rst_n(lane_side_rst_n),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_ready(in_ready),
@@ -216,7 +250,8 @@ module rfc_top #(
     .LANES(LANES)
   ) u_split_engine (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(engine_rst_n),
+    .lane_side_rst_n(lane_side_rst_n),
     .xr_valid(lane_xr_valid),
     .xr_part(lane_xr_part),
     .xr_leaf(lane_xr_leaf),
@@ -234,13 +269,13 @@ module rfc_top #(
 
   rfc_flush_control u_flush_control (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(flush_rst_n),
     .flush_toggle(flush_toggle),
     .flush_take(flush_take),
     .commit_take(commit_take),
     .commit_request(commit_request),
     .lanes_idle(all_idle),
-    .egress_idle(egress_low_idle && egress_high_idle),
+    .egress_idle(egress_low_idle && egress_high_idle && slice_high_idle),
     .flush_request(flush_request),
     .flush_leaf(flush_leaf),
     .flush_busy(flush_busy),
@@ -253,7 +288,8 @@ module rfc_top #(
     .LANE_COUNT(LANES_LOW)
   ) u_egress_low (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(egress_low_rst_n),
+    .lane_side_rst_n(lane_side_rst_n[LANES_LOW-1:0]),
     .scan_en(scan_en),
     .ln_valid(lane_ln_valid[LANES_LOW-1:0]),
     .ln_data(lane_ln_data[LANES_LOW-1:0]),
@@ -270,21 +306,39 @@ module rfc_top #(
     .LANE_COUNT(LANES_HIGH)
   ) u_egress_high (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(egress_high_rst_n),
+    .lane_side_rst_n(lane_side_rst_n[LANES-1:LANES_LOW]),
     .scan_en(scan_en),
     .ln_valid(lane_ln_valid[LANES-1:LANES_LOW]),
     .ln_data(lane_ln_data[LANES-1:LANES_LOW]),
     .ln_tag(lane_ln_tag[LANES-1:LANES_LOW]),
     .ln_credit(lane_ln_credit[LANES-1:LANES_LOW]),
+    .eg_valid(merge_high_valid),
+    .eg_data(merge_high_data),
+    .eg_ready(merge_high_ready),
+    .idle(egress_high_idle)
+  );
+
+  // Port 1's merge lies in the spine beside lanes 4 to 7; its lines take a cycle of their own to the
+  // pins on the south edge.
+  rfc_egress_slice #(
+    .WIDTH(536)
+  ) u_egress_high_slice (
+    .clk(clk),
+    .core_rst_n(slice_high_rst_n),
+    .scan_en(scan_en),
+    .up_valid(merge_high_valid),
+    .up_data(merge_high_data),
+    .up_ready(merge_high_ready),
     .eg_valid(eg1_valid),
     .eg_data(eg1_data),
     .eg_ready(eg1_ready),
-    .idle(egress_high_idle)
+    .idle(slice_high_idle)
   );
 
   // lanes
   always_ff @(posedge clk) begin
-    lane_rst_n <= {LANES{core_rst_n}};
+    lane_rst_n <= lane_side_rst_n;
   end
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
