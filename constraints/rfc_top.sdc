@@ -68,6 +68,18 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -hold 6 -end -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks axil_clk]
   set_multicycle_path -hold 2 -end -from [get_ports scan_en] -to [get_clocks axil_clk]
+
+  # The chains carry data only while shifting, which the shift-mode constraints time at 5,000 ps. Here
+  # their hops, up to 900 um from the west edge to a lane's scan pins, get three cycles of the capturing
+  # clock (2,040 ps into clk registers, 4,080 ps into axil_clk registers), and hold stays on the launch
+  # edge in that clock's cycles, so the flow still repairs it.
+  set chain_ends [get_pins -quiet -hierarchical {*/SI g_lane*/scan_in*}]
+  if {[llength $chain_ends]} {
+    set_multicycle_path -setup 3 -end -to $chain_ends
+    set_multicycle_path -hold 2 -end -to $chain_ends
+  }
+  set_multicycle_path -setup 3 -end -to [get_ports scan_out*]
+  set_multicycle_path -hold 2 -end -to [get_ports scan_out*]
 }
 
 # Port budgets count from the mean arrival of clk at the registers.

@@ -54,7 +54,7 @@ floorplan_files = $(filter-out flow/$(1)/settings.tcl $(foreach hook,$(LATER_HOO
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@if $(STAGE_CHECK) $(BUILD)/$(1)/$(2).hash $(addprefix $(BUILD)/$(1)/,$(4)) -- \
-	    flow/scripts/common.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl@$(3) $(5); then \
+	    flow/scripts/common.tcl $(PNR_HOOKS) flow/scripts/$(3).tcl flow/$(1)/settings.tcl@$(3) $(5); then \
 	  echo "$(3)-$(1): inputs unchanged"; \
 	else \
 	  echo "$(3)-$(1): running, log in $(BUILD)/$(1)/logs/$(2)_$(3).log"; \
@@ -129,7 +129,7 @@ final-$(1): route-$(1)
 views-$(1): final-$(1)
 	@mkdir -p $(BUILD)/$(1)/views
 	@for corner in slow typical fast; do \
-	  if $(STAGE_CHECK) $(BUILD)/$(1)/7_$$$${corner}.hash $(BUILD)/$(1)/views -- flow/scripts/common.tcl \
+	  if $(STAGE_CHECK) $(BUILD)/$(1)/7_$$$${corner}.hash $(BUILD)/$(1)/views -- flow/scripts/common.tcl $(PNR_HOOKS) \
 	      flow/scripts/views.tcl flow/$(1)/settings.tcl@views $(call hook_files,$(1),views) \
 	      $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(SDC_FILES_$(1)); then \
 	    echo "views-$(1) $$$$corner: inputs unchanged"; \

@@ -17,13 +17,15 @@ set lane_slices {
   {^u_egress_high\.(?:capture_valid|ln_credit)\[(\d+)\]} 1 4
   {^u_lane_status\.\w+_capture\[(\d+)\]} 1 0
   {^lane_rst_n\[(\d+)\]} 1 0
+  {^lane_side_rst_n\[(\d+)\]} 1 0
 }
 
 set region_patterns {
   split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
-  egress_port_1 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_merge_1 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_port_1 {^u_egress_high_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
   egress_port_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  ingress_ports {^u_ingress\.(port_|in_ready)}
+  ingress_ports {^u_ingress\.(port_|in_ready|beat_ready)}
 }
 
 proc region_of {name} {

@@ -48,8 +48,16 @@ add_region ingress_ports [list 0 0 $edge_strip $die_height]
 # egress
 # Both merges sit beside their lanes' lines: port 0 in the south band, port 1 in the spine, so
 # that only merged lines travel. The output and skid registers of each port lie in a strip along
-# its pins.
+# its pins. Port 1's lines reach its pins through a register slice: the merge's own output and skid
+# registers stay in a strip along the middle of the spine, so the read multiplexer ends beside the
+# line buffers and the 400 um hop down to the slice has its own cycle. The strip spans both lane
+# columns, which spreads the hop over lanes 4 and 5 (a strip above the channel between them
+# overflowed the spine there).
 set strip_height [expr {8 * $dbu}]
+set spine_middle [expr {($row1_top + $row2_y) / 2}]
+set merge_half_height [expr {4 * $dbu}]
+add_region egress_merge_1 [list $column_x0 [expr {$spine_middle - $merge_half_height}] \
+  $column_east [expr {$spine_middle + $merge_half_height}]]
 add_region egress_port_1 [list $column_x0 0 $column_east $strip_height]
 add_region egress_port_0 [list $column_east 0 $die_width $strip_height]
 

@@ -13,6 +13,9 @@ set setup_margin 10.0
 set hold_margin 10.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx*DC_*}
 set port_buffer BUFx2_ASAP7_75t_R
+# No limit covers neighbour switching on the wires over the lanes, so repair adds no buffers
+# against it (16,000 in one global-route repair).
+set block_noise_repair 0
 set block_lefs [list $::env(BUILD)/rfc_lane/views/rfc_lane.lef]
 set block_libs [list \
   slow $::env(BUILD)/rfc_lane/views/rfc_lane_ss.lib \

@@ -37,6 +37,9 @@ proc make_kit_tracks {} {
   source $::kit/openRoad/make_tracks.tcl
 }
 
+# the router's own commands, behind procedures of the tools' hook file
+source $::env(PNR_HOOKS)
+
 # level settings
 set macro_masters $::env(LEVEL_MACROS)
 set block_lefs {}
@@ -45,6 +48,7 @@ set place_options {}
 set scan_chain_start port
 set scan_not_last ""
 set hold_margin 0.0
+set block_noise_repair 1
 set setup_margin 0.0
 source flow/$level/settings.tcl
 
@@ -117,6 +121,7 @@ proc load_constraints { { tree_built 0 } } {
 proc open_stage { db { tree_built 0 } } {
   load_libraries
   read_db $::build/$db.odb
+  tool_stage_settings
   load_constraints $tree_built
   load_wire_rc
 }

@@ -6,6 +6,7 @@ load_lefs
 load_libraries
 read_verilog $build/1_synth.v
 link_design $top_module
+tool_stage_settings
 load_constraints
 
 # outline, tracks, macros and pins
