@@ -76,6 +76,7 @@ package rfc_tb_scoreboard_pkg;
     // order within a lane and leaf, current era
     longint last_sequence [LANES * LEAVES];
     int last_epoch [LANES * LEAVES];
+    longint last_full_line [LANES];
 
     // results of the last reconstruction
     logic [63:0] map_history [];
@@ -122,6 +123,7 @@ package rfc_tb_scoreboard_pkg;
         last_sequence[index] = -1;
         last_epoch[index] = 0;
       end
+      for (int lane = 0; lane < LANES; lane++) last_full_line[lane] = -1;
     endfunction
 
     // era and segment bookkeeping
@@ -187,6 +189,7 @@ package rfc_tb_scoreboard_pkg;
       longint serial;
       int stream;
       bit first;
+      int known;
 
       if ($isunknown(data[535:512])) begin
         fail($sformatf("egress %0d: unknown bits in the tag %h", port, data[535:512]));
@@ -225,6 +228,7 @@ package rfc_tb_scoreboard_pkg;
 
       stream = record.lane * LEAVES + record.leaf;
       first = 1;
+      known = 0;
       for (int slot = 0; slot < record.count; slot++) begin
         tuple = data[128 * slot +: 128];
         payload = tuple[127:64];
@@ -256,6 +260,7 @@ package rfc_tb_scoreboard_pkg;
         end
         tuples[tuple_lane][serial].seen = 1;
         seen_total++;
+        if (tuple_lane == record.lane) known++;
         if (first) begin
           record.era = tuples[tuple_lane][serial].era;
           record.segment = tuples[tuple_lane][serial].segment;
@@ -289,6 +294,16 @@ package rfc_tb_scoreboard_pkg;
                          port, record.lane, record.leaf, last_epoch[stream], record.epoch));
         end
         last_epoch[stream] = record.epoch;
+
+        // Only a tuple closes a line of four, so such lines of one lane leave in the order of their
+        // newest tuples. Shorter lines can come from a commit or a flush step and are not ordered here.
+        if (record.count == 4 && known == 4) begin
+          if (longint'(record.serials[3]) <= last_full_line[record.lane]) begin
+            fail($sformatf("egress %0d: line of lane %0d closed by tuple %0d left after the line closed by tuple %0d",
+                           port, record.lane, record.serials[3], last_full_line[record.lane]));
+          end
+          last_full_line[record.lane] = longint'(record.serials[3]);
+        end
       end
       lines.push_back(record);
       lines_total++;

@@ -133,6 +133,9 @@ module rfc_top_tb;
   bit accept_pending [LANES];
   bit offer_scripted [LANES];
   int ready_pct [2];
+  int ready_period [2];
+  logic [15:0] ready_pattern [2];
+  int ready_pulses [2];
 
   // egress samples of the last tick
   logic eg_valid_q [2];
@@ -180,6 +183,9 @@ module rfc_top_tb;
     end
     for (int port = 0; port < 2; port++) begin
       ready_pct[port] = 100;
+      ready_period[port] = 0;
+      ready_pattern[port] = '0;
+      ready_pulses[port] = 0;
       eg_valid_q[port] = 0;
       eg_data_q[port] = '0;
       eg_ready_q[port] = 0;
@@ -484,6 +490,7 @@ module rfc_top_tb;
     logic in_ready_now;
     logic eg_valid_now [2];
     logic [EGRESS_W-1:0] eg_data_now [2];
+    bit ready_next [2];
     bit accepted_any;
 
     // ingress beats taken at the edge just passed
@@ -616,8 +623,17 @@ module rfc_top_tb;
     end
 
     // egress readies for the next edge
-    eg0_ready = checks_on && model.percent(ready_pct[0]);
-    eg1_ready = checks_on && model.percent(ready_pct[1]);
+    ready_next[0] = checks_on && model.percent(ready_pct[0]);
+    ready_next[1] = checks_on && model.percent(ready_pct[1]);
+    for (int port = 0; port < 2; port++) begin
+      if (ready_period[port] > 0) ready_next[port] = ready_pattern[port][cycle % ready_period[port]];
+      if (ready_pulses[port] > 0) begin
+        ready_next[port] = 1;
+        ready_pulses[port]--;
+      end
+    end
+    eg0_ready = checks_on && ready_next[0];
+    eg1_ready = checks_on && ready_next[1];
     eg_ready_q[0] = eg0_ready;
     eg_ready_q[1] = eg1_ready;
     eg_valid_q[0] = eg_valid_now[0];
@@ -753,7 +769,7 @@ module rfc_top_tb;
   task automatic test_sequential();
     real efficiency;
     int commits_in_window;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     bring_up(16'hFFFF);
     for (int lane = 0; lane < LANES; lane++) sequential_key[lane] = 0;
     key_mode = KEYS_SEQUENTIAL;
@@ -767,53 +783,99 @@ module rfc_top_tb;
 
   // With egress held and every lane closing the same lines on the same beats, ingress stops when
   // the line queues reach their high level, after a fixed number of tuples. The first lines of the
-  // leaves are one, two and three tuples long after the flush, so the lines come fast.
-  localparam int QUEUE_STOP_TUPLES = 75;
+  // leaves are one, two and three tuples long after the flush, so the lines come fast. The first 32
+  // tuples of a lane close a line each and the next ones a line every second tuple. A lane that has
+  // sent s lines past its queue asserts its high level at line 40 + s, and the beats of the next 19
+  // cycles still reach the queue, so ingress stops after 32 + 2 * (8 + s) + 19 tuples.
+  localparam int LINE_CREDITS = 4;
+  localparam int EGRESS_HELD [2] = '{2, 4};
 
+  function automatic int stop_tuples(int sent);
+    return 32 + 2 * (8 + sent) + 19;
+  endfunction
+
+  // Each held port fills its line buffers and the registers after its merge, which are two at port 0
+  // and four at port 1 with its register slice. The merge takes the registers' lines round-robin, so
+  // with four busy lanes every lane sends one of port 1's four and two lanes of port 0 one each.
   task automatic queue_level();
-    int accepted_before;
+    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS), 120);
+    queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1]),
+               LINE_CREDITS + EGRESS_HELD[1]);
+    queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD[0]),
+               LINE_CREDITS + EGRESS_HELD[0]);
+    queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1] / 4), 120);
+  endtask
+
+  // Once ready rises, a held port must pass a line in every cycle for at least streak lines.
+  task automatic queue_stop(string where, int first_lane, int lane_count, bit [1:0] hold, int expected, int streak);
+    int accepted_before [LANES];
     int accepted_stop;
     int accepted_later;
-    ready_pct[0] = 0;
-    ready_pct[1] = 0;
+    int lines_before;
+    longint release_cycle;
+    ready_pct[0] = hold[0] ? 0 : 100;
+    ready_pct[1] = hold[1] ? 0 : 100;
     key_mode = KEYS_SCRIPT;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = first_lane; lane < first_lane + lane_count; lane++) begin
       for (int length = 1; length <= 3; length++) begin
         for (int leaf = length - 1; leaf < PARTITIONS; leaf += 4) repeat (length) push_key(lane, model.key_for_leaf(leaf));
       end
     end
-    accepted_before = board.tuples[0].size();
+    for (int lane = 0; lane < LANES; lane++) accepted_before[lane] = board.tuples[lane].size();
     wait (in_ready === 1'b1);
     while (in_ready === 1'b1) begin
       @(posedge clk);
       #(0.2 * period_ns);
     end
     wait_cycles(2);
-    accepted_stop = board.tuples[0].size() - accepted_before;
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (board.tuples[lane].size() != board.tuples[0].size()) begin
-        fail($sformatf("queue level: lane %0d took %0d tuples, lane 0 %0d", lane, board.tuples[lane].size(),
-                       board.tuples[0].size()));
+    accepted_stop = board.tuples[first_lane].size() - accepted_before[first_lane];
+    for (int lane = first_lane + 1; lane < first_lane + lane_count; lane++) begin
+      if (board.tuples[lane].size() - accepted_before[lane] != accepted_stop) begin
+        fail($sformatf("%s: lane %0d took %0d tuples, lane %0d %0d", where, lane,
+                       board.tuples[lane].size() - accepted_before[lane], first_lane, accepted_stop));
       end
     end
-    note($sformatf("queue level: ingress stopped after %0d tuples a lane", accepted_stop));
-    if (accepted_stop != QUEUE_STOP_TUPLES) begin
-      fail($sformatf("queue level: ingress stopped after %0d tuples a lane with egress held, expected %0d",
-                     accepted_stop, QUEUE_STOP_TUPLES));
+    note($sformatf("%s: ingress stopped after %0d tuples a lane", where, accepted_stop));
+    if (accepted_stop != expected) begin
+      fail($sformatf("%s: ingress stopped after %0d tuples a lane with egress held, expected %0d",
+                     where, accepted_stop, expected));
     end
     wait_cycles(400);
-    accepted_later = board.tuples[0].size() - accepted_before;
+    accepted_later = board.tuples[first_lane].size() - accepted_before[first_lane];
     if (accepted_later != accepted_stop) begin
-      fail($sformatf("queue level: %0d more tuples taken while egress was held", accepted_later - accepted_stop));
+      fail($sformatf("%s: %0d more tuples taken while egress was held", where, accepted_later - accepted_stop));
     end
+
+    // rate once ready rises
+    lines_before = board.lines.size();
+    release_cycle = cycle;
     ready_pct[0] = 100;
     ready_pct[1] = 100;
+    wait_cycles(streak + 40);
+    for (int port = 0; port < 2; port++) begin
+      longint last;
+      int run;
+      if (!hold[port]) continue;
+      last = -1;
+      run = 0;
+      for (int i = lines_before; i < board.lines.size() && run < streak; i++) begin
+        if (board.lines[i].port != port) continue;
+        if (last >= 0 && board.lines[i].cycle != last + 1) break;
+        if (last < 0 && board.lines[i].cycle > release_cycle + 3) break;
+        last = board.lines[i].cycle;
+        run++;
+      end
+      if (run < streak) begin
+        fail($sformatf("%s: port %0d passed %0d lines back to back after ready rose, expected %0d",
+                       where, port, run, streak));
+      end
+    end
     wait_scripts();
-    drain("sequential: queue level");
+    drain(where);
   endtask
 
   task automatic test_random();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     bring_up(6);
     key_mode = KEYS_RANDOM;
     valid_pct = 80;
@@ -833,11 +895,39 @@ module rfc_top_tb;
     ready_pct[1] = 50;
     set_threshold(10);
     wait_cycles(1500);
+
+    // readies in fixed patterns: every other cycle in both phases, one cycle in three, two in three and
+    // bursts of eight
+    ready_period[0] = 2;
+    ready_period[1] = 2;
+    ready_pattern[0] = 16'b01;
+    ready_pattern[1] = 16'b10;
+    wait_cycles(600);
+    ready_pattern[0] = 16'b10;
+    ready_pattern[1] = 16'b01;
+    wait_cycles(600);
+    ready_period[0] = 3;
+    ready_period[1] = 3;
+    ready_pattern[0] = 16'b011;
+    ready_pattern[1] = 16'b001;
+    wait_cycles(600);
+    ready_pattern[0] = 16'b001;
+    ready_pattern[1] = 16'b110;
+    wait_cycles(600);
+    ready_period[0] = 16;
+    ready_period[1] = 16;
+    ready_pattern[0] = 16'h00FF;
+    ready_pattern[1] = 16'h0F0F;
+    wait_cycles(800);
+    start_flush(1);
+    wait_flush_done("random: flush with ready patterns");
+    ready_period[0] = 0;
+    ready_period[1] = 0;
     drain("random");
   endtask
 
   task automatic test_stall();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     bring_up(5);
     key_mode = KEYS_RANDOM;
     valid_pct = 100;
@@ -897,6 +987,72 @@ module rfc_top_tb;
       wait_flush_done($sformatf("stall: one line held at port %0d", port));
     end
     drain("stall: one line held");
+
+    // Every register after each merge holding a line, with the buffers behind them empty. The core
+    // reset gives the map that the bench knows, so each tuple goes to the leaf it was made for.
+    core_reset(8);
+    bring_up(16'hFFFF);
+    for (int port = 0; port < 2; port++) held_lines_flush(port, EGRESS_HELD[port]);
+    drain("stall: registers held");
+  endtask
+
+  // STATUS read back to back: the flush must stay busy and not done
+  task automatic expect_flush_busy(string where, int cycles);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    while (cycle - start < cycles) begin
+      read_status(status);
+      if (status[STATUS_FLUSH_DONE] || !status[STATUS_FLUSH_BUSY]) begin
+        fail($sformatf("%s: STATUS %h, expected the flush busy and not done", where, status));
+        return;
+      end
+    end
+  endtask
+
+  // One tuple each in count leaves of the port's first lane, where one tuple closes no line, so the
+  // flush sends count lines in leaf order. With ready held they fill the registers after the merge.
+  // A one-cycle ready lets exactly one go, and the flush stays busy until the last one has left.
+  task automatic held_lines_flush(int port, int count);
+    int leaves [$];
+    int lines_before;
+    int taken;
+    string where;
+    where = $sformatf("stall: %0d lines held at port %0d", count, port);
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+    key_mode = KEYS_SCRIPT;
+    for (int n = 0; n < count; n++) begin
+      leaves.push_back(4 * n + 1 + n % 3);
+      push_key(4 * port, model.key_for_leaf(leaves[n]));
+    end
+    wait_scripts();
+    wait_cycles(50);
+    lines_before = board.lines.size();
+    start_flush(1);
+    wait_cycles(700);
+    expect_flush_busy(where, 300);
+    for (int n = 0; n < count; n++) begin
+      if ((port == 0 ? eg0_valid : eg1_valid) !== 1'b1) fail($sformatf("%s: no line shown with %0d left", where, count - n));
+      ready_pulses[port] = 1;
+      wait_cycles(30);
+      taken = board.lines.size() - lines_before;
+      if (taken != n + 1) begin
+        fail($sformatf("%s: %0d lines taken after %0d one-cycle readies", where, taken, n + 1));
+        break;
+      end
+      if (board.lines[lines_before + n].port != port || board.lines[lines_before + n].leaf != leaves[n]) begin
+        fail($sformatf("%s: line %0d left from port %0d leaf %0d, expected port %0d leaf %0d", where, n,
+                       board.lines[lines_before + n].port, board.lines[lines_before + n].leaf, port, leaves[n]));
+      end
+      if (n < count - 1) expect_flush_busy($sformatf("%s, %0d left", where, count - 1 - n), 120);
+    end
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_flush_done(where);
+    if (board.lines.size() - lines_before != count) begin
+      fail($sformatf("%s: %0d lines left in all, expected %0d", where, board.lines.size() - lines_before, count));
+    end
   endtask
 
   task automatic test_flush();
