@@ -798,12 +798,12 @@ module rfc_top_tb;
   // and four at port 1 with its register slice. The merge takes the registers' lines round-robin, so
   // with four busy lanes every lane sends one of port 1's four and two lanes of port 0 one each.
   task automatic queue_level();
-    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS), 120);
     queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1]),
                LINE_CREDITS + EGRESS_HELD[1]);
     queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD[0]),
                LINE_CREDITS + EGRESS_HELD[0]);
     queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1] / 4), 120);
+    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS), 120);
   endtask
 
   // Once ready rises, a held port must pass a line in every cycle for at least streak lines.
@@ -822,8 +822,9 @@ module rfc_top_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) accepted_before[lane] = board.tuples[lane].size();
+    // A port that takes lines without limit never stops ingress, so the wait ends with the script.
     wait (in_ready === 1'b1);
-    while (in_ready === 1'b1) begin
+    while (in_ready === 1'b1 && script[first_lane].size() > 0) begin
       @(posedge clk);
       #(0.2 * period_ns);
     end
