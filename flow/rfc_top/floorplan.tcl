@@ -108,8 +108,7 @@ source [file join [file dirname [info script]] pins.tcl]
 
 # plain channels
 # The channels between lanes carry wires only: their rows are removed, so that no rail or end
-# cap is left there without a grid. Repeaters that the placer packed into the channel between
-# lane rows 0 and 1 made it the worst spot of global routing, so that channel is plain too.
+# cap is left there without a grid.
 proc remove_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -147,11 +146,16 @@ for {set column 0} {$column < 3} {incr column} {
 }
 lappend channels [list $column_x0 $row0_top $column_east $row1_y]
 
-# The global placer ignores missing rows, so the channels get placement blockages as well.
-foreach channel $channels {
+# The global placer ignores missing rows, so the channels get placement blockages as well. The
+# channel between lane rows 0 and 1 keeps its rows under a soft blockage, which takes repair buffers
+# only: port 1's lines cross it from the spine to the south band, and without rows their repeaters
+# went round by the west band (946 um of wire for a 408 um hop).
+foreach channel [lrange $channels 0 end-1] {
   remove_rows_in {*}$channel
   odb::dbBlockage_create $block {*}$channel
 }
+set repeater_channel [odb::dbBlockage_create $block {*}[lindex $channels end]]
+$repeater_channel setSoft
 
 # The global router took the channels between lanes, where every layer is free, for the buses
 # from the spine to the south band, and overflowed at their mouths. Below M7 they are closed to

@@ -22,13 +22,29 @@ set lane_slices {
 
 set region_patterns {
   split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
-  egress_merge_1 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  egress_port_1 {^u_egress_high_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  egress_port_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_merge_1_0 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_port_1_0 {^u_egress_high_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_port_0_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
   ingress_ports {^u_ingress\.(port_|in_ready|beat_ready)}
 }
 
+# Egress word registers stand in zones along their port's pins, bit by bit, so each bit runs straight
+# from its merge to its pin. Pin k of a port is its valid, ready and data bits in that order, and a
+# zone takes an equal share of them.
+set egress_zones 16
+set egress_pins 538
+set egress_bits {
+  {^u_egress_high_slice\.(?:eg_data|skid_data)\[(\d+)\]} egress_port_1
+  {^u_egress_high\.(?:eg_data|skid_data)\[(\d+)\]} egress_merge_1
+  {^u_egress_low\.(?:eg_data|skid_data)\[(\d+)\]} egress_port_0
+}
+
 proc region_of {name} {
+  foreach {pattern region} $::egress_bits {
+    if {[regexp $pattern $name match bit]} {
+      return ${region}_[expr {($bit + 2) * $::egress_zones / $::egress_pins}]
+    }
+  }
   foreach {pattern width base} $::lane_slices {
     if {[regexp $pattern $name match bit]} {
       return lane_ports_[expr {$base + $bit / $width}]

@@ -48,17 +48,25 @@ add_region ingress_ports [list 0 0 $edge_strip $die_height]
 # egress
 # Both merges sit beside their lanes' lines: port 0 in the south band, port 1 in the spine, so
 # that only merged lines travel. The output and skid registers of each port lie in a strip along
-# its pins. Port 1's lines reach its pins through a register slice: the merge's own output and skid
-# registers stay in a strip along the middle of the spine, so the read multiplexer ends beside the
-# line buffers and the 400 um hop down to the slice has its own cycle. The strip spans both lane
-# columns, which spreads the hop over lanes 4 and 5 (a strip above the channel between them
-# overflowed the spine there).
+# its pins, split into zones that follow the pins bit by bit. Port 1's lines reach its pins through
+# a register slice: the merge's own output and skid registers stay in a strip along the middle of
+# the spine, in zones above those of the slice, so the read multiplexer ends beside the line buffers
+# and each bit takes the 400 um down over lanes 4 and 0 or 5 and 1 on M7 in a cycle of its own.
+# With one strip for the whole word, the bits crossed the spine sideways and the slice hop
+# missed by 460 to 710 ps.
 set strip_height [expr {8 * $dbu}]
 set spine_middle [expr {($row1_top + $row2_y) / 2}]
 set merge_half_height [expr {4 * $dbu}]
-add_region egress_merge_1 [list $column_x0 [expr {$spine_middle - $merge_half_height}] \
-  $column_east [expr {$spine_middle + $merge_half_height}]]
-add_region egress_port_1 [list $column_x0 0 $column_east $strip_height]
-add_region egress_port_0 [list $column_east 0 $die_width $strip_height]
+proc add_zones {name x0 x1 y0 y1} {
+  set width [expr {($x1 - $x0) / $::egress_zones}]
+  for {set zone 0} {$zone < $::egress_zones} {incr zone} {
+    set left [expr {$x0 + $zone * $width}]
+    add_region ${name}_$zone [list $left $y0 [expr {$left + $width}] $y1]
+  }
+}
+add_zones egress_merge_1 $column_x0 $column_east [expr {$spine_middle - $merge_half_height}] \
+  [expr {$spine_middle + $merge_half_height}]
+add_zones egress_port_1 $column_x0 $column_east 0 $strip_height
+add_zones egress_port_0 [expr {$column_east + $edge_margin}] [expr {$die_width - $edge_margin}] 0 $strip_height
 
 fill_regions

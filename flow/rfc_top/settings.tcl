@@ -49,9 +49,11 @@ set scan_not_last {*_sync.meta*}
 set macro_clock_pins {}
 # The top's tree spans 850 um around the lanes: strong buffers and a looser skew bound took its
 # register latency at SS from about 950 to 800 ps, with 95% of the registers still within 30 ps.
-set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# LVT buffers, since the tree is 10 to 20 buffers deep and RVT ones left the registers at 510 to
+# 860 ps.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 60
 set clock_max_skew 100

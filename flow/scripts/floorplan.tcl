@@ -19,8 +19,12 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $tap_halo -halo_width_y $tap_halo
 
-# Taps and end caps that fell into a blocked gap serve no cell there.
+# Taps and end caps that fell into a blocked gap serve no cell there. A soft blockage keeps its
+# rows for repair buffers, and so its taps.
 foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
   set box [$blockage getBBox]
   foreach inst [[ord::get_db_block] getInsts] {
     set type [[$inst getMaster] getType]
