@@ -219,15 +219,18 @@ a lane makes a quarter of a line per cycle, so four lanes load a port to exactly
 and four lanes with four credits each cover a credit loop of up to 16 cycles.
 
 Each merge ends in an output register and a skid register, which takes the one line
-that the merge may already have popped in the cycle in which ready falls. Port 0's
-merge lies in the south band beside its pins. Port 1's merge lies in the spine beside
-lanes 4 to 7, about 400 um from its pins, and the read multiplexer and that distance
-do not fit one cycle. Port 1 therefore has a register slice at its pins: another
-output register and skid register, whose ready towards the merge is the skid
-register's empty flag, a flop. A line takes one cycle more to reach port 1 than
-port 0, and with ready low port 1 holds four lines outside its line buffers where
-port 0 holds two. Neither changes the rate, since the slice passes a line every
-cycle while ready stays high.
+that the merge may already have popped in the cycle in which ready falls. Behind the
+merge, each port has a register slice at its pins: another output register and skid
+register, whose ready towards the merge is the skid register's empty flag, a flop.
+Port 1's merge lies in the spine beside lanes 4 to 7, about 400 um from its pins, and
+the slice gives that distance a cycle of its own. At port 0 the slice keeps
+``eg0_ready`` out of the merge's pop, which it otherwise reached in the same cycle
+through the grant logic, 310 ps after the clock edge. A line takes two cycles from
+the merge's pop to the pins, and with ready low each port holds four lines outside its
+line buffers. Neither changes the rate, since the slice passes a line every cycle
+while ready stays high. The merge holds each entry select in eight copies, each
+driving a slice of the line's bits, since one flop could not reach 532 multiplexer
+bits spread along the pins.
 
 With no spare capacity, every partial line is paid for by a later ingress stall. A
 partial line of ``n`` tuples wastes ``(4 - n)/4`` of a line slot. A commit frees one

@@ -6,11 +6,14 @@
 // the lane's credit. The pop of the next cycle is chosen a cycle ahead and held in registers, so the
 // wide read multiplexer starts at flops. The output register drives eg_valid and eg_data, and a skid
 // register behind it takes the one line that the merge may send in a cycle in which eg_ready is low.
+// The entry selects are held in SELECT_COPIES copies, each driving a slice of the line's bits,
+// because one flop a select could not reach 532 multiplexer bits spread along 400 um of pins.
 
 module rfc_egress_merge #(
   parameter int LANE_BASE = 0,
   parameter int LANE_COUNT = 4,
-  parameter int LINE_CREDITS = 4
+  parameter int LINE_CREDITS = 4,
+  parameter int SELECT_COPIES = 8
 ) (
   input  logic clk,
   input  logic core_rst_n,
@@ -40,7 +43,8 @@ module rfc_egress_merge #(
   logic [LANE_COUNT-1:0][COUNT_W-1:0] count;
 
   logic [LANE_COUNT-1:0] grant;
-  logic [LANE_COUNT-1:0][LINE_CREDITS-1:0] entry_select;
+  logic [SELECT_COPIES-1:0][LANE_COUNT-1:0][LINE_CREDITS-1:0] entry_select;
+  logic [LANE_COUNT-1:0][LINE_CREDITS-1:0] select_next;
   logic [INDEX_W-1:0] last_lane;
   logic [INDEX_W-1:0] grant_lane;
   logic merge_valid;
@@ -140,30 +144,45 @@ module rfc_egress_merge #(
       read_pointer <= '0;
       last_lane <= '0;
       grant <= '0;
-      entry_select <= '0;
     end else begin
       count <= count_next;
       read_pointer <= read_pointer_next;
       last_lane <= last_lane_next;
       grant <= grant_next;
-      for (int j = 0; j < LANE_COUNT; j++) begin
-        for (int e = 0; e < LINE_CREDITS; e++) begin
-          entry_select[j][e] <= grant_next[j] && read_pointer_next[j] == POINTER_W'(e);
-        end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANE_COUNT; j++) begin
+      for (int e = 0; e < LINE_CREDITS; e++) begin
+        select_next[j][e] = grant_next[j] && read_pointer_next[j] == POINTER_W'(e);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        entry_select[g] <= '0;
+      end else begin
+        entry_select[g] <= select_next;
       end
     end
   end
 
   // read multiplexer
+  // Bit b takes its select from copy b * SELECT_COPIES / LINE_W.
   always_comb begin
     merge_line = '0;
     merge_lane = '0;
-    for (int j = 0; j < LANE_COUNT; j++) begin
-      for (int e = 0; e < LINE_CREDITS; e++) begin
-        if (entry_select[j][e]) begin
-          merge_line = merge_line | entry[j][e];
+    for (int b = 0; b < LINE_W; b++) begin
+      for (int j = 0; j < LANE_COUNT; j++) begin
+        for (int e = 0; e < LINE_CREDITS; e++) begin
+          merge_line[b] = merge_line[b] | (entry_select[b * SELECT_COPIES / LINE_W][j][e] & entry[j][e][b]);
         end
       end
+    end
+    for (int j = 0; j < LANE_COUNT; j++) begin
       if (grant[j]) begin
         merge_lane = merge_lane | 3'(LANE_BASE + j);
       end

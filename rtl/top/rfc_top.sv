@@ -57,6 +57,7 @@ module rfc_top #(
   logic egress_low_rst_n;
   logic egress_high_rst_n;
   logic slice_high_rst_n;
+  logic slice_low_rst_n;
   logic [LANES-1:0] lane_side_rst_n;
   logic core_rst_axil_n;
   logic core_rst_ready_n;
@@ -92,6 +93,10 @@ module rfc_top #(
   logic egress_low_idle;
   logic egress_high_idle;
   logic slice_high_idle;
+  logic slice_low_idle;
+  logic merge_low_valid;
+  logic [535:0] merge_low_data;
+  logic merge_low_ready;
   logic merge_high_valid;
   logic [535:0] merge_high_data;
   logic merge_high_ready;
@@ -145,6 +150,7 @@ module rfc_top #(
     egress_low_rst_n <= core_sync_n;
     egress_high_rst_n <= core_sync_n;
     slice_high_rst_n <= core_sync_n;
+    slice_low_rst_n <= core_sync_n;
     lane_side_rst_n <= {LANES{core_sync_n}};
   end
 
@@ -275,7 +281,7 @@ module rfc_top #(
     .commit_take(commit_take),
     .commit_request(commit_request),
     .lanes_idle(all_idle),
-    .egress_idle(egress_low_idle && egress_high_idle && slice_high_idle),
+    .egress_idle(egress_low_idle && egress_high_idle && slice_low_idle && slice_high_idle),
     .flush_request(flush_request),
     .flush_leaf(flush_leaf),
     .flush_busy(flush_busy),
@@ -295,10 +301,27 @@ module rfc_top #(
     .ln_data(lane_ln_data[LANES_LOW-1:0]),
     .ln_tag(lane_ln_tag[LANES_LOW-1:0]),
     .ln_credit(lane_ln_credit[LANES_LOW-1:0]),
+    .eg_valid(merge_low_valid),
+    .eg_data(merge_low_data),
+    .eg_ready(merge_low_ready),
+    .idle(egress_low_idle)
+  );
+
+  // Port 0's slice keeps eg0_ready out of the merge's pop, which it reached in the same cycle
+  // through the grant logic.
+  rfc_egress_slice #(
+    .WIDTH(536)
+  ) u_egress_low_slice (
+    .clk(clk),
+    .core_rst_n(slice_low_rst_n),
+    .scan_en(scan_en),
+    .up_valid(merge_low_valid),
+    .up_data(merge_low_data),
+    .up_ready(merge_low_ready),
     .eg_valid(eg0_valid),
     .eg_data(eg0_data),
     .eg_ready(eg0_ready),
-    .idle(egress_low_idle)
+    .idle(slice_low_idle)
   );
 
   rfc_egress_merge #(
