@@ -24,7 +24,8 @@ set region_patterns {
   split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
   egress_merge_1_0 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
   egress_port_1_0 {^u_egress_high_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  egress_port_0_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_merge_0_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_port_0_0 {^u_egress_low_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
   ingress_ports {^u_ingress\.(port_|in_ready|beat_ready)}
 }
 
@@ -36,12 +37,26 @@ set egress_pins 538
 set egress_bits {
   {^u_egress_high_slice\.(?:eg_data|skid_data)\[(\d+)\]} egress_port_1
   {^u_egress_high\.(?:eg_data|skid_data)\[(\d+)\]} egress_merge_1
-  {^u_egress_low\.(?:eg_data|skid_data)\[(\d+)\]} egress_port_0
+  {^u_egress_low_slice\.(?:eg_data|skid_data)\[(\d+)\]} egress_port_0
+  {^u_egress_low\.(?:eg_data|skid_data)\[(\d+)\]} egress_merge_0
+}
+
+# Copy c of a merge's entry selects drives bits c * 532 / 8 onwards, and stands in the zone of the
+# middle one. Each copy holds the 16 selects of four lanes with four entries.
+set select_copies {
+  {^u_egress_high\.entry_select\[(\d+)\]} egress_merge_1
+  {^u_egress_low\.entry_select\[(\d+)\]} egress_merge_0
 }
 
 proc region_of {name} {
   foreach {pattern region} $::egress_bits {
     if {[regexp $pattern $name match bit]} {
+      return ${region}_[expr {($bit + 2) * $::egress_zones / $::egress_pins}]
+    }
+  }
+  foreach {pattern region} $::select_copies {
+    if {[regexp $pattern $name match index]} {
+      set bit [expr {(2 * ($index / 16) + 1) * 532 / 16}]
       return ${region}_[expr {($bit + 2) * $::egress_zones / $::egress_pins}]
     }
   }

@@ -47,11 +47,11 @@ add_region ingress_ports [list 0 0 $edge_strip $die_height]
 
 # egress
 # Both merges sit beside their lanes' lines: port 0 in the south band, port 1 in the spine, so
-# that only merged lines travel. The output and skid registers of each port lie in a strip along
-# its pins, split into zones that follow the pins bit by bit. Port 1's lines reach its pins through
-# a register slice: the merge's own output and skid registers stay in a strip along the middle of
-# the spine, in zones above those of the slice, so the read multiplexer ends beside the line buffers
-# and each bit takes the 400 um down over lanes 4 and 0 or 5 and 1 on M7 in a cycle of its own.
+# that only merged lines travel. Each port's register slice lies in a strip along its pins, split
+# into zones that follow the pins bit by bit, and the merge's own output and skid registers stand
+# in zones above those of the slice: port 1's along the middle of the spine, so the read
+# multiplexer ends beside the line buffers and each bit takes the 400 um down over lanes 4 and 0 or
+# 5 and 1 on M7 in a cycle of its own, and port 0's in the band above its slice.
 # With one strip for the whole word, the bits crossed the spine sideways and the slice hop
 # missed by 460 to 710 ps.
 set strip_height [expr {8 * $dbu}]
@@ -68,5 +68,9 @@ add_zones egress_merge_1 $column_x0 $column_east [expr {$spine_middle - $merge_h
   [expr {$spine_middle + $merge_half_height}]
 add_zones egress_port_1 $column_x0 $column_east 0 $strip_height
 add_zones egress_port_0 [expr {$column_east + $edge_margin}] [expr {$die_width - $edge_margin}] 0 $strip_height
+# Port 0's merge outputs stand a strip above its slice, where the band holds the line buffers.
+set merge_0_y [expr {20 * $dbu}]
+add_zones egress_merge_0 [expr {$column_east + $edge_margin}] [expr {$die_width - $edge_margin}] $merge_0_y \
+  [expr {$merge_0_y + $strip_height}]
 
 fill_regions
