@@ -59,6 +59,10 @@ set clock_cluster_diameter 60
 set clock_max_skew 100
 
 # grt
+# Setup repair on the global routes resized a few cells whose change doubled the failing ends
+# (TNS -59 to -138 ns in run f), so the top keeps the repairs of placement and the tree, and
+# global routing mends hold only.
+set grt_setup_repair 0
 set route_adjustments {M2-M7 0.25}
 
 # route

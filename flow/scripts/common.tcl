@@ -49,6 +49,7 @@ set scan_chain_start port
 set scan_not_last ""
 set hold_margin 0.0
 set block_noise_repair 1
+set grt_setup_repair 1
 set setup_margin 0.0
 source flow/$level/settings.tcl
 

@@ -21,7 +21,9 @@ report_stage 5_1_grt_routed global_routing
 # turned 7,900 cells into SLVT for 32 ends and broke the Vt mix.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-tool_repair_setup_routed $setup_margin
+if { $grt_setup_repair } {
+  tool_repair_setup_routed $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
