@@ -67,3 +67,12 @@ set route_adjustments {M2-M7 0.25}
 
 # route
 set route_iterations 64
+
+# final
+# Each Vt has its own implant, so each gets fillers of its own.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
