@@ -788,22 +788,23 @@ module rfc_top_tb;
   // sent s lines past its queue asserts its high level at line 40 + s, and the beats of the next 19
   // cycles still reach the queue, so ingress stops after 32 + 2 * (8 + s) + 19 tuples.
   localparam int LINE_CREDITS = 4;
-  localparam int EGRESS_HELD [2] = '{2, 4};
+  localparam int EGRESS_HELD = 4;
 
   function automatic int stop_tuples(int sent);
     return 32 + 2 * (8 + sent) + 19;
   endfunction
 
-  // Each held port fills its line buffers and the registers after its merge, which are two at port 0
-  // and four at port 1 with its register slice. The merge takes the registers' lines round-robin, so
-  // with four busy lanes every lane sends one of port 1's four and two lanes of port 0 one each.
+  // Each held port fills its line buffers and the four registers after its merge (output and skid
+  // register, then the slice at the pins). The merge takes the registers' lines round-robin, so with
+  // four busy lanes on a port every lane sends one of the four. Alone, a lane sends 8 lines past its
+  // queue and stops after 83 tuples, and with all lanes of a port busy each sends 5 and stops after 77.
   task automatic queue_level();
-    queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1]),
-               LINE_CREDITS + EGRESS_HELD[1]);
-    queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD[0]),
-               LINE_CREDITS + EGRESS_HELD[0]);
-    queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1] / 4), 120);
-    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS), 120);
+    queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD),
+               LINE_CREDITS + EGRESS_HELD);
+    queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD),
+               LINE_CREDITS + EGRESS_HELD);
+    queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD / 4), 120);
+    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS + EGRESS_HELD / 4), 120);
   endtask
 
   // Once ready rises, a held port must pass a line in every cycle for at least streak lines.
@@ -993,7 +994,7 @@ module rfc_top_tb;
     // reset gives the map that the bench knows, so each tuple goes to the leaf it was made for.
     core_reset(8);
     bring_up(16'hFFFF);
-    for (int port = 0; port < 2; port++) held_lines_flush(port, EGRESS_HELD[port]);
+    for (int port = 0; port < 2; port++) held_lines_flush(port, EGRESS_HELD);
     drain("stall: registers held");
   endtask
 
@@ -1450,6 +1451,22 @@ module rfc_top_tb;
       board.expect_split(board.era, sibling_leaf, epoch_before + 2, epoch_before + 2, seed, level);
       populate(leaf);
       populate(leaf);
+    end
+
+    // Each lane alone splits a fresh partition three times, the last at the leaf that the first split
+    // made. Every crossing carries the entry that the lane's own map holds, so a lane whose map has a
+    // wrong version after the second split has its third report dropped as stale and the leaf never
+    // splits. The other lanes put tuples in every leaf after each split, below the threshold.
+    for (int lane = 0; lane < LANES; lane++) begin
+      int partition;
+      partition = 110 + lane;
+      for (int split = 0; split < 3; split++) begin
+        cross_leaf(lane, split < 2 ? partition : entry_leaf(model.entries[partition], 2), 16);
+        for (int other = 0; other < LANES; other++) begin
+          if (other != lane) repeat (3) push_key(other, model.key_in_partition(partition));
+        end
+        wait_scripts();
+      end
     end
 
     // two crossings in one cycle in different lanes
