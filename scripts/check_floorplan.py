@@ -22,6 +22,8 @@ TARGETS = {
         "halo_um": 2.0,
         "chains": 2,
         "spread": 1,
+        "blocks": (),
+        "block_chains": 0,
     },
     "rfc_top": {
         "utilization": None,
@@ -33,6 +35,8 @@ TARGETS = {
         "halo_um": 0.0,
         "chains": 16,
         "spread": None,
+        "blocks": ("rfc_lane",),
+        "block_chains": 2,
     },
 }
 
@@ -185,25 +189,44 @@ def check(def_path, lef_paths, target):
     def port_net(name):
         return next((net for net, terms in nets.items() if ("PIN", name) in terms), None)
 
-    def past_buffers(net):
-        """The nets that a net reaches through buffers and inverters alone, itself first."""
-        reached = [net]
-        for current in reached:
+    def past_buffers(net, upright=False):
+        """The nets that a net reaches through buffers and inverters alone, itself first; with
+        upright, only those behind an even number of inverters."""
+        reached = {net: 0}
+        order = [net]
+        for current in order:
             for inst, pin in nets.get(current, []):
-                if pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "HB", "INV")):
+                master = components.get(inst, ("",))[0]
+                if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKBUF", "CKINV")):
                     output = pins_of[inst].get("Y")
+                    inverted = reached[current] ^ master.startswith(("INV", "CKINV"))
                     if output is not None and output not in reached:
-                        reached.append(output)
-        return reached
+                        reached[output] = inverted
+                        order.append(output)
+        return [n for n in order if not (upright and reached[n])]
 
+    # A chain may pass a hardened block: in at its scan_in[c] pin, out at its scan_out[c] pin.
+    blocks = {n for n, c in components.items() if c[0] in target.get("blocks", ())}
     lengths = []
+    passes = []
     seen = set()
     for chain in range(target["chains"]):
-        net, length = port_net(f"scan_in[{chain}]"), 0
+        net, length, blocks_passed = port_net(f"scan_in[{chain}]"), 0, 0
         while net is not None:
-            step = [inst for reached in past_buffers(net) for inst, pin in nets.get(reached, [])
-                    if pin == "SI" and inst in flops]
-            if len(step) != 1 or step[0] in seen:
+            reached = [(inst, pin) for r in past_buffers(net) for inst, pin in nets.get(r, [])]
+            step = [inst for inst, pin in reached if pin == "SI" and inst in flops]
+            block_step = [(inst, pin) for inst, pin in reached if inst in blocks and pin.startswith("scan_in")]
+            if len(step) + len(block_step) != 1:
+                break
+            if block_step:
+                inst, pin = block_step[0]
+                if (inst, pin) in seen:
+                    break
+                seen.add((inst, pin))
+                blocks_passed += 1
+                net = pins_of[inst].get(pin.replace("scan_in", "scan_out"))
+                continue
+            if step[0] in seen:
                 break
             seen.add(step[0])
             length += 1
@@ -213,11 +236,29 @@ def check(def_path, lef_paths, target):
         if not ends:
             failures.append(f"chain {chain} does not reach scan_out[{chain}] ({length} flops)")
         lengths.append(length)
-    print(f"scan chains {len(lengths)}: {lengths} flops of {len(flops)}")
+        passes.append(blocks_passed)
+    print(f"scan chains {len(lengths)}: {lengths} flops of {len(flops)}, block chains passed {passes}")
     if len(flops) != sum(lengths):
         failures.append(f"{len(flops) - sum(lengths)} scan flops are in no chain")
     if target["spread"] is not None and lengths and max(lengths) - min(lengths) > target["spread"]:
         failures.append(f"chain lengths {lengths} differ by more than {target['spread']}")
+    if blocks and sum(passes) != target["block_chains"] * len(blocks):
+        failures.append(f"chains pass {sum(passes)} block chains of {target['block_chains'] * len(blocks)}")
+
+    # Scan enable: every scan flop's and clock gate's SE and every block's scan_en hangs on the
+    # scan_en port through buffers and pairs of inverters alone, so with scan_en at 0 no SI pin or block scan_in pin is
+    # selected. This is the proof behind the functional mode's false paths on the chains.
+    enable_nets = set(past_buffers(port_net("scan_en"), upright=True)) if port_net("scan_en") else set()
+    loose = []
+    for inst, (master, *_rest) in components.items():
+        pin = "SE" if master.startswith(("SDF", "ICG")) else "scan_en" if inst in blocks else None
+        if pin and pins_of.get(inst, {}).get(pin) not in enable_nets:
+            loose.append(f"{inst}/{pin}")
+    print(f"scan enable: {len(loose)} SE or scan_en pins off the scan_en tree")
+    if not enable_nets:
+        failures.append("no net on port scan_en")
+    if loose:
+        failures.append(f"{len(loose)} pins off the scan_en tree, such as {loose[0]}")
     return failures
 
 
