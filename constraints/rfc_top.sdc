@@ -58,6 +58,17 @@ set_load 4 [all_outputs]
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off times the functional mode with shifting off.
   set_case_analysis 0 [get_ports scan_en]
+  # With scan_en at 0 every scan flop and every lane takes its functional input, so the chains' own
+  # wires carry nothing in this mode. The lanes' timing views and the kit's scan flops keep their
+  # scan setup checks regardless, and the hops to the far lanes (up to 940 um) do not fit a core
+  # cycle. The shift-mode constraints time them at 5,000 ps. The floorplan check proves that every
+  # SE pin and every lane's scan_en hangs on scan_en through buffers alone.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+  set chain_ends [get_pins -quiet -hierarchical {*/SI g_lane*/scan_in*}]
+  if {[llength $chain_ends]} {
+    set_false_path -to $chain_ends
+  }
 } else {
   # The flow leaves scan_en free so that shift paths and the clock gates' test path are timed and repaired.
   # scan_en only switches around a shift, which runs at 5,000 ps, so its own paths get seven core cycles
