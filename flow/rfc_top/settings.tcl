@@ -16,6 +16,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 # No limit covers neighbour switching on the wires over the lanes, so repair adds no buffers
 # against it (16,000 in one global-route repair).
 set block_noise_repair 0
+# Hold repair of the tree and global-route stages stopped at its default cap of 20% of the cells
+# with 1,011 shift hops still short at FF (sign-off of run f3). A chain hop between line buffer
+# entries on different clock gates needs one or two buffers.
+set hold_buffer_percent 40
 set block_lefs [list $::env(BUILD)/rfc_lane/views/rfc_lane.lef]
 set block_libs [list \
   slow $::env(BUILD)/rfc_lane/views/rfc_lane_ss.lib \

@@ -50,6 +50,7 @@ set scan_not_last ""
 set hold_margin 0.0
 set block_noise_repair 1
 set grt_setup_repair 1
+set hold_buffer_percent 20
 set setup_margin 0.0
 source flow/$level/settings.tcl
 
