@@ -167,8 +167,20 @@ package rfc_tb_pkg;
   endfunction
 
   // payload: mark, lane and per-lane serial number
+  // We spread the fields over all 64 bits, because the plain lane and serial keep their upper bits at 0
+  // in every tuple and would hide an egress data bit stuck at 0. Both steps can be inverted.
+  localparam logic [63:0] PAYLOAD_SPREAD = 64'hC2B2AE3D27D4EB4F;
+
   function automatic logic [63:0] payload_of(int lane, longint serial);
-    return {PAYLOAD_MARK, 8'(lane), 48'(serial)};
+    logic [63:0] plain;
+    plain = {PAYLOAD_MARK, 8'(lane), 48'(serial)};
+    return (plain ^ (plain >> 32)) * PAYLOAD_SPREAD;
+  endfunction
+
+  function automatic logic [63:0] payload_plain(logic [63:0] payload);
+    logic [63:0] mixed;
+    mixed = payload * odd_inverse(PAYLOAD_SPREAD);
+    return mixed ^ (mixed >> 32);
   endfunction
 
   // bench random numbers, independent of the simulator's generator

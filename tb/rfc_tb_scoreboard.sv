@@ -97,6 +97,11 @@ package rfc_tb_scoreboard_pkg;
     longint unrouted_total;
     int ambiguous_total;
 
+    // data bit values seen per lane and line buffer entry, since the last core reset
+    logic [511:0] seen_high [LANES][4];
+    logic [511:0] seen_low [LANES][4];
+    longint lane_lines [LANES];
+
     function new();
       era = 0;
       core_reset_active = 0;
@@ -116,6 +121,17 @@ package rfc_tb_scoreboard_pkg;
       unrouted_total = 0;
       ambiguous_total = 0;
       commits = 0;
+      clear_bit_values();
+    endfunction
+
+    function void clear_bit_values();
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_lines[lane] = 0;
+        for (int entry = 0; entry < 4; entry++) begin
+          seen_high[lane][entry] = '0;
+          seen_low[lane][entry] = '0;
+        end
+      end
     endfunction
 
     function void clear_order();
@@ -159,6 +175,7 @@ package rfc_tb_scoreboard_pkg;
       era_segments.push_back(0);
       era_epoch_final.push_back(-1);
       clear_order();
+      clear_bit_values();
     endfunction
 
     function longint next_sequence(int lane);
@@ -190,6 +207,7 @@ package rfc_tb_scoreboard_pkg;
       int stream;
       bit first;
       int known;
+      int entry;
 
       if ($isunknown(data[535:512])) begin
         fail($sformatf("egress %0d: unknown bits in the tag %h", port, data[535:512]));
@@ -218,6 +236,14 @@ package rfc_tb_scoreboard_pkg;
                        port, record.leaf, record.epoch));
       end
 
+      // A lane's lines pass through its four line buffer entries in turn, so line n used entry n mod 4.
+      entry = int'(lane_lines[record.lane] % 4);
+      if (!$isunknown(data[511:0])) begin
+        seen_high[record.lane][entry] |= data[511:0];
+        seen_low[record.lane][entry] |= ~data[511:0];
+      end
+      lane_lines[record.lane]++;
+
       // positions past the count
       for (int slot = record.count; slot < 4; slot++) begin
         if (data[128 * slot +: 128] !== '0) begin
@@ -231,9 +257,9 @@ package rfc_tb_scoreboard_pkg;
       known = 0;
       for (int slot = 0; slot < record.count; slot++) begin
         tuple = data[128 * slot +: 128];
-        payload = tuple[127:64];
+        payload = payload_plain(tuple[127:64]);
         record.keys[slot] = tuple[63:0];
-        record.serials[slot] = tuple[111:64];
+        record.serials[slot] = payload[47:0];
         if ($isunknown(tuple)) begin
           fail($sformatf("egress %0d: unknown bits in tuple %0d of a line of lane %0d leaf %0d",
                          port, slot, record.lane, record.leaf));
@@ -338,6 +364,30 @@ package rfc_tb_scoreboard_pkg;
             return;
           end
         end
+      end
+    endfunction
+
+    // every data bit of every lane's line buffer entries has carried both values
+    function void check_bit_values(string where);
+      logic [511:0] missing;
+      int reported;
+      reported = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          missing = ~(seen_high[lane][entry] & seen_low[lane][entry]);
+          if (missing == '0) continue;
+          for (int bit_index = 0; bit_index < 512; bit_index++) begin
+            if (!missing[bit_index]) continue;
+            fail($sformatf("%s: data bit %0d of lane %0d line buffer entry %0d never %0d in %0d lines of the lane (%0d bits short)",
+                           where, bit_index, lane, entry, seen_high[lane][entry][bit_index] ? 0 : 1,
+                           lane_lines[lane], $countones(missing)));
+            break;
+          end
+          reported++;
+        end
+      end
+      if (reported == 0) begin
+        note($sformatf("%s: every data bit of every lane's four line buffer entries carried 0 and 1", where));
       end
     endfunction
 

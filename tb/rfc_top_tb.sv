@@ -926,6 +926,7 @@ module rfc_top_tb;
     ready_period[0] = 0;
     ready_period[1] = 0;
     drain("random");
+    board.check_bit_values("random");
   endtask
 
   task automatic test_stall();
