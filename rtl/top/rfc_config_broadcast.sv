@@ -29,8 +29,8 @@ module rfc_config_broadcast #(
   logic config_change;
   logic [63:0] config_value;
   logic source_valid;
-  logic [LANES-1:0][3:0] source_address;
-  logic [LANES-1:0][63:0] source_data;
+  logic [3:0] source_address;
+  logic [63:0] source_data;
   logic [LANES-1:0] middle_valid;
   logic [LANES-1:0][3:0] middle_address;
   logic [LANES-1:0][63:0] middle_data;
@@ -64,11 +64,9 @@ module rfc_config_broadcast #(
     end
   end
 
-  // The source word is held once for each lane, so that each lane's copy can stand on the way to
-  // its lane: one copy for all eight reached middle registers 650 um away (-314 ps).
   always_ff @(posedge clk) begin
-    source_address <= {LANES{config_change ? config_address : BC_POOL_EMPTY}};
-    source_data <= {LANES{config_change ? config_value : 64'd1}};
+    source_address <= config_change ? config_address : BC_POOL_EMPTY;
+    source_data <= config_change ? config_value : 64'd1;
   end
 
   // two stages per lane
@@ -85,8 +83,8 @@ module rfc_config_broadcast #(
   end
 
   always_ff @(posedge clk) begin
-    middle_address <= source_address;
-    middle_data <= source_data;
+    middle_address <= {LANES{source_address}};
+    middle_data <= {LANES{source_data}};
     bc_addr <= middle_address;
     bc_data <= middle_data;
   end
