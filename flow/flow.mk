@@ -1,6 +1,6 @@
 # Layout flow: stage rules for every level
 #
-#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL views-LEVEL
+#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL views-LEVEL
 #   make images-LEVEL     pictures of the placed and routed level for doc/images
 #
 # A level has these files in flow/LEVEL/:
@@ -23,7 +23,7 @@
 #   pre_cts            with the macro clock pins off the clock net, before the tree
 #   post_cts_tree      with the macros back on the tree, before the constraints are read again
 #   post_cts           after hold repair behind the tree
-#   pre_global_route, post_global_route, pre_detail_route, post_route, pre_final
+#   pre_global_route, post_global_route, pre_detail_route, post_route, pre_eco, post_eco, pre_final
 #   views              at the end of each corner's views session
 #
 # A stage is redone when the content of its inputs changes: build/LEVEL/N.hash holds the sum of
@@ -44,7 +44,7 @@ SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 
 hook_files = $(wildcard $(foreach hook,$(2),flow/$(1)/$(hook).tcl))
 LATER_HOOKS = post_global_place post_place pre_cts post_cts_tree post_cts pre_global_route \
-  post_global_route pre_detail_route post_route pre_final views
+  post_global_route pre_detail_route post_route pre_eco post_eco pre_final views
 
 # the level's floorplan scripts: all but its settings and the hooks of later stages
 floorplan_files = $(filter-out flow/$(1)/settings.tcl $(foreach hook,$(LATER_HOOKS),flow/$(1)/$(hook).tcl), \
@@ -66,7 +66,7 @@ define pnr_stage
 endef
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) images-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) views-$(1) images-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -109,9 +109,13 @@ route-$(1): grt-$(1)
 	$(call pnr_stage,$(1),5_2,route,5_2_route.odb,$(call hook_files,$(1),pre_detail_route post_route) \
 	  $(BUILD)/$(1)/5_1_grt.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
-final-$(1): route-$(1)
-	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
+eco-$(1): route-$(1)
+	$(call pnr_stage,$(1),5_3,eco,5_3_eco.odb,$(call hook_files,$(1),pre_eco post_eco) \
 	  $(BUILD)/$(1)/5_2_route.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
+
+final-$(1): eco-$(1)
+	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
+	  $(BUILD)/$(1)/5_3_eco.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py \
 	    $(BUILD)/$(1)/6_final.def; then \
 	  echo "gds-$(1): inputs unchanged"; \

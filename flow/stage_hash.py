@@ -12,7 +12,7 @@ import os
 import re
 import sys
 
-SECTIONS = {"general", "synthesis", "floorplan", "place", "cts", "grt", "route", "final", "views"}
+SECTIONS = {"general", "synthesis", "floorplan", "place", "cts", "grt", "route", "eco", "final", "views"}
 
 
 def section_text(path, wanted):

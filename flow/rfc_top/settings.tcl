@@ -72,6 +72,11 @@ set route_adjustments {M2-M7 0.25}
 # route
 set route_iterations 64
 
+# eco
+# Hold on extracted wires read 40 ps short at FF where global-route estimates had met it (sign-off
+# of runs f3 and h), so the routed top gets a hold repair of its own.
+set eco_hold 1
+
 # final
 # Each Vt has its own implant, so each gets fillers of its own.
 set fill_cells {}

@@ -51,6 +51,8 @@ set hold_margin 0.0
 set block_noise_repair 1
 set grt_setup_repair 1
 set hold_buffer_percent 20
+set eco_hold 0
+set eco_hold_margin 5.0
 set setup_margin 0.0
 source flow/$level/settings.tcl
 

@@ -1,7 +1,7 @@
 # Final: fill, checks, extraction, timing on extracted wires, and the layout files
 
 source flow/scripts/common.tcl
-open_stage 5_2_route 1
+open_stage 5_3_eco 1
 
 run_hook pre_final
 
