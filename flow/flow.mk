@@ -116,7 +116,7 @@ eco-$(1): route-$(1)
 final-$(1): eco-$(1)
 	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
 	  $(BUILD)/$(1)/5_3_eco.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
-	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py \
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py $(MACRO_GDS_$(1)) \
 	    $(BUILD)/$(1)/6_final.def; then \
 	  echo "gds-$(1): inputs unchanged"; \
 	else \
@@ -125,6 +125,7 @@ final-$(1): eco-$(1)
 	      $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) $(MACRO_LEFS_$(1))" \
 	    -rd gds="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(MACRO_GDS_$(1))" \
 	    -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY_$(1))' \
+	    -rd blocks='$(notdir $(basename $(MACRO_LEFS_$(1))))' \
 	    -rd out_file=$(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
 	    && $(STAGE_DONE) $(BUILD)/$(1)/6_gds.hash \
 	    || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }; \

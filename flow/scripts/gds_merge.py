@@ -47,6 +47,44 @@ if missing:
     print("gds: cells without layout: " + " ".join(sorted(missing)[:20]))
     sys.exit(1)
 
+# Hardened blocks stand where the DEF puts them. The DEF reader mirrors an FS block about its
+# origin without lifting it by its height, which put lanes 4 and 5 of the top onto lanes 0 and 1.
+# The DEF location is the lower left corner of the placed block in every orientation.
+blocks = set(globals().get("blocks", "").split())
+if blocks:
+    def_text = open(def_file).read()  # noqa: F821
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+    placements = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)\s*\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\w+)", def_text, re.M):
+        if master in blocks:
+            placements.setdefault(master, []).append((float(x) / units, float(y) / units, orient))
+    moved = 0
+    for master, places in placements.items():
+        cell = layout.cell(master)
+        box = cell.dbbox()
+        width, height = box.right, box.top
+        instances = [inst for inst in top.each_inst() if inst.cell_index == cell.cell_index()]
+        if len(instances) != len(places):
+            print(f"gds: {len(instances)} instances of {master} against {len(places)} in the DEF")
+            sys.exit(1)
+        for inst in instances:
+            near = min(places, key=lambda p: abs(p[0] - inst.dbbox().left) + abs(p[1] - inst.dcplx_trans.disp.y))
+            x, y, orient = near
+            trans = {
+                "N": pya.DTrans(pya.DTrans.R0, x, y),
+                "FS": pya.DTrans(pya.DTrans.M0, x, y + height),
+                "FN": pya.DTrans(pya.DTrans.M90, x + width, y),
+                "S": pya.DTrans(pya.DTrans.R180, x + width, y + height),
+            }[orient]
+            before = inst.dbbox()
+            inst.dcplx_trans = pya.DCplxTrans(trans)
+            after = inst.dbbox()
+            if abs(before.left - after.left) + abs(before.bottom - after.bottom) > 0.001:
+                moved += 1
+            places.remove(near)
+    print(f"gds: {moved} block instances put where the DEF places them")
+
 # Layers of other cell files can leave a second top cell behind.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
