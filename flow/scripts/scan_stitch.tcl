@@ -91,6 +91,8 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
     set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
     $scan_out disconnect
     $scan_out connect $port_net
+    # The block's net keeps no name of a port, which would read as a second driver of it.
+    $previous rename "scan_chain_head_$chain"
   } else {
     set previous [$scan_in getNet]
   }
