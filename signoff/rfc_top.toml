@@ -133,14 +133,23 @@ from = ["axil_rst_n"]
 modes = ["func"]
 reason = "AXI4-Lite reset pin, asserted and released at any time, into its two-flop synchronizer on axil_clk"
 
+# scan inputs in the functional mode
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "while shifting, the synchronizers' scan muxes take the chain, so the reset pins reach no register"
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 every scan flop and every lane takes its functional input (floorplan check), so scan_in carries nothing in this mode; shift mode times the chains at 5,000 ps"
 
 [power]
 workload = "test=workload"
 # activity over the workload's measured window, after the pipeline has filled
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# AXI4-Lite address bits 1:0 select a byte within a 32-bit register, which the register file
+# ignores (interface, Registers).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "register offsets are word aligned and address bits 1:0 are ignored, as the interface specifies"
