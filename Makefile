@@ -37,17 +37,17 @@ early: place-rfc_lane place-rfc_top
 	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) --early build/rfc_lane/3_place.def --out build/signoff-ci/rfc_lane.early
 	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) --early build/rfc_top/3_place.def --out build/signoff-ci/rfc_top.early
 
-# Layout checks of the sign-off command on the routed lane: illegal macros, unconnected
-# supplies, opens, router DRC and slack. The top joins once it first routes clean.
+# Layout checks of the sign-off command on both routed levels: illegal macros, unconnected
+# supplies, opens, router DRC and slack. The top's misses stand in signoff/pending.
 .PHONY: layout-checks
-layout-checks: final-rfc_lane
+layout-checks: final-rfc_lane final-rfc_top
 	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,slack --out build/signoff-ci/rfc_lane.layout
+	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,slack --out build/signoff-ci/rfc_top.layout
 
-# Own checks: a miss passes only where signoff/pending lists its key. The top's checks read
-# its newest stored stage, which in CI is the global route until the top first routes.
+# Own checks: a miss passes only where signoff/pending lists its key.
 CHECK = scripts/run_check.sh
 .PHONY: checks
-checks: final-rfc_lane grt-rfc_top
+checks: final-rfc_lane final-rfc_top
 	@rm -f build/checks_summary.txt
 	$(CHECK) floorplan_rfc_lane -- $(PYTHON) scripts/check_floorplan.py rfc_lane
 	$(CHECK) floorplan_rfc_top -- $(PYTHON) scripts/check_floorplan.py rfc_top
@@ -83,7 +83,7 @@ flat: final-rfc_lane final-rfc_top
 budget-report: flat
 	$(PYTHON) scripts/budget_report.py
 
-# The lane runs to GDS in CI, the top to global route until it first routes clean
+# Both levels run to GDS in CI
 .PHONY: ci
 ci: function model-reference bench-four-state early layout-checks checks
 

@@ -410,8 +410,12 @@ Top strips             x 452 to 471 from y 227, and           top cells for repe
                        y 215 to 269 from x 452
 ====================== ====================================== =======================================================
 
-Plain channels between lanes are 12 um. The M7 hop from the spine to the south band
-crosses lanes 4 and 0 (or 5 and 1), about 312 um without repeaters. Lanes 2 and 3
+Plain channels between lanes are 12 um. The channel between lane rows 0 and 1 keeps
+its rows under a soft blockage, which takes repeaters only. The M7 hop from the spine
+to the south band crosses lanes 4 and 0 (or 5 and 1), about 312 um, with a repeater
+in that channel. Each port's register slice and the merge's output registers stand in
+16 zones that follow the egress pins bit by bit, so every bit of the hop runs straight
+down on M7. Lanes 2 and 3
 sit under the notch far from the west edge, and lanes 6 and 7 are far from the south
 edge. Those distances are taken by top pipeline stages, so every top-to-lane path
 starts or ends at a top register in the band next to the lane.
