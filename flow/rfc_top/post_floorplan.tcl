@@ -12,6 +12,8 @@ foreach cell [get_fanin -to [get_ports axil_clk_out] -only_cells] {
 set block [ord::get_db_block]
 set clock_port [$block findBTerm axil_clk_out]
 set tree_net [$clock_port getNet]
+# The tree's net keeps no name of a port, which would read as a second driver of it.
+$tree_net rename axil_clk_tree
 set port_net [odb::dbNet_create $block axil_clk_out_port]
 $clock_port disconnect
 $clock_port connect $port_net
