@@ -74,14 +74,24 @@ then the run was not four-state (14 such samples in the run above).
 Top
 ---
 
-``build/rfc_top`` does not exist yet, so none of the top's checks has run on its own flow.
-A trial on the top's clock-tree stage from a scratch build (early lane views) gave this:
+The floorplan check on the routed top of run i (commit 18a2ece, ``build/rfc_top/6_final.def``)::
 
-* Equivalence was proved in 16 s, with the eight lanes as boxes.
-* The scan trace found the 16 chains running straight through the lanes (4,250 flops each,
-  no top flop on them) and failed: 30,786 top registers have no scan twin, because the top
-  flow stitches no chains of its own.
-* With that test set aside, the 16 chains shifted 68,000 bits with none wrong, each lane
-  simulated from the lane's own netlist.
+    macros 8, orientations {'N': 6, 'FS': 2}
+    signal pins 2252: {'west': 1176, 'south': 1076}
+    scan chains 16: [2074, 2074, ..., 2074] flops of 33184, block chains passed [1, 1, ..., 1]
+    scan enable: 0 SE or scan_en pins off the scan_en tree
+    floorplan check passed
 
-The top fails the scan check until its flops are swapped and stitched into the chains.
+Each of the 16 chains starts at a top ``scan_in`` port, passes one chain of one lane
+and then 2,074 top flops to its ``scan_out`` port. The scan enable part of the check is
+the proof behind the functional mode's false paths on the chain hops: every scan flop's
+and clock gate's ``SE`` and every lane's ``scan_en`` hangs on ``scan_en`` through
+buffers and pairs of inverters only. It was seen to fail on the lane's final DEF with
+one ``SE`` pin taken off its net::
+
+    scan enable: 1 SE or scan_en pins off the scan_en tree
+    FAIL 1 pins off the scan_en tree, such as beat_data\[1\]\[9\]$_DFF_P_/SE
+
+Its first version reported 349 pins of the lane off the tree, because it did not follow
+the ``CKINVDCx20`` pairs of the lane's ``scan_en`` tree. It now follows inverters and
+counts them, so a pin behind an odd number of inverters fails.

@@ -23,3 +23,13 @@ rfc_lane_10,rfc_lane,9ddbb3c,grt,21.0,0.0,10.2,36,,7340,45631,M5 straps every 2.
 rfc_lane_10,rfc_lane,9ddbb3c,final,23.4,0.0,9.3,,0,7340,45631,sign-off drop VDD 1.02 -> 0.59% and VSS 1.29 -> 0.45%; sign-off setup +29.2 ps and hold +8.9 ps; SLVT 14.4%
 rfc_top_build_f608f9d,rfc_top,f608f9d,grt,-674.7,-626497.8,0.8,0,,18361,136137,clean build as in CI; detailed route 3637 violations after 10 of 64 iterations, stopped
 rfc_top_build_2b7236c,rfc_top,2b7236c,grt,-2355.8,-2876658.9,-3600.5,16098,,25013,170193,clean build as in CI with top scan stitched and port strips; scan_en multicycle hold and scan swap dropping regions dominate
+rfc_top_05a,rfc_top,-,grt,-420.1,-162303.0,-59.0,7701,,22186,144764,slice at port 1 and constraint fixes; step not committed on its own (in 620cc5b and 1830a66)
+rfc_top_05b,rfc_top,-,grt,-456.8,-262339.9,-4065.2,3346,,21757,143428,reset copies and merge strip; chain multicycle counted hold in launch-clock cycles; step not committed on its own
+rfc_top_05c,rfc_top,1830a66,grt,-699.4,-412412.7,-127.4,4796,,20723,134790,chain multicycle per capturing clock; detailed route 214 violations after 24 iterations then 1468; stopped
+rfc_top_05d,rfc_top,-,grt,-331.2,-55248.3,-97.3,1240,,21717,140774,egress registers in bit zones; committed with run e in 0405622
+rfc_top_05e,rfc_top,0405622,grt,-287.6,-79184.5,-44.5,1337,,21508,140096,repeater rows in the lane-row channel and LVT clock tree
+rfc_top_05f,rfc_top,f725411,grt,-240.9,-136377.2,-34.1,2013,,22541,147826,slice at port 0 and select copies; setup repair at global route doubled the failing ends
+rfc_top_05f3,rfc_top,e8bad8d,final,-292.7,-27511.3,-55.6,2077,0,22429,146786,no setup repair at global route; sign-off setup -314 ps (scan aside) and hold -52 ps on 1011 ends
+rfc_top_05g,rfc_top,-,grt,-277.3,-68871.7,-33.3,1769,,22503,147229,f3 with a 50 ps skew bound; not kept
+rfc_top_05h,rfc_top,-,final,-284.2,-90124.2,-46.9,1287,0,25775,184368,hold cap 40% and per-lane broadcast source (reverted); sign-off setup -291 ps
+rfc_top_05i,rfc_top,18a2ece,final,-166.6,-52071.5,4.8,2120,0,24559,172218,ECO stage repairs hold on extracted wires; sign-off setup -207 ps (TNS -35.4 ns) and hold met at every corner
