@@ -81,7 +81,7 @@ flat: final-rfc_lane final-rfc_top
 	done; done; done
 
 budget-report: flat
-	$(PYTHON) scripts/budget_report.py
+	$(PYTHON) scripts/budget_report.py --untimed "scan_in,scan_out:with scan_en at 0 the chains are false paths, timed in mode shift"
 
 # Both levels run to GDS in CI
 .PHONY: ci

@@ -128,6 +128,9 @@ def build_report(args):
 
     sections = []
     problems = []
+    names, _, untimed_reason = args.untimed.partition(":")
+    untimed = {name for name in names.split(",") if name}
+    untimed_seen = set()
     sources = set()
     worst = []
     for corner in CORNERS:
@@ -157,7 +160,9 @@ def build_report(args):
                 flat_setup, flat_hold = top[flat_key]
                 setup_change = difference(flat_setup, budget_setup)
                 hold_change = difference(flat_hold, budget_hold)
-                if "unmatched" in (setup_change, hold_change):
+                if group in untimed and flat_setup is None and flat_hold is None:
+                    untimed_seen.add(group)
+                elif "unmatched" in (setup_change, hold_change):
                     problems.append(f"{corner} {instance} {group}: a path on one side only")
                 for check, value in (("setup", flat_setup), ("hold", flat_hold)):
                     if value is not None and value < 0:
@@ -195,6 +200,9 @@ def build_report(args):
                      f"{value:.1f} ps, at {group} of {instance}.")
     else:
         lines.append("No port context has negative flat slack at SS or FF.")
+    if untimed_seen:
+        lines += ["", f"Not compared, because the top's constraints leave them untimed in mode {args.mode}: "
+                  f"{', '.join(sorted(untimed_seen))} ({untimed_reason.strip()}). Their lane budgets have paths."]
     if problems:
         lines += ["", "These contexts have a path on one side only, so they were not compared:", ""]
         lines += [f"- {problem}" for problem in problems]
@@ -211,6 +219,8 @@ def main():
     parser.add_argument("--stage", default="before rebudget")
     parser.add_argument("--note", default="", help="a sentence on where the tables came from")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "runs" / "budget_report.rst")
+    parser.add_argument("--untimed", default="", help="port groups that the top's constraints leave untimed in this "
+                        "mode, with the reason after a colon (scan_in,scan_out:the chains are false paths in func)")
     args = parser.parse_args()
     try:
         if not args.netlist.exists():
