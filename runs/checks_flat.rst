@@ -82,3 +82,26 @@ view only, so all figures are estimates.
 
 Flat timing of the routed and extracted top, and the budget report on it, were not run, because the top had
 not been routed. The budget report in runs/ was made from the trial top and says so.
+
+Routed top, commit d7bffb9
+--------------------------
+
+The first flat run on the routed top: the top's final netlist and SPEF, and the lane's for each of the
+eight instances. Functional mode takes the chain hops as false paths, as the sign-off constraints do, so the
+lanes' scan port groups have no path at the top; the budget report lists them as not compared.
+
+============ ====== ================ ============== ==========
+Level        Corner Mode             Setup WNS (ps) Hold WNS (ps)
+============ ====== ================ ============== ==========
+rfc_lane     SS     func             +23.6          +21.5
+rfc_lane     FF     func             +201.1         +9.3
+rfc_top      SS     func             -270.3         +36.5
+rfc_top      FF     func             +85.9          +11.0
+rfc_top      SS     shift            +453.7         +21.5
+rfc_top      FF     shift            +555.1         +4.1
+============ ====== ================ ============== ==========
+
+The top's TNS at SS is -29.1 ns. Sign-off of the same layout, which times the lanes from their Liberty views,
+reads -290.5 ps. The one lane port context with negative flat slack is ``ln_*`` of lane 3 at SS
+(-60.3 ps against a budgeted +132.6 ps), the lane's line outputs to port 0's capture registers. Its cause
+was not analysed in this run (runs/budget_report.rst).
