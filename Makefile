@@ -51,6 +51,7 @@ checks: final-rfc_lane final-rfc_top
 	@rm -f build/checks_summary.txt
 	$(CHECK) floorplan_rfc_lane -- $(PYTHON) scripts/check_floorplan.py rfc_lane
 	$(CHECK) floorplan_rfc_top -- $(PYTHON) scripts/check_floorplan.py rfc_top
+	$(CHECK) router_drc_rfc_top -- $(PYTHON) scripts/check_router_drc.py rfc_top
 	$(CHECK) vt_mix_rfc_lane -- $(PYTHON) scripts/check_vt_mix.py rfc_lane
 	$(CHECK) vt_mix_rfc_top -- $(PYTHON) scripts/check_vt_mix.py rfc_top
 	$(CHECK) xcheck -- $(MAKE) --no-print-directory xcheck

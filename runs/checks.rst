@@ -95,3 +95,19 @@ one ``SE`` pin taken off its net::
 Its first version reported 349 pins of the lane off the tree, because it did not follow
 the ``CKINVDCx20`` pairs of the lane's ``scan_en`` tree. It now follows inverters and
 counts them, so a pin behind an odd number of inverters fails.
+
+Router DRC of the top
+---------------------
+
+``scripts/check_router_drc.py`` stands in for the sign-off's DRC of the top, which did not
+finish (signoff/pending, ``rfc_top:drc``). It reads the final stage's own check of the
+routed top, a detailed route with ``-check_only`` from scratch, and fails on any violation,
+on a marker in its report, or when the check or its report is missing. On the top at
+d7bffb9 it reads 0 violations and 0 markers; on a copy of that log with the count set to
+3 it fails::
+
+    router drc rfc_top: 3 violations in .../6_final.log, report .../6_final_drc.rpt: 0 markers
+    router drc check failed
+
+It checks the router's rules only, not the kit's deck, and it does not look inside the
+lanes, whose own sign-off DRC passed.

@@ -12,6 +12,7 @@ A (21:13)   9790d96  mutants 23 of 30, drc M4.S.2 178 markers, ir 1.02% VDD and 
 B (22:43)   d7f3af3  record                                                           OPEN
 C (23:03)   48e914a  the pending row of the record, once the record was written       FAIL
 D (23:21)   96c9f32  none                                                             PASS
+E (00:38)   3619d3a  none (layout rebuilt by the flow of that commit, the same as D's)  PASS
 =========== ======== ================================================================ ===============
 
 Run A
@@ -61,3 +62,14 @@ and 0.45% on VSS, 29 of 30 mutants and 19 of 20 control mutants caught.
 
 Not judged by these runs: antenna (the kit has no antenna rules), flat timing of the
 lane inside the top, and the lane's Liberty against its layout.
+
+Run E
+-----
+
+The lane was run again whole on the next day's flow, whose global route goes on past
+congestion. The flow rebuilt the lane's DEF, netlist, parasitics and views bit for bit,
+and the run gave D's figures (28 passed, setup +29.2 ps, hold +8.9 ps, 108.39 mW). The
+flow of the last commit rebuilds the same files again. After the top's RTL changes of
+that day, the lane's function checks were run once more (lock, design, bench, coverage,
+mutants): all pass, 29 of 30 and 19 of 20 mutants caught, 100% of lines and 99.2% of
+branches.

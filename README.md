@@ -7,57 +7,69 @@ each per cycle, hash it through a split map that grows while traffic runs into o
 536-bit egress ports. It is built in ASAP7 at 1.47 GHz (680 ps) as eight placed copies
 of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc_top`).
 
-<img src="doc/images/rfc_top_place.png" width="480" alt="Placed top: eight lanes around the notch, cell density in the bands">
+<img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The placed top with its eight lanes, the notch at the north-east and the cell density of
-the bands. The routed lane is in `doc/images/rfc_lane_route.png`.
+The routed top with its eight lanes, the notch at the north-east, the south band and the
+spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
+routed lane in `doc/images/rfc_lane_route.png`.
 
-The design is **not signed off**. The table below says what is met and what is open.
+The design is **not signed off**. The lane is; the top is routed to GDS and misses
+setup at SS and its static drop. The table says what is met and what is open.
 
 ## Targets and results
 
-The lane's figures come from its whole sign-off run at commit 96c9f32 (run D in
-`runs/signoff_rfc_lane.rst`, output in `runs/rfc_lane_signoff_pass.txt`). The top's
-figures are the flow's own reports of a build from an empty folder at commit f608f9d
-(`runs/rfc_top_build_f608f9d.rst`), since the top has not yet been routed to GDS.
+The lane's figures come from its whole sign-off run at commit 3619d3a (`SIGNOFF PASS
+rfc_lane: 28 passed`, the same figures as at 96c9f32, `runs/signoff_rfc_lane.rst`). The
+flow at the last commit rebuilds that lane bit for bit (DEF, netlist, parasitics and
+views compared), and the lane's function checks were run again on the last RTL. The
+top's figures come from its whole sign-off run on the layout built at commit
+d7bffb9 (`runs/signoff_rfc_top.rst`); flat timing and the budget report come from the same
+layout (`runs/checks_flat.rst`, `runs/budget_report.rst`).
 
-| Item | Target | Lane (sign-off) | Top (flow, estimate) |
+| Item | Target | Lane (sign-off) | Top (sign-off) |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -675 ps after global route: **open** |
-| Hold at FF, 8 ps uncertainty | no negative slack | +8.9 ps | +0.8 ps after global route |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | not run: **open** |
-| SLVT share | at most 28% of cells | 14.4% | 29.3% after global route: **open** |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -290.5 ps, 847 ends, TNS -27.3 ns: **open** |
+| Setup at TT | no negative slack | met | -54.3 ps on 3 ends: **open** |
+| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 2.55% VDD, 2.45% VSS: **open** |
+| SLVT share | at most 28% of cells | 14.4% | 8.2% |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
 | Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
-| Layers | lanes M1 to M6, top to M7, power M8 and M9 | routing check passes | global route only |
-| Router DRC, kit DRC, LVS | none | 0, 0, pass | detailed route not converged: **open** |
-| Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | pass | pass |
-| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 57,800 (black-box lanes) |
-| Scan | full scan, 16 top chains | 2 chains of 4,250 flops, shift simulation passes | 30,786 top flops are in no chain in the build at 2b7236c: **open** |
-| Flat timing and budget report | no negative flat slack | | on a trial top with estimated wires only: **open** |
+| Layers | lanes M1 to M6, top to M7, power M8 and M9 | pass | pass |
+| Router DRC, kit DRC, LVS | none | 0, 0, pass | 0, not finished (see below), pass: **open** |
+| Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (function run at 13e33c0) |
+| Coverage | 90% of lines and branches | pass | 100% lines, 99.6% branches |
+| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 63,941 (black-box lanes) |
+| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains, each one lane chain and 2,074 top flops; shift simulation 101,184 bits, none wrong |
+| Flat timing and budget report | no negative flat slack | lanes in context: +23.6 ps at SS alone | -270.3 ps at SS (TNS -29.1 ns), hold met at SS and FF in both modes; lane 3's `ln_*` at -60.3 ps against its budget of +132.6 ps: **open** |
 
-Closed: the lane partition is signed off (`SIGNOFF PASS rfc_lane: 28 passed`), its
-views are written, and the function checks (bench, coverage, mutants) pass at both
-levels. The design as a whole is not signed off while the top is open.
-Open: the top level. At the last commit the top stitches its flops into the 16 chains and
-holds its port registers in strips beside the lanes, but a build from an empty folder
-at 2b7236c read -2,356 ps of setup and -3,600 ps of hold at global route with 16,098
-overflowing edges. Most of that hold is the flow constraint's multicycle on `scan_en`,
-whose hold count uses the wrong clock's cycles, and the scan swap drops each flop's
-placement region before the chains are ordered (runs/rfc_top_04_hardened_lane.rst). The build at f608f9d,
-before those commits, is the best top so far. Its timing misses by far after global routing, mostly on single
-register hops that cross the die and on a clock latency of about 1.1 ns against the
-lanes' 330 ps, and its detailed route had not converged. Every open item is listed with
-its figure in `signoff/pending`.
+Closed: the lane partition is signed off and its views are written; the top is routed to
+GDS with no router violation, and its function checks, equivalence, RTL, structure,
+crossings, placement, grid, macros, power, corners, parasitics and gate-level
+simulation pass in its whole run.
+
+Open: the top's setup at SS (and a few ends at TT), its static drop and its kit DRC.
+The sign-off command's DRC of the top does not finish on this machine: it checks 1,032
+windows one after another, about nine hours, which is longer than a session. The item
+stays open with a 'tool:' reason in `signoff/pending`, and the router's own design rule
+check of the final layout stands in (`scripts/check_router_drc.py`, 0 violations). It
+covers the router's rules only. The whole run of the top was stopped at that check, and
+the seven checks it had not yet reported ran on the same layout on their own
+(`runs/signoff_rfc_top.rst`). The worst setup
+paths are single register hops that still cross the die: the broadcast from its source
+to the far lanes' middle registers, port 1's hop from the spine to its slice, and the
+merges' pop logic from the capture valids (`runs/rfc_top_05_egress_slices.rst`). The drop
+sits in the bands' M5 and M6 straps under the dense merge clusters. Every open item is
+listed with its figure in `signoff/pending`.
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
-from here on needs a reason from a report, a review or a failing test. The top's
-remaining misses call for such changes (a register stage after the spine merge of port
-1), which the run records name.
+needs a reason from a report, a review or a failing test. Since then the top has gained,
+each with the report that called for it: register slices at both egress ports, reset
+copies by unit and lane strip, `in_ready` copies per lane and copies of the merges'
+entry selects (`runs/rfc_top_05_egress_slices.rst`). The lane's RTL is unchanged.
 
 Known weaknesses, found by runs and not yet answered:
 
@@ -68,15 +80,20 @@ Known weaknesses, found by runs and not yet answered:
   macros' pin edges, although its detailed route is clean (lane runs 06 to 10).
 - The clock divider is unknown in a four-state simulation until the first assertion of
   the core reset, so the specification gives a power-up sequence (Resets).
-- One lane mutant (an epoch bit written with a fill of zero) and two control mutants
-  are believed unobservable and stay survivors.
-- The top synthesizes to about twice the estimate, mostly its 17,024 line-buffer flops.
+- Mutants believed unobservable at the ports stay survivors: lane 0's status capture
+  reset copy stuck at 1 and a lane's base copy loading without `bc_valid` (both need a
+  synchronized reset shorter than the specification's minimum to show).
+- The top synthesizes to about twice the estimate, mostly its 17,024 line-buffer flops,
+  and hold repair adds about 40,000 buffers, most on scan hops between line buffer
+  entries behind different clock gates.
+- Results between top runs that differ only slightly vary by up to 100 ps of setup
+  (runs f3, g and i), so a single run does not settle a setting.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by CI: function checks of the sign-off command, the bench in the four-state simulator, the flow of both levels to detailed route, the early constraint checks and the own checks |
+| `make ci` | the test command, run by CI: function checks of the sign-off command, the bench in the four-state simulator, both levels to GDS with the sign-off command's layout checks, the early constraint checks and the own checks |
 | `make views-rfc_lane`, `make final-rfc_top` | one level from synthesis to GDS (stages are redone only when the content of their inputs changes) |
 | `make signoff` | both levels to GDS, then the whole sign-off run of each level |
 | `make model` | the Murphi models of the split protocol and the leaf-state pipeline (outside CI; needs the `rumur` package) |
