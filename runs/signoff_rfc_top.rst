@@ -40,4 +40,13 @@ Misses, each in signoff/pending::
 Every hold check passed, at SS, TT and FF in both modes, as did every output and shift
 check. The rest of the run:
 
-REST
+The run of those seven checks (``--only routing,clocks,sdc,constrained,exceptions,levels,
+mutants``, ``-j 6``) reported::
+
+    PASS  mutants      2 of 2 items passed (1,043 s)
+
+and was stopped after 25 minutes, at the end of the session's time, while it timed the
+corners for the other six. Routing, clocks, sdc, constrained, exceptions and levels
+therefore have no result on this layout. On the layout of run i (18a2ece), an earlier
+``--only slack,electrical,clocks`` run passed clocks. The top's whole sign-off is not
+finished, and the next whole run leaves the DRC to the stand-in until the deck can finish.

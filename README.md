@@ -55,9 +55,10 @@ The sign-off command's DRC of the top does not finish on this machine: it checks
 windows one after another, about nine hours, which is longer than a session. The item
 stays open with a 'tool:' reason in `signoff/pending`, and the router's own design rule
 check of the final layout stands in (`scripts/check_router_drc.py`, 0 violations). It
-covers the router's rules only. The whole run of the top was stopped at that check, and
-the seven checks it had not yet reported ran on the same layout on their own
-(`runs/signoff_rfc_top.rst`). The worst setup
+covers the router's rules only. The whole run of the top was stopped at that check. Of
+the seven checks it had not yet reported, mutants then passed on the same layout; routing,
+clocks, sdc, constrained, exceptions and levels were still running when the session's
+time ran out and have no result on this layout (`runs/signoff_rfc_top.rst`). The worst setup
 paths are single register hops that still cross the die: the broadcast from its source
 to the far lanes' middle registers, port 1's hop from the spine to its slice, and the
 merges' pop logic from the capture valids (`runs/rfc_top_05_egress_slices.rst`). The drop
