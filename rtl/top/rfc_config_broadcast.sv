@@ -3,7 +3,8 @@
 // The register file flips config_toggle on every accepted write of the threshold, the base
 // multiplier or a seed, and names the register in config_address. We see the flip one core cycle
 // later, whatever the phase of axil_clk, and send the whole value to every lane as one bc_ write.
-// The empty leaf pool is sent once, in a cycle without a register write.
+// The empty leaf pool is sent once, in a cycle without a register write. Each lane's copy passes
+// three registers on its way, because the far lanes lie 700 um of wire from the source.
 
 module rfc_config_broadcast #(
   parameter int LANES = 8
@@ -31,6 +32,9 @@ module rfc_config_broadcast #(
   logic source_valid;
   logic [3:0] source_address;
   logic [63:0] source_data;
+  logic [LANES-1:0] near_valid;
+  logic [LANES-1:0][3:0] near_address;
+  logic [LANES-1:0][63:0] near_data;
   logic [LANES-1:0] middle_valid;
   logic [LANES-1:0][3:0] middle_address;
   logic [LANES-1:0][63:0] middle_data;
@@ -69,22 +73,26 @@ module rfc_config_broadcast #(
     source_data <= config_change ? config_value : 64'd1;
   end
 
-  // two stages per lane
+  // three stages per lane
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     always_ff @(posedge clk) begin
       if (!lane_side_rst_n[n]) begin
+        near_valid[n] <= 1'b0;
         middle_valid[n] <= 1'b0;
         bc_valid[n] <= 1'b0;
       end else begin
-        middle_valid[n] <= source_valid;
+        near_valid[n] <= source_valid;
+        middle_valid[n] <= near_valid[n];
         bc_valid[n] <= middle_valid[n];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    middle_address <= {LANES{source_address}};
-    middle_data <= {LANES{source_data}};
+    near_address <= {LANES{source_address}};
+    near_data <= {LANES{source_data}};
+    middle_address <= near_address;
+    middle_data <= near_data;
     bc_addr <= middle_address;
     bc_data <= middle_data;
   end

@@ -94,6 +94,7 @@ module rfc_top #(
   logic egress_high_idle;
   logic slice_high_idle;
   logic slice_low_idle;
+  logic egress_idle;
   logic merge_low_valid;
   logic [535:0] merge_low_data;
   logic merge_low_ready;
@@ -273,6 +274,17 @@ module rfc_top #(
     .pool_empty(pool_empty)
   );
 
+  // The egress idle flags come from both ends of the die, so they meet in a register of their own.
+  // Their extra cycle is safe: a lane is not idle until the merge has popped its last line and
+  // returned the credit, and its idle flag then takes five more cycles to reach the flush control.
+  always_ff @(posedge clk) begin
+    if (!flush_rst_n) begin
+      egress_idle <= 1'b0;
+    end else begin
+      egress_idle <= egress_low_idle && egress_high_idle && slice_low_idle && slice_high_idle;
+    end
+  end
+
   rfc_flush_control u_flush_control (
     .clk(clk),
     .core_rst_n(flush_rst_n),
@@ -281,7 +293,7 @@ module rfc_top #(
     .commit_take(commit_take),
     .commit_request(commit_request),
     .lanes_idle(all_idle),
-    .egress_idle(egress_low_idle && egress_high_idle && slice_low_idle && slice_high_idle),
+    .egress_idle(egress_idle),
     .flush_request(flush_request),
     .flush_leaf(flush_leaf),
     .flush_busy(flush_busy),
