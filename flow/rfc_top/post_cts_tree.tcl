@@ -146,3 +146,4 @@ foreach inst [$block getInsts] {
 }
 close $report
 puts "rfc_top: lane clock pins in $reports/lane_clock_pins.rpt"
+

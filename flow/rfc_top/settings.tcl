@@ -76,6 +76,10 @@ set route_iterations 64
 # Hold on extracted wires read 40 ps short at FF where global-route estimates had met it (sign-off
 # of runs f3 and h), so the routed top gets a hold repair of its own.
 set eco_hold 1
+# The tree and global-route stages repair setup on estimated wires, and the routed top still missed
+# by 270 ps at SS (run k), so the ECO sizes cells on the extracted wires as well (run l).
+set eco_setup 1
+set eco_setup_margin 10.0
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.
