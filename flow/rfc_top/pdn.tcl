@@ -16,7 +16,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
+# M8 carries the supply sideways from the bump columns, 100 um apart for each net. At a pitch of
+# 10.8 um the west band, 50 to 75 um from the nearest VSS column, dropped 14 mV on VSS (2.0%).
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
 # The M9 pair repeats every 20 um with VDD centred at x = 5 + 20 i, so that the bump grid of the
 # IR analysis (VDD at x = 25 + 100 i, VSS at 75 + 100 i) lands on straps of its own net.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20.0 -offset 5.0 -starts_with POWER

@@ -24,6 +24,7 @@ set lane_slices {
 
 set region_patterns {
   split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
+  split_engine {^u_config_broadcast\.(source_|seen_toggle|pool_sent)}
   egress_merge_1_0 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
   egress_port_1_0 {^u_egress_high_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
   egress_merge_0_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
@@ -50,7 +51,20 @@ set select_copies {
   {^u_egress_low\.entry_select\[(\d+)\]} egress_merge_0
 }
 
+# Each lane's first broadcast register stands halfway from the source to the lane's strip, so that
+# the two hops after the source share the distance. Left free, the placer put it beside the lane.
+set broadcast_near {
+  {^u_config_broadcast\.near_data\[(\d+)\]} 64
+  {^u_config_broadcast\.near_address\[(\d+)\]} 4
+  {^u_config_broadcast\.near_valid\[(\d+)\]} 1
+}
+
 proc region_of {name} {
+  foreach {pattern width} $::broadcast_near {
+    if {[regexp $pattern $name match bit]} {
+      return broadcast_near_[expr {$bit / $width}]
+    }
+  }
   foreach {pattern region} $::egress_bits {
     if {[regexp $pattern $name match bit]} {
       return ${region}_[expr {($bit + 2) * $::egress_zones / $::egress_pins}]

@@ -40,6 +40,39 @@ set west_east [expr {$column_x0 - round($tap_halo * $dbu)}]
 set engine_west [expr {30 * $dbu}]
 add_region split_engine [list $engine_west $low_lanes_end $west_east $high_lanes_begin]
 
+# broadcast
+# The source stands in the split engine's region, and each lane's first register halfway along the
+# path to that lane's strip: up or down the west band, then along the band or spine that holds the
+# strip, on the side of the strip away from the lane.
+set source_x [expr {($engine_west + $west_east) / 2}]
+set source_y [expr {($low_lanes_end + $high_lanes_begin) / 2}]
+set half_width [expr {8 * $dbu}]
+set half_height [expr {5 * $dbu}]
+set strip_clear [expr {2 * $dbu}]
+foreach entry $lanes {
+  lassign $entry index inst
+  set strip [[[ord::get_db_block] findRegion lane_ports_$index] getBoundaries]
+  set strip [lindex $strip 0]
+  set strip_x [expr {([$strip xMin] + [$strip xMax]) / 2}]
+  if {[$inst getOrient] eq "MX"} {
+    set along_y [expr {[$strip yMax] + $strip_clear + $half_height}]
+  } else {
+    set along_y [expr {[$strip yMin] - $strip_clear - $half_height}]
+  }
+  set rise [expr {abs($source_y - $along_y)}]
+  set half [expr {($rise + abs($strip_x - $source_x)) / 2}]
+  if {$half <= $rise} {
+    set y [expr {$source_y + ($along_y > $source_y ? $half : -$half)}]
+    set box [list $engine_west [expr {$y - $half_width}] $west_east [expr {$y + $half_width}]]
+  } else {
+    set x [expr {$source_x + ($half - $rise)}]
+    set box [list [expr {$x - $half_width}] [expr {$along_y - $half_height}] [expr {$x + $half_width}] \
+      [expr {$along_y + $half_height}]]
+  }
+  add_region broadcast_near_$index [lmap value $box { expr {round($value)} }]
+  puts "rfc_top regions: broadcast_near_$index at [lmap value $box { um $value }]"
+}
+
 # ingress input registers
 # The input registers and in_ready lie in a strip along the west edge, so that the pins' share
 # of the cycle is spent on the wire in from the edge only.
