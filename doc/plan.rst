@@ -475,7 +475,9 @@ for eight lanes. The cells draw what the workload run's activity gives.
 point with x above 471 and y above 269, which lies in the notch. Column ``i`` carries
 VDD where ``i`` is even and VSS where it is odd, which gives 148 bumps (80 VDD and
 68 VSS). The M9 straps run on the bump columns with each column's net, so every bump
-sits on a strap of its own net, and M8 straps cross them.
+sits on a strap of its own net, and M8 straps cross them. A bump joins its strap through
+a 16 um pad, and the IR analysis feeds the strap at points 2 um apart along the 16 um
+under the pad. The next strap, of the other net, lies 10 um away and clear of the pad.
 
 Budgets
 -------
