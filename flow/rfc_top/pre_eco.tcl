@@ -1,13 +1,17 @@
-# Ingress clock leaves, on the extracted wires of the routed top
+# Clock leaves of the port registers, on the extracted wires of the routed top
+#
+# The port budgets count from the mean clock arrival of all registers, and sign-off holds the
+# registers of port paths to within 34 ps of it. The tree missed that at both ends: the ingress
+# strip along the west edge came 32 ps late at SS and FF (sign-off of run l), which cost every input
+# hold buffers at FF that took twice as long at SS, and the egress slices along the south edge came
+# 28 ps early with some registers 56 ps early (run m), which took that much from port 1's hop from
+# the spine. The placement estimates of the tree stage saw neither, so the leaves are set here. A
+# late leaf buffer is driven from the net one level up, and an early leaf gets a buffer in front of
+# its port registers. Each change stays only if it brings the leaf's registers nearer the mean.
 
-# The input budgets count from the mean clock arrival of all registers, and sign-off holds the
-# registers of port paths to within 34 ps of it. The tree left the ingress strip along the west
-# edge 32 ps late on average at SS and at FF (sign-off of run l). The
-# placement estimates of the tree stage saw none of it, so this is done on the extracted wires., so each input needed hold buffers
-# for that lateness at FF, which cost twice as much at SS. A late leaf buffer of the strip is driven
-# from the net one level up, and kept there only if that brings its registers nearer the mean.
 set block [ord::get_db_block]
 set tolerance 10.0
+set delay_buffer BUFx8_ASAP7_75t_L
 
 proc rise_arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
@@ -25,6 +29,15 @@ proc driver_input_net {net} {
           return [$input getNet]
         }
       }
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
     }
   }
   return ""
@@ -51,29 +64,39 @@ proc mean_arrival {pin_names} {
   return [expr {$total / [llength $pin_names]}]
 }
 
-set group [$block findGroup ingress_ports]
-if {$group ne "NULL"} {
-  set target [mean_arrival [register_clock_pins]]
-  set leaves {}
+# leaf nets of the port registers, each with the clock pins of its port registers
+set leaves {}
+foreach group [$block getGroups] {
+  if {![regexp {^(ingress_ports|egress_port_\d+_\d+)$} [$group getName]]} {
+    continue
+  }
   foreach register [$group getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
+      continue
+    }
     set clock [$register findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      dict lappend leaves [[$clock getNet] getName] "[$register getName]/CLK"
+      dict lappend leaves [[$clock getNet] getName] $clock
     }
   }
-  # every late leaf is moved up at once, timed, and moved back where that did not help
-  set moved {}
-  set before {}
-  dict for {leaf sinks} $leaves {
-    dict set before $leaf [mean_arrival $sinks]
-    set driver ""
-    foreach pin [[$block findNet $leaf] getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {[dict get $before $leaf] <= $target + $tolerance || $driver eq "" ||
-        ![regexp {^BUF} [[$driver getMaster] getName]]} {
+}
+set target [mean_arrival [register_clock_pins]]
+
+proc pin_names {pins} {
+  lmap pin $pins { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }
+}
+
+# every leaf that is off is changed at once, timed, and changed back where that did not help
+set changes {}
+set before {}
+set count 0
+dict for {leaf pins} $leaves {
+  set arrival [mean_arrival [pin_names $pins]]
+  dict set before $leaf $arrival
+  set net [$block findNet $leaf]
+  if {$arrival > $target + $tolerance} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
       continue
     }
     set input [$driver findITerm A]
@@ -82,31 +105,61 @@ if {$group ne "NULL"} {
     if {$upper ne ""} {
       $input disconnect
       $input connect $upper
-      dict set moved $leaf [list $input $feed $upper]
+      dict set changes $leaf [list up $input $feed $upper]
     }
+  } elseif {$arrival < $target - $tolerance} {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set name port_clock_delay_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+    set delayed [odb::dbNet_create $block ${name}_out]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $delayed
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set changes $leaf [list delay $buffer $delayed $net]
+    incr count
   }
-  set report [open $reports/ingress_clock_leaves.rpt w]
-  puts $report [format "%-28s %6s %10s %10s %10s %s" leaf sinks target_ps before_ps moved_ps action]
-  set kept 0
-  dict for {leaf sinks} $leaves {
-    set early [dict get $before $leaf]
-    if {![dict exists $moved $leaf]} {
-      puts $report [format "%-28s %6d %10.1f %10.1f %10s %s" $leaf [llength $sinks] $target $early - left]
-      continue
-    }
-    lassign [dict get $moved $leaf] input feed upper
-    set after [mean_arrival $sinks]
-    if {abs($after - $target) < abs($early - $target)} {
-      set action "driven from [$upper getName]"
-      incr kept
-    } else {
-      $input disconnect
-      $input connect $feed
-      set action "moved back"
-    }
-    puts $report [format "%-28s %6d %10.1f %10.1f %10.1f %s" $leaf [llength $sinks] $target $early $after $action]
-  }
-  close $report
-  puts "rfc_top: $kept of [dict size $leaves] ingress clock leaves driven one level up"
-  puts "rfc_top: ingress clock leaves in $reports/ingress_clock_leaves.rpt"
 }
+
+set report [open $reports/port_clock_leaves.rpt w]
+puts $report [format "%-28s %6s %10s %10s %10s %s" leaf sinks target_ps before_ps changed_ps action]
+set kept 0
+dict for {leaf pins} $leaves {
+  set early [dict get $before $leaf]
+  if {![dict exists $changes $leaf]} {
+    puts $report [format "%-28s %6d %10.1f %10.1f %10s %s" $leaf [llength $pins] $target $early - left]
+    continue
+  }
+  set change [dict get $changes $leaf]
+  set after [mean_arrival [pin_names $pins]]
+  if {abs($after - $target) < abs($early - $target)} {
+    if {[lindex $change 0] eq "up"} {
+      set action "driven from [[lindex $change 3] getName]"
+    } else {
+      set action "delayed by [[lindex $change 1] getName]"
+    }
+    incr kept
+  } elseif {[lindex $change 0] eq "up"} {
+    lassign $change kind input feed upper
+    $input disconnect
+    $input connect $feed
+    set action "moved back"
+  } else {
+    lassign $change kind buffer delayed net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    set action "delay taken out"
+  }
+  puts $report [format "%-28s %6d %10.1f %10.1f %10.1f %s" $leaf [llength $pins] $target $early $after $action]
+}
+close $report
+puts "rfc_top: $kept of [dict size $leaves] port register clock leaves changed, report in $reports/port_clock_leaves.rpt"
