@@ -163,3 +163,43 @@ dict for {leaf pins} $leaves {
 }
 close $report
 puts "rfc_top: $kept of [dict size $leaves] port register clock leaves changed, report in $reports/port_clock_leaves.rpt"
+
+# Overlapping region boxes
+# The boxes of lanes 4 and 6's first broadcast registers overlap in the west band, and sign-off's
+# placement check reads each box as a fence for the other group's cells (14 cells in run n). Their
+# members were placed apart, so the lower box is cut where the upper box begins.
+foreach lower [$block getRegions] {
+  foreach upper [$block getRegions] {
+    if {$lower eq $upper} {
+      continue
+    }
+    set low [lindex [$lower getBoundaries] 0]
+    set high [lindex [$upper getBoundaries] 0]
+    if {[$low xMax] <= [$high xMin] || [$high xMax] <= [$low xMin] ||
+        [$low yMax] <= [$high yMin] || [$low yMin] >= [$high yMin]} {
+      continue
+    }
+    set low_top [$low yMin]
+    foreach group [$lower getGroups] {
+      foreach inst [$group getInsts] {
+        set low_top [expr {max($low_top, [[$inst getBBox] yMax])}]
+      }
+    }
+    if {$low_top > [$high yMin]} {
+      error "rfc_top: regions [$lower getName] and [$upper getName] overlap and their cells too"
+    }
+    # A region's box can't be changed, so the region is made again with the shorter box.
+    set bounds [list [$low xMin] [$low yMin] [$low xMax] [$high yMin]]
+    set name [$lower getName]
+    set groups [$lower getGroups]
+    odb::dbRegion_destroy $lower
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$bounds
+    foreach group $groups {
+      $region addGroup $group
+    }
+    puts "rfc_top: region $name cut at [expr {[$high yMin] / 1000.0}] um below [$upper getName]"
+    set lower $region
+  }
+}
