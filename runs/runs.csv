@@ -33,3 +33,8 @@ rfc_top_05f3,rfc_top,e8bad8d,final,-292.7,-27511.3,-55.6,2077,0,22429,146786,no 
 rfc_top_05g,rfc_top,-,grt,-277.3,-68871.7,-33.3,1769,,22503,147229,f3 with a 50 ps skew bound; not kept
 rfc_top_05h,rfc_top,-,final,-284.2,-90124.2,-46.9,1287,0,25775,184368,hold cap 40% and per-lane broadcast source (reverted); sign-off setup -291 ps
 rfc_top_05i,rfc_top,18a2ece,final,-166.6,-52071.5,4.8,2120,0,24559,172218,ECO stage repairs hold on extracted wires; sign-off setup -207 ps (TNS -35.4 ns) and hold met at every corner
+rfc_top_06l,rfc_top,-,final,-93.3,-49265.2,-0.8,701,0,25351,179344,third broadcast register and ECO setup repair; sign-off setup -115.9 ps on 1434 ends (-77.2 ns); slew 4 pins over
+rfc_top_06m,rfc_top,64be6ec,final,-79.5,-3829.8,3.0,1710,0,25398,181814,M8 at 5.4 um and broadcast regions; sign-off setup -104.9 ps on 386 ends (-6.6 ns); drop 1.51% and 1.63%; port skew 59 ps
+rfc_top_06n,rfc_top,1292128,final,-65.6,-3651.9,-6.2,1710,0,25431,182083,port register clock leaves set on extracted wires; sign-off setup -100.5 ps on 458 ends (-5.5 ns)
+rfc_top_06o,rfc_top,-,final,-844.6,-599550.2,-6.9,1191,0,,190841,region boxes snapped to sites; ECO route from 14229 markers; not kept
+rfc_top_06p,rfc_top,4a76b75,final,-65.6,-3651.9,-6.2,1710,0,25431,182083,run n with the overlapping broadcast boxes cut apart in the ECO hook; same netlist as n

@@ -64,3 +64,42 @@ passed::
 
 The 'tool:' row ``rfc_top:drc`` was taken out of signoff/pending, and the DRC is part of the
 top's whole run again. As the note says, the deck samples a fifth of the die's windows.
+
+Sign-off runs on the layouts of runs m, n and p
+-----------------------------------------------
+
+These runs are described in runs/rfc_top_06_eco_setup.rst. The whole run on run n was stopped
+after 16 minutes, when its placement check had failed; it is not a whole run. The runs with
+``--only`` reported:
+
+============ ========================================= ===========================================
+Run          Checks                                    Result
+============ ========================================= ===========================================
+m            slack, clocks, electrical, ir             setup SS -104.9 ps, 386 ends (-6.6 ns), hold
+                                                       met; electrical pass; drop 1.51% VDD and
+                                                       1.63% VSS, under 1.75%; clocks fail, port
+                                                       skew 56, 57 and 59 ps at SS, TT and FF
+n (stopped)  whole run                                 lock, size, bench, structure, design,
+                                                       coverage, crossings, equivalence, RTL, grid
+                                                       and gate-level simulation pass; placement
+                                                       fails on 14 cells in overlapping regions
+n            slack, clocks                             setup SS -100.5 ps, 458 ends (-5.5 ns), hold
+                                                       met; clocks stopped unreported to start the
+                                                       whole run
+p            placement, slack, electrical              placement pass; electrical pass; setup SS
+                                                       -100.5 ps, 458 ends (-5.5 ns); hold met,
+                                                       +3.5 ps
+============ ========================================= ===========================================
+
+Run p's setup misses at SS, from its timing tables::
+
+    u_egress_high.eg_data -> u_egress_high_slice.eg_data          106 ends  -77.2 ps  -2.39 ns
+    in_data -> u_ingress.port_data                                238 ends  -33.7 ps  -1.07 ns
+    u_egress_high_slice.skid_valid -> u_egress_high.entry_select   54 ends  -45.9 ps  -0.72 ns
+    u_config_broadcast.source_data -> near_data                     8 ends  -37.9 ps  -0.16 ns
+    lane_side_rst_n[3] -> u_split_engine.middle_valid[3]            1 end  -100.5 ps  -0.10 ns
+
+The same tables give the port registers' clock arrivals against the mean of all registers: the
+ingress strip at +2.3 ps on average (-28.7 to +16.6 ps at FF), the egress slices at -9.3 ps at SS
+and -14.7 ps at FF on average, with the earliest at -44.8 ps at FF, over the 34 ps bound of the
+clocks check, which was not run on this layout.

@@ -13,64 +13,66 @@ The routed top with its eight lanes, the notch at the north-east, the south band
 spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-The design is **not signed off**. The lane is; the top is routed to GDS and misses
-setup at SS and its static drop. The table says what is met and what is open.
+The design is **not signed off**. The lane is; the top is routed to GDS, and its last
+layout misses setup at SS by about 100 ps on a few hundred ends. The table says what is
+met and what is open.
 
 ## Targets and results
 
 The lane's figures come from its whole sign-off run at commit 3619d3a (`SIGNOFF PASS
-rfc_lane: 28 passed`, the same figures as at 96c9f32, `runs/signoff_rfc_lane.rst`). The
-flow at the last commit rebuilds that lane bit for bit (DEF, netlist, parasitics and
-views compared), and the lane's function checks were run again on the last RTL. The
-top's figures come from its whole sign-off run on the layout built at commit
-d7bffb9 (`runs/signoff_rfc_top.rst`); flat timing and the budget report come from the same
-layout (`runs/checks_flat.rst`, `runs/budget_report.rst`).
+rfc_lane: 28 passed`, `runs/signoff_rfc_lane.rst`). The flow at the last commit rebuilds
+that lane bit for bit (final database, netlist and views unchanged in runs l to p). The
+top's last layout is run p, built at commit 4a76b75 (`runs/rfc_top_06_eco_setup.rst`).
+Its figures come from sign-off runs with `--only` on that layout or on run n, which has
+the same netlist; items marked *k* come from the whole run on the earlier layout of
+d7bffb9 (`runs/signoff_rfc_top.rst`), and were not run again on run p. No whole sign-off
+run has finished on the last layout.
 
-| Item | Target | Lane (sign-off) | Top (sign-off) |
+| Item | Target | Lane (sign-off) | Top |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -290.5 ps, 847 ends, TNS -27.3 ns: **open** |
-| Setup at TT | no negative slack | met | -54.3 ps on 3 ends: **open** |
-| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 2.55% VDD, 2.45% VSS: **open** |
-| SLVT share | at most 28% of cells | 14.4% | 8.2% |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -100.5 ps on 458 ends, TNS -5.5 ns (run p): **open** |
+| Setup at TT | no negative slack | met | met (run n) |
+| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +3.5 ps (run p) |
+| Port register skew | within 34 ps of the mean arrival | met | 59 ps on run m, 1,018 of 2,109 registers over; the clocks check was not run on run p, whose timing tables put the egress slices up to 44.8 ps early at FF: **open** |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 1.51% VDD, 1.63% VSS (run m, the same grid) |
+| SLVT share | at most 28% of cells | 14.4% | 13.3% |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
 | Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
 | Layers | lanes M1 to M6, top to M7, power M8 and M9 | pass | pass |
-| Router DRC, kit DRC, LVS | none | 0, 0, pass | 0, not finished (see below), pass: **open** |
+| Router DRC | none | 0 | 0 |
+| Kit DRC (sign-off deck, 1,032 of 5,160 windows) and LVS | none | pass, pass | pass, pass (*k*) |
+| Placement and electrical checks | pass | pass | pass (run p) |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (function run at 13e33c0) |
-| Coverage | 90% of lines and branches | pass | 100% lines, 99.6% branches |
-| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 63,941 (black-box lanes) |
-| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains, each one lane chain and 2,074 top flops; shift simulation 101,184 bits, none wrong |
-| Flat timing and budget report | no negative flat slack | lanes in context: +23.6 ps at SS alone | -270.3 ps at SS (TNS -29.1 ns), hold met at SS and FF in both modes; lane 3's `ln_*` at -60.3 ps against its budget of +132.6 ps: **open** |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (function run on the RTL of 384dbd5) |
+| Coverage | 90% of lines and branches | pass | pass |
+| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 64,694 (black-box lanes) |
+| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains; shift simulation of *k* (101,184 bits, none wrong), not run again |
+| Flat timing and budget report | no negative flat slack | +23.6 ps at SS alone | *k*: -270.3 ps at SS; not run on run p: **open** |
 
-Closed: the lane partition is signed off and its views are written; the top is routed to
-GDS with no router violation, and its function checks, equivalence, RTL, structure,
-crossings, placement, grid, macros, power, corners, parasitics and gate-level
-simulation pass in its whole run.
+Closed: the lane partition is signed off and its views are written; the top routes to GDS
+with no router violation; its function checks pass on the last RTL; the static drop meets
+its 1.75% share since the M8 straps were doubled and the bumps are fed along their pads, as
+the specification states; and the sign-off DRC of the top, which runs its windows side by
+side since version 1.6d of the command, passed on the layout of d7bffb9 (5,039 s).
 
-Open: the top's setup at SS (and a few ends at TT), its static drop and its kit DRC.
-The sign-off command's DRC of the top does not finish on this machine: it checks 1,032
-windows one after another, about nine hours, which is longer than a session. The item
-stays open with a 'tool:' reason in `signoff/pending`, and the router's own design rule
-check of the final layout stands in (`scripts/check_router_drc.py`, 0 violations). It
-covers the router's rules only. The whole run of the top was stopped at that check. Of
-the seven checks it had not yet reported, mutants then passed on the same layout; routing,
-clocks, sdc, constrained, exceptions and levels were still running when the session's
-time ran out and have no result on this layout (`runs/signoff_rfc_top.rst`). The worst setup
-paths are single register hops that still cross the die: the broadcast from its source
-to the far lanes' middle registers, port 1's hop from the spine to its slice, and the
-merges' pop logic from the capture valids (`runs/rfc_top_05_egress_slices.rst`). The drop
-sits in the bands' M5 and M6 straps under the dense merge clusters. Every open item is
-listed with its figure in `signoff/pending`.
+Open: the top's setup at SS, mostly on port 1's hop from the merge's output registers in
+the spine to its slice at the south pins (400 um over the lanes), then a few input ports,
+the merges' read multiplexers and one reset copy; the port register skew bound, failed on
+run m and addressed in run n by timing the port register clock leaves on the extracted
+wires, but not measured again; and a whole sign-off run, flat timing, the budget report and
+the own checks on the last layout, which did not fit in the session after the layout of
+run n had to be mended (`runs/rfc_top_06_eco_setup.rst`). Every open item is listed with
+its figure in `signoff/pending`.
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
 needs a reason from a report, a review or a failing test. Since then the top has gained,
 each with the report that called for it: register slices at both egress ports, reset
 copies by unit and lane strip, `in_ready` copies per lane and copies of the merges'
-entry selects (`runs/rfc_top_05_egress_slices.rst`). The lane's RTL is unchanged.
+entry selects (`runs/rfc_top_05_egress_slices.rst`), a third broadcast register per lane
+and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`). The lane's RTL
+is unchanged.
 
 Known weaknesses, found by runs and not yet answered:
 
@@ -88,7 +90,17 @@ Known weaknesses, found by runs and not yet answered:
   and hold repair adds about 40,000 buffers, most on scan hops between line buffer
   entries behind different clock gates.
 - Results between top runs that differ only slightly vary by up to 100 ps of setup
-  (runs f3, g and i), so a single run does not settle a setting.
+  (runs f3, g and i), so a single run does not settle a setting. Run o, which only snapped
+  the region boxes to whole sites, ended at -845 ps after a hard ECO route; the cause was
+  not found.
+- The stages of runs m to p up to detailed routing ran with six threads and the ECO and
+  final stages with eight, the default of the make include. A rebuild from an empty
+  folder with eight threads has not been compared with run p.
+- The placement estimates of the tree stage do not show the port registers' skew that
+  the extracted wires give (32 ps on the ingress strip in run l, 28 ps on the egress
+  slices in run m), so the ECO stage sets those leaves after routing.
+- CI was last run from an empty folder in the previous session (passed in 3,628 s),
+  before this session's changes to the RTL, the ECO stage and the floorplan.
 
 ## Building
 
