@@ -111,3 +111,21 @@ d7bffb9 it reads 0 violations and 0 markers; on a copy of that log with the coun
 
 It checks the router's rules only, not the kit's deck, and it does not look inside the
 lanes, whose own sign-off DRC passed.
+
+Results on the layout of run p (4a76b75)
+----------------------------------------
+
+``make checks`` on the final stages of the signed-off lane and of run p's top, 2026-12-23:
+10 passed, 0 open.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; top utilization 51.2% of the 851.96 x 596.43 um core
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 14.4% SLVT, rfc_top 13.3% (182,102 cells), against at most 28%
+xcheck             986 samples, no unknown control output
+scan shift         rfc_lane 8,500 bits; rfc_top 16 chains of 6,358 or 6,359 flops (each a lane
+                   chain of 4,250 and 2,108 or 2,109 top flops), 101,737 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================

@@ -47,23 +47,25 @@ run has finished on the last layout.
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (function run on the RTL of 384dbd5) |
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 64,694 (black-box lanes) |
-| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains; shift simulation of *k* (101,184 bits, none wrong), not run again |
+| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains of 6,358 or 6,359 flops (a lane chain and 2,108 or 2,109 top flops); shift simulation 101,737 bits, none wrong (run p) |
 | Flat timing and budget report | no negative flat slack | +23.6 ps at SS alone | *k*: -270.3 ps at SS; not run on run p: **open** |
 
-Closed: the lane partition is signed off and its views are written; the top routes to GDS
-with no router violation; its function checks pass on the last RTL; the static drop meets
-its 1.75% share since the M8 straps were doubled and the bumps are fed along their pads, as
-the specification states; and the sign-off DRC of the top, which runs its windows side by
-side since version 1.6d of the command, passed on the layout of d7bffb9 (5,039 s).
+Closed: the lane partition is signed off and its views are written; the top routes to
+GDS with no router violation; its function checks pass on the last RTL; the static drop
+meets its 1.75% share since the M8 straps were doubled and the bumps are fed along their
+pads, as the specification states; and the sign-off DRC of the top, which runs its
+windows side by side since version 1.6d of the command, passed on the layout of d7bffb9
+(5,039 s). The own checks pass on run p: floorplan, router DRC, Vt mix, X check, scan
+shift through all 16 chains and equivalence of both levels (`runs/checks.rst`).
 
 Open: the top's setup at SS, mostly on port 1's hop from the merge's output registers in
-the spine to its slice at the south pins (400 um over the lanes), then a few input ports,
-the merges' read multiplexers and one reset copy; the port register skew bound, failed on
-run m and addressed in run n by timing the port register clock leaves on the extracted
-wires, but not measured again; and a whole sign-off run, flat timing, the budget report and
-the own checks on the last layout, which did not fit in the session after the layout of
-run n had to be mended (`runs/rfc_top_06_eco_setup.rst`). Every open item is listed with
-its figure in `signoff/pending`.
+the spine to its slice at the south pins (400 um over the lanes), then a few input
+ports, the merges' read multiplexers and one reset copy; the port register skew bound,
+failed on run m and addressed in run n by timing the port register clock leaves on the
+extracted wires, but not measured again; and a whole sign-off run on the last layout,
+which did not fit in the session after the layout of run n had to be mended
+(`runs/rfc_top_06_eco_setup.rst`). Every open item is listed with its figure in
+`signoff/pending`.
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
