@@ -48,7 +48,7 @@ run has finished on the last layout.
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 64,694 (black-box lanes) |
 | Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains of 6,358 or 6,359 flops (a lane chain and 2,108 or 2,109 top flops); shift simulation 101,737 bits, none wrong (run p) |
-| Flat timing and budget report | no negative flat slack | +23.6 ps at SS alone | *k*: -270.3 ps at SS; not run on run p: **open** |
+| Flat timing and budget report | no negative flat slack | +23.6 ps at SS alone | -96.9 ps at SS (TNS -9.5 ns), hold met at SS and FF in both modes; one lane port context negative, lane 0's `ln_*` at -3.8 ps (run p): **open** |
 
 Closed: the lane partition is signed off and its views are written; the top routes to
 GDS with no router violation; its function checks pass on the last RTL; the static drop
