@@ -222,17 +222,13 @@ Each merge ends in an output register and a skid register, which takes the one l
 that the merge may already have popped in the cycle in which ready falls. Behind the
 merge, each port has a register slice at its pins: another output register and skid
 register, whose ready towards the merge is the skid register's empty flag, a flop.
-At port 0 the slice keeps ``eg0_ready`` out of the merge's pop, which it otherwise
-reached in the same cycle through the grant logic, 310 ps after the clock edge.
 Port 1's merge lies in the spine beside lanes 4 to 7, about 400 um from its pins, and
-port 1 has a second slice of the same kind halfway, in the channel between lane rows
-0 and 1, so that each of the two hops of about 200 um has a cycle of its own, and so
-has the ready of each slice on its way back. With a single slice the hop missed by
-77 ps at SS on 106 data ends and the ready into the entry selects by 46 ps (sign-off
-run on the layout of 4a76b75). A line takes two cycles from the merge's pop to the
-pins of port 0 and three to those of port 1. With ready low, port 0 holds four lines
-outside its line buffers and port 1 six. Neither changes the rate, since a slice
-passes a line every cycle while ready stays high. The merge holds each entry select in eight copies, each
+the slice gives that distance a cycle of its own. At port 0 the slice keeps
+``eg0_ready`` out of the merge's pop, which it otherwise reached in the same cycle
+through the grant logic, 310 ps after the clock edge. A line takes two cycles from
+the merge's pop to the pins, and with ready low each port holds four lines outside its
+line buffers. Neither changes the rate, since the slice passes a line every cycle
+while ready stays high. The merge holds each entry select in eight copies, each
 driving a slice of the line's bits, since one flop could not reach 532 multiplexer
 bits spread along the pins.
 
@@ -368,13 +364,9 @@ gets a buffer tree.
 The lane and most of the top leave register clock gating to synthesis, which infers
 integrated clock-gate cells (``ICGx1``) for enabled registers of 8 bits or more, such
 as the seeds, the lane configuration copies and the SRAM input registers. The RTL
-instantiates a gate through the ``rfc_clock_gate`` wrapper in three places only: the
-``axil_clk`` divider, the egress merges, which gate each line buffer entry, the
-output register and the skid register, and the egress slices, which gate the skid
-register only. A slice's output register is left to synthesis, which gates it in sets
-of eight bits. One gate for its 536 bits stood at the root of its own subtree, about
-300 ps ahead of its registers' clock at SS, and ``eg*_ready`` missed that gate's
-enable by 92 ps (sign-off run on the layout of 4a76b75). The wrapper ties the test enable to
+instantiates a gate through the ``rfc_clock_gate`` wrapper in two places only: the
+``axil_clk`` divider, and the egress merges, which gate each line buffer entry, the
+output register and the skid register. The wrapper ties the test enable to
 ``scan_en``, and the layout's scan step connects the test enable of every inferred
 gate to ``scan_en`` as well. The flow's constraints leave ``scan_en`` free, because a clock gate whose test enable is held at
 1 passes no edge in the timer, and only the sign-off modes set it by case analysis.
@@ -419,12 +411,11 @@ Top strips             x 452 to 471 from y 227, and           top cells for repe
 ====================== ====================================== =======================================================
 
 Plain channels between lanes are 12 um. The channel between lane rows 0 and 1 keeps
-its rows: the middle third of its height holds port 1's middle slice, and the rest
-lies under a soft blockage, which takes repeaters only. Port 1's lines run from the
-spine to the south band on M7 over lanes 4 and 0 (or 5 and 1), in two hops that meet
-at the middle slice. Each port's register slices and the merge's output registers
-stand in 16 zones that follow the egress pins bit by bit, so every bit of a hop runs
-straight down on M7. Lanes 2 and 3
+its rows under a soft blockage, which takes repeaters only. The M7 hop from the spine
+to the south band crosses lanes 4 and 0 (or 5 and 1), about 312 um, with a repeater
+in that channel. Each port's register slice and the merge's output registers stand in
+16 zones that follow the egress pins bit by bit, so every bit of the hop runs straight
+down on M7. Lanes 2 and 3
 sit under the notch far from the west edge, and lanes 6 and 7 are far from the south
 edge. Those distances are taken by top pipeline stages, so every top-to-lane path
 starts or ends at a top register in the band next to the lane.
@@ -517,8 +508,8 @@ AXI4-Lite     ``s_axil_*``                   west    ``axil_clk_out``   750     
 Egress        ``eg0_*``, ``eg1_*``           south   ``clk``            310           350
 ============= ============================== ======= ================== ============= ============
 
-``eg*_ready`` reaches the enables of the 67 clock gates of its port's output
-register, which makes it the longest egress input path.
+``eg*_ready`` enables all 536 output registers of its port, which makes it the
+longest egress input path.
 
 **Lane port budgets.** Every lane input comes from a top flop and every lane output
 goes to one, and on both sides the register sits within about 72 um of the pin (the

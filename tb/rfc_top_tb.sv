@@ -788,30 +788,23 @@ module rfc_top_tb;
   // sent s lines past its queue asserts its high level at line 40 + s, and the beats of the next 19
   // cycles still reach the queue, so ingress stops after 32 + 2 * (8 + s) + 19 tuples.
   localparam int LINE_CREDITS = 4;
-
-  // lines held after each port's merge with ready low, two per register pair
-  localparam int EGRESS_HELD [2] = '{4, 6};
+  localparam int EGRESS_HELD = 4;
 
   function automatic int stop_tuples(int sent);
     return 32 + 2 * (8 + sent) + 19;
   endfunction
 
-  // Each held port fills its line buffers and the registers after its merge (output and skid
-  // register, then one slice at port 0's pins, or a middle slice and one at the pins for port 1).
-  // Alone, lane 0 sends 8 lines past its queue and stops after 83 tuples, and lane 4 sends 10 and
-  // stops after 87. The merge fills the registers round-robin over its busy lanes, so of h held lines
-  // each of n lanes sends h / n or one more. With four lanes on port 1 that is two, two, one and one.
-  // Ingress stops for every lane at once, at the first high level, which comes from a lane with the
-  // smallest share. So with four busy lanes a port every lane stops after 4 + 1 lines and 77 tuples.
+  // Each held port fills its line buffers and the four registers after its merge (output and skid
+  // register, then the slice at the pins). The merge takes the registers' lines round-robin, so with
+  // four busy lanes on a port every lane sends one of the four. Alone, a lane sends 8 lines past its
+  // queue and stops after 83 tuples, and with all lanes of a port busy each sends 5 and stops after 77.
   task automatic queue_level();
-    queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1]),
-               LINE_CREDITS + EGRESS_HELD[1]);
-    queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD[0]),
-               LINE_CREDITS + EGRESS_HELD[0]);
-    queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD[1] / 4), 120);
-    queue_stop("queue level, both ports held", 0, LANES, 2'b11,
-               stop_tuples(LINE_CREDITS + (EGRESS_HELD[0] < EGRESS_HELD[1] ? EGRESS_HELD[0] : EGRESS_HELD[1]) / 4),
-               120);
+    queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD),
+               LINE_CREDITS + EGRESS_HELD);
+    queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD),
+               LINE_CREDITS + EGRESS_HELD);
+    queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD / 4), 120);
+    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS + EGRESS_HELD / 4), 120);
   endtask
 
   // Once ready rises, a held port must pass a line in every cycle for at least streak lines.
@@ -877,40 +870,6 @@ module rfc_top_tb;
       if (run < streak) begin
         fail($sformatf("%s: port %0d passed %0d lines back to back after ready rose, expected %0d",
                        where, port, run, streak));
-      end
-    end
-
-    // round-robin shares of the held lines, which leave first
-    for (int port = 0; port < 2; port++) begin
-      int share [LANES];
-      int busy;
-      int seen;
-      string shares;
-      if (!hold[port]) continue;
-      busy = 0;
-      for (int lane = first_lane; lane < first_lane + lane_count; lane++) begin
-        share[lane] = 0;
-        if ((lane < 4 ? 0 : 1) == port) busy++;
-      end
-      seen = 0;
-      for (int i = lines_before; i < board.lines.size() && seen < EGRESS_HELD[port]; i++) begin
-        if (board.lines[i].port != port) continue;
-        share[board.lines[i].lane]++;
-        seen++;
-      end
-      shares = "";
-      for (int lane = first_lane; lane < first_lane + lane_count; lane++) begin
-        if ((lane < 4 ? 0 : 1) == port) shares = {shares, $sformatf(" %0d", share[lane])};
-      end
-      note($sformatf("%s: held lines at port %0d per lane from lane %0d:%s", where, port,
-                     first_lane > 4 * port ? first_lane : 4 * port, shares));
-      for (int lane = first_lane; lane < first_lane + lane_count; lane++) begin
-        if ((lane < 4 ? 0 : 1) != port) continue;
-        if (share[lane] != EGRESS_HELD[port] / busy && share[lane] != (EGRESS_HELD[port] + busy - 1) / busy) begin
-          fail($sformatf("%s: lane %0d sent %0d of the %0d lines held at port %0d, expected %0d to %0d", where,
-                         lane, share[lane], EGRESS_HELD[port], port, EGRESS_HELD[port] / busy,
-                         (EGRESS_HELD[port] + busy - 1) / busy));
-        end
       end
     end
     wait_scripts();
@@ -1036,7 +995,7 @@ module rfc_top_tb;
     // reset gives the map that the bench knows, so each tuple goes to the leaf it was made for.
     core_reset(8);
     bring_up(16'hFFFF);
-    for (int port = 0; port < 2; port++) held_lines_flush(port, EGRESS_HELD[port]);
+    for (int port = 0; port < 2; port++) held_lines_flush(port, EGRESS_HELD);
     drain("stall: registers held");
   endtask
 

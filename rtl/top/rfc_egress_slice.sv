@@ -3,8 +3,8 @@
 // A full register slice between a port's merge and its pins: the output register drives eg_valid and
 // eg_data, and a skid register takes the one line that the merge may send in a cycle in which eg_ready
 // is low. The ready towards the merge is the skid register's empty flag, a flop, so neither eg_ready
-// nor the output register's state travels back to the merge within the cycle. Port 1 has two slices
-// in a row, which share the 400 um from its merge in the spine to its pins.
+// nor the output register's state travels back to the merge within the cycle. Port 1's merge lies
+// beside its lanes in the spine, 400 um from its pins: the slice gives that distance a cycle of its own.
 
 module rfc_egress_slice #(
   parameter int WIDTH = 536
@@ -22,6 +22,7 @@ module rfc_egress_slice #(
 );
 
   logic load_out;
+  logic out_clk;
   logic skid_valid;
   logic skid_valid_next;
   logic skid_clk;
@@ -41,13 +42,15 @@ module rfc_egress_slice #(
     end
   end
 
-  // The output register's enable is left to synthesis, which gates it in sets of eight bits. One
-  // gate for the word stood at the root of its own subtree, about 300 ps ahead of its registers'
-  // clock at SS, where eg_ready could not reach its enable in time.
-  always_ff @(posedge clk) begin
-    if (load_out) begin
-      eg_data <= skid_valid ? skid_data : up_data;
-    end
+  rfc_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(load_out && (skid_valid || up_valid)),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    eg_data <= skid_valid ? skid_data : up_data;
   end
 
   // The skid register loads whenever it is empty, which keeps eg_ready out of its gate enable.

@@ -12,7 +12,6 @@ module rfc_split_engine #(
   input  logic clk,
   input  logic core_rst_n,
   input  logic [LANES-1:0] lane_side_rst_n,
-  input  logic [LANES-1:0] engine_side_rst_n,
   input  logic [LANES-1:0] xr_valid,
   input  logic [LANES-1:0][6:0] xr_part,
   input  logic [LANES-1:0][8:0] xr_leaf,
@@ -66,21 +65,13 @@ module rfc_split_engine #(
   logic accept;
 
   // report intake
-  // The capture stage stands beside the lane and the middle stage beside the engine, so each takes
-  // its reset from a copy near it.
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     always_ff @(posedge clk) begin
       if (!lane_side_rst_n[n]) begin
         capture_valid[n] <= 1'b0;
-      end else begin
-        capture_valid[n] <= xr_valid[n];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!engine_side_rst_n[n]) begin
         middle_valid[n] <= 1'b0;
       end else begin
+        capture_valid[n] <= xr_valid[n];
         middle_valid[n] <= capture_valid[n];
       end
     end

@@ -57,8 +57,6 @@ module rfc_top #(
   logic egress_low_rst_n;
   logic egress_high_rst_n;
   logic slice_high_rst_n;
-  logic mid_high_rst_n;
-  logic [LANES-1:0] engine_side_rst_n;
   logic slice_low_rst_n;
   logic [LANES-1:0] lane_side_rst_n;
   logic core_rst_axil_n;
@@ -95,7 +93,6 @@ module rfc_top #(
   logic egress_low_idle;
   logic egress_high_idle;
   logic slice_high_idle;
-  logic mid_high_idle;
   logic slice_low_idle;
   logic egress_idle;
   logic merge_low_valid;
@@ -104,9 +101,6 @@ module rfc_top #(
   logic merge_high_valid;
   logic [535:0] merge_high_data;
   logic merge_high_ready;
-  logic mid_high_valid;
-  logic [535:0] mid_high_data;
-  logic mid_high_ready;
 
   // lane ports
   logic [LANES-1:0] lane_in_valid;
@@ -147,8 +141,7 @@ module rfc_top #(
   // core reset copies
   // Every copy loads the synchronized reset as core_rst_n does, so all registers leave reset in the
   // same cycle. One flop cannot reach the whole die in a cycle, so each unit and each lane's port
-  // strip has a copy of its own, and the split engine's middle report stage has one for each lane,
-  // since that stage stands beside the engine and not beside the lane.
+  // strip has a copy of its own.
   always_ff @(posedge clk) begin
     ingress_rst_n <= core_sync_n;
     broadcast_rst_n <= core_sync_n;
@@ -158,10 +151,8 @@ module rfc_top #(
     egress_low_rst_n <= core_sync_n;
     egress_high_rst_n <= core_sync_n;
     slice_high_rst_n <= core_sync_n;
-    mid_high_rst_n <= core_sync_n;
     slice_low_rst_n <= core_sync_n;
     lane_side_rst_n <= {LANES{core_sync_n}};
-    engine_side_rst_n <= {LANES{core_sync_n}};
   end
 
   rfc_axil_regs #(
@@ -268,7 +259,6 @@ module rfc_top #(
     .clk(clk),
     .core_rst_n(engine_rst_n),
     .lane_side_rst_n(lane_side_rst_n),
-    .engine_side_rst_n(engine_side_rst_n),
     .xr_valid(lane_xr_valid),
     .xr_part(lane_xr_part),
     .xr_leaf(lane_xr_leaf),
@@ -291,7 +281,7 @@ module rfc_top #(
     if (!flush_rst_n) begin
       egress_idle <= 1'b0;
     end else begin
-      egress_idle <= egress_low_idle && egress_high_idle && slice_low_idle && mid_high_idle && slice_high_idle;
+      egress_idle <= egress_low_idle && egress_high_idle && slice_low_idle && slice_high_idle;
     end
   end
 
@@ -364,33 +354,17 @@ module rfc_top #(
     .idle(egress_high_idle)
   );
 
-  // Port 1's merge lies in the spine beside lanes 4 to 7, about 400 um from the pins on the south
-  // edge. Its lines take two cycles for that distance: a slice in the channel between lane rows 0
-  // and 1, halfway, and the slice at the pins.
-  rfc_egress_slice #(
-    .WIDTH(536)
-  ) u_egress_high_mid (
-    .clk(clk),
-    .core_rst_n(mid_high_rst_n),
-    .scan_en(scan_en),
-    .up_valid(merge_high_valid),
-    .up_data(merge_high_data),
-    .up_ready(merge_high_ready),
-    .eg_valid(mid_high_valid),
-    .eg_data(mid_high_data),
-    .eg_ready(mid_high_ready),
-    .idle(mid_high_idle)
-  );
-
+  // Port 1's merge lies in the spine beside lanes 4 to 7; its lines take a cycle of their own to the
+  // pins on the south edge.
   rfc_egress_slice #(
     .WIDTH(536)
   ) u_egress_high_slice (
     .clk(clk),
     .core_rst_n(slice_high_rst_n),
     .scan_en(scan_en),
-    .up_valid(mid_high_valid),
-    .up_data(mid_high_data),
-    .up_ready(mid_high_ready),
+    .up_valid(merge_high_valid),
+    .up_data(merge_high_data),
+    .up_ready(merge_high_ready),
     .eg_valid(eg1_valid),
     .eg_data(eg1_data),
     .eg_ready(eg1_ready),
