@@ -90,5 +90,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()
 
-layout.write(out_file)  # noqa: F821
+# No dates in the library header, so that a rebuild gives the same file and the sign-off run
+# of a block stays valid for the level above.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)  # noqa: F821
 print(f"gds: {out_file} written, top cell {top.name}")
