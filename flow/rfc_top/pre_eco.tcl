@@ -1,20 +1,36 @@
 # Clock leaves of the port registers, on the extracted wires of the routed top
 #
 # The port budgets count from the mean clock arrival of all registers, and sign-off holds the
-# registers of port paths to within 34 ps of it. The tree missed that at both ends: the ingress
-# strip along the west edge came 32 ps late at SS and FF (sign-off of run l), which cost every input
-# hold buffers at FF that took twice as long at SS, and the egress slices along the south edge came
-# 28 ps early with some registers 56 ps early (run m), which took that much from port 1's hop from
-# the spine. The placement estimates of the tree stage saw neither, so the leaves are set here. A
-# late leaf buffer is driven from the net one level up, and an early leaf gets a buffer in front of
-# its port registers. Each change stays only if it brings the leaf's registers nearer the mean.
+# registers of port paths to within 34 ps of it at every corner. The tree missed that at both ends:
+# the ingress strip along the west edge came 32 ps late at SS and FF (sign-off of run l), which cost
+# every input hold buffers at FF that took twice as long at SS, and the egress slices along the south
+# edge came 28 ps early with some registers 56 ps early (run m), which took that much from port 1's
+# hop from the spine. The placement estimates of the tree stage saw neither, so the leaves are set
+# here. A late leaf buffer is driven from the net one level up, and an early leaf gets a buffer in
+# front of its port registers. Each change stays only if it brings the leaf's registers nearer the
+# mean. Set at SS alone, the slices still came 40 to 45 ps early at TT and FF (run p), so a leaf is
+# judged by the worse of SS and FF.
 
 set block [ord::get_db_block]
 set tolerance 10.0
 set delay_buffer BUFx8_ASAP7_75t_L
+set scenes {slow fast}
 
-proc rise_arrival {pin_name} {
-  get_property [get_pins $pin_name] arrival_max_rise
+# rising arrival of clk midway between early and late, as the budgets take it, for each scene;
+# empty for a register of another clock
+proc scene_arrivals {pin_name} {
+  set pin [get_pins $pin_name]
+  set arrivals {}
+  foreach scene $::scenes {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+      return {}
+    }
+    dict set arrivals $scene [expr {($early + $late) / 2.0}]
+  }
+  return $arrivals
 }
 
 proc driver_input_net {net} {
@@ -57,26 +73,55 @@ proc register_clock_pins {} {
 }
 
 proc mean_arrival {pin_names} {
-  set total 0.0
-  foreach name $pin_names {
-    set total [expr {$total + [rise_arrival $name]}]
+  set total {}
+  foreach scene $::scenes {
+    dict set total $scene 0.0
   }
-  return [expr {$total / [llength $pin_names]}]
+  set count 0
+  foreach name $pin_names {
+    set arrivals [scene_arrivals $name]
+    if {$arrivals eq ""} {
+      continue
+    }
+    dict for {scene arrival} $arrivals {
+      dict set total $scene [expr {[dict get $total $scene] + $arrival}]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "rfc_top: no register of clk among [llength $pin_names] clock pins"
+  }
+  dict map {scene sum} $total { expr {$sum / $count} }
+}
+
+# offset from the target in the scene where it is largest, with its sign
+proc worst_offset {arrivals} {
+  set worst 0.0
+  foreach scene $::scenes {
+    set offset [expr {[dict get $arrivals $scene] - [dict get $::target $scene]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
 }
 
 # leaf nets of the port registers, each with the clock pins of its port registers
+# The slices' skid registers share the zones but no port path.
 set leaves {}
+set leaf_nets {}
 foreach group [$block getGroups] {
   if {![regexp {^(ingress_ports|egress_port_\d+_\d+)$} [$group getName]]} {
     continue
   }
   foreach register [$group getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
+    if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]] || [string match *skid_* [$register getName]]} {
       continue
     }
     set clock [$register findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
       dict lappend leaves [[$clock getNet] getName] $clock
+      dict set leaf_nets [[$clock getNet] getName] [$clock getNet]
     }
   }
 }
@@ -86,83 +131,110 @@ proc pin_names {pins} {
   lmap pin $pins { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }
 }
 
-# every leaf that is off is changed at once, timed, and changed back where that did not help
-set changes {}
+# Every leaf that is off is changed at once, timed, and changed back where that did not help. A
+# buffer delays a leaf by about 15 ps, and the slices' leaves came 45 to 55 ps early at FF (run r's
+# first try), so up to three rounds may chain buffers in front of a leaf.
 set before {}
+set moved_onto {}
+set actions {}
 set count 0
 dict for {leaf pins} $leaves {
-  set arrival [mean_arrival [pin_names $pins]]
-  dict set before $leaf $arrival
-  set net [$block findNet $leaf]
-  if {$arrival > $target + $tolerance} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      continue
+  dict set before $leaf [worst_offset [mean_arrival [pin_names $pins]]]
+  dict set actions $leaf left
+}
+set offsets $before
+set kept 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changes {}
+  dict for {leaf pins} $leaves {
+    set offset [dict get $offsets $leaf]
+    set net [dict get $leaf_nets $leaf]
+    if {$offset > $tolerance} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set input [$driver findITerm A]
+      set feed [$input getNet]
+      set upper [driver_input_net $feed]
+      # Twenty leaves moved onto one net behind a gate slowed it by 2 ns (trial on run q).
+      if {$upper ne "" && [dict incr moved_onto [$upper getName]] <= 2} {
+        $input disconnect
+        $input connect $upper
+        dict set changes $leaf [list up $input $feed $upper]
+      }
+    } elseif {$offset < -$tolerance} {
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      while {[$block findInst port_clock_delay_$count] ne "NULL" || [$block findNet port_clock_delay_${count}_out] ne "NULL"} {
+        incr count
+      }
+      set name port_clock_delay_$count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+      set delayed [odb::dbNet_create $block ${name}_out]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $delayed
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set changes $leaf [list delay $buffer $delayed $net]
+      incr count
     }
-    set input [$driver findITerm A]
-    set feed [$input getNet]
-    set upper [driver_input_net $feed]
-    if {$upper ne ""} {
+  }
+  if {![dict size $changes]} {
+    break
+  }
+
+  dict for {leaf change} $changes {
+    set pins [dict get $leaves $leaf]
+    set after [worst_offset [mean_arrival [pin_names $pins]]]
+    if {abs($after) < abs([dict get $offsets $leaf])} {
+      if {[lindex $change 0] eq "up"} {
+        set action "driven from [[lindex $change 3] getName]"
+      } else {
+        set action "delayed by [[lindex $change 1] getName]"
+        dict set leaf_nets $leaf [lindex $change 2]
+      }
+      if {[dict get $actions $leaf] eq "left"} {
+        dict set actions $leaf $action
+        incr kept
+      } else {
+        dict set actions $leaf "[dict get $actions $leaf], $action"
+      }
+      dict set offsets $leaf $after
+    } elseif {[lindex $change 0] eq "up"} {
+      lassign $change kind input feed upper
       $input disconnect
-      $input connect $upper
-      dict set changes $leaf [list up $input $feed $upper]
+      $input connect $feed
+    } else {
+      lassign $change kind buffer delayed net
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
     }
-  } elseif {$arrival < $target - $tolerance} {
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    set name port_clock_delay_$count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-    set delayed [odb::dbNet_create $block ${name}_out]
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $delayed
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set changes $leaf [list delay $buffer $delayed $net]
-    incr count
   }
 }
 
+# offsets once every change is kept or taken back
 set report [open $reports/port_clock_leaves.rpt w]
-puts $report [format "%-28s %6s %10s %10s %10s %s" leaf sinks target_ps before_ps changed_ps action]
-set kept 0
+puts $report "target (mean of all registers, ps): $target"
+puts $report [format "%-28s %6s %10s %10s %s" leaf sinks before_ps final_ps action]
+set worst_final 0.0
 dict for {leaf pins} $leaves {
-  set early [dict get $before $leaf]
-  if {![dict exists $changes $leaf]} {
-    puts $report [format "%-28s %6d %10.1f %10.1f %10s %s" $leaf [llength $pins] $target $early - left]
-    continue
-  }
-  set change [dict get $changes $leaf]
-  set after [mean_arrival [pin_names $pins]]
-  if {abs($after - $target) < abs($early - $target)} {
-    if {[lindex $change 0] eq "up"} {
-      set action "driven from [[lindex $change 3] getName]"
-    } else {
-      set action "delayed by [[lindex $change 1] getName]"
-    }
-    incr kept
-  } elseif {[lindex $change 0] eq "up"} {
-    lassign $change kind input feed upper
-    $input disconnect
-    $input connect $feed
-    set action "moved back"
-  } else {
-    lassign $change kind buffer delayed net
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $net
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $delayed
-    set action "delay taken out"
-  }
-  puts $report [format "%-28s %6d %10.1f %10.1f %10.1f %s" $leaf [llength $pins] $target $early $after $action]
+  set final [worst_offset [mean_arrival [pin_names $pins]]]
+  set worst_final [expr {max($worst_final, abs($final))}]
+  puts $report [format "%-28s %6d %10.1f %10.1f %s" $leaf [llength $pins] [dict get $before $leaf] $final \
+    [dict get $actions $leaf]]
 }
 close $report
-puts "rfc_top: $kept of [dict size $leaves] port register clock leaves changed, report in $reports/port_clock_leaves.rpt"
+puts "rfc_top: $kept of [dict size $leaves] port register clock leaves changed, worst leaf [format %.1f $worst_final] ps\
+  from the mean, report in $reports/port_clock_leaves.rpt"
 
 # Overlapping region boxes
 # The boxes of lanes 4 and 6's first broadcast registers overlap in the west band, and sign-off's
