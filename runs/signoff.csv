@@ -10,7 +10,7 @@ rfc_lane,excepted_endpoints,0
 rfc_lane,exceptions,2
 rfc_lane,hold_slack_ns,0.008883
 rfc_lane,period_ns,0.68
-rfc_lane,power_mw,108.389
+rfc_lane,power_mw,111.557
 rfc_lane,setup_slack_ns,0.02922
 rfc_lane,synth_cells,37073
 rfc_lane,timed_endpoints,39182

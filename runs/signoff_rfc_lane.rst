@@ -73,3 +73,23 @@ flow of the last commit rebuilds the same files again. After the top's RTL chang
 that day, the lane's function checks were run once more (lock, design, bench, coverage,
 mutants): all pass, 29 of 30 and 19 of 20 mutants caught, 100% of lines and 99.2% of
 branches.
+
+Run F
+-----
+
+The top's whole run on run p failed its levels check, because the lane's GDS had been
+streamed again on a later day and carried a new date in its header. The GDS merge now
+writes no dates (ddd0a7e), and the lane was run whole on the GDS that it writes, with the
+same DEF, netlist and views as runs D and E. The first run gave ``SIGNOFF FAIL rfc_lane:
+27 passed; failed: record``::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 111.56, recorded as 108.39 (within 2.17)
+
+The lane's power is taken from the top's workload run, and the top's RTL had changed
+since the record (384dbd5: a third broadcast register per lane and a register on the
+egress idle flags), which moves the lanes' activity. The run was made again with
+``--record``, and gave ``SIGNOFF PASS rfc_lane: 27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record`` with setup +29.2 ps, hold +8.9 ps and
+111.56 mW. That run's folder is the one that the top's levels check reads. A run without
+``--record`` after the new figures were committed was not made.
