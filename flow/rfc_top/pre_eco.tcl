@@ -107,7 +107,7 @@ proc worst_offset {arrivals} {
 }
 
 # leaf nets of the port registers, each with the clock pins of its port registers
-# The slices' skid registers share the zones but no port path.
+# The slices' skid data registers share the zones but no port path.
 set leaves {}
 set leaf_nets {}
 foreach group [$block getGroups] {
@@ -115,7 +115,7 @@ foreach group [$block getGroups] {
     continue
   }
   foreach register [$group getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]] || [string match *skid_* [$register getName]]} {
+    if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]] || [string match *skid_data* [$register getName]]} {
       continue
     }
     set clock [$register findITerm CLK]
