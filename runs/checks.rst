@@ -129,3 +129,24 @@ scan shift         rfc_lane 8,500 bits; rfc_top 16 chains of 6,358 or 6,359 flop
                    chain of 4,250 and 2,108 or 2,109 top flops), 101,737 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results on the layout of run r (dae8177)
+----------------------------------------
+
+``make checks`` on the signed-off lane and on run r's top (run p's routed database with
+the ECO hook of dae8177), 2026-12-23: 10 passed, 0 open.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; top utilization 51.2% of the 851.96 x 596.43 um core
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 14.4% SLVT, rfc_top 13.9% (25,476 of 183,025 cells), against at most 28%
+xcheck             no unknown control output
+scan shift         rfc_top 16 chains of 6,358 or 6,359 flops, 101,737 bits, none wrong;
+                   rfc_lane 8,500 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================
+
+The same ten checks pass on run s (7ff2398), with rfc_top at 11.9% SLVT (21,806 of
+183,049 cells) and the same scan and equivalence figures.

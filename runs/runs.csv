@@ -38,3 +38,5 @@ rfc_top_06m,rfc_top,64be6ec,final,-79.5,-3829.8,3.0,1710,0,25398,181814,M8 at 5.
 rfc_top_06n,rfc_top,1292128,final,-65.6,-3651.9,-6.2,1710,0,25431,182083,port register clock leaves set on extracted wires; sign-off setup -100.5 ps on 458 ends (-5.5 ns)
 rfc_top_06o,rfc_top,-,final,-844.6,-599550.2,-6.9,1191,0,,190841,region boxes snapped to sites; ECO route from 14229 markers; not kept
 rfc_top_06p,rfc_top,4a76b75,final,-65.6,-3651.9,-6.2,1710,0,25431,182083,run n with the overlapping broadcast boxes cut apart in the ECO hook; same netlist as n
+rfc_top_07q,rfc_top,98d0c8f,final,-127.2,-13868.2,-5.9,1710,0,27647,209575,port 1's middle slice with one gate per slice; global route hold cap 50%; not kept (branch middle-slice)
+rfc_top_07r,rfc_top,dae8177,final,-77.8,-2444.4,4.2,1710,0,25500,183006,run p's routed database with the ECO hook on SS and FF in three rounds; worst port leaf 23.3 ps from the mean

@@ -103,3 +103,53 @@ The same tables give the port registers' clock arrivals against the mean of all 
 ingress strip at +2.3 ps on average (-28.7 to +16.6 ps at FF), the egress slices at -9.3 ps at SS
 and -14.7 ps at FF on average, with the earliest at -44.8 ps at FF, over the 34 ps bound of the
 clocks check, which was not run on this layout.
+
+Whole run on run p (4a76b75)
+----------------------------
+
+The first whole run of the top that finished: ``signoff run signoff/rfc_top.toml -j 10``
+on the layout of run p (runs/rfc_top_06_eco_setup.rst), built at 4a76b75 with the
+pending list of 33e0058. From its 15th minute, layout runs of run q with four threads
+and small timing scripts ran beside it on other folders. It took 5,656 s, most of it in the DRC (its windows side by side since version 1.6d of the
+command). Verdict::
+
+    SIGNOFF FAIL rfc_top (not signed off): 26 passed; failed: clocks, levels;
+    open: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Lines of its console output::
+
+    PASS  ir           2 of 2 items passed, 1857 s
+    OPEN  slack        35 of 36 items passed, 999 s
+            fail setup/func/SS: -0.10046 ns (at least 0), lane_side_rst_n[3]$_DFF_P_/QN to
+            u_split_engine.middle_valid[3]$_DFF_P_/D; 458 of 35466 endpoints miss, by 5.48 ns in all
+    FAIL  clocks       14 of 16 items passed, 2752 s
+            fail port_skew/func/TT/clk: 0.039499 ns (at most 0.034),
+            u_egress_high_slice.eg_data[355]$_DFF_P_/CLK at 0.5368, mean 0.5763; 107 of 2109 port registers over
+            fail port_skew/func/FF/clk: 0.044759 ns (at most 0.034),
+            u_egress_high_slice.eg_data[355]$_DFF_P_/CLK at 0.4435, mean 0.4883; 428 of 2109 port registers over
+    PASS  lvs          7 of 7 items passed, 3143 s
+    PASS  routing      6 of 6 items passed, 4462 s
+    PASS  drc          3 of 3 items passed, 5656 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rfc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+Every other check passed: lock, size, structure, bench, design, coverage, crossings,
+equiv, placement, rtl, gatesim, grid, macros, mutants, parasitics, electrical, power,
+corners, exceptions, constrained, sdc and goals. Hold passed at every corner
+(+3.5 ps), and the figures line gave ``power_mw=130.62`` and ``cell_area_um2=25431``.
+
+*Slack* is open under the row rfc_top:slack with the same figure as the run with
+``--only`` on this layout.
+
+*Clocks.* The port register skew, which failed on run m at 59 ps, came to 39.5 ps at TT
+and 44.8 ps at FF, and passed at SS. The ECO hook of run p set the leaves at SS alone,
+where port 1's slice stood near the mean, while the same registers came 40 to 45 ps
+early at TT and FF. The hook now judges each leaf by the worse of SS and FF (reported in
+runs/rfc_top_07_middle_slice.rst); on run p's routed database it left no leaf more than
+28.2 ps from the mean, but that database was not rebuilt with it.
+
+*Levels.* The lane's whole run (at 3619d3a) judged a GDS whose header carried the date
+of its stream-out. The flow rebuilt the lane's GDS from the same DEF on a later day, so
+the top's check found a file that no lane run had judged, although the layout in it was
+the same. The GDS merge now writes no dates, and the lane's whole run was made again on
+the GDS that it writes (runs/signoff_rfc_lane.rst).
