@@ -99,3 +99,28 @@ it. Setup came out 32 ps worse than run p's at about the same total (-5.09 ns ag
 buffers, so the hop into them needed more hold buffers at FF, and the hop's data took
 670 ps. Hold passed (+5.7 ps). Run s takes the skid flag into the hook's leaves and
 leaves only the skid data registers out.
+
+Run s rebuilt the ECO, final and GDS stages with twelve threads and the hook of 7ff2398
+(flow figure -77.2 ps, TNS -4.2 ns, 183,030 cells, router 0 violations)::
+
+    PASS  placement    4 of 4 items passed, 114 s
+    PASS  electrical   13 of 13 items passed, 712 s
+    OPEN  slack        35 of 36 items passed, 715 s
+            fail setup/func/SS: -0.13097 ns (at least 0), u_egress_high.eg_data[125]$_DFF_P_/QN to
+            u_egress_high_slice.eg_data[125]$_DFF_P_/D; 560 of 35466 endpoints miss, by 7.217 ns in all
+    PASS  clocks       16 of 16 items passed, 2554 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=-0.13097 hold_slack_ns=0.005424
+
+The port register skew passed at every corner, and setup stayed open at about run r's
+worst figure with 100 more ends (-7.2 ns in all). Run s is the last layout. Its DRC, LVS,
+static drop and gate-level simulation were not run again after the ECO, and no whole run
+was made on it.
+
+=========== ================ ============== =============== =========== ========
+Run         Setup at SS      Ends, TNS      Port skew (FF)  Hold        Levels
+=========== ================ ============== =============== =========== ========
+p (whole)   -100.5 ps        458, -5.48 ns  44.8 ps, fail   +3.5 ps     fail
+r           -132.4 ps        460, -5.09 ns  48.3 ps, fail   +5.7 ps     pass
+s           -131.0 ps        560, -7.22 ns  pass            +5.4 ps     pass
+=========== ================ ============== =============== =========== ========

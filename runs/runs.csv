@@ -40,3 +40,4 @@ rfc_top_06o,rfc_top,-,final,-844.6,-599550.2,-6.9,1191,0,,190841,region boxes sn
 rfc_top_06p,rfc_top,4a76b75,final,-65.6,-3651.9,-6.2,1710,0,25431,182083,run n with the overlapping broadcast boxes cut apart in the ECO hook; same netlist as n
 rfc_top_07q,rfc_top,98d0c8f,final,-127.2,-13868.2,-5.9,1710,0,27647,209575,port 1's middle slice with one gate per slice; global route hold cap 50%; not kept (branch middle-slice)
 rfc_top_07r,rfc_top,dae8177,final,-77.8,-2444.4,4.2,1710,0,25500,183006,run p's routed database with the ECO hook on SS and FF in three rounds; worst port leaf 23.3 ps from the mean
+rfc_top_07s,rfc_top,7ff2398,final,-77.2,-4209.3,2.7,1710,0,25534,183030,run r with the skid flags among the hook's leaves; sign-off clocks pass; setup -131.0 ps on 560 ends (-7.2 ns)

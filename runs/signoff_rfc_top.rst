@@ -145,8 +145,8 @@ corners, exceptions, constrained, sdc and goals. Hold passed at every corner
 and 44.8 ps at FF, and passed at SS. The ECO hook of run p set the leaves at SS alone,
 where port 1's slice stood near the mean, while the same registers came 40 to 45 ps
 early at TT and FF. The hook now judges each leaf by the worse of SS and FF (reported in
-runs/rfc_top_07_middle_slice.rst); on run p's routed database it left no leaf more than
-28.2 ps from the mean, but that database was not rebuilt with it.
+runs/rfc_top_07_middle_slice.rst). Rebuilt with it from run p's routed database, run s
+passed the clocks check at every corner.
 
 *Levels.* The lane's whole run (at 3619d3a) judged a GDS whose header carried the date
 of its stream-out. The flow rebuilt the lane's GDS from the same DEF on a later day, so

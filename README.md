@@ -9,62 +9,69 @@ of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc
 
 <img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The routed top with its eight lanes, the notch at the north-east, the south band and the
+The routed top of run s with its eight lanes, the notch at the north-east, the south band and the
 spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-The design is **not signed off**. The lane is; the top is routed to GDS, and its last
-layout misses setup at SS by about 100 ps on a few hundred ends. The table says what is
-met and what is open.
+The design is **not signed off**. The lane is; the top's first whole sign-off run has
+finished, on the layout of run p, with `SIGNOFF FAIL rfc_top (not signed off): 26 passed;
+failed: clocks, levels; open: slack, record`. Both failures have since been mended on the
+last layout (run s). Its setup at SS misses by 100 to 131 ps on a few hundred ends. The
+table says what is met and what is open.
 
 ## Targets and results
 
-The lane's figures come from its whole sign-off run at commit 3619d3a (`SIGNOFF PASS
-rfc_lane: 28 passed`, `runs/signoff_rfc_lane.rst`). The flow at the last commit rebuilds
-that lane bit for bit (final database, netlist and views unchanged in runs l to p). The
-top's last layout is run p, built at commit 4a76b75 (`runs/rfc_top_06_eco_setup.rst`).
-Its figures come from sign-off runs with `--only` on that layout or on run n, which has
-the same netlist; items marked *k* come from the whole run on the earlier layout of
-d7bffb9 (`runs/signoff_rfc_top.rst`), and were not run again on run p. No whole sign-off
-run has finished on the last layout.
+The lane's figures come from its whole sign-off run F on the GDS that the flow writes at
+the last commit (`SIGNOFF PASS rfc_lane: 27 passed`, `runs/signoff_rfc_lane.rst`); its
+layout is that of run E at 3619d3a, which the flow rebuilds bit for bit. The top's whole
+run was made on run p, built at commit 4a76b75 with the RTL of 384dbd5, which the last
+commit has again (`runs/signoff_rfc_top.rst`). Runs r and s are run p's routed database with
+the ECO hook of dae8177 and 7ff2398, which sets the port registers' clock leaves at SS
+and FF; each was judged with `--only placement,slack,electrical,clocks,levels`
+(`runs/rfc_top_07_middle_slice.rst`). The flow at the last commit builds run s.
 
 | Item | Target | Lane (sign-off) | Top |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -100.5 ps on 458 ends, TNS -5.5 ns (run p): **open** |
-| Setup at TT | no negative slack | met | met (run n) |
-| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +3.5 ps (run p) |
-| Port register skew | within 34 ps of the mean arrival | met | 59 ps on run m, 1,018 of 2,109 registers over; the clocks check was not run on run p, whose timing tables put the egress slices up to 44.8 ps early at FF: **open** |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 1.51% VDD, 1.63% VSS (run m, the same grid) |
-| SLVT share | at most 28% of cells | 14.4% | 13.3% |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -100.5 ps on 458 ends, TNS -5.5 ns (run p, whole run); -131.0 ps on 560 ends, TNS -7.2 ns (run s, the last layout): **open** |
+| Setup at TT | no negative slack | met | met (run p, whole run; run s) |
+| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +3.5 ps (run p, whole run); +5.4 ps (run s) |
+| Port register skew | within 34 ps of the mean arrival | met | 44.8 ps at FF and 39.5 ps at TT, 428 of 2,109 registers over (run p, whole run); one register over at 48.3 ps (run r); **pass** at SS, TT and FF (run s) |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | pass (run p, whole run); 1.51% VDD, 1.63% VSS on run m, the same grid |
+| SLVT share | at most 28% of cells | 14.4% | 13.3% (run p), 11.9% (run s) |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
 | Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
 | Layers | lanes M1 to M6, top to M7, power M8 and M9 | pass | pass |
 | Router DRC | none | 0 | 0 |
-| Kit DRC (sign-off deck, 1,032 of 5,160 windows) and LVS | none | pass, pass | pass, pass (*k*) |
-| Placement and electrical checks | pass | pass | pass (run p) |
+| Kit DRC (sign-off deck, 1,032 of 5,160 windows) and LVS | none | pass, pass | pass, pass (run p, whole run) |
+| Placement, electrical and levels checks | pass | pass | pass (runs r and s; placement and electrical also in the whole run on p) |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (function run on the RTL of 384dbd5) |
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 64,694 (black-box lanes) |
-| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains of 6,358 or 6,359 flops (a lane chain and 2,108 or 2,109 top flops); shift simulation 101,737 bits, none wrong (run p) |
+| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains of 6,358 or 6,359 flops (a lane chain and 2,108 or 2,109 top flops); shift simulation 101,737 bits, none wrong (runs p, r and s) |
 | Flat timing and budget report | no negative flat slack | +23.6 ps at SS alone | -96.9 ps at SS (TNS -9.5 ns), hold met at SS and FF in both modes; one lane port context negative, lane 0's `ln_*` at -3.8 ps (run p): **open** |
 
 Closed: the lane partition is signed off and its views are written; the top routes to
-GDS with no router violation; its function checks pass on the last RTL; the static drop
-meets its 1.75% share since the M8 straps were doubled and the bumps are fed along their
-pads, as the specification states; and the sign-off DRC of the top, which runs its
-windows side by side since version 1.6d of the command, passed on the layout of d7bffb9
-(5,039 s). The own checks pass on run p: floorplan, router DRC, Vt mix, X check, scan
-shift through all 16 chains and equivalence of both levels (`runs/checks.rst`).
+GDS with no router violation; its function checks pass on the last RTL; and the top's
+first whole sign-off run finished (5,656 s on run p) with 26 checks passed, among them
+the kit DRC, LVS, the static drop, placement, electrical, gate-level simulation,
+equivalence and the mutants. Its two failures are mended: the levels check failed on
+dates in the lane's GDS header, which the GDS merge no longer writes (the lane's run F
+judged that GDS, and levels passed on runs r and s), and the port register skew, 44.8 ps
+at FF on run p, passed at every corner on run s, whose ECO sets the port registers'
+clock leaves at SS and FF. The own checks pass on runs r and s: floorplan, router DRC, Vt mix, X
+check, scan shift through all 16 chains and equivalence of both levels
+(`runs/checks.rst`).
 
 Open: the top's setup at SS, mostly on port 1's hop from the merge's output registers in
 the spine to its slice at the south pins (400 um over the lanes), then a few input
-ports, the merges' read multiplexers and one reset copy; the port register skew bound,
-failed on run m and addressed in run n by timing the port register clock leaves on the
-extracted wires, but not measured again; and a whole sign-off run on the last layout,
-which did not fit in the session after the layout of run n had to be mended
-(`runs/rfc_top_06_eco_setup.rst`). Every open item is listed with its figure in
+ports, the merges' read multiplexers and one reset copy. Setting the port registers'
+clock leaves for the skew bound at FF moves port 1's slice later at SS, and the hop
+into it then takes more hold buffers (run r: -132.4 ps). A middle slice for port 1
+was tried in run q and not kept: the first half of the hop detoured over the lane row
+and global route's hold repair took 67,408 buffers (`runs/rfc_top_07_middle_slice.rst`,
+branch `middle-slice`, 7cfd2c4). No whole sign-off run has been made on run s. Every open item is listed with its figure in
 `signoff/pending`.
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
@@ -73,8 +80,10 @@ needs a reason from a report, a review or a failing test. Since then the top has
 each with the report that called for it: register slices at both egress ports, reset
 copies by unit and lane strip, `in_ready` copies per lane and copies of the merges'
 entry selects (`runs/rfc_top_05_egress_slices.rst`), a third broadcast register per lane
-and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`). The lane's RTL
-is unchanged.
+and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`). A middle
+slice for port 1 and reset copies for the split engine's middle stage (98d0c8f) were
+taken out again (9f4ae1a) after their layout came out worse. The lane's RTL is
+unchanged.
 
 Known weaknesses, found by runs and not yet answered:
 
@@ -96,13 +105,22 @@ Known weaknesses, found by runs and not yet answered:
   the region boxes to whole sites, ended at -845 ps after a hard ECO route; the cause was
   not found.
 - The stages of runs m to p up to detailed routing ran with six threads and the ECO and
-  final stages with eight, the default of the make include. A rebuild from an empty
-  folder with eight threads has not been compared with run p.
+  final stages with eight, the default of the make include; run s's ECO and final stages
+  ran with twelve. A rebuild from an empty folder with eight threads has not been
+  compared with run s.
+- The port register skew bound and port 1's hop pull against each other: the ECO hook
+  delays port 1's slice leaves by up to three buffers for the bound at FF, which makes
+  the hop's hold harder and its setup worse at SS (run r).
+- Global route's estimates of the top's clock arrivals differ from the extracted ones by
+  up to 150 ps (mean 920 ps against 765 ps in run q), so its hold repair inserts 40,000
+  to 67,000 buffers, many on long hops whose setup they then spoil.
+- No whole sign-off run has been made on runs r and s; their DRC, LVS, static drop and
+  gate-level simulation were not run again after their ECO.
 - The placement estimates of the tree stage do not show the port registers' skew that
   the extracted wires give (32 ps on the ingress strip in run l, 28 ps on the egress
   slices in run m), so the ECO stage sets those leaves after routing.
-- CI was last run from an empty folder in the previous session (passed in 3,628 s),
-  before this session's changes to the RTL, the ECO stage and the floorplan.
+- CI was last run at the previous landing (passed in 2,967 s), before this session's
+  changes to the ECO hook and the GDS merge.
 
 ## Building
 
