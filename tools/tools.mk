@@ -28,6 +28,9 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # procedures of the router's own that the layout stages call
 PNR_HOOKS = tools/pnr_hooks.tcl
 
+# extraction of a routed stage for the ECO, as sign-off extracts, in one thread
+EXTRACT_RUN = $(OPENROAD) -no_init -no_splash -threads 1 -exit
+
 # pictures from a DEF, in OpenROAD's viewer without a display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit
 
