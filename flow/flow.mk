@@ -42,6 +42,10 @@ KIT         = $(FLOW_HOME)/platforms/asap7
 SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)))
 
+# technology, cell, kit macro and hardened block LEFs of a level
+level_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) $(MACRO_LEFS_$(1))
+
 hook_files = $(wildcard $(foreach hook,$(2),flow/$(1)/$(hook).tcl))
 LATER_HOOKS = post_global_place post_place pre_cts post_cts_tree post_cts pre_global_route \
   post_global_route pre_detail_route post_route pre_eco post_eco pre_final views
@@ -110,8 +114,19 @@ route-$(1): grt-$(1)
 	  $(BUILD)/$(1)/5_1_grt.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
 eco-$(1): route-$(1)
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/5_2_spef.hash $(BUILD)/$(1)/5_2_route.spef -- flow/scripts/extract.tcl \
+	    $(BUILD)/$(1)/5_2_route.def $(call level_lefs,$(1)); then \
+	  echo "extract-$(1): inputs unchanged"; \
+	else \
+	  echo "extract-$(1): running, log in $(BUILD)/$(1)/logs/5_2_extract.log"; \
+	  EXTRACT_LEFS="$(call level_lefs,$(1))" EXTRACT_DEF=$(BUILD)/$(1)/5_2_route.def \
+	  EXTRACT_SPEF=$(BUILD)/$(1)/5_2_route.spef $(EXTRACT_RUN) flow/scripts/extract.tcl \
+	    > $(BUILD)/$(1)/logs/5_2_extract.log 2>&1 \
+	    && $(STAGE_DONE) $(BUILD)/$(1)/5_2_spef.hash \
+	    || { tail -20 $(BUILD)/$(1)/logs/5_2_extract.log; exit 1; }; \
+	fi
 	$(call pnr_stage,$(1),5_3,eco,5_3_eco.odb,$(call hook_files,$(1),pre_eco post_eco) \
-	  $(BUILD)/$(1)/5_2_route.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
+	  $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
 final-$(1): eco-$(1)
 	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \

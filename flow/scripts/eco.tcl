@@ -3,15 +3,13 @@
 source flow/scripts/common.tcl
 open_stage 5_2_route 1
 
-# Hold, and setup where a level asks for it, are repaired on the extracted wires, read through a
-# SPEF file as sign-off reads them. Setup goes first, so that hold repair has the last word.
+# Hold, and setup where a level asks for it, are repaired on the extracted wires of the routed
+# stage, which extract.tcl reads from its DEF as sign-off does. Setup goes first, so that hold
+# repair has the last word.
 set eco_setup [expr { [info exists eco_setup] ? $eco_setup : 0 }]
 set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin : 0.0 }]
 if { $eco_hold || $eco_setup } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $build/5_3_eco_before.spef
-  read_spef $build/5_3_eco_before.spef
+  read_spef $build/5_2_route.spef
   report_stage 5_3_eco_before extracted
 
   # Every net whose pins, or whose cells' places or masters, change loses its wires below.
