@@ -46,6 +46,8 @@ set place_density 0.55
 set place_seed 1
 set scan_strip_um 12.0
 set scan_not_last {*_sync.meta*}
+# Chains take the flops of one clock gate in a row (scan_stitch.tcl).
+set scan_gate_order 1
 
 # cts
 # The lanes stay on the clock net, so that the tree builder reaches each lane's clock pin early

@@ -54,6 +54,39 @@ proc strip_order { group strip_width } {
 
 set strip_width [expr { $scan_strip_um * [$block getDbUnitsPerMicron] }]
 
+# Flops behind one clock gate shift to each other before the chain moves on to the next gate's.
+# Taken in location order alone, the line buffer's entries alternated bit by bit, and every such
+# hop between two gated subtrees needed hold buffers (2,213 of 3,065 ends short at FF before the
+# ECO of run s).
+proc clock_gate_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net ne "NULL" } {
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]] } {
+        return [[$pin getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+proc gate_order { group strip_width } {
+  set members {}
+  foreach flop $group {
+    dict lappend members [clock_gate_of [lindex $flop 0]] $flop
+  }
+  set walks {}
+  dict for { gate flops } $members {
+    set walk [strip_order $flops $strip_width]
+    lappend walks [list [lindex $walk 0 1] $walk]
+  }
+  set order {}
+  foreach walk [lsort -integer -index 0 $walks] {
+    lappend order {*}[lindex $walk 1]
+  }
+  return $order
+}
+
 proc output_net { inst } {
   set pin [$inst findITerm QN]
   set net [$pin getNet]
@@ -80,7 +113,11 @@ proc keep_off_end { order } {
 
 set report [open $reports/scan_chains.txt w]
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
-  set order [keep_off_end [strip_order [lindex $groups $chain] $strip_width]]
+  if { [info exists scan_gate_order] && $scan_gate_order } {
+    set order [keep_off_end [gate_order [lindex $groups $chain] $strip_width]]
+  } else {
+    set order [keep_off_end [strip_order [lindex $groups $chain] $strip_width]]
+  }
   set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
   set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
 
