@@ -22,7 +22,8 @@ The top contains the ingress pipeline, the split engine, the two egress merges, 
 AXI4-Lite register file, the clock divider with the reset synchronizers, and the scan
 chain ends. The ingress pipeline carries every beat through exactly three register
 stages (the input register at the port and two more) to every lane, so a beat number
-means the same cycle in every lane. ``in_ready`` is one registered signal for the
+means the same cycle in every lane. The input register takes the pins as they are, and
+the second stage puts a mark into the data field of an empty beat. ``in_ready`` is one registered signal for the
 whole beat, so it stalls all lanes at once.
 
 A lane hashes the key into one of 128 base partitions, reads the partition's map
@@ -365,8 +366,12 @@ The lane and most of the top leave register clock gating to synthesis, which inf
 integrated clock-gate cells (``ICGx1``) for enabled registers of 8 bits or more, such
 as the seeds, the lane configuration copies and the SRAM input registers. The RTL
 instantiates a gate through the ``rfc_clock_gate`` wrapper in two places only: the
-``axil_clk`` divider, and the egress merges, which gate each line buffer entry, the
-output register and the skid register. The wrapper ties the test enable to
+``axil_clk`` divider, and the egress merges and slices, which gate each line buffer
+entry, the output register and the skid register. These words are 532 or 536 bits
+wide and spread over about 390 um, so each is gated in 16 groups of bits, with every
+gate beside its group's registers. A single gate for a whole word stood 320 ps up the
+tree from its registers, and its enable (``eg_ready`` at the slices, the write pointer
+at the line buffers) missed by up to 107 ps. The wrapper ties the test enable to
 ``scan_en``, and the layout's scan step connects the test enable of every inferred
 gate to ``scan_en`` as well. The flow's constraints leave ``scan_en`` free, because a clock gate whose test enable is held at
 1 passes no edge in the timer, and only the sign-off modes set it by case analysis.
@@ -450,7 +455,9 @@ select on ``l[8]`` sits in the pair's channel.
 The west edge takes about 1,175 pins (1,024 tuple bits, the valids and
 ``in_ready``, 105 AXI4-Lite pins, clock, resets, ``axil_clk_out`` and 33 scan pins)
 on M4 and M6, one every 0.51 um. The south edge takes 1,076 egress pins on M5 and
-M7, one every 0.80 um. The lane has about 827 pins on its 190 um south edge, one every
+M7, one every 0.80 um. Each egress port's data bits run in order along its stretch,
+with valid and ready between bits 267 and 268, so that ``eg_ready`` reaches the output
+gates at both ends of the word alike. The lane has about 827 pins on its 190 um south edge, one every
 0.23 um, which is about one M5 track in five.
 
 **Layers.** The lanes route on M1 to M6. The top routes signals up to M7, which is

@@ -13,7 +13,8 @@ module rfc_egress_merge #(
   parameter int LANE_BASE = 0,
   parameter int LANE_COUNT = 4,
   parameter int LINE_CREDITS = 4,
-  parameter int SELECT_COPIES = 8
+  parameter int SELECT_COPIES = 8,
+  parameter int GATE_GROUPS = 16
 ) (
   input  logic clk,
   input  logic core_rst_n,
@@ -36,7 +37,6 @@ module rfc_egress_merge #(
 
   logic [LANE_COUNT-1:0] capture_valid;
   logic [LANE_COUNT-1:0][LINE_W-1:0] capture_line;
-  logic [LANE_COUNT-1:0][LINE_CREDITS-1:0] entry_clk;
   logic [LANE_COUNT-1:0][LINE_CREDITS-1:0][LINE_W-1:0] entry;
   logic [LANE_COUNT-1:0][POINTER_W-1:0] write_pointer;
   logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer;
@@ -62,9 +62,8 @@ module rfc_egress_merge #(
   logic skid_valid_next;
 
   logic load_out;
-  logic out_clk;
+  logic out_enable;
   logic skid_valid;
-  logic skid_clk;
   logic [535:0] skid_data;
 
   // capture and line buffers
@@ -87,18 +86,28 @@ module rfc_egress_merge #(
       capture_line[j] <= {ln_tag[j], ln_data[j]};
     end
 
+    // An entry's bits are gated in groups, as the output register's are.
     for (genvar e = 0; e < LINE_CREDITS; e++) begin : g_entry
       logic [LINE_W-1:0] stored;
+      logic entry_enable;
 
-      rfc_clock_gate u_entry_gate (
-        .clk(clk),
-        .enable(capture_valid[j] && write_pointer[j] == POINTER_W'(e)),
-        .test_enable(scan_en),
-        .gated_clk(entry_clk[j][e])
-      );
+      assign entry_enable = capture_valid[j] && write_pointer[j] == POINTER_W'(e);
 
-      always_ff @(posedge entry_clk[j][e]) begin
-        stored <= capture_line[j];
+      for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+        localparam int LOW = g * LINE_W / GATE_GROUPS;
+        localparam int HIGH = (g + 1) * LINE_W / GATE_GROUPS - 1;
+        logic entry_clk;
+
+        rfc_clock_gate u_entry_gate (
+          .clk(clk),
+          .enable(entry_enable),
+          .test_enable(scan_en),
+          .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          stored[HIGH:LOW] <= capture_line[j][HIGH:LOW];
+        end
       end
 
       assign entry[j][e] = stored;
@@ -202,27 +211,38 @@ module rfc_egress_merge #(
     end
   end
 
-  rfc_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(load_out && (skid_valid || merge_valid)),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
+  // Each group of bits has clock gates of its own beside its registers. With one gate for the
+  // whole word, the gate sat 320 ps up the tree from its registers, and its enable missed.
+  assign out_enable = load_out && (skid_valid || merge_valid);
 
-  always_ff @(posedge out_clk) begin
-    eg_data <= skid_valid ? skid_data : merge_word;
-  end
+  for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+    localparam int LOW = g * 536 / GATE_GROUPS;
+    localparam int HIGH = (g + 1) * 536 / GATE_GROUPS - 1;
+    logic out_clk;
+    logic skid_clk;
 
-  // The skid register loads whenever it is empty, which keeps eg_ready out of its gate enable.
-  rfc_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(!skid_valid),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
+    rfc_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(out_enable),
+      .test_enable(scan_en),
+      .gated_clk(out_clk)
+    );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= merge_word;
+    always_ff @(posedge out_clk) begin
+      eg_data[HIGH:LOW] <= skid_valid ? skid_data[HIGH:LOW] : merge_word[HIGH:LOW];
+    end
+
+    // The skid register loads whenever it is empty, which keeps eg_ready out of its gate enable.
+    rfc_clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(!skid_valid),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[HIGH:LOW] <= merge_word[HIGH:LOW];
+    end
   end
 
   // empty flag for the flush

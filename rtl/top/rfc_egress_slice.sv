@@ -7,7 +7,8 @@
 // beside its lanes in the spine, 400 um from its pins: the slice gives that distance a cycle of its own.
 
 module rfc_egress_slice #(
-  parameter int WIDTH = 536
+  parameter int WIDTH = 536,
+  parameter int GATE_GROUPS = 16
 ) (
   input  logic clk,
   input  logic core_rst_n,
@@ -22,10 +23,9 @@ module rfc_egress_slice #(
 );
 
   logic load_out;
-  logic out_clk;
+  logic out_enable;
   logic skid_valid;
   logic skid_valid_next;
-  logic skid_clk;
   logic [WIDTH-1:0] skid_data;
 
   assign up_ready = !skid_valid;
@@ -42,27 +42,38 @@ module rfc_egress_slice #(
     end
   end
 
-  rfc_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(load_out && (skid_valid || up_valid)),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
+  // Each group of bits has clock gates of its own beside its registers. With one gate for the
+  // whole word, the gate sat 320 ps up the tree from its registers, and eg_ready missed its enable.
+  assign out_enable = load_out && (skid_valid || up_valid);
 
-  always_ff @(posedge out_clk) begin
-    eg_data <= skid_valid ? skid_data : up_data;
-  end
+  for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+    localparam int LOW = g * WIDTH / GATE_GROUPS;
+    localparam int HIGH = (g + 1) * WIDTH / GATE_GROUPS - 1;
+    logic out_clk;
+    logic skid_clk;
 
-  // The skid register loads whenever it is empty, which keeps eg_ready out of its gate enable.
-  rfc_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(!skid_valid),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
+    rfc_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(out_enable),
+      .test_enable(scan_en),
+      .gated_clk(out_clk)
+    );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= up_data;
+    always_ff @(posedge out_clk) begin
+      eg_data[HIGH:LOW] <= skid_valid ? skid_data[HIGH:LOW] : up_data[HIGH:LOW];
+    end
+
+    // The skid register loads whenever it is empty, which keeps eg_ready out of its gate enable.
+    rfc_clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(!skid_valid),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[HIGH:LOW] <= up_data[HIGH:LOW];
+    end
   end
 
   // empty flag for the flush

@@ -2,8 +2,9 @@
 //
 // Every beat goes through the same three register stages to every lane: the port register and two
 // more. A beat with in_ready low is empty and may carry one mark, a commit from the split engine or
-// a flush step, which the port register puts into the data field of every lane. A commit wins over
-// a flush step, and both wait while any lane's line queue is high.
+// a flush step, which the second stage puts into the data field of every lane, so that the port
+// register takes its pins straight. A commit wins over a flush step, and both wait while any lane's
+// line queue is high.
 
 module rfc_ingress #(
   parameter int LANES = 8
@@ -37,8 +38,11 @@ module rfc_ingress #(
   logic mark_flush;
   logic [15:0] mark_low;
   logic [63:0] mark_entry;
+  logic [15:0] port_mark_low;
+  logic [63:0] port_mark_entry;
 
   logic [LANES-1:0] port_valid;
+  logic [LANES-1:0] port_ready;
   logic [LANES-1:0] port_commit;
   logic [LANES-1:0] port_flush;
   logic [LANES-1:0][127:0] port_data;
@@ -48,8 +52,8 @@ module rfc_ingress #(
   logic [LANES-1:0][127:0] middle_data;
 
   // beat scheduling
-  // beat_ready holds one copy of in_ready for each lane's 80 multiplexer bits, so the port flop drives the
-  // port alone. Synthesis must keep both.
+  // beat_ready holds one copy of in_ready for each lane, so the port flop drives the port alone.
+  // Synthesis must keep both.
   assign commit_take = commit_request && !any_queue_high;
   assign flush_take = flush_request && !commit_request && !any_queue_high;
 
@@ -70,6 +74,8 @@ module rfc_ingress #(
   always_ff @(posedge clk) begin
     mark_low <= commit_request ? {commit_leaf, commit_part} : {7'd0, flush_leaf};
     mark_entry <= commit_entry;
+    port_mark_low <= mark_low;
+    port_mark_entry <= mark_entry;
   end
 
   // port register and two pipeline stages, one set per lane
@@ -77,10 +83,12 @@ module rfc_ingress #(
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         port_valid[n] <= 1'b0;
+        port_ready[n] <= 1'b0;
         port_commit[n] <= 1'b0;
         port_flush[n] <= 1'b0;
       end else begin
         port_valid[n] <= in_valid[n] && beat_ready[n];
+        port_ready[n] <= beat_ready[n];
         port_commit[n] <= mark_commit;
         port_flush[n] <= mark_flush;
       end
@@ -106,10 +114,10 @@ module rfc_ingress #(
 
     // A mark uses bits 15:0 and 127:64 only, so bits 63:16 take the port as it is in every beat.
     always_ff @(posedge clk) begin
-      port_data[n][15:0] <= beat_ready[n] ? in_data[128*n +: 16] : mark_low;
-      port_data[n][63:16] <= in_data[128*n+16 +: 48];
-      port_data[n][127:64] <= beat_ready[n] ? in_data[128*n+64 +: 64] : mark_entry;
-      middle_data[n] <= port_data[n];
+      port_data[n] <= in_data[128*n +: 128];
+      middle_data[n][15:0] <= port_ready[n] ? port_data[n][15:0] : port_mark_low;
+      middle_data[n][63:16] <= port_data[n][63:16];
+      middle_data[n][127:64] <= port_ready[n] ? port_data[n][127:64] : port_mark_entry;
       lane_data[n] <= middle_data[n];
     end
   end
