@@ -4,7 +4,8 @@
 # beside their own row, lanes 4 to 7 the stretch centred on the spine, and resets, AXI4-Lite and
 # scan the stretch between. Egress port 1, merged in the spine, leaves below the lane column 4
 # to 7, and port 0 east of it. Each group is spread evenly over its stretch in bit order, so
-# that the registers behind it can spread too.
+# that the registers behind it can spread too. An egress port's valid and ready stand in the middle
+# of its data bits, so that ready reaches the clock gates of both ends alike.
 
 proc bus_bits {name first count} {
   set bits {}
@@ -106,7 +107,7 @@ spread_pins $control_names left $low_lanes_end $high_lanes_begin M4
 foreach {port begin end} [list \
   eg1 $column_x0 $column_east \
   eg0 [expr {$column_east + $edge_margin}] [expr {$die_width - $edge_margin}]] {
-  set names [concat "${port}_valid" "${port}_ready" [bus_bits ${port}_data 0 536]]
+  set names [concat [bus_bits ${port}_data 0 268] "${port}_valid" "${port}_ready" [bus_bits ${port}_data 268 268]]
   spread_pins $names bottom $begin $end M5
 }
 

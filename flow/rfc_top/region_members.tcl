@@ -25,16 +25,17 @@ set lane_slices {
 set region_patterns {
   split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
   split_engine {^u_config_broadcast\.(source_|seen_toggle|pool_sent)}
-  egress_merge_1_0 {^u_egress_high\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  egress_port_1_0 {^u_egress_high_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  egress_merge_0_0 {^u_egress_low\.(eg_|skid_|u_out_gate|u_skid_gate)}
-  egress_port_0_0 {^u_egress_low_slice\.(eg_|skid_|u_out_gate|u_skid_gate)}
+  egress_merge_1_7 {^u_egress_high\.(eg_|skid_)}
+  egress_port_1_7 {^u_egress_high_slice\.(eg_|skid_)}
+  egress_merge_0_7 {^u_egress_low\.(eg_|skid_)}
+  egress_port_0_7 {^u_egress_low_slice\.(eg_|skid_)}
   ingress_ports {^u_ingress\.(port_|in_ready|beat_ready)}
 }
 
 # Egress word registers stand in zones along their port's pins, bit by bit, so each bit runs straight
-# from its merge to its pin. Pin k of a port is its valid, ready and data bits in that order, and a
-# zone takes an equal share of them.
+# from its merge to its pin. A port's pins are its data bits 0 to 267, valid, ready and bits 268
+# to 535 in that order, and a zone takes an equal share of them. The flags and the enables of the
+# output gates stand in the middle zone, beside valid and ready.
 set egress_zones 16
 set egress_pins 538
 set egress_bits {
@@ -42,6 +43,15 @@ set egress_bits {
   {^u_egress_high\.(?:eg_data|skid_data)\[(\d+)\]} egress_merge_1
   {^u_egress_low_slice\.(?:eg_data|skid_data)\[(\d+)\]} egress_port_0
   {^u_egress_low\.(?:eg_data|skid_data)\[(\d+)\]} egress_merge_0
+}
+
+# The output and skid gates of bit group g stand in the zone of the group's middle bit.
+set gate_groups 16
+set egress_gates {
+  {^u_egress_high_slice\.g_group\[(\d+)\]\.u_(?:out|skid)_gate} egress_port_1
+  {^u_egress_high\.g_group\[(\d+)\]\.u_(?:out|skid)_gate} egress_merge_1
+  {^u_egress_low_slice\.g_group\[(\d+)\]\.u_(?:out|skid)_gate} egress_port_0
+  {^u_egress_low\.g_group\[(\d+)\]\.u_(?:out|skid)_gate} egress_merge_0
 }
 
 # Copy c of a merge's entry selects drives bits c * 532 / 8 onwards, and stands in the zone of the
@@ -59,6 +69,11 @@ set broadcast_near {
   {^u_config_broadcast\.near_valid\[(\d+)\]} 1
 }
 
+proc egress_zone {bit} {
+  set pin [expr {$bit < 268 ? $bit : $bit + 2}]
+  return [expr {$pin * $::egress_zones / $::egress_pins}]
+}
+
 proc region_of {name} {
   foreach {pattern width} $::broadcast_near {
     if {[regexp $pattern $name match bit]} {
@@ -67,13 +82,19 @@ proc region_of {name} {
   }
   foreach {pattern region} $::egress_bits {
     if {[regexp $pattern $name match bit]} {
-      return ${region}_[expr {($bit + 2) * $::egress_zones / $::egress_pins}]
+      return ${region}_[egress_zone $bit]
+    }
+  }
+  foreach {pattern region} $::egress_gates {
+    if {[regexp $pattern $name match group]} {
+      set bit [expr {(2 * $group + 1) * 536 / (2 * $::gate_groups)}]
+      return ${region}_[egress_zone $bit]
     }
   }
   foreach {pattern region} $::select_copies {
     if {[regexp $pattern $name match index]} {
       set bit [expr {(2 * ($index / 16) + 1) * 532 / 16}]
-      return ${region}_[expr {($bit + 2) * $::egress_zones / $::egress_pins}]
+      return ${region}_[egress_zone $bit]
     }
   }
   foreach {pattern width base} $::lane_slices {
