@@ -236,6 +236,65 @@ close $report
 puts "rfc_top: $kept of [dict size $leaves] port register clock leaves changed, worst leaf [format %.1f $worst_final] ps\
   from the mean, report in $reports/port_clock_leaves.rpt"
 
+# Core reset source
+# The synchronized core reset fans out to reset copies across the die, up to 810 um from it (lane 3's
+# side copy), and its own leaf came 106 ps after that copy's at SS (sign-off of run z, -51 ps). Its
+# clock pin gets a buffer of its own on the first net up the tree whose driver leads the leaf by 80 ps
+# at SS, which with the buffer's own delay brings the register about 30 ps forward. Buffers that
+# brought it 36 and 97 ps forward (runs z4 and z3) broke hold on the copies beside it, which the ECO's
+# hold repair, timed before the new clock net is routed, did not see. The step from the
+# synchronizer's first stage keeps most of its cycle.
+set reset_source u_clock_reset.u_core_sync.sync_out
+set reset_lead 80.0
+set source_inst ""
+foreach inst [$block getInsts] {
+  if {[string match "${reset_source}*" [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set source_inst $inst
+  }
+}
+if {$source_inst eq ""} {
+  error "rfc_top: no register $reset_source"
+}
+set source_pin [$source_inst findITerm CLK]
+set source_name "[$source_inst getName]/CLK"
+set leaf_arrival [dict get [scene_arrivals $source_name] slow]
+
+proc output_arrival {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [dict get [scene_arrivals "[$inst getName]/[[$pin getMTerm] getName]"] slow]
+    }
+  }
+}
+
+set feed [$source_pin getNet]
+set chosen ""
+while {$chosen eq ""} {
+  set upper [driver_input_net $feed]
+  if {$upper eq "" || [net_driver $upper] eq ""} {
+    break
+  }
+  if {[output_arrival [net_driver $upper]] <= $leaf_arrival - $reset_lead} {
+    set chosen $upper
+  }
+  set feed $upper
+}
+if {$chosen eq ""} {
+  error "rfc_top: no net up the tree leads $source_name by $reset_lead ps"
+}
+lassign [$source_pin getAvgXY] found x y
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] reset_source_clock]
+set net [odb::dbNet_create $block reset_source_clock_out]
+$net setSigType CLOCK
+[$buffer findITerm A] connect $chosen
+[$buffer findITerm Y] connect $net
+$source_pin disconnect
+$source_pin connect $net
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+puts "rfc_top: $source_name clocked from [$chosen getName], [format %.1f $leaf_arrival] ps before at SS,\
+  [format %.1f [dict get [scene_arrivals $source_name] slow]] ps after"
+
 # Overlapping region boxes
 # The boxes of lanes 4 and 6's first broadcast registers overlap in the west band, and sign-off's
 # placement check reads each box as a fence for the other group's cells (14 cells in run n). Their
