@@ -276,7 +276,9 @@ def main():
         if not found:
             print(f"FAIL no placed DEF of {args.level} in build/")
             return 1
-        def_file = max(found, key=os.path.getmtime)
+        # The latest stage in flow order: a stage that ran again later rewrites its file
+        # with the same content, so the file's date does not tell.
+        def_file = found[0]
     if args.level == "rfc_top" and os.path.exists("build/rfc_lane/views/rfc_lane.lef"):
         args.lef.append("build/rfc_lane/views/rfc_lane.lef")
     print(f"{args.level}: {def_file}")

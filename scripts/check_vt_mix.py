@@ -68,7 +68,7 @@ def verilog_masters(path, top):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", help="rfc_lane or rfc_top")
-    parser.add_argument("--file", help="DEF or Verilog netlist; default the level's newest stage")
+    parser.add_argument("--file", help="DEF or Verilog netlist; default the level's latest stage in flow order")
     parser.add_argument("--build", default="build")
     args = parser.parse_args()
 
@@ -79,7 +79,9 @@ def main():
         if not found:
             print(f"vt mix {args.level}: FAIL, no layout or netlist in {args.build}/{args.level}")
             return 1
-        path = max(found, key=os.path.getmtime)
+        # The latest stage in flow order: a stage that ran again later rewrites its file
+        # with the same content, so the file's date does not tell.
+        path = found[0]
 
     is_def = path.endswith(".def") or path.endswith(".def.gz")
     masters = def_masters(path) if is_def else verilog_masters(path, args.level)
