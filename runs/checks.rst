@@ -150,3 +150,24 @@ equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 
 The same ten checks pass on run s (7ff2398), with rfc_top at 11.9% SLVT (21,806 of
 183,049 cells) and the same scan and equivalence figures.
+
+Results on the layout of run z5 (f533e7a)
+-----------------------------------------
+
+``make checks`` on the signed-off lane and on run z5's top, 2026-12-24: 10 passed, 0 open.
+The floorplan and Vt mix checks of the lane read its placed DEF in that run, since they took
+the newest file and the placement stage had just run again with the same result; from b34e5c9
+they take the latest stage in flow order, and on the final DEF the lane gave the figures below.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; top utilization 50.6% of the 851.96 x 596.43 um core
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 14.4% SLVT (6,589 of 45,882 cells), rfc_top 12.6% (17,851 of
+                   142,077 cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+scan shift         rfc_top 16 chains, each a lane chain of 4,250 and 2,114 or 2,115 top flops,
+                   101,825 bits, none wrong; rfc_lane 8,500 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================

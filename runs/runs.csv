@@ -41,3 +41,13 @@ rfc_top_06p,rfc_top,4a76b75,final,-65.6,-3651.9,-6.2,1710,0,25431,182083,run n w
 rfc_top_07q,rfc_top,98d0c8f,final,-127.2,-13868.2,-5.9,1710,0,27647,209575,port 1's middle slice with one gate per slice; global route hold cap 50%; not kept (branch middle-slice)
 rfc_top_07r,rfc_top,dae8177,final,-77.8,-2444.4,4.2,1710,0,25500,183006,run p's routed database with the ECO hook on SS and FF in three rounds; worst port leaf 23.3 ps from the mean
 rfc_top_07s,rfc_top,7ff2398,final,-77.2,-4209.3,2.7,1710,0,25534,183030,run r with the skid flags among the hook's leaves; sign-off clocks pass; setup -131.0 ps on 560 ends (-7.2 ns)
+rfc_top_08t,rfc_top,d139f38,final,-90.1,-48815.4,-8.5,1710,,25487,181321,run s's routed database with the ECO on OpenROAD's extraction; sign-off setup -111.3 ps on 1539 ends (-40.5 ns); 13013 hold buffers in one ECO round; not kept
+rfc_top_08u,rfc_top,1e0229d,final,-73.5,-12254.9,6.6,,,22734,151411,scan chains by clock gate and the ECO on OpenROAD's extraction; sign-off setup -76.0 ps on 515 ends (-6.39 ns)
+rfc_top_08v,rfc_top,-,final,-80.0,-25765.7,2.3,,,21855,137468,chains put in gate order after placement; placed WNS -472.8 ps and 21.2% SLVT; not kept
+rfc_top_08x,rfc_top,-,final,-101.0,-6940.7,7.4,1255,,21973,138365,output and skid words gated in 16 groups; sign-off setup -106.7 ps on 201 ends (-4.05 ns); the line buffer entry gates' enables worst
+rfc_top_08y,rfc_top,-,final,-84.6,-28919.4,0.9,3175,0,21819,137493,entry gates in groups and egress valid and ready in the middle of the pins; sign-off setup -69.6 ps on 780 ends (-12.48 ns); 704 input ports behind the mark multiplexer
+rfc_top_08z,rfc_top,79e7e38,final,-54.9,-1586.5,2.5,317,0,22306,141934,ingress mark multiplexer in the second stage; sign-off setup -51.0 ps (reset source to far copies)
+rfc_top_08z2,rfc_top,-,final,-42.0,-2036.2,-0.6,317,0,22319,142058,run z with the reset source clocked from a net whose driver leads its leaf by 80 ps (28.5 ps earlier); -35.0 ps on OpenROAD's extraction
+rfc_top_08z3,rfc_top,-,final,-31.1,-892.5,-45.3,317,,22376,142584,reset source 97.2 ps earlier; hold -48.8 ps at FF on OpenROAD's extraction; not kept
+rfc_top_08z4,rfc_top,-,final,-26.3,-1149.9,-7.7,317,,22379,142625,reset source 36.0 ps earlier; -30.9 ps and hold -13.6 ps on OpenROAD's extraction; not kept
+rfc_top_08z5,rfc_top,f533e7a,final,-42.0,-2036.2,-0.6,317,0,22319,142058,run z2 with the rule written out; sign-off setup -34.6 ps on 148 ends (-1.03 ns)

@@ -93,3 +93,17 @@ egress idle flags), which moves the lanes' activity. The run was made again with
 antenna, rebuilt, levels, goals, faults, record`` with setup +29.2 ps, hold +8.9 ps and
 111.56 mW. That run's folder is the one that the top's levels check reads. A run without
 ``--record`` after the new figures were committed was not made.
+
+Run on a new machine (2026-12-23)
+---------------------------------
+
+The build folder started empty on a new machine. The flow rebuilt the lane, its GDS came out
+bit for bit (sha256 359724262c41…), and its whole run without ``--record`` gave ``SIGNOFF PASS
+rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults`` with
+setup +29.2 ps, hold +8.9 ps and 111.56 mW, the recorded figures. Its workload ran through
+the top's RTL as it stood before this session's changes to the egress merges, slices and
+ingress (9ae2d6a); the top's levels check of run z5 reads this run.
+
+After the top's RTL changed (9ae2d6a), the top's levels check refused that run. The lane was
+run whole again with ``--record`` on 2026-12-24: ``SIGNOFF PASS rfc_lane: 27 passed``, and
+runs/signoff.csv came out unchanged (111.56 mW).

@@ -153,3 +153,53 @@ of its stream-out. The flow rebuilt the lane's GDS from the same DEF on a later 
 the top's check found a file that no lane run had judged, although the layout in it was
 the same. The GDS merge now writes no dates, and the lane's whole run was made again on
 the GDS that it writes (runs/signoff_rfc_lane.rst).
+
+Whole run on run z (79e7e38), stopped
+-------------------------------------
+
+``signoff run signoff/rfc_top.toml -j 10`` on run z, started 2026-12-23 23:25. At its 32nd
+minute a ``make checks`` in the same build folder rebuilt the ECO and final stages with the
+ECO hook that was then in the work tree (run z5), so the files under the run changed while it
+read them. It was stopped at 00:13, after 48 minutes, before its DRC, LVS, routing and levels
+checks had reported. Until then (on run z, its layout exported at the start)::
+
+    OPEN  slack        fail setup/func/SS: -0.050974 ns, u_clock_reset.u_core_sync.sync_out to
+                       slice_low_rst_n; 109 of 36154 endpoints miss, by 0.6367 ns in all
+    FAIL  ir           fail drop/VDD: 6.2499 % (at most 1.75), 43.7 mV at g_lane[3].u_lane
+                       fail drop/VSS: 5.3891 % (at most 1.75), 37.7 mV at g_lane[7].u_lane
+            note: each rfc_lane counts with the 111.6 mW of its own run
+
+and passed lock, size, structure, design, bench, crossings, equiv, coverage, placement, rtl,
+gatesim, grid, macros, parasitics, electrical, corners, mutants, power, exceptions, clocks,
+constrained and sdc. Its folder is not kept in the repository, and no verdict stands for it.
+
+Whole run on run z5 (f533e7a)
+-----------------------------
+
+``signoff run signoff/rfc_top.toml -j 10`` on run z5, the layout that the flow builds at
+f533e7a, started 2026-12-24 00:13 with nothing else in that build folder, the pending list
+holding the rows for slack and for the static drop. Flat timing and the budget report ran
+beside it from its parasitics.
+It took 4,606 s (DRC 4,586 s). Verdict::
+
+    SIGNOFF FAIL rfc_top (not signed off): 26 passed; failed: levels; open: ir, slack, record;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Lines of its console output::
+
+    OPEN  slack        fail setup/func/SS: -0.034624 ns (at least 0), u_clock_reset.u_core_sync.sync_out
+                       to slice_low_rst_n; 148 of 36154 endpoints miss, by 1.033 ns in all
+    OPEN  ir           fail drop/VDD: 6.2499 % (at most 1.75), 43.7 mV at g_lane[3].u_lane
+                       fail drop/VSS: 5.3891 % (at most 1.75), 37.7 mV at g_lane[7].u_lane
+    FAIL  levels       fail rfc_lane: build/signoff/rfc_lane/report.json says PASS, but changed since:
+                       rtl/top/rfc_ingress.sv, rtl/top/rfc_egress_merge.sv, rtl/top/rfc_egress_slice.sv
+    PASS  drc          3 of 3 items passed, 4586 s (1,032 of 5,160 windows)
+    PASS  lvs, clocks (16 of 16), routing, electrical, corners, power, gatesim, equiv, mutants
+    figures: power_mw=1020.8 setup_slack_ns=-0.034624 hold_slack_ns=0.002481 synth_cells=65097
+
+The lane's whole run had been made before the top's RTL changed, and its workload runs
+through the top's RTL. It was made again with ``--record`` (``SIGNOFF PASS rfc_lane: 27
+passed``, the recorded figures unchanged), and ``--only levels`` on the top then passed.
+Flat timing of both levels on sign-off's parasitics gave -34.6 ps at SS (TNS -1.08 ns),
+hold met at SS and FF in both modes, and one lane port context at -6.2 ps
+(runs/budget_report.rst).
