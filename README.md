@@ -9,70 +9,70 @@ of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc
 
 <img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The routed top of run s with its eight lanes, the notch at the north-east, the south band and the
+The routed top of run z5 with its eight lanes, the notch at the north-east, the south band and the
 spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-The design is **not signed off**. The lane is; the top's first whole sign-off run has
-finished, on the layout of run p, with `SIGNOFF FAIL rfc_top (not signed off): 26 passed;
-failed: clocks, levels; open: slack, record`. Both failures have since been mended on the
-last layout (run s). Its setup at SS misses by 100 to 131 ps on a few hundred ends. The
-table says what is met and what is open.
+The design is **not signed off**. The lane is. The top's whole sign-off run on the last
+layout (run z5, commit f533e7a) gives `SIGNOFF FAIL rfc_top (not signed off): 26 passed; failed: levels; open: ir, slack, record`; levels failed only because the lane's run predated this session's top RTL, and passed (`--only levels`) after the lane's whole run was made again (`SIGNOFF PASS rfc_lane: 27 passed`, figures unchanged). Its setup at SS misses by 34.6 ps on 148
+of 36,154 ends (TNS -1.03 ns), and its static drop is 6.25% against 1.75% once each lane
+counts with its own run's power. The table says what is met and what is open.
 
 ## Targets and results
 
-The lane's figures come from its whole sign-off run F on the GDS that the flow writes at
-the last commit (`SIGNOFF PASS rfc_lane: 27 passed`, `runs/signoff_rfc_lane.rst`); its
-layout is that of run E at 3619d3a, which the flow rebuilds bit for bit. The top's whole
-run was made on run p, built at commit 4a76b75 with the RTL of 384dbd5, which the last
-commit has again (`runs/signoff_rfc_top.rst`). Runs r and s are run p's routed database with
-the ECO hook of dae8177 and 7ff2398, which sets the port registers' clock leaves at SS
-and FF; each was judged with `--only placement,slack,electrical,clocks,levels`
-(`runs/rfc_top_07_middle_slice.rst`). The flow at the last commit builds run s.
+The lane's figures come from its whole sign-off run on the GDS that the flow writes at the
+last commit (`SIGNOFF PASS rfc_lane: 27 passed`, 2026-12-24, with `--record`, figures unchanged, `runs/signoff_rfc_lane.rst`);
+its layout is that of run E at 3619d3a, which the flow rebuilds bit for bit. The top's
+figures come from its whole sign-off run on run z5, which the flow builds at the last
+commit (`runs/signoff_rfc_top.rst`, `runs/rfc_top_08_extraction_and_gates.rst`).
 
-| Item | Target | Lane (sign-off) | Top |
+| Item | Target | Lane (sign-off) | Top (run z5, whole run) |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -100.5 ps on 458 ends, TNS -5.5 ns (run p, whole run); -131.0 ps on 560 ends, TNS -7.2 ns (run s, the last layout): **open** |
-| Setup at TT | no negative slack | met | met (run p, whole run; run s) |
-| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +3.5 ps (run p, whole run); +5.4 ps (run s) |
-| Port register skew | within 34 ps of the mean arrival | met | 44.8 ps at FF and 39.5 ps at TT, 428 of 2,109 registers over (run p, whole run); one register over at 48.3 ps (run r); **pass** at SS, TT and FF (run s) |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | pass (run p, whole run); 1.51% VDD, 1.63% VSS on run m, the same grid |
-| SLVT share | at most 28% of cells | 14.4% | 13.3% (run p), 11.9% (run s) |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -34.6 ps on 148 ends, TNS -1.03 ns: **open** |
+| Setup at TT | no negative slack | met | met |
+| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +2.5 ps |
+| Port register skew | within 34 ps of the mean arrival | met | pass at SS, TT and FF |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 6.25% VDD, 5.39% VSS with each lane at the 111.6 mW of its own run, worst at the lanes' centres; up to 2.7% at the top's own cells: **open** |
+| SLVT share | at most 28% of cells | 14.4% | 12.6% (17,851 of 142,077 cells) |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
 | Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
 | Layers | lanes M1 to M6, top to M7, power M8 and M9 | pass | pass |
 | Router DRC | none | 0 | 0 |
-| Kit DRC (sign-off deck, 1,032 of 5,160 windows) and LVS | none | pass, pass | pass, pass (run p, whole run) |
-| Placement, electrical and levels checks | pass | pass | pass (runs r and s; placement and electrical also in the whole run on p) |
+| Kit DRC (sign-off deck) and LVS | none | pass, pass | pass (1,032 of 5,160 windows), pass |
+| Placement, electrical, clocks and levels checks | pass | pass | pass; levels after the lane's run on the new top RTL |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (function run on the RTL of 384dbd5) |
+| Mutants caught | 85% of all, 70% of control | pass | pass |
 | Coverage | 90% of lines and branches | pass | pass |
-| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 64,694 (black-box lanes) |
-| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains of 6,358 or 6,359 flops (a lane chain and 2,108 or 2,109 top flops); shift simulation 101,737 bits, none wrong (runs p, r and s) |
-| Flat timing and budget report | no negative flat slack | +23.6 ps at SS alone | -96.9 ps at SS (TNS -9.5 ns), hold met at SS and FF in both modes; one lane port context negative, lane 0's `ln_*` at -3.8 ps (run p): **open** |
+| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 65,105 (black-box lanes) |
+| Cells after layout | | 45,631 | 142,058 (run z5; run s had 183,030) |
+| Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains, each a lane chain and 2,114 or 2,115 top flops in clock gate order; shift simulation 101,825 bits, none wrong |
+| Flat timing and budget report | no negative flat slack | +29.2 ps at SS alone | -34.6 ps at SS (TNS -1.08 ns) in mode func, hold met at SS and FF in both modes; one lane port context negative, g_lane[1]'s `ln_*` at -6.2 ps (on sign-off's parasitics): **open** |
 
-Closed: the lane partition is signed off and its views are written; the top routes to
-GDS with no router violation; its function checks pass on the last RTL; and the top's
-first whole sign-off run finished (5,656 s on run p) with 26 checks passed, among them
-the kit DRC, LVS, the static drop, placement, electrical, gate-level simulation,
-equivalence and the mutants. Its two failures are mended: the levels check failed on
-dates in the lane's GDS header, which the GDS merge no longer writes (the lane's run F
-judged that GDS, and levels passed on runs r and s), and the port register skew, 44.8 ps
-at FF on run p, passed at every corner on run s, whose ECO sets the port registers'
-clock leaves at SS and FF. The own checks pass on runs r and s: floorplan, router DRC, Vt mix, X
-check, scan shift through all 16 chains and equivalence of both levels
-(`runs/checks.rst`).
+Closed: the lane partition is signed off and its views are written; the top routes to GDS
+with no router violation; its function checks pass on the last RTL (bench 15 of 15,
+equivalence, gate-level simulation, mutants, coverage); and the own checks pass on run z5
+(floorplan, router DRC, Vt mix, X check, scan shift through all 16 chains and equivalence
+of both levels, `runs/checks.rst`). This session's rebuild from an empty build folder, with
+eight threads, gave run s's sign-off figures exactly, and the lane's GDS bit for bit.
 
-Open: the top's setup at SS, mostly on port 1's hop from the merge's output registers in
-the spine to its slice at the south pins (400 um over the lanes), then a few input
-ports, the merges' read multiplexers and one reset copy. Setting the port registers'
-clock leaves for the skew bound at FF moves port 1's slice later at SS, and the hop
-into it then takes more hold buffers (run r: -132.4 ps). A middle slice for port 1
-was tried in run q and not kept: the first half of the hop detoured over the lane row
-and global route's hold repair took 67,408 buffers (`runs/rfc_top_07_middle_slice.rst`,
-branch `middle-slice`, 7cfd2c4). No whole sign-off run has been made on run s. Every open item is listed with its figure in
-`signoff/pending`.
+Open: the top's setup at SS and its static drop, each a row in `signoff/pending`. The
+worst setup paths on run z5 run from the core reset source in the west band to its copies
+810 um away, then the broadcast's first hop, the ingress stage into the lanes' strips and
+port 1's hop from the spine (`runs/rfc_top_08_extraction_and_gates.rst`). The drop is worst
+at the lanes' centres, where the sign-off command draws each lane's 111.6 mW, and reaches
+2.7% at the top's own cells; the grid over the lanes has not been sized for that current.
+
+What moved the top this session, each change judged by sign-off's slack check:
+
+| Run | Change | Setup at SS (sign-off) |
+|---|---|---|
+| s | last layout of the previous session | -131.0 ps, 560 ends, -7.22 ns |
+| u | ECO on OpenROAD's extraction, as sign-off extracts; scan chains in clock gate order | -76.0 ps, 515 ends, -6.39 ns |
+| x | egress output and skid words gated in 16 bit groups | -106.7 ps, 201 ends, -4.05 ns |
+| y | line buffer entries gated in groups; egress valid and ready in the middle of the pins | -69.6 ps, 780 ends, -12.48 ns |
+| z | ingress mark multiplexer moved behind the port register | -51.0 ps, 109 ends, -0.64 ns |
+| z5 | core reset source clocked about 30 ps early in the ECO | -34.6 ps, 148 ends, -1.03 ns |
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
@@ -80,9 +80,10 @@ needs a reason from a report, a review or a failing test. Since then the top has
 each with the report that called for it: register slices at both egress ports, reset
 copies by unit and lane strip, `in_ready` copies per lane and copies of the merges'
 entry selects (`runs/rfc_top_05_egress_slices.rst`), a third broadcast register per lane
-and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`). A middle
-slice for port 1 and reset copies for the split engine's middle stage (98d0c8f) were
-taken out again (9f4ae1a) after their layout came out worse. The lane's RTL is
+and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`), clock gates by
+bit group for the egress words and line buffer entries, and the ingress mark one stage
+later (`runs/rfc_top_08_extraction_and_gates.rst`). A middle slice for port 1 (98d0c8f)
+was taken out again (9f4ae1a) and stays on the branch `middle-slice`. The lane's RTL is
 unchanged.
 
 Known weaknesses, found by runs and not yet answered:
@@ -97,30 +98,25 @@ Known weaknesses, found by runs and not yet answered:
 - Mutants believed unobservable at the ports stay survivors: lane 0's status capture
   reset copy stuck at 1 and a lane's base copy loading without `bc_valid` (both need a
   synchronized reset shorter than the specification's minimum to show).
-- The top synthesizes to about twice the estimate, mostly its 17,024 line-buffer flops,
-  and hold repair adds about 40,000 buffers, most on scan hops between line buffer
-  entries behind different clock gates.
-- Results between top runs that differ only slightly vary by up to 100 ps of setup
-  (runs f3, g and i), so a single run does not settle a setting. Run o, which only snapped
-  the region boxes to whole sites, ended at -845 ps after a hard ECO route; the cause was
-  not found.
-- The stages of runs m to p up to detailed routing ran with six threads and the ECO and
-  final stages with eight, the default of the make include; run s's ECO and final stages
-  ran with twelve. A rebuild from an empty folder with eight threads has not been
-  compared with run s.
-- The port register skew bound and port 1's hop pull against each other: the ECO hook
-  delays port 1's slice leaves by up to three buffers for the bound at FF, which makes
-  the hop's hold harder and its setup worse at SS (run r).
-- Global route's estimates of the top's clock arrivals differ from the extracted ones by
-  up to 150 ps (mean 920 ps against 765 ps in run q), so its hold repair inserts 40,000
-  to 67,000 buffers, many on long hops whose setup they then spoil.
-- No whole sign-off run has been made on runs r and s; their DRC, LVS, static drop and
-  gate-level simulation were not run again after their ECO.
-- The placement estimates of the tree stage do not show the port registers' skew that
-  the extracted wires give (32 ps on the ingress strip in run l, 28 ps on the egress
-  slices in run m), so the ECO stage sets those leaves after routing.
-- CI was last run at the previous landing (passed in 2,967 s), before this session's
-  changes to the ECO hook and the GDS merge.
+- The top synthesizes to about twice the estimate, mostly its 17,024 line-buffer flops.
+- The router's own extraction reads the top's long M7 wires faster than sign-off (run s:
+  -77.2 ps against -131.0 ps). The ECO now repairs on OpenROAD's extraction, but the final
+  stage's report still uses the router's (run z5: -42.0 ps against sign-off's -34.6 ps).
+- The placement stage times the top's long wires at the kit's average signal resistance,
+  about 2.6 times M7's, so its figure (-247.6 ps on run z) stands far from the routed one.
+  The placed long paths are the split engine's grant into its version pick, port 1's hop,
+  the reset fan-out and the egress idle flag; all but the reset fan-out and the hop meet at
+  sign-off.
+- Results between top runs that differ only slightly vary by 10 to 20 ps of setup (runs
+  z2 to z5) and earlier by up to 100 ps (runs f3, g and i), so a single run does not
+  settle a setting.
+- The ECO's hold repair times a clock net that the ECO hook adds before it is routed:
+  a reset source moved 97 ps forward (run z3) broke hold by 49 ps at FF after routing.
+- The sign-off command draws each lane's power at the lane's centre, so the drop there
+  rests on that model as much as on the grid.
+- Global route's hold repair still inserts 32,832 buffers (run z), on estimates of the
+  clock arrivals that differ from the extracted ones; the ECO's hold repair then added 864 on
+  extracted wires (run z5).
 
 ## Building
 
