@@ -13,3 +13,13 @@ proc tool_stage_settings {} {
 proc tool_repair_setup_routed { margin } {
   repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# ECO repairs on the routed layout. The router's setup repair weighs area against slack, and at
+# its default it stopped the top's ECO after 34 resizes with 119 ends still missing ("further
+# steps gained less than they cost", run 09c). A level that sets eco_area_per_period lets it spend
+# that much area for one percent of the period, at its high effort.
+proc tool_eco_settings {} {
+  if { [info exists ::eco_area_per_period] } {
+    set_opt_config -area_per_period $::eco_area_per_period -effort high
+  }
+}
