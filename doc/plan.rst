@@ -477,6 +477,21 @@ For the IR analysis the macros draw 1.5 mW a 256x128, 1.0 mW a 64x256, 0.8 mW a
 1R1W 128x64 and 0.6 mW a single-port 128x64, which is 13.2 mW a lane and 105.6 mW
 for eight lanes. The cells draw what the workload run's activity gives.
 
+**Straps.** Over the bands the top has the cells' rails on M1 and M2 and straps on M5
+and M6 every 5.4 um, which stop 0.5 um short of a lane, so that the last rail of the
+row beside a lane's edge gets its vias. M7 straps (0.544 um) cross the whole die every
+10.8 um and join the bands' M6 straps and the lanes' M6 supply pins. M8 straps of
+1.68 um every 5.4 um, the widest that keep the 1 um spacing that wide M8 needs, carry
+the supply sideways from the bump columns, and M9 straps of 6 um along the bump columns
+carry it along them; no signal uses M8 or M9.
+
+**Lane current.** The lane's cells draw their current all along its M6 straps. The
+top's IR analysis draws a hardened block's current at the middle of each of its pin
+shapes, so the lane's abstract gives each M6 supply strap as abutting pieces of about
+5.4 um, one for each repeat of the lane's M5 and M6 pattern. Given as one shape a
+strap, the lane's 160 mA was drawn on its middle line, and the 5 um of M6 from there to
+the nearest M7 strap read 18 mV of drop at the top.
+
 **Bumps.** The supply bumps lie on a 50 um grid over the die, at
 ``x = 25 + 50 i`` (i = 0 to 16) and ``y = 25 + 50 j`` (j = 0 to 11), leaving out every
 point with x above 471 and y above 269, which lies in the notch. Column ``i`` carries
@@ -484,7 +499,8 @@ VDD where ``i`` is even and VSS where it is odd, which gives 148 bumps (80 VDD a
 68 VSS). The M9 straps run on the bump columns with each column's net, so every bump
 sits on a strap of its own net, and M8 straps cross them. A bump joins its strap through
 a 16 um pad, and the IR analysis feeds the strap at points 2 um apart along the 16 um
-under the pad. The next strap, of the other net, lies 10 um away and clear of the pad.
+under the pad. The pad lies above M9 and reaches only its own net's strap through its
+vias; the next strap, of the other net, lies 4 um from the strap's edge.
 
 Budgets
 -------

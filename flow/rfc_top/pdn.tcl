@@ -18,10 +18,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 # M8 carries the supply sideways from the bump columns, 100 um apart for each net. At a pitch of
 # 10.8 um the west band, 50 to 75 um from the nearest VSS column, dropped 14 mV on VSS (2.0%).
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
+# No signal uses M8, so the straps are 1.68 um wide: straps of 1 um and wider need 1 um between
+# them, and at 2.0 um (0.7 um apart) the router's checker marked every pair (run 09a).
+add_pdn_stripe -grid top -layer M8 -width 1.68 -pitch 5.4 -offset 2.0
 # The M9 pair repeats every 20 um with VDD centred at x = 5 + 20 i, so that the bump grid of the
-# IR analysis (VDD at x = 25 + 100 i, VSS at 75 + 100 i) lands on straps of its own net.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20.0 -offset 5.0 -starts_with POWER
+# IR analysis (VDD at x = 25 + 100 i, VSS at 75 + 100 i) lands on straps of its own net. M9 has
+# 0.4 ohm a square, so its straps are 6 um wide and carry a bump's current along the column: with
+# M9 and M8 at 1.6 um, the grid study (scripts/grid_study.tcl) on run 09a's placement read 7.7 mV
+# of drop on VDD in place of 5.7 mV (with M8 at 2.0 um).
+add_pdn_stripe -grid top -layer M9 -width 6.0 -pitch 20.0 -offset 5.0 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -32,6 +37,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
-define_pdn_grid -name lanes -macro -cells rfc_lane -voltage_domains CORE -halo 1.0
+# The band straps stop 0.5 um short of a lane. At 1.0 um they ended before the last rail of the
+# row beside the lane's edge, which was then fed only from the channels, and the cells on it read
+# up to 84 mV of drop in the grid study on run 09a's placement.
+define_pdn_grid -name lanes -macro -cells rfc_lane -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
