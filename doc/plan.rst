@@ -404,15 +404,15 @@ are the plan's and differ from the built die by under 6 um.
 Region                 Place (um)                             Contents
 ====================== ====================================== =======================================================
 West band              x 0 to 60, full height                 ingress pins and input registers, AXI4-Lite, clock
-                                                              divider, reset synchronizers, split engine
+                                                              divider, AXI4-Lite reset synchronizer, split engine
 South band             y 0 to 60, x 60 to 856                 egress merges, egress registers and pins, ingress
                                                               stages of lanes 0 to 3
 Lanes 0 to 3           y 60 to 215, x 60, 262, 464, 666       R0, pins down to the south band
 Lanes 4 and 5          y 227 to 382, x 60 and 262             MX, pins up to the spine
 Upper spine            y 382 to 442, x 60 to 452              ingress, broadcast and line stages of lanes 4 to 7
 Lanes 6 and 7          y 442 to 597, x 60 and 262             R0, pins down to the spine
-Top strips             x 452 to 471 from y 227, and           top cells for repeaters, decap and filler
-                       y 215 to 269 from x 452
+Top strips             x 452 to 471 from y 227, and           core reset synchronizer (beside lane 5's south
+                       y 215 to 269 from x 452                corner), repeaters, decap and filler
 ====================== ====================================== =======================================================
 
 Plain channels between lanes are 12 um. The channel between lane rows 0 and 1 keeps
@@ -424,6 +424,13 @@ down on M7. Lanes 2 and 3
 sit under the notch far from the west edge, and lanes 6 and 7 are far from the south
 edge. Those distances are taken by top pipeline stages, so every top-to-lane path
 starts or ends at a top register in the band next to the lane.
+
+The synchronized core reset is loaded by one reset register in each unit and one beside
+each lane's strip, from the west strip to lane 3's strip. Its synchronizer stands in
+the strip beside lane 5's south corner, where none of those registers is more than about
+480 um away; ``rst_n`` crosses to it from the west edge within the one cycle that its
+constraint allows. At the west edge, the copy for lane 3 was 810 um away and missed
+setup.
 
 **Inside the lane.** Every signal pin of the lane is on its south edge, on M5, so the
 same abstract serves R0 and MX. Tuples enter in the west half and run through the

@@ -30,6 +30,7 @@ set region_patterns {
   egress_merge_0_7 {^u_egress_low\.(eg_|skid_)}
   egress_port_0_7 {^u_egress_low_slice\.(eg_|skid_)}
   ingress_ports {^u_ingress\.(port_|in_ready|beat_ready)}
+  core_reset {^u_clock_reset\.u_core_sync\.}
 }
 
 # Egress word registers stand in zones along their port's pins, bit by bit, so each bit runs straight

@@ -40,6 +40,16 @@ set west_east [expr {$column_x0 - round($tap_halo * $dbu)}]
 set engine_west [expr {30 * $dbu}]
 add_region split_engine [list $engine_west $low_lanes_end $west_east $high_lanes_begin]
 
+# core reset synchronizer
+# Its output loads the reset copies of every unit, which stand beside their units from the west
+# strip to lane 3's strip 800 um east, and the copy of lane 3 missed setup by 34 ps with the
+# synchronizer at the west edge beside rst_n (sign-off of run z5). It stands beside lane 5's south
+# corner, east of the lane column, where no copy is more than about 480 um away; rst_n reaches it
+# within the cycle that its constraint allows.
+set reset_x0 [expr {$column_east + round($tap_halo * $dbu) + 2 * $dbu}]
+set reset_y0 [expr {$row1_y + 2 * $dbu}]
+add_region core_reset [list $reset_x0 $reset_y0 [expr {$reset_x0 + 10 * $dbu}] [expr {$reset_y0 + 8 * $dbu}]]
+
 # broadcast
 # The source stands in the split engine's region, and each lane's first register halfway along the
 # path to that lane's strip: up or down the west band, then along the band or spine that holds the
