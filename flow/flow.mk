@@ -1,6 +1,6 @@
 # Layout flow: stage rules for every level
 #
-#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL views-LEVEL
+#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL [eco2-LEVEL eco3-LEVEL] final-LEVEL views-LEVEL
 #   make images-LEVEL     pictures of the placed and routed level for doc/images
 #
 # A level has these files in flow/LEVEL/:
@@ -62,15 +62,40 @@ define pnr_stage
 	  echo "$(3)-$(1): inputs unchanged"; \
 	else \
 	  echo "$(3)-$(1): running, log in $(BUILD)/$(1)/logs/$(2)_$(3).log"; \
-	  LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" $(PNR_RUN) flow/scripts/$(3).tcl \
+	  LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" ECO_ROUNDS="$(ECO_ROUNDS_$(1))" $(PNR_RUN) flow/scripts/$(3).tcl \
 	    > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
 	    && $(STAGE_DONE) $(BUILD)/$(1)/$(2).hash \
 	    || { tail -20 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1; }; \
 	fi
 endef
 
+# The final stage starts from the last ECO round: ECO_ROUNDS_LEVEL = 2 or 3 in a level's make file
+# adds rounds on the extraction of the round before.
+eco_last = $(if $(filter 3,$(ECO_ROUNDS_$(1))),eco3,$(if $(filter 2,$(ECO_ROUNDS_$(1))),eco2,eco))
+eco_last_db = $(if $(filter 3,$(ECO_ROUNDS_$(1))),5_5_eco3,$(if $(filter 2,$(ECO_ROUNDS_$(1))),5_4_eco2,5_3_eco))
+
+# A later ECO round: $(1) level, $(2) round, $(3) stamp, $(4) target of the round before, $(5) its
+# stage, $(6) this round's stage
+define eco_round_rule
+eco$(2)-$(1): $(4)-$(1)
+	@if $$(STAGE_CHECK) $$(BUILD)/$(1)/$(5)_spef.hash $$(BUILD)/$(1)/$(5).spef -- flow/scripts/extract.tcl \
+	    $$(BUILD)/$(1)/$(5).def $$(call level_lefs,$(1)); then \
+	  echo "extract-$(1) $(5): inputs unchanged"; \
+	else \
+	  echo "extract-$(1) $(5): running, log in $$(BUILD)/$(1)/logs/$(5)_extract.log"; \
+	  EXTRACT_LEFS="$$(call level_lefs,$(1))" EXTRACT_DEF=$$(BUILD)/$(1)/$(5).def \
+	  EXTRACT_SPEF=$$(BUILD)/$(1)/$(5).spef $$(EXTRACT_RUN) flow/scripts/extract.tcl \
+	    > $$(BUILD)/$(1)/logs/$(5)_extract.log 2>&1 \
+	    && $$(STAGE_DONE) $$(BUILD)/$(1)/$(5)_spef.hash \
+	    || { tail -20 $$(BUILD)/$(1)/logs/$(5)_extract.log; exit 1; }; \
+	fi
+	$$(call pnr_stage,$(1),$(3),eco$(2),$(6).odb,flow/scripts/eco.tcl flow/$(1)/settings.tcl@eco \
+	  $$(call hook_files,$(1),post_eco) $$(BUILD)/$(1)/$(5).odb $$(BUILD)/$(1)/$(5).spef \
+	  $$(SDC_FILES_$(1)) $$(MACRO_LIBS_$(1)))
+endef
+
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) views-$(1) images-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) eco3-$(1) final-$(1) views-$(1) images-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -128,9 +153,12 @@ eco-$(1): route-$(1)
 	$(call pnr_stage,$(1),5_3,eco,5_3_eco.odb,$(call hook_files,$(1),pre_eco post_eco) \
 	  $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.spef $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
-final-$(1): eco-$(1)
+$(call eco_round_rule,$(1),2,5_4,eco,5_3_eco,5_4_eco2)
+$(call eco_round_rule,$(1),3,5_5,eco2,5_4_eco2,5_5_eco3)
+
+final-$(1): $(call eco_last,$(1))-$(1)
 	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
-	  $(BUILD)/$(1)/5_3_eco.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
+	  $(BUILD)/$(1)/$(call eco_last_db,$(1)).odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py $(MACRO_GDS_$(1)) \
 	    $(BUILD)/$(1)/6_final.def; then \
 	  echo "gds-$(1): inputs unchanged"; \

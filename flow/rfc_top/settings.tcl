@@ -82,6 +82,9 @@ set eco_hold 1
 # by 270 ps at SS (run k), so the ECO sizes cells on the extracted wires as well (run l).
 set eco_setup 1
 set eco_setup_margin 10.0
+# At the router's default weighing of area against slack, the ECO stopped after 34 resizes with
+# 119 ends still missing (run 09c).
+set eco_area_per_period 20
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.

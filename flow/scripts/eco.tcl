@@ -1,7 +1,15 @@
 # ECO on the routed layout: setup and hold repair on extracted wires, then the changed nets routed again
+#
+# Round 1 starts from the routed stage, and each later round (eco2.tcl, eco3.tcl) from the round
+# before, with the extraction of that round's layout, so that it repairs what the rerouting of
+# the round before changed.
 
 source flow/scripts/common.tcl
-open_stage 5_2_route 1
+set eco_round [expr { [info exists eco_round] ? $eco_round : 1 }]
+set eco_stages { 5_2_route 5_3_eco 5_4_eco2 5_5_eco3 }
+set eco_from [lindex $eco_stages [expr { $eco_round - 1 }]]
+set eco_to [lindex $eco_stages $eco_round]
+open_stage $eco_from 1
 
 # Hold, and setup where a level asks for it, are repaired on the extracted wires of the routed
 # stage, which extract.tcl reads from its DEF as sign-off does. Setup goes first, so that hold
@@ -9,8 +17,8 @@ open_stage 5_2_route 1
 set eco_setup [expr { [info exists eco_setup] ? $eco_setup : 0 }]
 set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin : 0.0 }]
 if { $eco_hold || $eco_setup } {
-  read_spef $build/5_2_route.spef
-  report_stage 5_3_eco_before extracted
+  read_spef $build/$eco_from.spef
+  report_stage ${eco_to}_before extracted
 
   # Every net whose pins, or whose cells' places or masters, change loses its wires below.
   set block [ord::get_db_block]
@@ -32,20 +40,102 @@ if { $eco_hold || $eco_setup } {
     }
   }
 
-  run_hook pre_eco
+  # The hook's clock edits are made once, on the routed stage.
+  if { $eco_round == 1 } {
+    run_hook pre_eco
+  }
+
+  # Hold buffers that the global-route stage put in on estimated wires can exceed what the
+  # extracted wires need: on run 09b, ten buffers stood between lane 1's line outputs and their
+  # capture registers, which then met hold at FF by 129 ps and missed setup at SS by 22 ps. Where a
+  # path misses setup, the buffers that lie on both its setup path and the hold path of its end are
+  # taken out, as long as the hold slack at FF less their delay there keeps the hold margin and
+  # 5 ps. Hold repair below mends what the removal costs other ends.
+  proc hold_buffers_to_trim { setup_margin hold_keep } {
+    set chosen {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      set end [get_property $path endpoint]
+      set hold_paths [find_timing_paths -path_delay min -corner fast -to $end]
+      if { ![llength $hold_paths] } {
+        continue
+      }
+      set hold_path [lindex $hold_paths 0]
+      set spare [expr { [get_property $hold_path slack] - $hold_keep }]
+      set need [expr { $setup_margin - [get_property $path slack] }]
+      # delay of each hold buffer: at FF on the hold path, at SS on the setup path
+      set fast {}
+      set last 0.0
+      set before 0.0
+      foreach point [get_property $hold_path points] {
+        set name [get_full_name [get_property $point pin]]
+        set arrival [get_property $point arrival]
+        if { [regexp {^(hold\d+)/A$} $name match inst] } {
+          set before $last
+        } elseif { [regexp {^(hold\d+)/Y$} $name match inst] } {
+          dict set fast $inst [expr { $arrival - $before }]
+        }
+        set last $arrival
+      }
+      set slow {}
+      set last 0.0
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        set arrival [get_property $point arrival]
+        if { [regexp {^(hold\d+)/A$} $name match inst] } {
+          set before $last
+        } elseif { [regexp {^(hold\d+)/Y$} $name match inst] && [dict exists $fast $inst] } {
+          dict set slow $inst [expr { $arrival - $before }]
+        }
+        set last $arrival
+      }
+      set gained 0.0
+      dict for { inst delay } $slow {
+        if { $gained >= $need || [dict exists $chosen $inst] } {
+          continue
+        }
+        set cost [dict get $fast $inst]
+        if { $cost > $spare } {
+          break
+        }
+        set spare [expr { $spare - $cost }]
+        set gained [expr { $gained + $delay }]
+        dict set chosen $inst 1
+      }
+    }
+    return [dict keys $chosen]
+  }
+  if { $eco_setup } {
+    set trimmed [hold_buffers_to_trim $eco_setup_margin [expr { $eco_hold_margin + 5.0 }]]
+    puts "eco: [llength $trimmed] hold buffers taken out of paths that miss setup"
+    # remove_buffers strips every buffer when it is given none, so each name is checked first.
+    foreach name $trimmed {
+      if { [$block findInst $name] eq "NULL" } {
+        error "eco: hold buffer $name not found"
+      }
+    }
+    if { [llength $trimmed] } {
+      remove_buffers $trimmed
+    }
+  }
+
+  tool_eco_settings
+  # Setup repair sizes cells and adds no buffers. Buffers in round 2 (run 09d) ended as sizing
+  # alone did (run 09e).
+  set setup_options -skip_buffering
 
   global_route -start_incremental
   # Setup repair sizes cells down as well, which left four pins over the slew limit (run l), so
   # slew and capacitance are mended after it. A second round of sizing follows the hold buffers.
   if { $eco_setup } {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
   if { $eco_hold } {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
   }
   if { $eco_setup } {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if { $eco_hold } {
       repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
@@ -88,16 +178,33 @@ if { $eco_hold || $eco_setup } {
   }
   puts "eco: [dict size $changed] cells new, moved or resized, $touched nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $reports/${eco_to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
   # A marker left beside a lane's edge stayed where only its own net was routed again, so each
-  # round takes up every wire near the markers, from further around in the second.
+  # round takes up every wire near the markers, from further around in the second. A marker
+  # between supply wires alone is left to the grid: no signal route can mend it, and one across
+  # the die (run 09a, M8 straps too close) took up every net of the top twice.
   proc markers { file } {
     set found {}
+    set sources {}
     set in [open $file]
     while { [gets $in line] >= 0 } {
+      if { [regexp {^\s*srcs:\s*(.*)$} $line match names] } {
+        set sources $names
+      }
       if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1] } {
-        lappend found [list $x0 $y0 $x1 $y1]
+        set signal 0
+        foreach name $sources {
+          if { ![regexp {^net:(VDD|VSS)$} $name] } {
+            set signal 1
+          }
+        }
+        if { $signal || ![llength $sources] } {
+          lappend found [list $x0 $y0 $x1 $y1]
+        } else {
+          puts "eco: marker between supply wires at $x0 $y0 $x1 $y1 left to the grid"
+        }
+        set sources {}
       }
     }
     close $in
@@ -105,7 +212,7 @@ if { $eco_hold || $eco_setup } {
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach { round reach } { 1 3.0 2 10.0 } {
-    set boxes [markers $reports/5_3_eco_drc.rpt]
+    set boxes [markers $reports/${eco_to}_drc.rpt]
     if { ![llength $boxes] } {
       break
     }
@@ -130,10 +237,10 @@ if { $eco_hold || $eco_setup } {
     }
     puts "eco: round $round, [llength $boxes] markers left, $cleared nets within $reach um routed again"
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $reports/${eco_to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
   }
 }
 
 run_hook post_eco
-save_stage 5_3_eco 1
-write_verilog -remove_cells TAPCELL_ASAP7_75t_R $build/5_3_eco.v
+save_stage $eco_to 1
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $build/$eco_to.v
