@@ -18,6 +18,11 @@ set eco_setup [expr { [info exists eco_setup] ? $eco_setup : 0 }]
 set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin : 0.0 }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
+  # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+  # when it is read. Read before the parasitics, it picked one 24 ps late at FF against sign-off's,
+  # and the ports' hold read that much better than at sign-off (run 09f: +7.7 ps against -16.7 ps),
+  # so the constraints are read again on the extracted wires.
+  load_constraints 1
   report_stage ${eco_to}_before extracted
 
   # Every net whose pins, or whose cells' places or masters, change loses its wires below.
@@ -43,6 +48,8 @@ if { $eco_hold || $eco_setup } {
   # The hook's clock edits are made once, on the routed stage.
   if { $eco_round == 1 } {
     run_hook pre_eco
+    # the clock edits move the mean arrival, so the reference register is picked again
+    load_constraints 1
   }
 
   # Hold buffers that the global-route stage put in on estimated wires can exceed what the

@@ -17,6 +17,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+# the port budgets' reference register picked again on the extracted wires (eco.tcl)
+load_constraints 1
 report_stage 6_final extracted
 
 # DRC of the router's own checker, from scratch
