@@ -6,10 +6,14 @@
 # every input hold buffers at FF that took twice as long at SS, and the egress slices along the south
 # edge came 28 ps early with some registers 56 ps early (run m), which took that much from port 1's
 # hop from the spine. The placement estimates of the tree stage saw neither, so the leaves are set
-# here. A late leaf buffer is driven from the net one level up, and an early leaf gets a buffer in
-# front of its port registers. Each change stays only if it brings the leaf's registers nearer the
-# mean. Set at SS alone, the slices still came 40 to 45 ps early at TT and FF (run p), so a leaf is
-# judged by the worse of SS and FF.
+# here. An early leaf gets a buffer in front of its port registers, which stays only if it brings
+# the leaf's registers nearer the mean. Set at SS alone, the slices still came 40 to 45 ps early at
+# TT and FF (run p), so a leaf is judged by the worse of SS and FF.
+#
+# A late leaf is left as it is. The move up the tree that this hook once had for it never ran: its
+# limit of two leaves a net compared the result of dict incr, the whole dictionary, with 2. Made to
+# run (run 09j), it slowed the nets that took the moved pins, and the leaves left on them came 18 to
+# 20 ps later; moving the clock gates of late gated leaves did the same (run 09k).
 
 set block [ord::get_db_block]
 set tolerance 10.0
@@ -135,7 +139,6 @@ proc pin_names {pins} {
 # buffer delays a leaf by about 15 ps, and the slices' leaves came 45 to 55 ps early at FF (run r's
 # first try), so up to three rounds may chain buffers in front of a leaf.
 set before {}
-set moved_onto {}
 set actions {}
 set count 0
 dict for {leaf pins} $leaves {
@@ -149,21 +152,7 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {leaf pins} $leaves {
     set offset [dict get $offsets $leaf]
     set net [dict get $leaf_nets $leaf]
-    if {$offset > $tolerance} {
-      set driver [net_driver $net]
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        continue
-      }
-      set input [$driver findITerm A]
-      set feed [$input getNet]
-      set upper [driver_input_net $feed]
-      # Twenty leaves moved onto one net behind a gate slowed it by 2 ns (trial on run q).
-      if {$upper ne "" && [dict incr moved_onto [$upper getName]] <= 2} {
-        $input disconnect
-        $input connect $upper
-        dict set changes $leaf [list up $input $feed $upper]
-      }
-    } elseif {$offset < -$tolerance} {
+    if {$offset < -$tolerance} {
       lassign [[lindex $pins 0] getAvgXY] found x y
       while {[$block findInst port_clock_delay_$count] ne "NULL" || [$block findNet port_clock_delay_${count}_out] ne "NULL"} {
         incr count
@@ -192,12 +181,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set pins [dict get $leaves $leaf]
     set after [worst_offset [mean_arrival [pin_names $pins]]]
     if {abs($after) < abs([dict get $offsets $leaf])} {
-      if {[lindex $change 0] eq "up"} {
-        set action "driven from [[lindex $change 3] getName]"
-      } else {
-        set action "delayed by [[lindex $change 1] getName]"
-        dict set leaf_nets $leaf [lindex $change 2]
-      }
+      set action "delayed by [[lindex $change 1] getName]"
+      dict set leaf_nets $leaf [lindex $change 2]
       if {[dict get $actions $leaf] eq "left"} {
         dict set actions $leaf $action
         incr kept
@@ -205,10 +190,6 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set actions $leaf "[dict get $actions $leaf], $action"
       }
       dict set offsets $leaf $after
-    } elseif {[lindex $change 0] eq "up"} {
-      lassign $change kind input feed upper
-      $input disconnect
-      $input connect $feed
     } else {
       lassign $change kind buffer delayed net
       foreach pin $pins {
