@@ -171,3 +171,21 @@ scan shift         rfc_top 16 chains, each a lane chain of 4,250 and 2,114 or 2,
                    101,825 bits, none wrong; rfc_lane 8,500 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results on the layout of run 09i (c6591b6)
+------------------------------------------
+
+``make checks`` on the signed-off lane and on run 09i's top, 2026-12-24: 10 passed, 0 open.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; top utilization 50.7% of the 851.96 x 596.43 um core, 16
+                   chains (2,114 or 2,115 top flops each behind a lane chain), supply to M9
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 14.4% SLVT (6,589 of 45,882 cells), rfc_top 13.0% (19,415 of
+                   148,830 cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+scan shift         rfc_top 101,825 bits, none wrong; rfc_lane 8,500 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================

@@ -51,3 +51,14 @@ rfc_top_08z2,rfc_top,-,final,-42.0,-2036.2,-0.6,317,0,22319,142058,run z with th
 rfc_top_08z3,rfc_top,-,final,-31.1,-892.5,-45.3,317,,22376,142584,reset source 97.2 ps earlier; hold -48.8 ps at FF on OpenROAD's extraction; not kept
 rfc_top_08z4,rfc_top,-,final,-26.3,-1149.9,-7.7,317,,22379,142625,reset source 36.0 ps earlier; -30.9 ps and hold -13.6 ps on OpenROAD's extraction; not kept
 rfc_top_08z5,rfc_top,f533e7a,final,-42.0,-2036.2,-0.6,317,0,22319,142058,run z2 with the rule written out; sign-off setup -34.6 ps on 148 ends (-1.03 ns)
+rfc_top_09a,rfc_top,2c54a16+,final,-63.0,-22933.4,-4.2,,219,23911,162139,grid with M8 at 2.0 um and the reset region; M8 pairs too close (router's checker) and the ECO's marker rounds routed every net again twice
+rfc_top_09b,rfc_top,2c54a16+,final,-34.9,-25714.8,2.7,635,0,22910,149160,M8 at 1.68 um; two ECO rounds; OpenROAD's extraction -29.1 ps on 1091 ends (hold buffers on lane 1's line outputs and the ingress inputs)
+rfc_top_09c,rfc_top,2c54a16+,final,-35.0,-3489.9,8.0,635,0,22812,147729,hold buffers taken out of paths that miss setup; OpenROAD -27.7 ps on 126 ends
+rfc_top_09d,rfc_top,2c54a16+,final,-12.6,-2071.7,6.9,635,0,22815,147758,repair at area per period 20 and buffers in round 2; OpenROAD -39.2 ps on 15 ends
+rfc_top_09e,rfc_top,2c54a16+,final,-14.9,-2402.5,6.9,635,0,22815,147758,round 2 sizes only; OpenROAD -39.4 ps on 15 ends
+rfc_top_09f,rfc_top,af8e60d,final,-14.9,-2413.3,6.9,635,0,22815,147759,a third ECO round; OpenROAD -17.4 ps on 15 ends (-0.12 ns)
+rfc_top_09g,rfc_top,af8e60d+,final,-226.9,-49530.5,-1.6,511,0,21559,131027,report middle stage in the broadcast's halfway regions (not committed); hold buffers from eg0_ready to port 0's output gate enables missed setup by 220 ps
+rfc_top_09h,rfc_top,af8e60d+,final,-14.8,-2371.2,6.9,635,0,22815,147759,run 09f's third round with buffers allowed; same 18 changes; not kept
+rfc_top_09i,rfc_top,d27bcba,final,-43.0,-3860.4,-6.7,635,0,22907,148811,constraints read again on the extracted wires in the ECO; OpenROAD -14.6 ps on 7 ends (-0.06 ns) and hold -3.7 ps at FF on 2 ends; the flow at c6591b6 rebuilds it byte for byte
+rfc_top_09j,rfc_top,d27bcba+,eco,,,,635,,,,late port leaves moved up the tree (hook's limit mended): worst port leaf 63.6 ps from the mean against 45.5; stopped
+rfc_top_09k,rfc_top,d27bcba+,eco,,,,635,,,,only the gates of late gated port leaves moved up: worst port leaf 63.6 ps; stopped
