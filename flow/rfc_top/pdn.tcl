@@ -13,7 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs stand every 2.7 um, as in the lane: at 5.4 um the rows beside a lane's edge ended
+# up to 4.3 um past their last pair, and cells there drew their current along that much M1 and M2
+# rail (sign-off of runs 09f and 09i: 1.82% VDD and 1.90% VSS at the west band's edge beside lane 0;
+# the grid study on run 09b's placement: 13.4 mV at 5.4 um, 7.9 mV at 2.7 um).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 # M8 carries the supply sideways from the bump columns, 100 um apart for each net. At a pitch of
