@@ -484,9 +484,10 @@ For the IR analysis the macros draw 1.5 mW a 256x128, 1.0 mW a 64x256, 0.8 mW a
 1R1W 128x64 and 0.6 mW a single-port 128x64, which is 13.2 mW a lane and 105.6 mW
 for eight lanes. The cells draw what the workload run's activity gives.
 
-**Straps.** Over the bands the top has the cells' rails on M1 and M2 and straps on M5
-and M6 every 5.4 um, which stop 0.5 um short of a lane, so that the last rail of the
-row beside a lane's edge gets its vias. M7 straps (0.544 um) cross the whole die every
+**Straps.** Over the bands the top has the cells' rails on M1 and M2, M5 straps every
+2.7 um and M6 straps every 5.4 um, as the lane has, which stop 0.5 um short of a lane, so
+that the last rail of the row beside a lane's edge gets its vias and no cell beside a lane
+stands more than about 3 um of rail from a strap. M7 straps (0.544 um) cross the whole die every
 10.8 um and join the bands' M6 straps and the lanes' M6 supply pins. M8 straps of
 1.68 um every 5.4 um, the widest that keep the 1 um spacing that wide M8 needs, carry
 the supply sideways from the bump columns, and M9 straps of 6 um along the bump columns

@@ -176,3 +176,45 @@ cells there draw their current along 4 um of M1 and M2 rail. The grid study on r
 channel between lanes 4 and 5; with the band's M5 straps every 2.7 um, as in the lane, it read
 7.9 mV, and with the M5 pattern shifted by 4.8 um, 12.1 mV. The denser M5 costs signal tracks on
 M5 in the bands and has not been run through the flow.
+
+Whole run on run 09i (stopped)
+------------------------------
+
+The flow at c6591b6 rebuilt run 09i in the build folder byte for byte (its final DEF has the same
+sha256 as the scratch run's). Its whole run started at 06:26 with ``-j 10`` and was stopped after
+40 minutes, before its DRC, LVS and levels checks, once run 09l had shown the denser M5; it gave no
+verdict. Until then::
+
+    PASS  lock, size, structure, design, bench, placement, crossings, equiv, coverage, rtl,
+          gatesim, power, parasitics, electrical, corners, mutants, grid, macros, exceptions,
+          constrained, sdc
+    OPEN  slack   setup/func/SS -14.2 ps, capture_line[471] into its line buffer entries,
+                  14 of 36,154 ends (-0.070 ns); hold/func/FF -4.4 ps (eg1_ready into port 1's
+                  slice flags, 2 ends) and the same in mode shift; hold at TT met
+    OPEN  ir      drop/VDD 1.8169 % (12.7 mV), drop/VSS 1.8951 % (13.3 mV), both at the west
+                  band's edge beside lane 0
+    FAIL  clocks  port_skew/func/SS 43.8 ps (u_egress_high_slice.eg_data[188]), 202 of 2,109
+                  port registers over 34 ps; TT 40.4 ps (65), FF 38.4 ps (34)
+
+Run 09l: band M5 every 2.7 um
+-----------------------------
+
+Run 09l rebuilt the top from the floorplan with the band's M5 pairs every 2.7 um (7af2d76), in a
+scratch build folder at 4 threads; run 09m repeated it at 8 threads and wrote the same DEF and GDS
+(and the same lane), so it is the layout of the whole run below. Global routing read 672 tracks of
+overflow (635 on run 09b), the router's checker none.
+
+=================================== ================== =================== ===================
+Stage                               Setup at SS        TNS                 Hold at FF
+=================================== ================== =================== ===================
+placement (router's estimates)      -147.4 ps          -6.43 ns            +6.0 ps
+routed, before the ECO (OpenROAD)   -127.5 ps          -22.99 ns           +3.4 ps
+after round 1 (OpenROAD)            -20.5 ps           -0.25 ns            +8.2 ps
+after round 2 (OpenROAD)            -8.1 ps            -0.012 ns           +8.2 ps
+final DEF (OpenROAD)                -8.1 ps, 5 ends    -0.010 ns           +8.2 ps
+final report (router's extraction)  -7.2 ps            -0.079 ns           +8.5 ps
+=================================== ================== =================== ===================
+
+The port clock hook left the worst port leaf 34.4 ps from the mean (45.5 ps on run 09i). Run 09l
+has 129,933 cells (run 09i: 148,811): the global-route stage, which repairs hold and not setup at
+the top, added 20,050 cells against 39,251 on run 09b.

@@ -62,3 +62,5 @@ rfc_top_09h,rfc_top,af8e60d+,final,-14.8,-2371.2,6.9,635,0,22815,147759,run 09f'
 rfc_top_09i,rfc_top,d27bcba,final,-43.0,-3860.4,-6.7,635,0,22907,148811,constraints read again on the extracted wires in the ECO; OpenROAD -14.6 ps on 7 ends (-0.06 ns) and hold -3.7 ps at FF on 2 ends; the flow at c6591b6 rebuilds it byte for byte
 rfc_top_09j,rfc_top,d27bcba+,eco,,,,635,,,,late port leaves moved up the tree (hook's limit mended): worst port leaf 63.6 ps from the mean against 45.5; stopped
 rfc_top_09k,rfc_top,d27bcba+,eco,,,,635,,,,only the gates of late gated port leaves moved up: worst port leaf 63.6 ps; stopped
+rfc_top_09l,rfc_top,7af2d76,final,-7.2,-78.8,8.5,672,0,21356,129933,band M5 pairs every 2.7 um; OpenROAD -8.1 ps on 5 ends (-0.01 ns) and hold +8.2 ps at FF; built at 4 threads
+rfc_top_09m,rfc_top,7af2d76,final,-7.2,-78.8,8.5,672,0,21356,129933,run 09l at 8 threads: the same DEF byte for byte; the layout of the whole sign-off run
