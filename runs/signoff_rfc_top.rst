@@ -203,3 +203,35 @@ passed``, the recorded figures unchanged), and ``--only levels`` on the top then
 Flat timing of both levels on sign-off's parasitics gave -34.6 ps at SS (TNS -1.08 ns),
 hold met at SS and FF in both modes, and one lane port context at -6.2 ps
 (runs/budget_report.rst).
+
+Whole runs on runs 09f and 09i (stopped) and 09m
+------------------------------------------------
+
+The runs on runs 09f and 09i were stopped before their DRC ended; their figures are in
+runs/rfc_top_09_grid_reset_eco.rst. A first start on run 09m stopped within two minutes when the
+disk filled (every check then ended in an error); after space was made it ran again.
+
+``signoff run signoff/rfc_top.toml -j 12`` on run 09m, the layout that the flow builds at 7af2d76
+(built in a folder of its own at 8 threads and linked as the build folder), started 2026-12-24
+07:32 and took 3,832 s (DRC 3,805 s). The own checks and flat timing ran beside it. Verdict::
+
+    SIGNOFF FAIL rfc_top (not signed off): 25 passed; failed: ir, drc, clocks; open: slack, record;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Lines of its console output::
+
+    OPEN  slack   fail setup/func/SS: -0.007991 ns (at least 0), u_split_engine.middle_valid[2] to
+                  u_split_engine.grant[7]; 5 of 36154 endpoints miss, by 0.01031 ns in all
+    FAIL  ir      fail pending/*: nothing fails under the pending row rfc_top:ir: remove the row
+                  (VDD 1.22 %, 8.55 mV; VSS 1.12 %, 7.87 mV)
+    FAIL  clocks  fail port_skew/func/SS/clk: 0.034996 ns (at most 0.034),
+                  u_egress_high_slice.eg_data[217] at 0.7006, mean 0.6657; 18 of 2109 port
+                  registers over
+    FAIL  drc     fail rule/M9.W.5: 85 of 'Max. width of M9 : 2000nm' at (25.00, 298.21) and 84
+                  more; stock blocks have none
+    PASS  lvs, levels, routing, electrical, corners, power, gatesim, equiv, mutants, sdc, grid
+    figures: power_mw=1022.4 setup_slack_ns=-0.007991 hold_slack_ns=0.008221 synth_cells=65097
+
+The pending row for the drop was taken out after the run; rows for port skew and for the M9
+width were added. Flat timing on the flow's parasitics read -31.0 ps at SS on 825 ends (worst
+``in_data[948]``), hold met at SS and FF in both modes.

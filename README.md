@@ -9,70 +9,79 @@ of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc
 
 <img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The routed top of run z5 with its eight lanes, the notch at the north-east, the south band and the
-spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
+The routed top of run 09m with its eight lanes, the notch at the north-east, the south band and
+the spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
 The design is **not signed off**. The lane is. The top's whole sign-off run on the last
-layout (run z5, commit f533e7a) gives `SIGNOFF FAIL rfc_top (not signed off): 26 passed; failed: levels; open: ir, slack, record`; levels failed only because the lane's run predated this session's top RTL, and passed (`--only levels`) after the lane's whole run was made again (`SIGNOFF PASS rfc_lane: 27 passed`, figures unchanged). Its setup at SS misses by 34.6 ps on 148
-of 36,154 ends (TNS -1.03 ns), and its static drop is 6.25% against 1.75% once each lane
-counts with its own run's power. The table says what is met and what is open.
+layout (run 09m, commit 7af2d76, 2026-12-24) gives `SIGNOFF FAIL rfc_top (not signed off): 25 passed; failed: ir, drc, clocks; open: slack, record`. Its setup at SS misses by
+8.0 ps on 5 of 36,154 ends (TNS -0.010 ns), and port 1's output registers miss the port skew
+limit at SS by 1.0 ps (35.0 ps against 34 on 18 of 2,109 port registers); hold is met at every
+corner in both modes, and the static drop is 1.22% on VDD and 1.12% on VSS against 1.75%.
+The ir check failed only because `signoff/pending` still listed the drop, which it no longer
+misses; the row was taken out after the run. The DRC check failed on the kit deck's M9 width
+limit of 2.0 um (85 markers): this session widened the top's M9 straps to 6 um, which neither
+the technology LEF nor the router's checker limits. The table says what is met and what is open.
 
 ## Targets and results
 
 The lane's figures come from its whole sign-off run on the GDS that the flow writes at the
 last commit (`SIGNOFF PASS rfc_lane: 27 passed`, 2026-12-24, with `--record`, figures unchanged, `runs/signoff_rfc_lane.rst`);
 its layout is that of run E at 3619d3a, which the flow rebuilds bit for bit. The top's
-figures come from its whole sign-off run on run z5, which the flow builds at the last
-commit (`runs/signoff_rfc_top.rst`, `runs/rfc_top_08_extraction_and_gates.rst`).
+figures come from its whole sign-off run on run 09m, which the flow builds at 7af2d76
+(`runs/signoff_rfc_top.rst`, `runs/rfc_top_09_grid_reset_eco.rst`).
 
-| Item | Target | Lane (sign-off) | Top (run z5, whole run) |
+| Item | Target | Lane (sign-off) | Top (run 09m, whole run) |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -34.6 ps on 148 ends, TNS -1.03 ns: **open** |
-| Setup at TT | no negative slack | met | met |
-| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +2.5 ps |
-| Port register skew | within 34 ps of the mean arrival | met | pass at SS, TT and FF |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 6.25% VDD, 5.39% VSS with each lane at the 111.6 mW of its own run, worst at the lanes' centres; up to 2.7% at the top's own cells: **open** |
-| SLVT share | at most 28% of cells | 14.4% | 12.6% (17,851 of 142,077 cells) |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -8.0 ps on 5 ends, TNS -0.010 ns: **open** |
+| Setup at TT | no negative slack | met | met (+99.2 ps) |
+| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +8.2 ps (FF, shift), +11.1 ps (FF, func) |
+| Port register skew | within 34 ps of the mean arrival | met | 35.0 ps at SS on 18 of 2,109 port registers: **open**; TT and FF pass |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 1.22% VDD, 1.12% VSS with each lane at the 111.6 mW of its own run (1.02 W in all) |
+| SLVT share | at most 28% of cells | 14.4% | 16.2% (21,039 of 129,952 cells) |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
 | Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
 | Layers | lanes M1 to M6, top to M7, power M8 and M9 | pass | pass |
 | Router DRC | none | 0 | 0 |
-| Kit DRC (sign-off deck) and LVS | none | pass, pass | pass (1,032 of 5,160 windows), pass |
-| Placement, electrical, clocks and levels checks | pass | pass | pass; levels after the lane's run on the new top RTL |
+| Kit DRC (sign-off deck) and LVS | none | pass, pass | DRC: 85 markers of M9.W.5 (M9 straps of 6 um against at most 2.0 um): **open**; LVS pass |
+| Placement, electrical, clocks and levels checks | pass | pass | placement, electrical pass; clocks fail on port skew alone; levels pass |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
 | Mutants caught | 85% of all, 70% of control | pass | pass |
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 65,105 (black-box lanes) |
-| Cells after layout | | 45,631 | 142,058 (run z5; run s had 183,030) |
+| Cells after layout | | 45,631 | 129,933 (run 09m; run z5 had 142,058) |
 | Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains, each a lane chain and 2,114 or 2,115 top flops in clock gate order; shift simulation 101,825 bits, none wrong |
-| Flat timing and budget report | no negative flat slack | +29.2 ps at SS alone | -34.6 ps at SS (TNS -1.08 ns) in mode func, hold met at SS and FF in both modes; one lane port context negative, g_lane[1]'s `ln_*` at -6.2 ps (on sign-off's parasitics): **open** |
+| Flat timing and budget report | no negative flat slack | +29.2 ps at SS alone | -31.0 ps at SS on 825 ends (TNS -11.8 ns), worst the ingress inputs, hold met at SS and FF in both modes; budget report not made again (run z5's stands): **open** |
 
 Closed: the lane partition is signed off and its views are written; the top routes to GDS
-with no router violation; its function checks pass on the last RTL (bench 15 of 15,
-equivalence, gate-level simulation, mutants, coverage); and the own checks pass on run z5
-(floorplan, router DRC, Vt mix, X check, scan shift through all 16 chains and equivalence
-of both levels, `runs/checks.rst`). This session's rebuild from an empty build folder, with
-eight threads, gave run s's sign-off figures exactly, and the lane's GDS bit for bit.
+with no router violation; hold is met at every corner and the static drop is within its limit;
+its function checks pass (bench 15 of 15, equivalence, gate-level simulation, mutants,
+coverage); and the own checks pass on run 09m (floorplan, router DRC, Vt mix, X check, scan
+shift through all 16 chains and equivalence of both levels, `runs/checks.rst`).
 
-Open: the top's setup at SS and its static drop, each a row in `signoff/pending`. The
-worst setup paths on run z5 run from the core reset source in the west band to its copies
-810 um away, then the broadcast's first hop, the ingress stage into the lanes' strips and
-port 1's hop from the spine (`runs/rfc_top_08_extraction_and_gates.rst`). The drop is worst
-at the lanes' centres, where the sign-off command draws each lane's 111.6 mW, and reaches
-2.7% at the top's own cells; the grid over the lanes has not been sized for that current.
+Open: the top's setup at SS, its port skew at SS and the M9 width in the kit's DRC, each a row
+in `signoff/pending`. The
+worst setup path runs from lane 2's crossing report stage, which the placer put beside lane 2's
+strip 620 um from the split engine, into the grant logic (-8.0 ps); the other four ends are
+within 0.8 ps. Port 1's output registers stand behind their bit groups' clock gates, whose
+leaves the tree builds late, and the ECO's clock hook only delays early leaves
+(`runs/rfc_top_09_grid_reset_eco.rst`). Flat timing across both levels, on the flow's own
+parasitics, reads -31.0 ps at SS on 825 ends, worst on the ingress inputs: with the lanes'
+registers in the netlist, the port budgets' reference register moves, and this has not been
+traced further.
 
-What moved the top this session, each change judged by sign-off's slack check:
+What moved the top this session and the one before, each change judged by sign-off:
 
-| Run | Change | Setup at SS (sign-off) |
-|---|---|---|
-| s | last layout of the previous session | -131.0 ps, 560 ends, -7.22 ns |
-| u | ECO on OpenROAD's extraction, as sign-off extracts; scan chains in clock gate order | -76.0 ps, 515 ends, -6.39 ns |
-| x | egress output and skid words gated in 16 bit groups | -106.7 ps, 201 ends, -4.05 ns |
-| y | line buffer entries gated in groups; egress valid and ready in the middle of the pins | -69.6 ps, 780 ends, -12.48 ns |
-| z | ingress mark multiplexer moved behind the port register | -51.0 ps, 109 ends, -0.64 ns |
-| z5 | core reset source clocked about 30 ps early in the ECO | -34.6 ps, 148 ends, -1.03 ns |
+| Run | Change | Setup at SS (sign-off) | Static drop |
+|---|---|---|---|
+| s | last layout of the session before last | -131.0 ps, 560 ends, -7.22 ns | |
+| u | ECO on OpenROAD's extraction, as sign-off extracts; scan chains in clock gate order | -76.0 ps, 515 ends, -6.39 ns | |
+| z | egress words and line buffer entries gated in 16 bit groups, ingress mark one stage later | -51.0 ps, 109 ends, -0.64 ns | 6.25% VDD |
+| z5 | core reset source clocked about 30 ps early in the ECO | -34.6 ps, 148 ends, -1.03 ns | 6.25% VDD, 5.39% VSS |
+| 09f | lane supply pins in 5.4 um pieces, wider M8 and M9, reset synchronizer beside lane 5, three ECO rounds with hold buffers taken out of failing paths | -17.0 ps, 13 ends, -0.10 ns; hold -16.7 ps at ports (stopped run) | 1.82% VDD, 1.88% VSS |
+| 09i | port budgets' reference register picked on extracted wires in the ECO | -14.2 ps, 14 ends, -0.07 ns; hold -4.4 ps (stopped run) | 1.82% VDD, 1.90% VSS |
+| 09m | band M5 straps every 2.7 um | -8.0 ps, 5 ends, -0.010 ns; hold met | 1.22% VDD, 1.12% VSS |
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
@@ -112,11 +121,19 @@ Known weaknesses, found by runs and not yet answered:
   settle a setting.
 - The ECO's hold repair times a clock net that the ECO hook adds before it is routed:
   a reset source moved 97 ps forward (run z3) broke hold by 49 ps at FF after routing.
-- The sign-off command draws each lane's power at the lane's centre, so the drop there
-  rests on that model as much as on the grid.
-- Global route's hold repair still inserts 32,832 buffers (run z), on estimates of the
-  clock arrivals that differ from the extracted ones; the ECO's hold repair then added 864 on
-  extracted wires (run z5).
+- The sign-off command's IR analysis draws a hardened block's current at the middle of each
+  of its pin shapes, so the lane's abstract gives each M6 supply strap as 5.4 um pieces; with
+  one shape a strap the drop read 34.5 mV in the grid study against 5.8 mV.
+- Global route's hold repair inserts buffers on estimated clock arrivals (20,050 cells on run
+  09m); the ECO takes out those on paths that miss setup where hold keeps its margin, which
+  assumes the flow's FF hold equals sign-off's (it did within 1 ps once the constraints were
+  read on extracted wires).
+- The ECO's clock hook delays early port leaves only; late leaves behind clock gates cannot be
+  moved there without slowing the nets that take them (runs 09j, 09k).
+- The top's M9 straps are 6 um wide, over the deck's 2.0 um limit (M9.W.5), which the
+  technology LEF does not state; the grid study has not been rerun with narrow M9.
+- The final stage's report uses the router's extraction (run 09m: -7.2 ps against sign-off's
+  -8.0 ps).
 
 ## Building
 
