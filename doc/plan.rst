@@ -491,7 +491,9 @@ stands more than about 3 um of rail from a strap. M7 straps (0.544 um) cross the
 10.8 um and join the bands' M6 straps and the lanes' M6 supply pins. M8 straps of
 1.68 um every 5.4 um, the widest that keep the 1 um spacing that wide M8 needs, carry
 the supply sideways from the bump columns, and M9 straps of 6 um along the bump columns
-carry it along them; no signal uses M8 or M9.
+carry it along them; no signal uses M8 or M9. The kit's DRC deck allows M9 at most 2.0 um wide
+(M9.W.5), which the technology LEF does not state, so the 6 um straps are open in
+signoff/pending and go back to 2.0 um or less.
 
 **Lane current.** The lane's cells draw their current all along its M6 straps. The
 top's IR analysis draws a hardened block's current at the middle of each of its pin
