@@ -25,12 +25,17 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 # No signal uses M8, so the straps are 1.68 um wide: straps of 1 um and wider need 1 um between
 # them, and at 2.0 um (0.7 um apart) the router's checker marked every pair (run 09a).
 add_pdn_stripe -grid top -layer M8 -width 1.68 -pitch 5.4 -offset 2.0
-# The M9 pair repeats every 20 um with VDD centred at x = 5 + 20 i, so that the bump grid of the
-# IR analysis (VDD at x = 25 + 100 i, VSS at 75 + 100 i) lands on straps of its own net. M9 has
-# 0.4 ohm a square, so its straps are 6 um wide and carry a bump's current along the column: with
-# M9 and M8 at 1.6 um, the grid study (scripts/grid_study.tcl) on run 09a's placement read 7.7 mV
-# of drop on VDD in place of 5.7 mV (with M8 at 2.0 um).
-add_pdn_stripe -grid top -layer M9 -width 6.0 -pitch 20.0 -offset 5.0 -starts_with POWER
+# M9 carries each bump's current along its column. The kit's deck allows M9 at most 2.0 um wide
+# (M9.W.5; the technology LEF and the router's checker have no such limit, and the 6 um straps of
+# run 09m broke it 85 times), so each net has three straps of 2.0 um every 20 um, 1.333 um apart,
+# centred at x = 5 + 20 i for VDD and 15 + 20 i for VSS. The bump grid of the IR analysis (VDD at
+# x = 25 + 100 i, VSS at 75 + 100 i) then puts all three straps of a net under each 16 um pad. The
+# grid study (scripts/grid_study.tcl) on run 09b's placement with run 09m's cell powers read 6.59 mV
+# of drop on VDD, against 6.81 mV with one 6 um strap, 7.11 mV with two 2.0 um straps and 8.53 mV
+# with one. A second stripe pattern on a layer was left out of the grid, so the three straps of a
+# net are one pattern of six nets.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.333 -pitch 20.0 -offset 1.667 \
+  -nets {VDD VDD VDD VSS VSS VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
