@@ -10,10 +10,11 @@
 # the leaf's registers nearer the mean. Set at SS alone, the slices still came 40 to 45 ps early at
 # TT and FF (run p), so a leaf is judged by the worse of SS and FF.
 #
-# A late leaf is left as it is. The move up the tree that this hook once had for it never ran: its
+# A late leaf is not moved up the tree. The move that this hook once had for it never ran: its
 # limit of two leaves a net compared the result of dict incr, the whole dictionary, with 2. Made to
 # run (run 09j), it slowed the nets that took the moved pins, and the leaves left on them came 18 to
-# 20 ps later; moving the clock gates of late gated leaves did the same (run 09k).
+# 20 ps later; moving the clock gates of late gated leaves did the same (run 09k). A late leaf has
+# one of the stages above it made larger instead (below).
 
 set block [ord::get_db_block]
 set tolerance 10.0
@@ -202,6 +203,158 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# Late leaves
+# Port 1's latest leaves stand behind bit-group output gates, which take their clock from a leaf
+# buffer that drives seven gates across the slice. On sign-off's SS parasitics of run 09m, that
+# buffer (BUFx8) took 54 ps from a 37 ps input slew, against 25 to 30 ps for most stages above it,
+# and its registers came 35.0 ps after the mean (at most 34). So each leaf more than $late_limit ps
+# after the mean has the slowest of the stages just above it (its own buffer, a gate, the buffer
+# that feeds the gate) made one size larger, judged by its SS delay. A change stays only if it
+# brings the port leaves below that stage nearer the mean, judged by the worst of them at SS and FF.
+set late_limit 20.0
+set stage_depth 3
+set larger_buffers {BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
+set larger_gates {ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
+
+proc clock_stage_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|CKBUF)} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+proc clock_stage_output {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# the stages above a leaf net, nearest first, through buffers and clock gates
+proc clock_stages {net depth} {
+  set stages {}
+  while {[llength $stages] < $depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set input [clock_stage_input $driver]
+    if {$input eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    lappend stages $driver
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+proc stage_delay {inst} {
+  set input [clock_stage_input $inst]
+  set output [clock_stage_output $inst]
+  set name [$inst getName]
+  set before [scene_arrivals "$name/[[$input getMTerm] getName]"]
+  set after [scene_arrivals "$name/[[$output getMTerm] getName]"]
+  if {$before eq "" || $after eq ""} {
+    return 0.0
+  }
+  expr {[dict get $after slow] - [dict get $before slow]}
+}
+
+# the next larger master of a clock stage, or "" at the largest
+proc larger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|ICG)x[0-9a-z]+)(_ASAP7_75t_\w+)$} $name match size vt]} {
+    return ""
+  }
+  set steps [expr {[string match BUF* $size] ? $::larger_buffers : $::larger_gates}]
+  if {![dict exists $steps $size]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster [dict get $steps $size]$vt]
+  expr {$master eq "NULL" ? "" : $master}
+}
+
+proc leaves_below {inst} {
+  set found {}
+  dict for {leaf stages} $::leaf_stages {
+    if {[lsearch -exact $stages $inst] >= 0} {
+      lappend found $leaf
+    }
+  }
+  return $found
+}
+
+proc worst_of_leaves {names} {
+  set worst 0.0
+  foreach leaf $names {
+    set offset [worst_offset [mean_arrival [pin_names [dict get $::leaves $leaf]]]]
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
+set leaf_stages {}
+dict for {leaf net} $leaf_nets {
+  dict set leaf_stages $leaf [clock_stages $net $stage_depth]
+}
+set resized 0
+set tried {}
+for {set round 1} {$round <= 2} {incr round} {
+  set changes {}
+  dict for {leaf pins} $leaves {
+    if {[dict get $offsets $leaf] <= $late_limit} {
+      continue
+    }
+    set slowest ""
+    set slowest_delay 0.0
+    foreach stage [dict get $leaf_stages $leaf] {
+      if {[dict exists $tried $stage] || [larger_master $stage] eq ""} {
+        continue
+      }
+      set delay [stage_delay $stage]
+      if {$delay > $slowest_delay} {
+        set slowest $stage
+        set slowest_delay $delay
+      }
+    }
+    if {$slowest ne "" && ![dict exists $changes $slowest]} {
+      set below [leaves_below $slowest]
+      dict set changes $slowest [list [$slowest getMaster] [worst_of_leaves $below] $below $slowest_delay]
+      dict set tried $slowest 1
+    }
+  }
+  if {![dict size $changes]} {
+    break
+  }
+  dict for {stage change} $changes {
+    $stage swapMaster [larger_master $stage]
+  }
+  dict for {stage change} $changes {
+    lassign $change master worst_before below delay
+    set worst_after [worst_of_leaves $below]
+    set larger [[$stage getMaster] getName]
+    if {$worst_after < $worst_before - 0.5} {
+      foreach leaf $below {
+        dict set offsets $leaf [worst_offset [mean_arrival [pin_names [dict get $leaves $leaf]]]]
+        set action "earlier: [$stage getName] to $larger"
+        dict set actions $leaf [expr {[dict get $actions $leaf] eq "left" ? $action : "[dict get $actions $leaf], $action"}]
+      }
+      incr resized
+      puts "rfc_top: [$stage getName] [$master getName] ([format %.1f $delay] ps at SS) to $larger,\
+        worst of [llength $below] port leaves below it [format %.1f $worst_before] to [format %.1f $worst_after] ps"
+    } else {
+      $stage swapMaster $master
+    }
+  }
+}
+puts "rfc_top: $resized clock stages above late port leaves made larger"
+
 # offsets once every change is kept or taken back
 set report [open $reports/port_clock_leaves.rpt w]
 puts $report "target (mean of all registers, ps): $target"
@@ -214,7 +367,7 @@ dict for {leaf pins} $leaves {
     [dict get $actions $leaf]]
 }
 close $report
-puts "rfc_top: $kept of [dict size $leaves] port register clock leaves changed, worst leaf [format %.1f $worst_final] ps\
+puts "rfc_top: $kept of [dict size $leaves] port register clock leaves delayed, worst leaf [format %.1f $worst_final] ps\
   from the mean, report in $reports/port_clock_leaves.rpt"
 
 # Core reset source
