@@ -85,6 +85,11 @@ set eco_setup_margin 10.0
 # At the router's default weighing of area against slack, the ECO stopped after 34 resizes with
 # 119 ends still missing (run 09c).
 set eco_area_per_period 20
+# Sizing alone left the split engine's grant 2.2 ps short from lane 2's report stage (run 09n),
+# whose leaf buffer came 136 ps after the grant registers' (run 09m) and whose registers had 78 ps
+# of setup slack on their own inputs, so the last round clocks such launching registers earlier.
+set eco_launch_sizing 1
+set eco_launch_keep_groups {^(ingress_ports|egress_port_\d+_\d+)$}
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.

@@ -16,6 +16,8 @@ open_stage $eco_from 1
 # repair has the last word.
 set eco_setup [expr { [info exists eco_setup] ? $eco_setup : 0 }]
 set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin : 0.0 }]
+set eco_launch_sizing [expr { [info exists eco_launch_sizing] ? $eco_launch_sizing : 0 }]
+set eco_launch_keep_groups [expr { [info exists eco_launch_keep_groups] ? $eco_launch_keep_groups : {^$} }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
   # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -148,6 +150,86 @@ if { $eco_hold || $eco_setup } {
       repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
     }
   }
+  # Launch clock sizing, in the last round where a level asks for it: an end still within the
+  # setup margin after the repairs has the leaf buffer of its launching register made one size
+  # larger, which clocks that register earlier. The change stays only where every register on the
+  # leaf keeps what the end lacks and 5 ps of setup slack on its own inputs, the worst setup slack
+  # gains and no hold check at FF comes to miss; hold repair then restores the hold margin.
+  # Registers in the level's port groups keep their leaves, so that the port skew stays as the
+  # clock hook left it.
+  if { $eco_setup && $eco_launch_sizing && $eco_round == $::env(ECO_ROUNDS) } {
+    set larger { BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24 }
+    set sized 0
+    for { set pass 1 } { $pass <= 2 } { incr pass } {
+      set tried {}
+      foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+          -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        if { ![regexp {^(.*)/[^/]+$} $start match name] } {
+          continue
+        }
+        set register [$block findInst $name]
+        if { $register eq "NULL" || [$register findITerm CLK] eq "NULL" } {
+          continue
+        }
+        set group [$register getGroup]
+        if { $group ne "NULL" && [regexp $eco_launch_keep_groups [$group getName]] } {
+          continue
+        }
+        set leaf [[$register findITerm CLK] getNet]
+        set driver ""
+        foreach pin [$leaf getITerms] {
+          if { [$pin isOutputSignal] } {
+            set driver [$pin getInst]
+          }
+        }
+        if { $driver eq "" || [dict exists $tried [$driver getName]] } {
+          continue
+        }
+        dict set tried [$driver getName] 1
+        if { ![regexp {^(BUFx[0-9a-z]+)(_ASAP7_75t_\w+)$} [[$driver getMaster] getName] match size vt] ||
+             ![dict exists $larger $size] } {
+          continue
+        }
+        # every register on the leaf keeps the miss and 5 ps on its own inputs
+        set spare 1e9
+        set kept_group 0
+        foreach pin [$leaf getITerms] {
+          set sink [$pin getInst]
+          if { [$pin isOutputSignal] || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]] } {
+            continue
+          }
+          set sink_group [$sink getGroup]
+          if { $sink_group ne "NULL" && [regexp $eco_launch_keep_groups [$sink_group getName]] } {
+            set kept_group 1
+          }
+          set spare [expr { min($spare, [get_property [get_pins "[$sink getName]/D"] slack_max]) }]
+        }
+        if { $kept_group || $spare < $eco_setup_margin - $slack + 5.0 } {
+          continue
+        }
+        set setup_before [worst_slack -max -corner slow]
+        set hold_before [worst_slack -min -corner fast]
+        set master [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster [dict get $larger $size]$vt]
+        set setup_after [worst_slack -max -corner slow]
+        set hold_after [worst_slack -min -corner fast]
+        if { $setup_after > $setup_before + 0.2 && $hold_after >= min($hold_before, 0.0) } {
+          incr sized
+          puts [format "eco: leaf buffer %s of %s to %s, worst setup %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+            [$driver getName] $name [[$driver getMaster] getName] $setup_before $setup_after $hold_before $hold_after]
+        } else {
+          $driver swapMaster $master
+        }
+      }
+    }
+    puts "eco: $sized leaf buffers of launching registers made larger"
+    if { $sized && $eco_hold } {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+    }
+  }
+
   detailed_placement
   check_placement
 
