@@ -70,8 +70,8 @@ M7 and its supply on M8 and M9, and its LEF blocks all nine layers over the outl
 Power
 -----
 
-M8 (horizontal, 1.68 um every 5.4 um) and M9 (vertical, 6 um every 20 um) carry the
-block's supply. The M9 straps run on the bump columns, and the IR analysis takes its sources from a bump grid at
+M8 (horizontal, 1.68 um every 5.4 um) and M9 (vertical, three 2.0 um straps of each net
+every 20 um) carry the block's supply. Each net's M9 straps are centred on its bump columns, and the IR analysis takes its sources from a bump grid at
 ``x = 25 + 50 i`` and ``y = 25 + 50 j`` um from the block's lower-left corner,
 leaving out the notch, with VDD in even columns and VSS in odd ones. A chip whose
 bumps lie elsewhere must rerun the block's IR analysis with its own positions. The

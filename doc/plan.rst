@@ -490,10 +490,10 @@ that the last rail of the row beside a lane's edge gets its vias and no cell bes
 stands more than about 3 um of rail from a strap. M7 straps (0.544 um) cross the whole die every
 10.8 um and join the bands' M6 straps and the lanes' M6 supply pins. M8 straps of
 1.68 um every 5.4 um, the widest that keep the 1 um spacing that wide M8 needs, carry
-the supply sideways from the bump columns, and M9 straps of 6 um along the bump columns
-carry it along them; no signal uses M8 or M9. The kit's DRC deck allows M9 at most 2.0 um wide
-(M9.W.5), which the technology LEF does not state, so the 6 um straps are open in
-signoff/pending and go back to 2.0 um or less.
+the supply sideways from the bump columns, and M9 carries it along them; no signal uses
+M8 or M9. The kit's DRC deck allows M9 at most 2.0 um wide (M9.W.5), which the technology
+LEF does not state, so each net has three M9 straps of 2.0 um, 1.333 um apart, every 20 um,
+centred at ``x = 5 + 20 i`` for VDD and ``x = 15 + 20 i`` for VSS.
 
 **Lane current.** The lane's cells draw their current all along its M6 straps. The
 top's IR analysis draws a hardened block's current at the middle of each of its pin
@@ -506,11 +506,11 @@ the nearest M7 strap read 18 mV of drop at the top.
 ``x = 25 + 50 i`` (i = 0 to 16) and ``y = 25 + 50 j`` (j = 0 to 11), leaving out every
 point with x above 471 and y above 269, which lies in the notch. Column ``i`` carries
 VDD where ``i`` is even and VSS where it is odd, which gives 148 bumps (80 VDD and
-68 VSS). The M9 straps run on the bump columns with each column's net, so every bump
-sits on a strap of its own net, and M8 straps cross them. A bump joins its strap through
-a 16 um pad, and the IR analysis feeds the strap at points 2 um apart along the 16 um
-under the pad. The pad lies above M9 and reaches only its own net's strap through its
-vias; the next strap, of the other net, lies 4 um from the strap's edge.
+68 VSS). Each bump column is the middle of a group of three M9 straps of the column's
+net, and M8 straps cross them. A bump joins the three straps through a 16 um pad, and the
+IR analysis feeds each of them at points 2 um apart along the 16 um under the pad. The pad
+lies above M9 and reaches only its own net's straps through its vias; the nearest strap of
+the other net is centred 6.7 um from the column.
 
 Budgets
 -------
