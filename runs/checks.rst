@@ -211,3 +211,24 @@ xcheck             986 samples, no unknown control output after the release
 scan shift         rfc_top 101,825 bits, none wrong; rfc_lane 8,500 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results on the layout of run 09n (332dbab)
+------------------------------------------
+
+Run 09n was built in the same folder as run 09m, to which the build folder links. The checks of
+``make checks`` ran one by one through ``scripts/run_check.sh``, without that target's flow
+prerequisites (the stage stamps name the folder's own path, so make would have rebuilt both
+levels under the running sign-off), 2026-12-24: 10 passed, 0 open.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; top utilization 50.4% of the 851.96 x 596.43 um core, 16
+                   chains (2,114 or 2,115 top flops each behind a lane chain), supply to M9
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 14.4% SLVT (6,589 of 45,882 cells), rfc_top 16.0% (20,708 of
+                   129,700 cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+scan shift         rfc_top 101,825 bits, none wrong; rfc_lane 8,500 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================

@@ -64,3 +64,5 @@ rfc_top_09j,rfc_top,d27bcba+,eco,,,,635,,,,late port leaves moved up the tree (h
 rfc_top_09k,rfc_top,d27bcba+,eco,,,,635,,,,only the gates of late gated port leaves moved up: worst port leaf 63.6 ps; stopped
 rfc_top_09l,rfc_top,7af2d76,final,-7.2,-78.8,8.5,672,0,21356,129933,band M5 pairs every 2.7 um; OpenROAD -8.1 ps on 5 ends (-0.01 ns) and hold +8.2 ps at FF; built at 4 threads
 rfc_top_09m,rfc_top,7af2d76,final,-7.2,-78.8,8.5,672,0,21356,129933,run 09l at 8 threads: the same DEF byte for byte; the layout of the whole sign-off run
+rfc_top_09n,rfc_top,332dbab,final,-3.2,-16.5,8.6,767,0,21330,129681,M9 as three 2.0 um straps a net; ECO clock hook sizes up stages above late port leaves (39; worst leaf 23.9 ps from the mean); last ECO round sizes up 2 launch leaf buffers; OpenROAD extraction +1.8 ps and hold +8.3 ps at FF (without the launch sizing -2.2 ps); the layout of the whole sign-off run
+rfc_top_09o,rfc_top,318e6ce,final,-89.1,-9324.5,5.9,947,,22277,140202,run 09n's first ECO with lane report middle stages in the broadcast's halfway regions (uncommitted patch); placement shifted and port 1's skid flag and ingress middle stages missed by up to 89 ps; not kept

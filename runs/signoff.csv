@@ -15,3 +15,20 @@ rfc_lane,setup_slack_ns,0.02922
 rfc_lane,synth_cells,37073
 rfc_lane,timed_endpoints,39182
 rfc_lane,wire_length_um,413703
+rfc_top,bench_cycles,6433
+rfc_top,bench_ingress_efficiency,1
+rfc_top,bench_window_end_ns,3794.1
+rfc_top,bench_window_start_ns,934
+rfc_top,cell_area_um2,21330.7
+rfc_top,core_area_um2,508133
+rfc_top,die_area_um2,508133
+rfc_top,excepted_endpoints,33881
+rfc_top,exceptions,13
+rfc_top,hold_slack_ns,0.008253
+rfc_top,max_delays_ns,0.68
+rfc_top,period_ns,0.68
+rfc_top,power_mw,1022.12
+rfc_top,setup_slack_ns,0.002009
+rfc_top,synth_cells,65097
+rfc_top,timed_endpoints,108397
+rfc_top,wire_length_um,2.86698e+06
