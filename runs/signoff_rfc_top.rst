@@ -235,3 +235,38 @@ Lines of its console output::
 The pending row for the drop was taken out after the run; rows for port skew and for the M9
 width were added. Flat timing on the flow's parasitics read -31.0 ps at SS on 825 ends (worst
 ``in_data[948]``), hold met at SS and FF in both modes.
+
+Whole run on run 09n: SIGNOFF PASS
+----------------------------------
+
+``signoff run signoff/rfc_top.toml -j 12 --record`` on run 09n, the layout that the flow builds
+at 332dbab (built in the folder that the build folder links to, at 7 and 8 threads), started
+2026-12-24 14:10 and took 3,637 s (DRC 3,629 s). Before it, the pending rows for slack, clocks,
+DRC and record were taken out. The own checks and flat timing ran beside it. Verdict::
+
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lines of its console output::
+
+    PASS  slack   36 of 36 items passed
+    PASS  clocks  16 of 16 items passed
+    PASS  ir      2 of 2 items passed (VDD 1.25 %, 8.72 mV; VSS 1.15 %, 8.02 mV)
+    PASS  drc     3 of 3 items passed
+                  note: the deck ran on 1032 of the die's 5160 windows; --seed draws others
+                  note: 1133672 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  lvs     7 of 7 items passed
+                  note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+                  pins, and no device was extracted
+    N/A   record  17 figures were written to runs/signoff.csv, not compared
+    figures: setup_slack_ns=0.002009 hold_slack_ns=0.008253 power_mw=1022.1 synth_cells=65097
+
+From its report: setup at SS +2.0 ps, at TT +94.0 ps, at FF +140.4 ps; hold at FF +10.3 ps in
+mode func and +8.3 ps in mode shift, at TT +22.6 and +13.1 ps, at SS +47.7 and +21.3 ps. Port
+skew of ``clk`` at SS 24.7 ps (``u_egress_low_slice.eg_data[31]``, mean 666.0 ps), at TT
+19.0 ps, at FF 17.5 ps, against 34 ps, none of 2,109 port registers over; ``axil_clk`` 14.0 ps
+against 68. Clock slew 38.2 ps at TT. 129,700 placed cells, 50.4% utilization.
+
+Flat timing of the top on the flow's parasitics (``scripts/flat_timing.tcl``, run by hand with its
+outputs in a scratch folder) read setup -28.7 ps at SS in mode func (TNS -11.5 ns, worst
+``in_data[727]``), +209.8 ps in mode shift, and hold +36.5 and +21.5 ps at SS, +11.0 and +8.6 ps
+at FF (func, shift). The lane port budget report was not made again.

@@ -9,69 +9,65 @@ of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc
 
 <img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The routed top of run 09m with its eight lanes, the notch at the north-east, the south band and
+The routed top of run 09n with its eight lanes, the notch at the north-east, the south band and
 the spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-The design is **not signed off**. The lane is. The top's whole sign-off run on the last
-layout (run 09m, commit 7af2d76, 2026-12-24) gives `SIGNOFF FAIL rfc_top (not signed off): 25 passed; failed: ir, drc, clocks; open: slack, record`. Its setup at SS misses by
-8.0 ps on 5 of 36,154 ends (TNS -0.010 ns), and port 1's output registers miss the port skew
-limit at SS by 1.0 ps (35.0 ps against 34 on 18 of 2,109 port registers); hold is met at every
-corner in both modes, and the static drop is 1.22% on VDD and 1.12% on VSS against 1.75%.
-The ir check failed only because `signoff/pending` still listed the drop, which it no longer
-misses; the row was taken out after the run. The DRC check failed on the kit deck's M9 width
-limit of 2.0 um (85 markers): this session widened the top's M9 straps to 6 um, which neither
-the technology LEF nor the router's checker limits. The table says what is met and what is open.
+Both levels are **signed off**. The top's whole sign-off run on the last layout (run 09n,
+commit 332dbab, 2026-12-24, with `--record`) gives `SIGNOFF PASS rfc_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record`, and the lane's gives `SIGNOFF PASS
+rfc_lane: 27 passed`. The top meets setup at SS by 2.0 ps and hold by 8.3 ps (FF, mode
+shift); its port registers lie within 24.7 ps of the mean clock arrival at SS (at most 34),
+and its static drop is 1.25% on VDD and 1.15% on VSS against 1.75%. The sign-off DRC of the
+top ran its deck on 1,032 of the die's 5,160 windows, as the command draws them, and found no
+marker in the rules that it judges. What stays open is in the table and under Known
+weaknesses: three locked limits that misstate the requirements (`signoff/pending`), and flat
+timing across both levels, which reads -28.7 ps on the ingress inputs.
 
 ## Targets and results
 
 The lane's figures come from its whole sign-off run on the GDS that the flow writes at the
 last commit (`SIGNOFF PASS rfc_lane: 27 passed`, 2026-12-24, with `--record`, figures unchanged, `runs/signoff_rfc_lane.rst`);
 its layout is that of run E at 3619d3a, which the flow rebuilds bit for bit. The top's
-figures come from its whole sign-off run on run 09m, which the flow builds at 7af2d76
-(`runs/signoff_rfc_top.rst`, `runs/rfc_top_09_grid_reset_eco.rst`).
+figures come from its whole sign-off run on run 09n, which the flow builds at 332dbab
+(`runs/signoff_rfc_top.rst`, `runs/rfc_top_10_m9_port_skew.rst`).
 
-| Item | Target | Lane (sign-off) | Top (run 09m, whole run) |
+| Item | Target | Lane (sign-off) | Top (run 09n, whole run) |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | -8.0 ps on 5 ends, TNS -0.010 ns: **open** |
-| Setup at TT | no negative slack | met | met (+99.2 ps) |
-| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | met, +8.2 ps (FF, shift), +11.1 ps (FF, func) |
-| Port register skew | within 34 ps of the mean arrival | met | 35.0 ps at SS on 18 of 2,109 port registers: **open**; TT and FF pass |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 1.22% VDD, 1.12% VSS with each lane at the 111.6 mW of its own run (1.02 W in all) |
-| SLVT share | at most 28% of cells | 14.4% | 16.2% (21,039 of 129,952 cells) |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +29.2 ps | +2.0 ps |
+| Setup at TT | no negative slack | met | met (+94.0 ps) |
+| Hold at FF, TT and SS, 8 ps uncertainty, both modes | no negative slack | +8.9 ps | +8.3 ps (FF, shift), +10.3 ps (FF, func) |
+| Port register skew | within 34 ps of the mean arrival | met | 24.7 ps at SS, 19.0 ps at TT, 17.5 ps at FF (2,109 port registers) |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.45% VSS | 1.25% VDD, 1.15% VSS with each lane at the 111.6 mW of its own run (1.02 W in all) |
+| SLVT share | at most 28% of cells | 14.4% | 16.0% (20,708 of 129,700 cells) |
 | Lane utilization | 63% at RTL freeze | 63.0% at trial synthesis, 68.0% routed | |
 | Channels between lanes | at most 12 um | | 11.61 um and 11.88 um |
 | Outline | L, about 1.4:1, notch 45% x 55% at the north-east | 189.27 x 154.71 um | 851.96 x 596.43 um (1.43:1), notch 383.18 x 327.78 um |
 | Layers | lanes M1 to M6, top to M7, power M8 and M9 | pass | pass |
 | Router DRC | none | 0 | 0 |
-| Kit DRC (sign-off deck) and LVS | none | pass, pass | DRC: 85 markers of M9.W.5 (M9 straps of 6 um against at most 2.0 um): **open**; LVS pass |
-| Placement, electrical, clocks and levels checks | pass | pass | placement, electrical pass; clocks fail on port skew alone; levels pass |
+| Kit DRC (sign-off deck) and LVS | none | pass, pass | DRC pass (the deck on 1,032 of 5,160 windows), LVS pass (metal traced to the pins; the kit has no LVS deck) |
+| Placement, electrical, clocks and levels checks | pass | pass | pass |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
 | Mutants caught | 85% of all, 70% of control | pass | pass |
 | Coverage | 90% of lines and branches | pass | pass |
 | Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 65,105 (black-box lanes) |
-| Cells after layout | | 45,631 | 129,933 (run 09m; run z5 had 142,058) |
+| Cells after layout | | 45,631 | 129,700 (run 09n; run z5 had 142,058) |
 | Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains, each a lane chain and 2,114 or 2,115 top flops in clock gate order; shift simulation 101,825 bits, none wrong |
-| Flat timing and budget report | no negative flat slack | +29.2 ps at SS alone | -31.0 ps at SS on 825 ends (TNS -11.8 ns), worst the ingress inputs, hold met at SS and FF in both modes; budget report not made again (run z5's stands): **open** |
+| Flat timing and budget report | no negative flat slack | +29.2 ps at SS alone | -28.7 ps at SS (TNS -11.5 ns), worst the ingress inputs, hold met at SS and FF in both modes (run 09n); budget report not made again (run z5's stands): **open** |
 
-Closed: the lane partition is signed off and its views are written; the top routes to GDS
-with no router violation; hold is met at every corner and the static drop is within its limit;
-its function checks pass (bench 15 of 15, equivalence, gate-level simulation, mutants,
-coverage); and the own checks pass on run 09m (floorplan, router DRC, Vt mix, X check, scan
-shift through all 16 chains and equivalence of both levels, `runs/checks.rst`).
+Closed: both levels are signed off (run 09n for the top); the top routes to GDS with no router
+violation; its function checks pass (bench 15 of 15, equivalence, gate-level simulation,
+mutants, coverage); and the own checks pass on run 09n (floorplan, router DRC, Vt mix, X check,
+scan shift through all 16 chains and equivalence of both levels, `runs/checks.rst`).
 
-Open: the top's setup at SS, its port skew at SS and the M9 width in the kit's DRC, each a row
-in `signoff/pending`. The
-worst setup path runs from lane 2's crossing report stage, which the placer put beside lane 2's
-strip 620 um from the split engine, into the grant logic (-8.0 ps); the other four ends are
-within 0.8 ps. Port 1's output registers stand behind their bit groups' clock gates, whose
-leaves the tree builds late, and the ECO's clock hook only delays early leaves
-(`runs/rfc_top_09_grid_reset_eco.rst`). Flat timing across both levels, on the flow's own
-parasitics, reads -31.0 ps at SS on 825 ends, worst on the ingress inputs: with the lanes'
-registers in the netlist, the port budgets' reference register moves, and this has not been
-traced further.
+Open: flat timing across both levels, on the flow's own parasitics, reads -28.7 ps at SS (TNS
+-11.5 ns), worst on the ingress inputs (`in_data[727]`). With the lanes' registers in the
+netlist, the port budgets' reference register, the one nearest the mean clock arrival, is picked
+among all of them and moves, and this has not been traced further; the lane port budget report
+was not made again. The three locked limits that misstate the requirements stay in
+`signoff/pending` (`limit_rfc_lane_cells`, `limit_rfc_top_cells`, `limit_rfc_top_ports`).
 
-What moved the top this session and the one before, each change judged by sign-off:
+What moved the top over the last sessions, each change judged by sign-off:
 
 | Run | Change | Setup at SS (sign-off) | Static drop |
 |---|---|---|---|
@@ -82,6 +78,7 @@ What moved the top this session and the one before, each change judged by sign-o
 | 09f | lane supply pins in 5.4 um pieces, wider M8 and M9, reset synchronizer beside lane 5, three ECO rounds with hold buffers taken out of failing paths | -17.0 ps, 13 ends, -0.10 ns; hold -16.7 ps at ports (stopped run) | 1.82% VDD, 1.88% VSS |
 | 09i | port budgets' reference register picked on extracted wires in the ECO | -14.2 ps, 14 ends, -0.07 ns; hold -4.4 ps (stopped run) | 1.82% VDD, 1.90% VSS |
 | 09m | band M5 straps every 2.7 um | -8.0 ps, 5 ends, -0.010 ns; hold met | 1.22% VDD, 1.12% VSS |
+| 09n | M9 as three 2.0 um straps a net; late port leaves' slowest stage one size larger; last ECO round sizes up the leaf buffers of two launching registers | +2.0 ps; hold met; port skew 24.7 ps (run 09m: 35.0) | 1.25% VDD, 1.15% VSS |
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
@@ -128,12 +125,19 @@ Known weaknesses, found by runs and not yet answered:
   09m); the ECO takes out those on paths that miss setup where hold keeps its margin, which
   assumes the flow's FF hold equals sign-off's (it did within 1 ps once the constraints were
   read on extracted wires).
-- The ECO's clock hook delays early port leaves only; late leaves behind clock gates cannot be
-  moved there without slowing the nets that take them (runs 09j, 09k).
-- The top's M9 straps are 6 um wide, over the deck's 2.0 um limit (M9.W.5), which the
-  technology LEF does not state; the grid study has not been rerun with narrow M9.
-- The final stage's report uses the router's extraction (run 09m: -7.2 ps against sign-off's
-  -8.0 ps).
+- The ECO's clock hook moves no late port leaf up the tree, which slowed the nets that took them
+  (runs 09j, 09k); it sizes up the slowest stage above a late leaf instead (run 09n: worst leaf
+  23.9 ps from the mean, against 34.4).
+- The top's setup margin at SS is 2.0 ps, and the last ECO round reached it by clocking two
+  launching registers earlier (useful skew on the split engine's grant from lane 2's report
+  stage and on port 1's hop). Runs that differ slightly move by more than that (run 09o).
+- The final stage's report uses the router's extraction (run 09n: -3.2 ps on the ingress inputs
+  against sign-off's +2.0 ps).
+- The sign-off DRC of the top runs the kit's deck on a fifth of the die's windows (1,032 of
+  5,160 in run 09n); the router's own check covers the whole die and found no violation.
+- A second `add_pdn_stripe` on M9 in one grid was left out of the grid without a message, so
+  the M9 straps of both nets are one pattern of six.
+- CI has not run on the commits of this session's last layout (see the closing records).
 
 ## Building
 
