@@ -101,3 +101,37 @@ Whole run on run 09n
 (``runs/signoff_rfc_top.rst``): setup at SS +2.0 ps, hold +8.3 ps (FF, shift), port skew
 24.7 ps at SS against 34, static drop 1.25% on VDD and 1.15% on VSS, no DRC marker in the deck's
 judged rules on the 1,032 windows that it ran.
+
+Placed long paths of run 09n
+----------------------------
+
+The placement stage of run 09n reads setup WNS -147.4 ps at SS on its estimates, with ideal
+clocks and the kit's average signal resistance on every wire (about 2.6 times that of M7, which
+carries the top's long wires). Its ends below -34 ps, timed again on ``3_place.odb`` with the
+same estimates, fall into these groups (worst slack, ends); every one of them meets setup in the
+whole sign-off run on the routed layout, so none has an RTL change under way:
+
+========= ===== ==========================================================================
+Slack     Ends  From and to
+========= ===== ==========================================================================
+-147.4    2     split engine: ``grant`` to ``pick_version`` (version read across the engine)
+-139.8    7     split engine: ``capture_report`` (lane strips) to ``middle_report``
+-110.6    1     lane status: ``idle_middle`` to ``all_idle``
+-78.7     10    split engine: ``middle_report`` to ``ready_report``
+-71.1     1     core reset synchronizer to ``u_clock_reset.axil_enable``
+-66.2     85    port 1's hop: ``u_egress_high.eg_data`` to the slice's ``eg_data``
+-64.4     7     port 0's merge: ``capture_line`` to the line buffer entries
+-62.7     11    port 0's merge: ``entry_select`` to ``eg_data``
+-59.3     22    port 1's hop: ``u_egress_high.eg_data`` to the slice's ``skid_data``
+-56.7     5     split engine: ``middle_valid`` to ``grant``
+-56.7     1     core reset synchronizer to ``core_rst_n``
+-49.5     1     core reset synchronizer to ``broadcast_rst_n``
+-48.8     46    port 1's merge: ``grant`` to ``entry_select``
+-44.3     18    port 1's merge: ``count`` to ``entry_select``
+-39.1     1     ingress: ``port_valid`` to ``middle_valid``
+-38.8     24    port 0's merge: ``capture_valid`` to ``entry_select``
+-35.3     1     core reset synchronizer to ``engine_rst_n``
+========= ===== ==========================================================================
+
+The clock tree then adds skew that the placement estimate does not see (the grant's launching
+register 136 ps after its capture in run 09m), and the ECO repairs on OpenROAD's extraction.
