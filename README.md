@@ -137,7 +137,8 @@ Known weaknesses, found by runs and not yet answered:
   5,160 in run 09n); the router's own check covers the whole die and found no violation.
 - A second `add_pdn_stripe` on M9 in one grid was left out of the grid without a message, so
   the M9 straps of both nets are one pattern of six.
-- CI has not run on the commits of this session's last layout (see the closing records).
+- CI (`.ci/run` in a fresh clone of 2d55d4e with an empty home and build folder, 2026-12-24)
+  passed and rebuilt both levels' final DEFs byte for byte as signed off (run 09n).
 
 ## Building
 
