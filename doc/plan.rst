@@ -518,13 +518,23 @@ Budgets
 ================= ================================================================
 Item              Figure
 ================= ================================================================
-Cells             about 34,000 a lane and 30,000 at the top, SRAM registers
-                  included
+Cells             about 34,000 a lane (the requirements' estimate); about 60,000 at
+                  the top, from its trial synthesis (see below), against the
+                  requirements' estimate of 30,000
 Vt                SLVT at most 28% of the cells at each level
 Static IR drop    0.75% lane, 1.75% top
 Layers            lane M1 to M6, top signals to M7, power M8 and M9
 Utilization       63% in the lane (cells and macros), channels at most 12 um
 ================= ================================================================
+
+**Top size.** The requirements estimate about 30,000 cells at the top. The estimate
+counted the top's logic but not the storage of its line buffers: each egress merge holds
+``LINE_CREDITS`` = 4 lines of 532 bits for each of the eight lanes, and those flops alone
+are 17,024 cells. The top's trial synthesis with the lanes as black boxes gave 57,800 cells,
+so the top is planned at about 60,000 cells, and the size check allows 1.5 times that.
+Later changes (the egress slices and register copies) bring it to 65,105 at synthesis.
+The die outline was fixed at RTL freeze and is a limit: 29,300 um2 at most for the lane's
+outline and 508,200 um2 for the top's L.
 
 **Top port budgets.** The specification gives the outside share of each top port.
 The inside share is the rest of the period less the 20 ps setup uncertainty, counted

@@ -1,7 +1,7 @@
 # Tamworth-RFC lane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 68000
+cells = 34000
 
 [limits]
 ir_drop_pct = 0.75
@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze: 63% utilization at trial synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 29300

@@ -64,8 +64,14 @@ input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.750]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+against = "pin"
 
 # Sustained throughput from the workload run
 [[goal]]
 figure = "bench_ingress_efficiency"
 min = 0.998
+
+# Outline fixed at RTL freeze: eight lanes, bands and channels around the notch
+[[goal]]
+figure = "die_area_um2"
+max = 508200

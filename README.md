@@ -50,7 +50,7 @@ figures come from its whole sign-off run on run 09n, which the flow builds at 33
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 (workload run) | 1.0 |
 | Mutants caught | 85% of all, 70% of control | pass | pass |
 | Coverage | 90% of lines and branches | pass | pass |
-| Cells after synthesis | about 34,000 a lane, 30,000 top | 37,073 | 65,105 (black-box lanes) |
+| Cells after synthesis | about 34,000 a lane; top planned at 60,000 (requirements' estimate 30,000) | 37,073 | 65,105 (black-box lanes) |
 | Cells after layout | | 45,631 | 129,700 (run 09n; run z5 had 142,058) |
 | Scan | full scan, 16 top chains within 10% | 2 chains of 4,250 flops | 16 chains, each a lane chain and 2,114 or 2,115 top flops in clock gate order; shift simulation 101,825 bits, none wrong |
 | Flat timing and budget report | no negative flat slack | +29.2 ps at SS alone | -28.7 ps at SS (TNS -11.5 ns), worst the ingress inputs, hold met at SS and FF in both modes (run 09n); budget report not made again (run z5's stands): **open** |
