@@ -94,7 +94,13 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Port budgets count from the mean arrival of clk at the registers.
-set outside [at_mean_arrival clk]
+# Flat timing across both levels names its own reference, taken among the top's registers alone as
+# here, because the lanes' registers would move the mean.
+if {[info commands ::flat_port_reference] ne ""} {
+  set outside [::flat_port_reference clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # ingress, west edge
 set_input_delay {*}$outside -max 270 [get_ports {in_valid* in_data*}]

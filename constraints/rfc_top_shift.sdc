@@ -53,7 +53,13 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-set outside [at_mean_arrival clk]
+# Flat timing across both levels names its own reference, taken among the top's registers alone as
+# here, because the lanes' registers would move the mean.
+if {[info commands ::flat_port_reference] ne ""} {
+  set outside [::flat_port_reference clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # scan ports
 # The tester drives and samples them in a fifth of the shift period.

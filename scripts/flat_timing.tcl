@@ -144,6 +144,52 @@ if {[llength $unannotated]} {
 }
 stamp parasitics
 
+# port reference
+# The top's sign-off counts its port budgets from the register nearest the mean clock arrival at the
+# top's own registers, the lanes being macros there. The constraints call this in place of their own
+# choice, so that the lanes' registers, which sit deeper in the tree, don't move the reference.
+proc flat_port_reference {clock} {
+  foreach procedure {::clock_arrival::active_edge ::clock_arrival::at_vertex} {
+    if {[info commands $procedure] eq ""} { fail "the constraints' clock arrival helper has no $procedure" }
+  }
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} { set_propagated_clock $other }
+  }
+  sta::worst_slack_cmd max
+  set clock_name [get_name [get_clocks $clock]]
+  set lane_prefixes [lmap lane $::lanes { string cat [lindex $lane 1] / }]
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $lane_prefixes {
+      if {[string first $prefix $name] == 0} { set inside 1; break }
+    }
+    if {$inside} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set times [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $times $clock_name $::corner]} continue
+    dict set latencies $pin [list $name [dict get $times $clock_name $::corner] \
+      [dict exists [::clock_arrival::at_vertex $vertex rise 1] $clock_name $::corner]]
+  }
+  if {![dict size $latencies]} { fail "no register of the top is clocked by $clock_name" }
+  set total 0.0
+  dict for {pin entry} $latencies { set total [expr {$total + [lindex $entry 1]}] }
+  set mean [expr {$total / [dict size $latencies]}]
+  set ranked {}
+  dict for {pin entry} $latencies {
+    lassign $entry name time upright
+    if {$upright} { lappend ranked [list [expr {abs($time - $mean)}] $name $pin] }
+  }
+  if {![llength $ranked]} { fail "every top register of $clock_name is clocked inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+  puts [format "flat_timing: port reference of %s: %s, %.1f ps from the mean of %d top registers at %.1f ps" \
+    $clock_name $name [expr {$offset * 1e12}] [dict size $latencies] [expr {$mean * 1e12}]]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
 # constraints
 # Functional mode holds scan_en at 0 as sign-off does. Shift leaves it free, because OpenSTA passes no
 # edge through a clock gate whose test enable is held at 1; capture paths are then timed at the shift
@@ -428,6 +474,61 @@ dict for {group slack} $hold_worst {
   if {$slack < 0 && $group ne "unconstrained"} {
     report_checks -path_delay min -path_group [list $group] -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out_base.rpt
   }
+}
+
+# The top's own paths against its sign-off
+# With FLAT_SIGNOFF_TIMING set to the sign-off command's timing folder of this mode and corner, each
+# path of its setup and hold reports is timed again here, from the same startpoint to the same endpoint.
+set signoff_timing [setting FLAT_SIGNOFF_TIMING ""]
+if {$signoff_timing ne ""} {
+  proc timing_object {text} {
+    set name [lindex [split [string trim $text]] 0]
+    foreach kind {get_ports get_cells get_pins} {
+      set found [$kind -quiet $name]
+      if {[llength $found]} { return $found }
+    }
+    fail "no port, cell or pin $name in the flat design"
+  }
+  set compare [open $out_base.signoff.csv w]
+  puts $compare "check,startpoint,endpoint,signoff_slack_ps,flat_slack_ps,difference_ps"
+  foreach {check delay} {setup max hold min} {
+    set report_file $signoff_timing/$check.rpt
+    if {![file readable $report_file]} { fail "missing sign-off report $report_file" }
+    set start ""
+    set end ""
+    set paths 0
+    set handle [open $report_file]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^Startpoint: (.+)$} $line -> start]} continue
+      if {[regexp {^Endpoint: (.+)$} $line -> end]} continue
+      if {![regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} continue
+      if {$start eq "" || $end eq ""} { fail "slack without startpoint or endpoint in $report_file" }
+      set reference [expr {$slack * 1000.0}]
+      set from [timing_object $start]
+      set to [timing_object $end]
+      # A path that starts or ends at a lane's pin was timed on the lane's model there, and runs on
+      # into the lane here, so it is listed without a flat figure.
+      set lane_end 0
+      foreach object [list $from $to] {
+        if {[get_property -quiet $object ref_name] eq "rfc_lane"} { set lane_end 1 }
+      }
+      if {$lane_end} {
+        puts $compare [join [list $check [lindex $start 0] [lindex $end 0] [format %.1f $reference] "lane pin" ""] ,]
+      } else {
+        set found [find_timing_paths -path_delay $delay -from $from -to $to]
+        if {![llength $found]} { fail "no flat path from $start to $end" }
+        set flat [get_property [lindex $found 0] slack]
+        puts $compare [join [list $check [lindex $start 0] [lindex $end 0] [format %.1f $reference] [format %.1f $flat] \
+          [format %.1f [expr {$flat - $reference}]]] ,]
+      }
+      set start ""
+      set end ""
+      incr paths
+    }
+    close $handle
+    if {!$paths} { fail "no path in $report_file" }
+  }
+  close $compare
 }
 
 lassign [lindex $rows 0] context instance group setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing
