@@ -78,7 +78,7 @@ eco_last_db = $(if $(filter 3,$(ECO_ROUNDS_$(1))),5_5_eco3,$(if $(filter 2,$(ECO
 # stage, $(6) this round's stage
 define eco_round_rule
 eco$(2)-$(1): $(4)-$(1)
-	@if $$(STAGE_CHECK) $$(BUILD)/$(1)/$(5)_spef.hash $$(BUILD)/$(1)/$(5).spef -- flow/scripts/extract.tcl \
+	@if $$(STAGE_CHECK) $$(BUILD)/$(1)/$(5)_spef.hash $$(BUILD)/$(1)/$(5).spef -- flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
 	    $$(BUILD)/$(1)/$(5).def $$(call level_lefs,$(1)); then \
 	  echo "extract-$(1) $(5): inputs unchanged"; \
 	else \
@@ -139,7 +139,7 @@ route-$(1): grt-$(1)
 	  $(BUILD)/$(1)/5_1_grt.odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 
 eco-$(1): route-$(1)
-	@if $(STAGE_CHECK) $(BUILD)/$(1)/5_2_spef.hash $(BUILD)/$(1)/5_2_route.spef -- flow/scripts/extract.tcl \
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/5_2_spef.hash $(BUILD)/$(1)/5_2_route.spef -- flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
 	    $(BUILD)/$(1)/5_2_route.def $(call level_lefs,$(1)); then \
 	  echo "extract-$(1): inputs unchanged"; \
 	else \
@@ -159,6 +159,19 @@ $(call eco_round_rule,$(1),3,5_5,eco2,5_4_eco2,5_5_eco3)
 final-$(1): $(call eco_last,$(1))-$(1)
 	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \
 	  $(BUILD)/$(1)/$(call eco_last_db,$(1)).odb $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_spef.hash $(BUILD)/$(1)/6_final.spef -- flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
+	    $(BUILD)/$(1)/6_final.def $(call level_lefs,$(1)); then \
+	  echo "extract-$(1) 6_final: inputs unchanged"; \
+	else \
+	  echo "extract-$(1) 6_final: running, log in $(BUILD)/$(1)/logs/6_final_extract.log"; \
+	  EXTRACT_LEFS="$(call level_lefs,$(1))" EXTRACT_DEF=$(BUILD)/$(1)/6_final.def \
+	  EXTRACT_SPEF=$(BUILD)/$(1)/6_final.spef $(EXTRACT_RUN) flow/scripts/extract.tcl \
+	    > $(BUILD)/$(1)/logs/6_final_extract.log 2>&1 \
+	    && $(STAGE_DONE) $(BUILD)/$(1)/6_spef.hash \
+	    || { tail -20 $(BUILD)/$(1)/logs/6_final_extract.log; exit 1; }; \
+	fi
+	$(call pnr_stage,$(1),6_report,final_report,6_final.sdc,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+	  $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)))
 	@if $(STAGE_CHECK) $(BUILD)/$(1)/6_gds.hash $(BUILD)/$(1)/6_final.gds -- flow/scripts/gds_merge.py $(MACRO_GDS_$(1)) \
 	    $(BUILD)/$(1)/6_final.def; then \
 	  echo "gds-$(1): inputs unchanged"; \

@@ -1,7 +1,8 @@
-# Parasitics of a routed stage for the ECO, read from its DEF by OpenROAD's extractor
+# Parasitics of a routed stage, read from its DEF by OpenROAD's extractor
 #
-# The router's own extraction read port 1's hop 54 ps faster than sign-off on run s, which reads
-# the layout this way, so the ECO repairs on these values.
+# The router's own extraction read port 1's hop 54 ps faster than sign-off on run s, and the final
+# report 5 ps worse on run 09n, while sign-off reads the layout this way. The ECO rounds and the final
+# report take these values.
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 foreach lef $::env(EXTRACT_LEFS) {
@@ -9,14 +10,7 @@ foreach lef $::env(EXTRACT_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
-# via resistance from the kit's wire values, in ohms
-set rc [open $kit/setRC.tcl]
-while { [gets $rc line] >= 0 } {
-  if { [regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line match name kohms] } {
-    [[ord::get_db_tech] findLayer $name] setResistance [expr { $kohms * 1000.0 }]
-  }
-}
-close $rc
+source flow/scripts/via_resistance.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules

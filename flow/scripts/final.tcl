@@ -1,4 +1,4 @@
-# Final: fill, checks, extraction, timing on extracted wires, and the layout files
+# Final: fill, checks and the layout files
 
 source flow/scripts/common.tcl
 # the last ECO round's layout: ECO_ROUNDS comes from the level's make file (default one round)
@@ -12,19 +12,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# extraction and timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-# the port budgets' reference register picked again on the extracted wires (eco.tcl)
-load_constraints 1
-report_stage 6_final extracted
-
 # DRC of the router's own checker, from scratch
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt
 
 # layout files
 save_stage 6_final 1
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $build/6_final.v
-write_sdc $build/6_final.sdc
