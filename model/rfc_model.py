@@ -82,6 +82,13 @@ class Entry:
         return word | self.version << 48
 
 
+def new_leaf_of(old, new):
+    """The leaf that a commit adds to an entry, at the one position whose leaf changes."""
+    changed = [leaf for leaf, before in zip(_entry(new).leaves, _entry(old).leaves) if leaf != before]
+    assert len(changed) == 1, "a commit adds exactly one leaf"
+    return changed[0]
+
+
 def _entry(entry):
     return entry if isinstance(entry, Entry) else Entry.unpack(entry)
 
@@ -223,6 +230,15 @@ class LeafStatePipe:
         self.flight.append(write)
         return result
 
+    def start(self, leaf):
+        """Set the started bit of a leaf outside its read-modify-write, in the macro and in every word in flight."""
+        macro, address, half = leaf >> 8, (leaf >> 1) & 127, leaf & 1
+        started = 1 << (32 * half + 19)
+        self.words[macro][address] |= started
+        for index, pending in enumerate(self.flight):
+            if pending is not None and pending[0] == macro and pending[1] == address:
+                self.flight[index] = pending[:3] + (pending[3] | started,) + pending[4:]
+
     def record(self, leaf):
         """Settled record of a leaf, after the pipe has drained."""
         word = self.words[leaf >> 8][(leaf >> 1) & 127]
@@ -309,15 +325,19 @@ class Lane:
         """One beat: a (key, payload) tuple, a Commit or FlushStep mark, or neither. Returns the lines it makes."""
         lines = []
 
+        # A commit restarts both leaves of the split at full lines. Only a reset or a flush restarts leaves in
+        # step, so only those bring back the stagger of first lines.
         if isinstance(mark, Commit):
+            new_leaf = new_leaf_of(self.map[mark.partition], mark.entry)
             self.map[mark.partition] = mark.entry
             self.epoch = (self.epoch + 1) % EPOCHS
-            self._clear(mark.leaf, lines, clear_count=True)
+            self._clear(mark.leaf, lines, clear_count=True, started=1)
+            self.leaf_state.start(new_leaf)
             self.report = None
             return lines
 
         if isinstance(mark, FlushStep):
-            self._clear(mark.leaf, lines, clear_count=False)
+            self._clear(mark.leaf, lines, clear_count=False, started=0)
             return lines
 
         if tuple_ is None:
@@ -357,13 +377,13 @@ class Lane:
             self.report = Report(self.number, partition, leaf, position, entry)
         return lines
 
-    def _clear(self, leaf, lines, clear_count):
+    def _clear(self, leaf, lines, clear_count, started):
         seen = {}
 
         def update(record):
             seen["record"] = replace(record)
             record.fill = 0
-            record.started = 0
+            record.started = started
             if clear_count:
                 record.count = 0
             return record

@@ -6,7 +6,7 @@ import pytest
 
 from rfc_model import (
     BASE_RESET, LEAVES, MASK64, PARTITIONS, SEEDS_RESET, Commit, Entry, FlushStep, Lane, Model, apply_split,
-    hash, leaf_of, rehash,
+    hash, leaf_of, new_leaf_of, rehash,
 )
 
 BASE_INVERSE = pow(BASE_RESET, -1, 1 << 64)
@@ -91,6 +91,81 @@ def test_stagger(leaf):
     for low in range(100, 100 + 1 + (leaf & 3)):
         counts += [line.count for line in lane.beat((key_in(leaf, low), low))]
     assert counts == [1 + (leaf & 3)]
+
+
+def lengths(lane, beats):
+    """Run (leaf, serial) tuples through a lane. Returns the line counts per leaf."""
+    counts = collections.defaultdict(list)
+    for leaf, serial in beats:
+        for line in lane.beat((key_in_leaf(lane, leaf, serial), serial)):
+            counts[line.leaf].append(line.count)
+    return dict(counts)
+
+
+def key_in_leaf(lane, leaf, serial):
+    """A key that the lane's map sends to a leaf, searched from a serial number."""
+    partition = next(p for p, entry in enumerate(lane.map) if leaf in entry.leaves)
+    for low in range(serial << 12, (serial + 1) << 12):
+        key = key_in(partition, low)
+        if leaf_of(lane.map[partition], key, lane.seeds)[0] == leaf:
+            return key
+    raise AssertionError(f"no key for leaf {leaf}")
+
+
+def commit(lane, leaf, new_leaf):
+    partition = next(p for p, entry in enumerate(lane.map) if leaf in entry.leaves)
+    entry = lane.map[partition]
+    position = entry.leaves.index(leaf) if entry.split1 else 0
+    level = 0 if not entry.split1 else 1
+    split, _ = apply_split(entry, position, level, new_leaf, 0)
+    return lane.beat(mark=Commit(partition, leaf, split))
+
+
+@pytest.mark.parametrize("leaf", [8, 9, 10, 11])
+def test_no_stagger_after_commit(leaf):
+    lane = Lane(threshold=0xFFFF)
+    staged = lengths(lane, [(leaf, 0)])
+    assert staged == ({leaf: [1]} if leaf & 3 == 0 else {})
+    flushed = commit(lane, leaf, 130)
+    assert [line.count for line in flushed] == ([] if leaf & 3 == 0 else [1])
+
+    # both leaves close every line at four from the commit on
+    counts = lengths(lane, [(leaf, serial) for serial in range(1, 17)] + [(130, serial) for serial in range(17, 29)])
+    assert counts == {leaf: [4] * 4, 130: [4] * 3}
+
+    # a flush brings the stagger back for both
+    for step in (leaf, 130):
+        assert lane.beat(mark=FlushStep(step)) == []
+    counts = lengths(lane, [(leaf, serial) for serial in range(40, 48)] + [(130, serial) for serial in range(48, 56)])
+    assert counts == {leaf: [1 + (leaf & 3), 4], 130: [3, 4]}
+
+
+def test_new_leaf_of():
+    entry, _ = apply_split(Entry.reset(3), 0, 0, 200, 0)
+    assert new_leaf_of(Entry.reset(3), entry) == 200
+    left, _ = apply_split(entry, 0, 1, 201, 0)
+    assert new_leaf_of(entry, left.pack()) == 201
+
+
+def test_started_beside_neighbour_in_flight():
+    # Leaf 132 is made while tuples of leaf 133, which shares its word, are in flight on both sides of the
+    # commit beat. The started bit must survive their whole-word writes.
+    lane = Lane(threshold=0xFFFF)
+    commit(lane, 5, 133)
+    assert lengths(lane, [(133, serial) for serial in range(3)]) == {}
+    commit(lane, 7, 132)
+    after = lengths(lane, [(133, 3), (132, 4), (133, 5), (132, 6), (132, 7), (133, 8), (132, 9)])
+    assert after == {133: [4], 132: [4]}
+    assert lane.leaf_state.undefined_reads_used == 0
+
+
+def test_split_and_new_leaf_in_one_word():
+    lane = Lane(threshold=0xFFFF)
+    commit(lane, 7, 132)
+    assert lengths(lane, [(132, serial) for serial in range(3)]) == {}
+    assert [line.count for line in commit(lane, 132, 133)] == [3]
+    counts = lengths(lane, [(leaf, serial) for serial, leaf in enumerate([132, 133] * 8, 10)])
+    assert counts == {132: [4, 4], 133: [4, 4]}
 
 
 # Word bypass (R1)
@@ -189,6 +264,11 @@ def test_exactly_once_with_flush():
     assert all(lane.map == model.map_at(model.engine.commits) for lane in model.lanes)
     check_lines(model, taken)
 
+    # a new leaf has no first short line, so it makes one short line per split of its own and one at the flush
+    splits = collections.Counter(commit.leaf for commit in model.commit_log)
+    short = collections.Counter((line.lane, line.leaf) for line in model.lines if line.count < 4)
+    assert all(number <= splits[leaf] + 1 for (lane, leaf), number in short.items() if leaf >= PARTITIONS)
+
 
 def test_back_to_back_commits():
     # two partitions cross in the same beat in different lanes (R2)
@@ -245,4 +325,5 @@ def test_commit_flushes_old_meaning():
         key = key_in(6, low)
         lines += lane.beat((key, low))
     assert lines and all(line.epoch == 1 and line.leaf in (6, 128) for line in lines)
-    assert {line.leaf: line.count for line in lines if line.count != 4} == {6: 3, 128: 1}
+    assert {line.leaf for line in lines} == {6, 128}
+    assert all(line.count == 4 for line in lines)
