@@ -23,6 +23,10 @@ package rfc_tb_model_pkg;
     int seed_next;
     int epoch;
 
+    // Started bits that marks set in every lane. A commit sets those of the split leaf and the new leaf,
+    // and a reset or a flush clears them all. A lane that has closed a line of a leaf since has its own.
+    bit started [LEAVES];
+
     function new(rfc_tb_scoreboard scoreboard);
       board = scoreboard;
       random_state = 64'h5EED_0F7A_3C91_D2B4;
@@ -72,6 +76,16 @@ package rfc_tb_model_pkg;
       for (int leaf = 0; leaf < LEAVES; leaf++) leaf_partition[leaf] = leaf < PARTITIONS ? leaf : -1;
       seed_next = 0;
       epoch = 0;
+      flush();
+    endfunction
+
+    function void flush();
+      for (int leaf = 0; leaf < LEAVES; leaf++) started[leaf] = 0;
+    endfunction
+
+    // length of the next line of a leaf in a lane that has closed none since the last mark
+    function int next_line(int leaf);
+      return started[leaf] ? 4 : 1 + leaf % 4;
     endfunction
 
     function void commit(int leaf, output int seed, output int level);
@@ -92,6 +106,8 @@ package rfc_tb_model_pkg;
       new_leaf = 127 + epoch;
       entries[partition] = split_entry(entry, level, position, seed, new_leaf);
       leaf_partition[new_leaf] = partition;
+      started[leaf] = 1;
+      started[new_leaf] = 1;
       seed_next = (seed + 1) % 8;
     endfunction
 

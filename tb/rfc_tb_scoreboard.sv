@@ -86,6 +86,8 @@ package rfc_tb_scoreboard_pkg;
     int commit_level [];
     bit commit_known [];
     int commits;
+    int segment_oldest [];
+    int segment_newest_before [];
 
     // statistics
     longint accepted_total;
@@ -746,55 +748,108 @@ package rfc_tb_scoreboard_pkg;
       end
     endfunction
 
-    // line length: stagger of first lines, four tuples otherwise, partial lines only at a commit or a flush
+    // Which side of the flush that opened a segment a commit lies on: 1 behind it, 0 ahead of it, -1 not
+    // known. A line of the segment older than the commit puts it behind the flush, and a newer line of an
+    // earlier segment puts it ahead. A commit beat between two flush steps shows neither.
+    function int commit_side(int n, int segment);
+      if (segment == 0) return 1;
+      if (segment_oldest[segment] < n) return 1;
+      if (segment_newest_before[segment] >= n) return 0;
+      return -1;
+    endfunction
+
+    // Started state of a leaf after the marks between two of its lines, from epoch_low to epoch_high and
+    // segment_low to segment_high: 1 for lines of four, 0 for the staggered first line, -1 for either.
+    // A flush step clears the started bit, and a commit sets it for the split leaf and the new leaf.
+    function int restart(int state, int leaf, int epoch_low, int epoch_high, int segment_low, int segment_high,
+                         output bit unknown_used);
+      bit behind;
+      bit maybe;
+      bit ours;
+      int side;
+      unknown_used = 0;
+      behind = 0;
+      maybe = 0;
+      for (int n = epoch_low + 1; n <= epoch_high && n <= commits; n++) begin
+        ours = n == leaf - 127 || (commit_known[n] && commit_leaf[n] == leaf);
+        if (!ours && commit_known[n]) continue;
+        side = segment_high == segment_low ? 1 : commit_side(n, segment_high);
+        if (side == 0) continue;
+        if (ours && side == 1) begin
+          behind = 1;
+        end else begin
+          maybe = 1;
+          if (!ours) unknown_used = 1;
+        end
+      end
+      if (behind) return 1;
+      if (segment_high != segment_low) return maybe ? -1 : 0;
+      if (maybe && state != 1) return -1;
+      return state;
+    endfunction
+
+    // line length: stagger of first lines after a reset or a flush, four tuples after a commit and
+    // otherwise, partial lines only at a commit or a flush
     function void check_line_lengths(int era_index, ref int line_index [$]);
       int streams [int][$];
       int stream;
-      int started;
-      int full;
+      int state;
+      int stagger;
+      int allowed;
+      int epoch_low;
+      int segment_low;
+      int segment_newest [];
+      bit unknown_used;
       line_record_t current;
-      line_record_t previous;
       line_record_t following;
       bit has_following;
       bit explained;
+
+      // oldest line of each segment, and newest line of the segments before it
+      segment_oldest = new[era_segments[era_index] + 1];
+      segment_newest_before = new[era_segments[era_index] + 1];
+      segment_newest = new[era_segments[era_index] + 1];
+      foreach (segment_oldest[s]) begin
+        segment_oldest[s] = POOL_LEAVES + 1;
+        segment_newest[s] = -1;
+      end
+      foreach (line_index[i]) begin
+        current = lines[line_index[i]];
+        if (current.epoch < segment_oldest[current.segment]) segment_oldest[current.segment] = current.epoch;
+        if (current.epoch > segment_newest[current.segment]) segment_newest[current.segment] = current.epoch;
+      end
+      segment_newest_before[0] = -1;
+      for (int s = 1; s < segment_newest.size(); s++) begin
+        segment_newest_before[s] = segment_newest[s - 1] > segment_newest_before[s - 1] ? segment_newest[s - 1]
+                                                                                         : segment_newest_before[s - 1];
+      end
 
       foreach (line_index[i]) begin
         stream = lines[line_index[i]].lane * LEAVES + lines[line_index[i]].leaf;
         streams[stream].push_back(line_index[i]);
       end
       foreach (streams[key]) begin
-        started = 0;
+        current = lines[streams[key][0]];
+        state = 0;
+        epoch_low = current.leaf >= FIRST_NEW_LEAF ? current.leaf - FIRST_NEW_LEAF : 0;
+        segment_low = 0;
         for (int i = 0; i < streams[key].size(); i++) begin
           current = lines[streams[key][i]];
-          if (i > 0) begin
-            previous = lines[streams[key][i - 1]];
-            if (current.segment != previous.segment) started = 0;
-            for (int n = previous.epoch + 1; n <= current.epoch && n <= commits; n++) begin
-              if (commit_known[n] && commit_leaf[n] == current.leaf) started = 0;
-            end
-          end
-          full = started ? 4 : 1 + current.leaf % 4;
-          if (current.count == full) begin
-            started = 1;
+          state = restart(state, current.leaf, epoch_low, current.epoch, segment_low, current.segment, unknown_used);
+          epoch_low = current.epoch;
+          segment_low = current.segment;
+          stagger = 1 + current.leaf % 4;
+          if ((state != 0 && current.count == 4) || (state != 1 && current.count == stagger)) begin
+            if (state == -1 && unknown_used && stagger != 4) open_lines_total++;
+            state = 1;
             continue;
           end
-          if (current.count > full) begin
+          allowed = state == 0 ? stagger : 4;
+          if (current.count > allowed) begin
             fail($sformatf("era %0d: lane %0d leaf %0d line of %0d tuples where the rule allows %0d (epoch %0d, cycle %0d)",
-                           era_index, current.lane, current.leaf, current.count, full, current.epoch, current.cycle));
-            started = 1;
+                           era_index, current.lane, current.leaf, current.count, allowed, current.epoch, current.cycle));
+            state = 1;
             continue;
-          end
-
-          // a restart that only an unchecked commit explains
-          if (started && i > 0 && current.count == 1 + current.leaf % 4) begin
-            explained = 0;
-            for (int n = previous.epoch + 1; n <= current.epoch && n <= commits; n++) begin
-              if (!commit_known[n]) explained = 1;
-            end
-            if (explained) begin
-              open_lines_total++;
-              continue;
-            end
           end
 
           // a partial line needs a commit of its leaf or a flush right behind it
@@ -810,7 +865,6 @@ package rfc_tb_scoreboard_pkg;
           end
           if (explained) begin
             partial_total++;
-            started = 0;
             continue;
           end
           for (int n = current.epoch + 1; n <= commits; n++) begin
@@ -821,12 +875,10 @@ package rfc_tb_scoreboard_pkg;
           if (!has_following && era_epoch_final[era_index] < 0) explained = 1;
           if (explained) begin
             open_lines_total++;
-            started = 0;
             continue;
           end
-          fail($sformatf("era %0d: lane %0d leaf %0d partial line of %0d tuples (epoch %0d, cycle %0d) with no commit or flush behind it",
-                         era_index, current.lane, current.leaf, current.count, current.epoch, current.cycle));
-          started = 0;
+          fail($sformatf("era %0d: lane %0d leaf %0d line of %0d tuples (epoch %0d, cycle %0d), short of the %0d the rule gives, with no commit or flush behind it",
+                         era_index, current.lane, current.leaf, current.count, current.epoch, current.cycle, allowed));
         end
       end
     endfunction

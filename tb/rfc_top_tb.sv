@@ -412,6 +412,7 @@ module rfc_top_tb;
                      where, u_axil.accept_cycle[id], last_line));
     end
     board.check_drained(where, 1);
+    model.flush();
   endtask
 
   task automatic drain(string where);
@@ -760,6 +761,9 @@ module rfc_top_tb;
     wait_cycles(1200);
     measure_window(4200, efficiency, commits_in_window);
     $display("FIGURE ingress_efficiency %0.5f", efficiency);
+    $display("FIGURE split_threshold %0d", threshold);
+    $display("FIGURE window_commits %0d", commits_in_window);
+    $display("FIGURE window_cycles %0d", window_cycles);
     $display("FIGURE window_start_ns %0.1f", window_start_ns);
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
     if (commits_in_window == 0) fail("workload: no split in the measured window");
@@ -1470,6 +1474,8 @@ module rfc_top_tb;
       end
     end
 
+    commit_line_lengths();
+
     // two crossings in one cycle in different lanes
     set_threshold(16);
     epoch_before = model.epoch;
@@ -1499,6 +1505,84 @@ module rfc_top_tb;
     note($sformatf("partition 17 split again: EPOCH %0d", epoch_after));
     repeat (5) populate(17);
     drain("commits");
+  endtask
+
+  // After a commit the split leaf and the new leaf close lines of four in every lane, whether the lane
+  // held staged tuples of the leaf or none, and after a flush both close a staggered first line again.
+  // Lanes 1 to 3 send tuples of the new leaf's word neighbour on both sides of the commit beat.
+  task automatic commit_line_lengths();
+    int leaf;
+    int neighbour;
+    int new_leaf;
+    int epoch_before;
+    int seed;
+    int level;
+    set_threshold(16);
+
+    // the neighbour takes a leaf id that is a multiple of four, so the new leaf's first line would be two long
+    for (int filler = 120; (FIRST_NEW_LEAF + model.epoch) % 4 != 0; filler++) cross_leaf(0, filler, 16);
+    cross_leaf(0, 24, 16);
+    neighbour = FIRST_NEW_LEAF + model.epoch - 1;
+    new_leaf = neighbour + 1;
+
+    // leaf 26 crosses in lane 0, where its first line was three long and one tuple is staged
+    leaf = 26;
+    epoch_before = model.epoch;
+    key_mode = KEYS_SCRIPT;
+    repeat (16) push_key(0, model.key_for_leaf(leaf));
+    for (int lane = 1; lane <= 3; lane++) begin
+      repeat (26 + 2 * lane) push_bubble(lane);
+      repeat (12) push_key(lane, model.key_for_leaf(neighbour));
+    end
+    wait_scripts();
+    wait_epoch(epoch_before + 1, 4000);
+    model.commit(leaf, seed, level);
+    board.expect_split(board.era, leaf, model.epoch, model.epoch, seed, level);
+    if (FIRST_NEW_LEAF + model.epoch - 1 != new_leaf) fail($sformatf("bench: leaf %0d split into leaf %0d", leaf, new_leaf));
+
+    next_lines("after a commit", leaf, new_leaf);
+    start_flush(1);
+    wait_flush_done("commit line lengths");
+    next_lines("after a flush", leaf, new_leaf);
+  endtask
+
+  // Four tuples of each leaf in lanes 0, 2 and 5, and the length of the first line that each closes
+  task automatic next_lines(string where, int first_leaf, int second_leaf);
+    int lanes [3] = '{0, 2, 5};
+    int leaves [2];
+    int expected [2];
+    int lines_before;
+    bit found;
+    leaves[0] = first_leaf;
+    leaves[1] = second_leaf;
+    foreach (leaves[k]) expected[k] = model.next_line(leaves[k]);
+    wait_cycles(60);
+    lines_before = board.lines.size();
+    key_mode = KEYS_SCRIPT;
+    foreach (lanes[l]) begin
+      repeat (4) begin
+        push_key(lanes[l], model.key_for_leaf(leaves[0]));
+        push_key(lanes[l], model.key_for_leaf(leaves[1]));
+      end
+    end
+    wait_scripts();
+    wait_cycles(100);
+    foreach (lanes[l]) begin
+      foreach (leaves[k]) begin
+        found = 0;
+        for (int i = lines_before; i < board.lines.size() && !found; i++) begin
+          if (board.lines[i].lane != lanes[l] || board.lines[i].leaf != leaves[k]) continue;
+          found = 1;
+          if (board.lines[i].count != expected[k]) begin
+            fail($sformatf("line lengths %s: lane %0d leaf %0d closed its next line at %0d tuples, expected %0d",
+                           where, lanes[l], leaves[k], board.lines[i].count, expected[k]));
+          end
+        end
+        if (!found) fail($sformatf("line lengths %s: lane %0d leaf %0d closed no line", where, lanes[l], leaves[k]));
+      end
+    end
+    note($sformatf("line lengths %s: leaves %0d and %0d, next lines of %0d and %0d tuples expected", where,
+                   leaves[0], leaves[1], expected[0], expected[1]));
   endtask
 
   task automatic test_pool();
