@@ -83,7 +83,7 @@ module rfc_leaf_state
   logic [1:0] read_bank;
   logic [1:0] write_bank;
   logic [6:0] write_address;
-  logic [63:0] write_data;
+  logic [63:0] write_data [2];
   logic [63:0] read_data [2];
   logic [63:0] new_word;
 
@@ -92,7 +92,21 @@ module rfc_leaf_state
   assign write_bank[0] = clear_active || (active && !leaf[LEAF_W-1]);
   assign write_bank[1] = clear_active || (active && leaf[LEAF_W-1]);
   assign write_address = clear_active ? clear_index : leaf[LEAF_W-2:1];
-  assign write_data = clear_active ? '0 : new_word;
+
+  // The reset clear sets started in the pool leaves (128 and up), so that a new
+  // leaf starts with full lines. Word w of u_leaf_0 holds leaves 2w and 2w + 1.
+  leaf_record_t pool_record;
+  logic [63:0] clear_data [2];
+
+  always_comb begin
+    pool_record = '0;
+    pool_record.started = 1'b1;
+  end
+
+  assign clear_data[0] = clear_index[PART_W-1] ? {pool_record, pool_record} : '0;
+  assign clear_data[1] = {pool_record, pool_record};
+  assign write_data[0] = clear_active ? clear_data[0] : new_word;
+  assign write_data[1] = clear_active ? clear_data[1] : new_word;
 
   rfc_sram_leaf u_leaf_0 (
     .clk(clk),
@@ -101,7 +115,7 @@ module rfc_leaf_state
     .read_address(leaf_next[LEAF_W-2:1]),
     .write(write_bank[0]),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_data(write_data[0]),
     .read_data(read_data[0])
   );
 
@@ -112,7 +126,7 @@ module rfc_leaf_state
     .read_address(leaf_next[LEAF_W-2:1]),
     .write(write_bank[1]),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_data(write_data[1]),
     .read_data(read_data[1])
   );
 
@@ -134,10 +148,16 @@ module rfc_leaf_state
   logic complete;
   logic [COUNT_W-1:0] count_next;
   logic [EPOCH_W-1:0] epoch;
+  logic unallocated;
 
   assign last_slot = record.started ? 2'd3 : leaf[1:0];
   assign complete = record.fill == last_slot;
   assign count_next = (&record.count) ? record.count : record.count + 1'b1;
+
+  // The n-th commit hands out leaf 127 + n, and the epoch never wraps since the
+  // pool holds 384 leaves. A flush step sets started in a leaf still in the pool,
+  // so that it starts with full lines when a commit hands it out.
+  assign unallocated = {1'b0, leaf} >= {1'b0, epoch} + 10'd128;
 
   always_comb begin
     updated = record;
@@ -148,7 +168,7 @@ module rfc_leaf_state
       updated.epoch = epoch;
     end else begin
       updated.fill = 2'd0;
-      updated.started = 1'b0;
+      updated.started = commit_beat || unallocated;
       if (commit_beat) begin
         updated.count = '0;
       end
