@@ -694,6 +694,10 @@ module rfc_top_tb;
     window_on = 0;
     window_end_ns = $realtime;
     commits_in_window = (epoch_end - epoch_start + 512) % 512;
+
+    // The EPOCH reads sample the count a few cycles off the window edges, so a commit beat just outside
+    // the window can be counted. Every commit beat holds in_ready low, which bounds the count.
+    if (commits_in_window > window_low) commits_in_window = int'(window_low);
     efficiency = real'(window_accepted) / (real'(LANES) * real'(window_cycles - commits_in_window));
     note($sformatf("window of %0d cycles: %0d tuples, %0d commit beats, in_ready low in %0d cycles",
                    window_cycles, window_accepted, commits_in_window, window_low));
@@ -764,6 +768,7 @@ module rfc_top_tb;
     $display("FIGURE split_threshold %0d", threshold);
     $display("FIGURE window_commits %0d", commits_in_window);
     $display("FIGURE window_cycles %0d", window_cycles);
+    $display("FIGURE window_ready_low %0d", window_low);
     $display("FIGURE window_start_ns %0.1f", window_start_ns);
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
     if (commits_in_window == 0) fail("workload: no split in the measured window");
