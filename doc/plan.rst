@@ -48,9 +48,9 @@ L6 and L7    three rehash bits, bit 63 of ``seed * key mod 2^64``,  carried
              carry save
 L8           final add of the rehash and leaf select, 9-bit leaf    leaf taken from the mark's data
              id, leaf-state read registers
-L9           record update, line decision, crossing detect          clears fill and started (a commit also clears the
-                                                                    running count and steps the lane's epoch counter),
-                                                                    partial line if fill > 0
+L9           record update, line decision, crossing detect          clears fill, sets or clears started (Line length),
+                                                                    partial line if fill > 0 (a commit also clears the
+                                                                    running count and steps the lane's epoch counter)
 L10          report register, staging write of slot ``fill``, or    read of the staged slots
              read of the staged slots for a line
 L11          line assembly                                          partial line assembly
@@ -108,9 +108,15 @@ keeps its slots at address 44 of ``u_stage_1``, ``u_stage_3`` and ``u_stage_5``.
 tuple either writes one macro or reads the staged slots of its leaf, never both, so
 a single port never sees two accesses in one cycle.
 
-**Line length.** A leaf that has not yet closed a line since reset, a flush step or
-its own commit (its started bit is 0) closes its first line at ``1 + leaf[1:0]``
-tuples. After that, every line holds four tuples. The reason is given under egress.
+**Line length.** A line holds four tuples, with two exceptions: the partial line that
+a commit or a flush step sends, and the first line of a leaf after a reset or a flush
+step, which closes at ``1 + leaf[1:0]`` tuples. The record's started bit is 0 until
+that first line has closed. A reset and a flush step clear it, and a commit sets it in
+the split leaf, so both leaves of a split go on with lines of four. The commit writes
+no record of the new leaf, so a leaf is kept started while the pool still holds it:
+the reset clear writes started into leaves 128 to 511, and a flush step sets it
+instead of clearing it when the leaf is ``128 + epoch`` or above, since the n-th
+commit hands out leaf ``127 + n``. The reasons are given under Egress.
 
 **Line queue.** The two 64x256 macros hold the low and high halves of a line at the
 same address, 64 lines. The 20-bit tags (leaf, epoch, count less one) do not fit in
@@ -140,12 +146,12 @@ partition, the split leaf and the new entry in its data field down the ingress
 pipeline. Because the pipeline has the same depth to every lane, all lanes write the
 entry at the same beat. Two commits can't overtake each other, and no lane holds a
 pending entry. In each lane the commit writes the map at L4. At L9 it steps the
-lane's epoch counter, clears the split leaf's running count, fill and started bits
-and sends its staged tuples as a partial line tagged with the old epoch. The epoch
-is only read at L9 and beats keep their order, so every tuple behind the commit
-takes the new epoch and every tuple ahead of it the old one, exactly as with a step
-at the map. A line therefore never mixes tuples of two meanings of
-its leaf.
+lane's epoch counter, clears the split leaf's running count and fill, sets its
+started bit and sends its staged tuples as a partial line tagged with the old
+epoch. The epoch is only read at L9 and beats keep their order, so every tuple
+behind the commit takes the new epoch and every tuple ahead of it the old one,
+exactly as with a step at the map. A line therefore never mixes tuples of two
+meanings of its leaf.
 
 A dropped report comes again with the next tuple of its leaf. A sibling that crossed
 during another split of its partition, or a leaf already past a lowered threshold,
@@ -195,9 +201,10 @@ Flush
 A write of ``CTRL.FLUSH`` holds ingress and then injects 512 flush steps, one for
 each leaf from 0 to 511, as marked beats through the same ingress pipeline. Every
 tuple accepted before the flush is ahead of the first step, so no step can overtake
-a tuple. A step does at L9 what a commit does to its leaf, without the map write,
-the epoch step and the running-count clear. A commit and a flush step that are due in
-the same beat go in turn, the commit first. The flush is done when the last step has
+a tuple. A step sends its leaf's staged tuples as a partial line and clears the fill
+at L9, as a commit does, but it writes no map entry, steps no epoch, keeps the
+running count and clears the started bit (Line length). A commit and a flush step
+that are due in the same beat go in turn, the commit first. The flush is done when the last step has
 passed every lane, every lane is idle and the top's line buffers and egress
 registers are empty. Ingress then resumes if it is enabled. A flush takes at least
 512 beats and the pipeline depth. A full sweep can send up to 2,048 partial lines
@@ -233,12 +240,6 @@ while ready stays high. The merge holds each entry select in eight copies, each
 driving a slice of the line's bits, since one flop could not reach 532 multiplexer
 bits spread along the pins.
 
-With no spare capacity, every partial line is paid for by a later ingress stall. A
-partial line of ``n`` tuples wastes ``(4 - n)/4`` of a line slot. A commit frees one
-slot per port with its empty beat. It costs up to three slots per port in the partial
-lines that it flushes in four lanes, and up to three more for each of the two leaves
-whose next line is a short first line (the split leaf and the new one).
-
 **Stagger of first lines.** Regular keys fill leaves in step. The base hash spreads
 sequential keys almost evenly (128 consecutive keys reach 113 of the 128
 partitions), so after about 384 beats most leaves of a lane hold three tuples, and in
@@ -246,12 +247,18 @@ the next 128 beats nearly every tuple completes a line. Each lane then makes abo
 one line per cycle instead of a quarter, and a port is asked for four lines a cycle.
 Each queue gains three quarters of a line per cycle and reaches its threshold within
 about 53 beats, and ingress then runs at a quarter of its rate until the burst has
-drained. Without the threshold the queues would overrun. A leaf's first line
-therefore closes at ``1 + leaf[1:0]`` tuples, which spreads the leaves over the four phases of a line. In any window of
-128 such beats only a quarter of the leaves complete lines, and the load stays at
-100%. The first lines cost each port about 192 slots once (four lanes, 128 leaves,
-3/8 of a slot each), so ingress stalls for about 192 beats soon after a reset or a
-flush.
+drained. Without the threshold the queues would overrun. A leaf's first line after a
+reset or a flush step therefore closes at ``1 + leaf[1:0]`` tuples, which spreads the
+leaves over the four phases of a line. In any window of 128 such beats only a quarter
+of the leaves complete lines, and the load stays at 100%. The first lines cost each
+port 3/8 of a slot per lane and leaf, about 192 slots once after a reset (four lanes,
+128 leaves), so ingress stalls for about 192 beats soon after it. After a flush the
+cost grows with the leaves in use, up to 768 slots with all 512.
+
+A commit restarts only its own two leaves while every other leaf keeps its phase, so
+the split leaf and the new leaf go on with lines of four. Staggering them as well
+cost each port ``3 - leaf[1:0]`` slots per leaf, 3 per commit on average, which
+ingress paid for in stalls (Throughput).
 
 **Queue threshold.** The round trip from a queue to ``in_ready`` and back is 20
 beats: 16 from the ingress port to the queue write (three top stages and L0 to L12),
@@ -266,6 +273,93 @@ after ``st_queue_high`` rises, because commits and flush steps are held only onc
 top's third stage has seen it, and they are among those 19 beats. That leaves 5 lines for stages that timing may add between the
 lanes and the top. ``in_ready`` falls, and commits and flush steps are held, while
 any lane asserts it.
+
+Throughput
+----------
+
+Each egress port passes one 536-bit word per cycle, a line of four 128-bit tuples
+with its 24-bit tag, and takes the lines of four lanes. Four lanes bring four tuples
+per cycle, so a port has no capacity to spare at full lines. This holds for port 0 at
+every lane count from 5 to 8. A slot that a port spends on a short line is paid for
+by an ingress beat that brings no tuples, once the line queues have filled to their
+high level. The requirements allow
+one such beat per map update, and the commit beat is that beat: it frees one slot on
+each port.
+
+A commit costs each port the partial lines of the split leaf in its four lanes. A
+lane whose split leaf holds ``f`` staged tuples (1 to 3) sends a line that takes a
+whole slot for ``f`` tuples, so the port loses ``c``, the sum of ``1 - f/4`` over
+those lanes. With fills spread evenly over 0 to 3, ``c`` is 1.5 on average, and it is
+3 at most, when every lane holds one tuple. On the other side, the new leaf keeps its
+tuples staged, and they take no slot until its own commit or the next flush. A leaf
+holds 1.5 staged tuples per lane on average, so the staging behind a port grows by
+``g`` = 1.5 slots with each commit. A commit therefore costs ``s = c - 1 - g`` stall
+beats, and with ``r`` commits per cycle the ingress efficiency, as the testbench
+counts it (tuples over ``LANES`` times the cycles less the commit beats), is
+
+    ``efficiency = 1 - r * s / (1 - r)``, and 1 where ``s`` is 0 or less.
+
+=================================================== ===== ===== ===== ===================
+Case                                                ``c`` ``g`` ``s`` ``r`` = 0.048
+=================================================== ===== ===== ===== ===================
+Even fills, lines of four after a commit (as built) 1.5   1.5   -1    1
+Even fills, staggered first lines after a commit    4.5   1.5   2     0.899
+(the former rule)
+One tuple in every lane, new leaf takes no tuple    3     0     2     0.899
+=================================================== ===== ===== ===== ===================
+
+The line queues hide the loss for a while. A port's queues take about 40 lines a lane
+before ``in_ready`` falls, so a window of a few thousand cycles measures less loss
+than the formula gives.
+
+**Workload.** The testbench's workload run offers a uniformly random 64-bit key on
+every lane in every cycle, keeps both egress readies high and measures over 4,206
+cycles, from 1,200 cycles after ingress opens. Random keys stand for the application
+for two reasons. The base hash spreads the keys of a join or an aggregation evenly
+over the partitions unless a few keys repeat very often, and with even keys every
+leaf reaches the threshold at about the same time, so the splits come in waves with
+the commits close together. A repeated key can't be moved off its leaf, so skewed
+keys make fewer splits, not more.
+
+Only the commit rate enters the formula, and the threshold sets it. At the reset value
+of 4,096 a base leaf takes one tuple per lane every 128 cycles, so the first wave of
+128 splits comes about 520,000 cycles after the start, beyond a simulated run. The
+crossing times spread with the square root of the threshold. The run at 44 holds 118
+of the wave's 128 commits in its window, 0.028 per cycle, and at 4,096 the same wave
+spreads over about 9.6 times as many cycles (the square root of 4,096/44). The run at
+44 therefore stands for the application, at about ten times its commit rate. The
+run's default threshold of 56 puts only the start of that wave (17 commits) into the
+window. The run at 20 gives the highest split rate that an application would set: a
+threshold below the overshoot of 19 tuples a lane makes a leaf take more tuples after
+its crossing than before it.
+
+Figures of the workload run, before (282130e) and after (2d4c08e) the change that
+ends the stagger after a commit, both with their testbench (``+test=workload
++threshold=N``):
+
+=========== ================== ============ ================== ============
+Threshold   Commits, before    Before       Commits, after     After
+=========== ================== ============ ================== ============
+56          17                 1.000        17                 1.000
+44          114                0.971        118                1.000
+20          181                0.934        203                1.000
+=========== ================== ============ ================== ============
+
+After the change the runs at 44 and 20 hold ``in_ready`` low in exactly their commit
+beats, so no queue reached its high level. The run at 20 prints::
+
+    FIGURE ingress_efficiency 1.00000
+    FIGURE split_threshold 20
+    FIGURE window_commits 203
+
+With random keys the requirement of one tuple per lane and cycle, less one ingress
+cycle per map update, is therefore met up to the highest split rate. It is not met
+for every key set. Keys that leave one tuple of the split leaf in every lane and none
+in the new leaf cost two stall beats per commit beyond the commit beat, 0.899 at the
+rate of the run at 20. Regular keys fill leaves in step, and a wave of commits
+restarts the split and new leaves within a few hundred beats, so their lines can come
+in a burst after the wave while the ports idle before it. No testbench run measures
+either case yet.
 
 Clocks
 ------
