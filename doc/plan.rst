@@ -327,9 +327,9 @@ of 4,096 a base leaf takes one tuple per lane every 128 cycles, so the first wav
 crossing times spread with the square root of the threshold. The run at 44 holds 118
 of the wave's 128 commits in its window, 0.028 per cycle, and at 4,096 the same wave
 spreads over about 9.6 times as many cycles (the square root of 4,096/44). The run at
-44 therefore stands for the application, at about ten times its commit rate. The
-run's default threshold of 56 puts only the start of that wave (17 commits) into the
-window. The run at 20 gives the highest split rate that an application would set: a
+44 therefore stands for the application, at about ten times its commit rate, and is
+the run's default, which gives the sign-off figure. A threshold of 56 puts only the
+start of that wave (17 commits) into the window. The run at 20 gives the highest split rate that an application would set: a
 threshold below the overshoot of 19 tuples a lane makes a leaf take more tuples after
 its crossing than before it.
 

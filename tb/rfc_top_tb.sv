@@ -756,7 +756,7 @@ module rfc_top_tb;
     real efficiency;
     int commits_in_window;
     watchdog_cycles = 30000;
-    threshold = 56;
+    threshold = 44;
     if ($value$plusargs("threshold=%d", threshold)) note($sformatf("threshold %0d", threshold));
     set_threshold(threshold);
     bring_up(threshold);
