@@ -70,6 +70,7 @@ hierarchy-checks: final-rfc_top
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_THREADS ?= 4
+BUDGET_STAGE ?= after the rebudget
 
 .PHONY: flat budget-report
 flat: final-rfc_lane final-rfc_top
@@ -77,12 +78,16 @@ flat: final-rfc_lane final-rfc_top
 	@for level in rfc_lane rfc_top; do for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  log=$(BUILD)/flat/$${level}_$${corner}_$$mode.log; echo "flat $$level $$corner $$mode, log in $$log"; \
 	  BUILD=$(BUILD) FLAT_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	  FLAT_SIGNOFF_TIMING=$$([ $$level = rfc_top ] && echo $(BUILD)/signoff/rfc_top/timing/$$mode/$$corner) \
 	    $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 \
 	    || { tail -5 $$log; exit 1; }; \
 	done; done; done
 
 budget-report: flat
-	$(PYTHON) scripts/budget_report.py --untimed "scan_in,scan_out:with scan_en at 0 the chains are false paths, timed in mode shift"
+	$(PYTHON) scripts/budget_report.py --flat-dir $(BUILD)/flat --out $(BUILD)/flat/budget_report_func.rst --stage "$(BUDGET_STAGE)" \
+	  --untimed "scan_in,scan_out:with scan_en at 0 the chains are false paths, timed in mode shift"
+	$(PYTHON) scripts/budget_report.py --flat-dir $(BUILD)/flat --mode shift --out $(BUILD)/flat/budget_report_shift.rst \
+	  --stage "$(BUDGET_STAGE), mode shift"
 
 # Both levels run to GDS in CI
 .PHONY: ci

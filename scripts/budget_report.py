@@ -21,7 +21,7 @@ class ReportError(Exception):
 
 def port_groups(path):
     with open(path, newline="") as table:
-        rows = list(csv.DictReader(table))
+        rows = list(csv.DictReader(line for line in table if not line.startswith("#")))
     groups = []
     for row in rows:
         if row.get("direction") not in ("clock", "input", "output") or not row.get("group"):
@@ -207,7 +207,7 @@ def build_report(args):
         lines += ["", "These contexts have a path on one side only, so they were not compared:", ""]
         lines += [f"- {problem}" for problem in problems]
     lines += sections
-    return "\n".join(lines) + "\n", problems
+    return "\n".join(lines) + "\n", problems, len(worst)
 
 
 def main():
@@ -225,7 +225,7 @@ def main():
     try:
         if not args.netlist.exists():
             raise ReportError(f"missing top netlist {args.netlist}")
-        text, problems = build_report(args)
+        text, problems, negative = build_report(args)
     except (ReportError, OSError) as error:
         print(f"budget_report: FAIL {error}", file=sys.stderr)
         return 1
@@ -234,6 +234,9 @@ def main():
     print(f"budget_report: wrote {args.out}")
     if problems:
         print(f"budget_report: FAIL {len(problems)} contexts unmatched", file=sys.stderr)
+        return 1
+    if negative:
+        print(f"budget_report: FAIL {negative} port contexts have negative flat slack", file=sys.stderr)
         return 1
     return 0
 

@@ -50,7 +50,7 @@ set out_base $out_dir/${level}_${corner}_$mode
 
 # The budget report compares tables only where they were timed from the same lane.
 set digests [open $out_base.inputs w]
-foreach {role file} [concat [list lane_netlist $lane_netlist lane_spef $lane_spef] \
+foreach {role file} [concat [list lane_netlist $lane_netlist lane_spef $lane_spef budget $budget_file] \
     [expr {$level eq "rfc_top" ? [list top_netlist $top_netlist top_spef $top_spef] : {}}]] {
   puts $digests "$role [lindex [exec sha1sum $file] 0] [file normalize $file]"
 }
@@ -215,6 +215,9 @@ stamp constraints
 # port groups
 set budget [open $budget_file]
 set header [gets $budget]
+while {[string match #* $header]} {
+  set header [gets $budget]
+}
 if {$header ne "group,direction,ports,max_ps,min_ps,driver,load_ff"} { fail "unparsed header in $budget_file: $header" }
 set port_groups {}
 while {[gets $budget line] >= 0} {
@@ -510,7 +513,7 @@ if {$signoff_timing ne ""} {
       # into the lane here, so it is listed without a flat figure.
       set lane_end 0
       foreach object [list $from $to] {
-        if {[get_property -quiet $object ref_name] eq "rfc_lane"} { set lane_end 1 }
+        if {![catch {get_property $object ref_name} master] && $master eq "rfc_lane"} { set lane_end 1 }
       }
       if {$lane_end} {
         puts $compare [join [list $check [lindex $start 0] [lindex $end 0] [format %.1f $reference] "lane pin" ""] ,]
@@ -535,3 +538,7 @@ lassign [lindex $rows 0] context instance group setup_wns setup_tns setup_failin
 puts "flat_timing: $level $corner $mode ($parasitics): setup WNS [picoseconds $setup_wns] ps, TNS [picoseconds $setup_tns] ps,\
   hold WNS [picoseconds $hold_wns] ps; table $out_base.csv"
 stamp all
+foreach {check wns} [list setup $setup_wns hold $hold_wns] {
+  if {$wns eq ""} { fail "no $check check was timed" }
+  if {$wns < 0} { fail "$check WNS [picoseconds $wns] ps; the worst paths are in $out_base.rpt" }
+}
