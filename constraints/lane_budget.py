@@ -27,7 +27,7 @@ ROOT = HERE.parent
 
 def read_rows():
     with open(HERE / "lane_budget.csv", newline="") as table:
-        return list(csv.DictReader(table))
+        return list(csv.DictReader(line for line in table if not line.startswith("#")))
 
 
 def port_list(row):

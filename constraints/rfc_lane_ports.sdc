@@ -19,19 +19,19 @@ set_load 15 [get_ports {scan_out*}]
 set outside [at_mean_arrival clk]
 
 # in_*
-set_input_delay {*}$outside -max 200 [get_ports {in_valid in_commit in_flush in_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {in_valid in_commit in_flush in_data*}]
+set_input_delay {*}$outside -max 185 [get_ports {in_valid in_commit in_flush in_data*}]
+set_input_delay {*}$outside -min -5 [get_ports {in_valid in_commit in_flush in_data*}]
 
 # bc_*
-set_input_delay {*}$outside -max 200 [get_ports {bc_valid bc_addr* bc_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {bc_valid bc_addr* bc_data*}]
+set_input_delay {*}$outside -max 180 [get_ports {bc_valid bc_addr* bc_data*}]
+set_input_delay {*}$outside -min -5 [get_ports {bc_valid bc_addr* bc_data*}]
 
 # ln_credit
-set_input_delay {*}$outside -max 200 [get_ports {ln_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {ln_credit}]
+set_input_delay {*}$outside -max 270 [get_ports {ln_credit}]
+set_input_delay {*}$outside -min 10 [get_ports {ln_credit}]
 
 # rst_n
-set_input_delay {*}$outside -max 200 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 155 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
 # scan_en
@@ -43,16 +43,16 @@ set_input_delay {*}$outside -max 200 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 
 # xr_*
-set_output_delay {*}$outside -max 200 [get_ports {xr_valid xr_part* xr_leaf* xr_pos* xr_entry*}]
-set_output_delay {*}$outside -min -40 [get_ports {xr_valid xr_part* xr_leaf* xr_pos* xr_entry*}]
+set_output_delay {*}$outside -max 345 [get_ports {xr_valid xr_part* xr_leaf* xr_pos* xr_entry*}]
+set_output_delay {*}$outside -min -60 [get_ports {xr_valid xr_part* xr_leaf* xr_pos* xr_entry*}]
 
 # ln_*
-set_output_delay {*}$outside -max 200 [get_ports {ln_valid ln_data* ln_tag*}]
-set_output_delay {*}$outside -min -40 [get_ports {ln_valid ln_data* ln_tag*}]
+set_output_delay {*}$outside -max 345 [get_ports {ln_valid ln_data* ln_tag*}]
+set_output_delay {*}$outside -min -65 [get_ports {ln_valid ln_data* ln_tag*}]
 
 # st_*
-set_output_delay {*}$outside -max 200 [get_ports {st_queue_high st_busy st_idle}]
-set_output_delay {*}$outside -min -40 [get_ports {st_queue_high st_busy st_idle}]
+set_output_delay {*}$outside -max 225 [get_ports {st_queue_high st_busy st_idle}]
+set_output_delay {*}$outside -min -65 [get_ports {st_queue_high st_busy st_idle}]
 
 # scan_out
 set_output_delay {*}$outside -max 200 [get_ports {scan_out*}]
