@@ -20,6 +20,9 @@ set block_noise_repair 0
 # with 1,011 shift hops still short at FF (sign-off of run f3). A chain hop between line buffer
 # entries on different clock gates needs one or two buffers.
 set hold_buffer_percent 40
+# Hold is repaired in the ECO alone, on extracted wires and the built tree. The tree and global-route
+# stages' repairs on estimated wires left 28,574 hold buffers in the final top (run 09n).
+set estimate_hold_repair 0
 set block_lefs [list $::env(BUILD)/rfc_lane/views/rfc_lane.lef]
 set block_libs [list \
   slow $::env(BUILD)/rfc_lane/views/rfc_lane_ss.lib \

@@ -54,6 +54,7 @@ set hold_buffer_percent 20
 set eco_hold 0
 set eco_hold_margin 5.0
 set setup_margin 0.0
+set estimate_hold_repair 1
 source flow/$level/settings.tcl
 
 proc macro_lefs {} {

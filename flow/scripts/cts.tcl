@@ -165,7 +165,9 @@ report_stage 4_1_cts_tree
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+if { $estimate_hold_repair } {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -24,7 +24,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if { $grt_setup_repair } {
   tool_repair_setup_routed $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+if { $estimate_hold_repair } {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt -verbose
