@@ -142,8 +142,9 @@ The fixes changed the architecture, so the plan was reviewed again in the same w
        completes its line in the same 128 beats. Four lanes then ask one port for
        four lines a cycle and the queues overrun.
      - serious
-     - A leaf's first line closes at ``1 + leaf[1:0]`` tuples, which staggers the
-       leaves.
+     - A leaf's first line after a reset or a flush step closes at ``1 + leaf[1:0]``
+       tuples, which staggers the leaves. After a commit only two leaves restart, and
+       they close lines of four.
      - ``+test=sequential`` (ingress efficiency 1.0 measured)
    * - S4
      - The egress and ``in_ready`` outputs have no budget for clock latency, so a

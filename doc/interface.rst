@@ -86,9 +86,10 @@ Bits         Width   Field
 
 Tuple positions past the count in a short line are all zero. Every
 tuple of a line belongs to the line's leaf under the map of its own epoch. A line
-holds four tuples, except a leaf's first line after reset, a flush step or its own
-commit, which holds ``1 + leaf[1:0]`` tuples, and a partial line sent by a commit or
-a flush step, which holds the leaf's staged tuples (one to three).
+holds four tuples, except a leaf's first line after reset or a flush step, which holds
+``1 + leaf[1:0]`` tuples, and a partial line sent by a commit or a flush step, which
+holds the leaf's staged tuples (one to three). After a commit, the split leaf and the
+new leaf close every line at four tuples.
 
 Hashing, map and leaf state
 ---------------------------
@@ -193,9 +194,10 @@ flush step  0           1          leaf (8:0), ``in_valid`` 0
 =========== =========== ========== ======================================================
 
 A commit writes the entry into the map, steps the lane's epoch, clears the split
-leaf's running count, fill and started bits, and sends its staged tuples as a
-partial line tagged with the record's epoch. A flush step does the same to its leaf
-without the map write, the epoch step and the count clear. The report register
+leaf's running count and fill, sets its started bit, and sends its staged tuples as a
+partial line tagged with the record's epoch. A flush step clears its leaf's fill and started bits and
+sends the staged tuples in the same way, without the map write, the epoch step and
+the count clear. The report register
 keeps the newest report and is cleared by every commit beat. The lane pushes a line
 only with a credit, starts with 4 credits, and gets one back for every
 ``ln_credit`` pulse. The lane's configuration copies reset to the register reset
