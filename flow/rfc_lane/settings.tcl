@@ -63,6 +63,15 @@ set route_adjustments {M2-M6 0.25}
 # route
 set route_iterations 64
 
+# eco
+# With the rebudget's output hold of 65 ps, hold repair on estimated wires put up to four buffers
+# on each ln_data output, which then missed setup by 15.9 ps on extracted wires (lane run 11a).
+# The ECO takes out hold buffers that lie on paths that miss setup, as far as hold at FF allows,
+# and repairs setup and hold on the extracted wires, as at the top.
+set eco_hold 1
+set eco_setup 1
+set eco_setup_margin 10.0
+
 # final
 # Each Vt has its own implant, so each gets fillers of its own.
 set fill_cells {}
