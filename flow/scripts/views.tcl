@@ -11,9 +11,14 @@ load_libraries [list $corner]
 read_db $build/6_final.odb
 
 # The models are written without the driving cells of the constraints, which would otherwise
-# count the clock port's driver into every arc.
+# count the clock port's driver into every arc. The lane's constraints leave them out under
+# SDC_NO_DRIVERS, and the top's, which always set them, have them skipped while they are read.
 set ::env(SDC_NO_DRIVERS) 1
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell { args } {}
 load_constraints 1
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
 read_spef $build/6_final.spef
 
 write_timing_model -corner $corner -library_name ${top_module}_$corner \
