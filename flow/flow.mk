@@ -46,6 +46,10 @@ SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 level_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) $(MACRO_LEFS_$(1))
 
+# modes of a level's sign-off configuration and the constraint files that it reads for them
+signoff_modes = $(shell $(PYTHON) flow/scripts/signoff_modes.py signoff/$(1).toml)
+signoff_sdc_files = $(shell $(PYTHON) flow/scripts/signoff_modes.py --files signoff/$(1).toml)
+
 hook_files = $(wildcard $(foreach hook,$(2),flow/$(1)/$(hook).tcl))
 LATER_HOOKS = post_global_place post_place pre_cts post_cts_tree post_cts pre_global_route \
   post_global_route pre_detail_route post_route pre_eco post_eco pre_final views
@@ -177,9 +181,14 @@ final-$(1): $(call eco_last,$(1))-$(1)
 views-$(1): final-$(1)
 	@mkdir -p $(BUILD)/$(1)/views
 	@for corner in slow typical fast; do \
-	  if $(STAGE_CHECK) $(BUILD)/$(1)/7_$$$${corner}.hash $(BUILD)/$(1)/views -- flow/scripts/common.tcl $(PNR_HOOKS) \
+	  case $$$$corner in \
+	    slow) outputs="$(BUILD)/$(1)/views/$(1)_ss.lib" ;; \
+	    typical) outputs="$(addprefix $(BUILD)/$(1)/views/$(1),_tt.lib .lef .v _nom.spef)" ;; \
+	    fast) outputs="$(BUILD)/$(1)/views/$(1)_ff.lib" ;; \
+	  esac; \
+	  if $(STAGE_CHECK) $(BUILD)/$(1)/7_$$$${corner}.hash $$$$outputs -- flow/scripts/common.tcl $(PNR_HOOKS) \
 	      flow/scripts/views.tcl flow/$(1)/settings.tcl@views $(call hook_files,$(1),views) \
-	      $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(SDC_FILES_$(1)); then \
+	      $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(SDC_FILES_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)); then \
 	    echo "views-$(1) $$$$corner: inputs unchanged"; \
 	  else \
 	    echo "views-$(1) $$$$corner: running"; \
@@ -189,7 +198,27 @@ views-$(1): final-$(1)
 	      || { tail -20 $(BUILD)/$(1)/logs/7_views_$$$$corner.log; exit 1; }; \
 	  fi; \
 	done
-	@cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).gds
+	@for mode in $(call signoff_modes,$(1)); do \
+	  if $(STAGE_CHECK) $(BUILD)/$(1)/7_sdc_$$$${mode}.hash $(BUILD)/$(1)/views/$(1)_$$$${mode}.sdc -- flow/scripts/common.tcl \
+	      $(PNR_HOOKS) flow/scripts/views_sdc.tcl flow/scripts/signoff_modes.py flow/$(1)/settings.tcl@views \
+	      signoff/$(1).toml $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(SDC_FILES_$(1)) \
+	      $(call signoff_sdc_files,$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)); then \
+	    echo "views-$(1) $$$$mode constraints: inputs unchanged"; \
+	  else \
+	    echo "views-$(1) $$$$mode constraints: running"; \
+	    LEVEL=$(1) BUILD=$(BUILD) LEVEL_MACROS="$(MACROS_$(1))" VIEW_MODE=$$$$mode \
+	      VIEW_CONFIG="$$$$($(PYTHON) flow/scripts/signoff_modes.py signoff/$(1).toml $$$$mode)" \
+	      $(PNR_RUN) flow/scripts/views_sdc.tcl > $(BUILD)/$(1)/logs/7_views_sdc_$$$$mode.log 2>&1 \
+	      && $(STAGE_DONE) $(BUILD)/$(1)/7_sdc_$$$${mode}.hash \
+	      || { tail -20 $(BUILD)/$(1)/logs/7_views_sdc_$$$$mode.log; exit 1; }; \
+	  fi; \
+	done
+	@if $(STAGE_CHECK) $(BUILD)/$(1)/7_gds.hash $(BUILD)/$(1)/views/$(1).gds -- $(BUILD)/$(1)/6_final.gds; then \
+	  echo "views-$(1) gds: inputs unchanged"; \
+	else \
+	  echo "views-$(1) gds: copied"; \
+	  cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).gds && $(STAGE_DONE) $(BUILD)/$(1)/7_gds.hash; \
+	fi
 
 images-$(1):
 	@mkdir -p $(BUILD)/$(1)/images
