@@ -96,3 +96,21 @@ signoff: final-rfc_lane views-rfc_lane final-rfc_top
 
 .PHONY: views
 views: views-rfc_lane views-rfc_top
+
+# The lane's timing model against flat timing, for every port group of every lane instance
+MODEL_CORNERS ?= SS FF
+MODEL_THREADS ?= 4
+MODEL_RUN ?=
+
+.PHONY: model-vs-flat
+model-vs-flat: flat views-rfc_lane
+	@mkdir -p $(BUILD)/model
+	@BUILD=$(BUILD) $(STA) -no_init -no_splash -threads 1 -exit scripts/lane_sram_ports.tcl \
+	  > $(BUILD)/model/lane_sram_ports.log 2>&1 || { tail -5 $(BUILD)/model/lane_sram_ports.log; exit 1; }
+	@for corner in $(MODEL_CORNERS); do \
+	  log=$(BUILD)/model/rfc_top_$${corner}_func.log; echo "lane model $$corner, log in $$log"; \
+	  BUILD=$(BUILD) MODEL_CORNER=$$corner $(STA) -no_init -no_splash -threads $(MODEL_THREADS) -exit \
+	    scripts/model_timing.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	done
+	$(PYTHON) scripts/model_vs_flat.py --flat $(BUILD)/flat --model $(BUILD)/model --corners "$(MODEL_CORNERS)" \
+	  --run "$(MODEL_RUN)" --out $(BUILD)/model/model_vs_flat.rst
