@@ -26,4 +26,29 @@ foreach file [dict get $config sdc] {
 }
 set_propagated_clock [all_clocks]
 
-write_sdc -no_timestamp $views/${top_module}_$mode.sdc
+set sdc_file $views/${top_module}_$mode.sdc
+write_sdc -no_timestamp $sdc_file
+
+# The writer names the library of the first corner in every driving cell, which no session at
+# another corner has, and repeats a derate for each corner's copy of a macro's view. Driving
+# cells are written by cell name alone and each derate once.
+set in [open $sdc_file]
+set lines [split [read $in] "\n"]
+close $in
+set out {}
+set seen {}
+foreach line $lines {
+  if { [string match "set_driving_cell *" $line] } {
+    regsub { -library \S+} $line {} line
+  }
+  if { [string match "set_timing_derate *" $line] } {
+    if { [dict exists $seen $line] } {
+      continue
+    }
+    dict set seen $line 1
+  }
+  lappend out $line
+}
+set file [open $sdc_file w]
+puts -nonewline $file [join $out "\n"]
+close $file
