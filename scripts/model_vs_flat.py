@@ -142,7 +142,7 @@ def main():
             flat = read_table(os.path.join(args.flat, base + ".csv"), corner)
             model = read_table(os.path.join(args.model, base + ".csv"), corner)
             rows = []
-            largest = {"setup": None, "hold": None}
+            changes = {"setup": [], "hold": []}
             for group, direction in groups:
                 if group not in sram:
                     raise Unparsed(f"budget group {group} has no row in lane_sram_ports.csv")
@@ -155,8 +155,8 @@ def main():
                     setup_text, setup_change = difference(model_setup, flat_setup)
                     hold_text, hold_change = difference(model_hold, flat_hold)
                     for check, change in (("setup", setup_change), ("hold", hold_change)):
-                        if change is not None and (largest[check] is None or abs(change) > abs(largest[check][0])):
-                            largest[check] = (change, group, instance)
+                        if change is not None:
+                            changes[check].append((change, group, instance))
                     mark = " (estimate)" if sram[group] else ""
                     rows.append([f"lane {index}", group + mark, shown(model_setup), shown(flat_setup), setup_text,
                                  shown(model_hold), shown(flat_hold), hold_text])
@@ -165,7 +165,7 @@ def main():
                 raise Unparsed(f"{corner}: the flat table has port rows outside the budget groups: {sorted(extra)[:3]}")
             header = ["Lane", "Port group", "Setup model", "Setup flat", "Change", "Hold model", "Hold flat", "Change"]
             sections.append((corner, rst_table(header, rows)))
-            worst.append((corner, largest))
+            worst.append((corner, changes))
     except (Unparsed, OSError) as error:
         print(f"model_vs_flat: FAIL {error}", file=sys.stderr)
         return 1
@@ -187,14 +187,16 @@ def main():
     else:
         lines += ["No port group starts or ends at an SRAM macro within its first stage inside the lane, so no "
                   "figure here rests on the SRAM macros' typical-only views.", ""]
-    for corner, largest in worst:
-        parts = []
+    summary = []
+    for corner, changes in worst:
         for check in ("setup", "hold"):
-            if largest[check] is not None:
-                change, group, instance = largest[check]
-                parts.append(f"{check} {change:+.1f} ps ({group} of {instance})")
-        lines.append(f"Largest change at {corner}: {', '.join(parts)}.")
-    lines.append("")
+            if not changes[check]:
+                continue
+            low = min(changes[check])
+            high = max(changes[check])
+            summary.append([corner, check, f"{low[0]:+.1f}", f"{low[1]} of {low[2]}",
+                            f"{high[0]:+.1f}", f"{high[1]} of {high[2]}"])
+    lines += rst_table(["Corner", "Check", "Lowest change", "Where", "Highest change", "Where"], summary) + [""]
     for corner, table in sections:
         heading = f"{corner} corner"
         lines += [heading, "-" * len(heading), ""] + table + [""]
