@@ -153,6 +153,40 @@ Known weaknesses, found by runs and not yet answered:
 The build folder `build/` may be a link to a larger disk. Results rebuild from the
 committed files and the installed tools.
 
+## Hand-off views
+
+`make views` writes the views of both levels into `build/LEVEL/views/`. Each timing model
+is written in a session of its own corner, from the flow's functional constraints without
+driving cells. The constraints of each mode are the files that the sign-off configuration
+lists for that mode (`[[mode]]` in `signoff/LEVEL.toml`), read as the sign-off command reads
+them and written out whole, with the port budgets' reference register picked at SS, TT and
+FF together. Every view file is named in a stage stamp, so a missing or stale view is
+written again. The figures below are from run 09n (332dbab) and its lane, with the views
+written at c501d6f.
+
+| Level | View | File under `build/` | Made by | Checked by |
+|---|---|---|---|---|
+| `rfc_lane` | abstract | `rfc_lane/views/rfc_lane.lef` | typical session of `views-rfc_lane`; supply straps in 5.4 um pieces (`flow/rfc_lane/views.tcl`) | the top's layout and its whole sign-off run |
+| `rfc_lane` | timing models SS, TT, FF | `rfc_lane/views/rfc_lane_{ss,tt,ff}.lib` | one session a corner | the top's whole sign-off run, which times the lanes by them; SS and FF against flat timing of all eight instances (`make model-vs-flat`, -2.9 to +0.4 ps, `runs/model_vs_flat.rst`) |
+| `rfc_lane` | netlist | `rfc_lane/views/rfc_lane.v` | typical session, equal to `rfc_lane/6_final.v` | own equivalence check against the RTL; flat timing |
+| `rfc_lane` | parasitics | `rfc_lane/views/rfc_lane_nom.spef` | the final stage's extraction, copied | flat timing reads it; sign-off extracts its own |
+| `rfc_lane` | constraints `func`, `shift` | `rfc_lane/views/rfc_lane_{func,shift}.sdc` | one session a mode (`flow/scripts/views_sdc.tcl`) | read back on the view netlist and parasitics at SS and FF (`runs/views.rst`) |
+| `rfc_lane` | GDS | `rfc_lane/views/rfc_lane.gds` | the GDS merge of the final stage, copied | the lane's whole sign-off run (DRC, LVS) |
+| `rfc_top` | GDS, eight lanes merged | `rfc_top/views/rfc_top.gds` | the GDS merge of the final stage with the lane's GDS, copied | the top's whole sign-off run (DRC on 1,032 of 5,160 windows, LVS); eight placed lanes counted in it |
+| `rfc_top` | abstract | `rfc_top/views/rfc_top.lef` | typical session of `views-rfc_top`; obstructions on the L only (`flow/rfc_top/views.tcl`) | not checked by a tool; the pin table of the integration notes is read off it |
+| `rfc_top` | timing models SS, TT, FF | `rfc_top/views/rfc_top_{ss,tt,ff}.lib` | one session a corner | not checked against the layout |
+| `rfc_top` | netlist | `rfc_top/views/rfc_top.v` (the lanes as `rfc_lane` instances) | typical session, equal to `rfc_top/6_final.v` | own equivalence check against the RTL; flat timing |
+| `rfc_top` | parasitics | `rfc_top/views/rfc_top_nom.spef` (the top alone) | the final stage's extraction, copied | flat timing reads it; sign-off extracts its own |
+| `rfc_top` | constraints `func`, `shift` | `rfc_top/views/rfc_top_{func,shift}.sdc` | one session a mode | read back on the view netlist and parasitics with the lane models at SS and FF (`runs/views.rst`) |
+
+The SRAM macros have a typical view only and no layout in the kit, so their cells in both
+GDS files are empty, and every figure that rests on their timing is an estimate.
+`make model-vs-flat` times every lane port group of every instance with the lane's model and
+with its netlist in place, and joins both tables. On run 09n the model reads at most 2.9 ps
+less and 0.4 ps more slack than flat timing at SS and FF, and no port group meets an SRAM in
+its first stage. How the views are used at the chip is in the integration notes, section
+Timing views and corners.
+
 ## Tools
 
 The sign-off command `signoff` is the project's sign-off and must be installed. The
