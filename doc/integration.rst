@@ -1,87 +1,320 @@
 Integration notes
 =================
 
-Tamworth-RFC is delivered as one hardened block, ``rfc_top``, for the chip's
-analytics accelerator, one instance per HBM stack. It is an L-shaped block of
-856 um by 597 um with a 385 um by 328 um notch at the north-east for the HBM
-controller. Inside it, eight copies of the hardened lane ``rfc_lane`` are placed
-with one netlist, one abstract and one budget set.
+Tamworth-RFC is one hardened block, ``rfc_top``, placed once for each HBM stack of the
+analytics accelerator, with the stack's HBM controller in the notch at its north-east
+corner. Inside it, eight copies of the hardened lane ``rfc_lane`` are placed with one
+netlist, one abstract and one budget file. The block takes eight 128-bit tuples a cycle
+on its west edge at 680 ps and sends 536-bit lines out on two egress ports on its south
+edge. Its registers are reached over AXI4-Lite at half the core clock, on a clock that the
+block forwards.
 
-Hand-off views
---------------
+Unless a figure names another run, it comes from run 09n (commit 332dbab), the layout on
+which both levels are signed off, and from the views that ``make views`` writes from it.
 
-``make`` builds every view from a clean checkout.
-
-============== =================================================================
-View           Content
-============== =================================================================
-GDS            merged layout of the top and the eight lanes, with the macros
-LEF            abstract of ``rfc_top``: L-shaped outline, pins, blockages to M9
-Liberty        timing models at the SS, TT and FF corners
-Netlist        routed Verilog netlist of ``rfc_top`` with the lane as a module
-SPEF           extracted parasitics of the top and of the lane
-SDC            constraints of the modes ``func`` and ``shift``
-============== =================================================================
-
-The SRAM macros have a typical view only. Every figure that depends on them,
-including the SS and FF Liberty arcs through the lane's SRAM paths and the IR map,
-is an estimate made with a 10% derate and the specification's macro power figures.
-
-Clocks and resets
+Outline and notch
 -----------------
 
-The chip drives ``clk`` at 680 ps. The block makes ``axil_clk`` at 1,360 ps from it
-with a clock gate, and its phase against ``clk`` is not known after a reset, so the
-block forwards it on ``axil_clk_out`` at the west edge. The AXI4-Lite master on the
-chip must run from ``axil_clk_out``, and its paths are budgeted from that pin with
-750 ps outside the block. One ``axil_clk`` period can stretch to 2,040 ps at a core
-reset, and none is ever shorter than 1,360 ps.
+The block is an L of 851.958 um by 596.430 um (1.43:1). The notch is 383.184 um wide and
+327.780 um high and spans from (468.774, 268.650) um to the block's north-east corner, all
+coordinates from the block's lower-left corner. The block has no cells, wires, supply
+straps or pins in the notch, and none of its shapes comes closer than 1 um to the notch's
+south edge.
 
-``rst_n`` and ``axil_rst_n`` are active low and may be asserted and released
-asynchronously. The block synchronizes both. ``rst_n`` must stay low for at least
-8 ``clk`` cycles, and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles. At power-up
-both must be high for at least 4 ``clk`` cycles after the clock starts and then be
-asserted for at least those lengths. The ``axil_clk`` divider runs free and takes a
-known state only when the core reset is asserted after having been high, so without
-this sequence ``axil_clk_out`` stays unknown in a four-state simulation. The AXI4-Lite
-master should share ``axil_rst_n``. After ``rst_n`` the block needs about 130 cycles
-to clear its state before ``in_ready`` can rise, and software must set
-``CTRL.ENABLE``.
+The abstract states the outline as follows, because the kit's technology LEF has no
+overlap layer to carry an L:
 
-Scan
+* ``SIZE`` is the bounding box, 851.958 um by 596.430 um.
+* The obstructions of every layer, M1 to M9 and the implants, are the two rectangles of
+  the L: (0, 0) to (851.958, 268.650) and (0, 268.650) to (468.774, 596.430).
+* The notch is free on every layer, so the HBM controller and the chip's wires may use
+  it. The chip's placer must be told that the controller may overlap the block's
+  bounding box there.
+
+The block routes signals on M1 to M7 and carries its supply on M8 and M9. The lanes route
+on M1 to M6 and are covered by the top's M7 to M9.
+
+Pins
 ----
 
-The block has full scan with 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the west edge, shifted on ``clk`` at 200 MHz with ``scan_en`` high. Chain ``2n + c``
-passes chain ``c`` of lane ``n`` and then top flops. The test enable of every clock
-gate, inferred by synthesis or instantiated in the RTL, is on ``scan_en``, so
-``axil_clk`` runs with ``clk`` in shift. The macros are
-outside the chains.
+Pins lie only on the west edge (M4) and the south edge (M5). The north and east edges and
+both notch edges carry none. Each group is spread evenly over its stretch in bit order,
+lowest bit first, from south to north on the west edge and from west to east on the south
+edge. The AXI4-Lite and scan pins follow in the order of the table. The stretches below
+are the pin centres, read off the abstract.
 
-Outline and pins
+=============================== ======= ===== ================== ==========================================
+Interface                       Edge    Layer Stretch (um)       Order
+=============================== ======= ===== ================== ==========================================
+Ingress, lane 0                 west    M4    y 2.2 to 55.0      ``in_valid[0]``, ``in_data[0]`` to
+                                                                 ``in_data[127]``
+Ingress, lane 1                 west    M4    y 55.5 to 107.8    ``in_valid[1]``, ``in_data[128]`` to
+                                                                 ``in_data[255]``
+``clk``                         west    M4    y 108.4
+Ingress, lanes 2 and 3          west    M4    y 109.2 to 214.7   as lane 0, 129 pins a lane
+Control                         west    M4    y 215.2 to 217.1   ``axil_clk_out``, ``axil_rst_n``,
+                                                                 ``in_ready``, ``rst_n``
+AXI4-Lite                       west    M4    y 217.7 to 283.3   AR, AW, B, R, W channels, each in name
+                                                                 order (``s_axil_araddr[0]`` first,
+                                                                 ``s_axil_wvalid`` last)
+Scan                            west    M4    y 283.9 to 303.9   ``scan_en``, ``scan_in[0..15]``,
+                                                                 ``scan_out[0..15]``
+Ingress, lanes 4 to 7           west    M4    y 304.4 to 518.8   as lane 0, 129 pins a lane
+Egress port 1 (lanes 4 to 7)    south   M5    x 60.4 to 449.8    ``eg1_data[0..267]``, ``eg1_valid``
+                                                                 (x 254.8), ``eg1_ready`` (x 255.5),
+                                                                 ``eg1_data[268..535]``
+Egress port 0 (lanes 0 to 3)    south   M5    x 452.6 to 849.6   ``eg0_data[0..267]``, ``eg0_valid``
+                                                                 (x 650.7), ``eg0_ready`` (x 651.5),
+                                                                 ``eg0_data[268..535]``
+=============================== ======= ===== ================== ==========================================
+
+Each egress port's valid and ready stand in the middle of its data bits, because ready
+enables all 536 output registers of the port, and ``in_data`` of each lane faces that
+lane's row. The ingress source should therefore sit to the west and the egress consumers
+to the south. Port meanings and the protocol of each interface are in the Tamworth-RFC
+interface document.
+
+Clocks
+------
+
+=================== ========= ========================================================
+Clock               Period    At the block
+=================== ========= ========================================================
+``clk``             680 ps    input, the core clock; 5,000 ps in scan shift
+``axil_clk_out``    1,360 ps  output, ``clk`` through a clock gate that passes every
+                              second pulse, high for 340 ps
+=================== ========= ========================================================
+
+The ingress and egress ports are timed on ``clk``. Their outside shares, 270 ps for
+ingress and 310 ps for egress, count from the mean arrival of ``clk`` at the block's port
+registers, which is 666.0 ps after the ``clk`` pin at SS. The block's Liberty models carry
+that insertion delay in their arcs, so the chip times these interfaces with the models,
+and its clock tree should reach the ``clk`` pin early by about that delay.
+
+The AXI4-Lite clock's phase against ``clk`` is not known after a reset, so the block
+forwards it on ``axil_clk_out`` and times every ``s_axil_*`` port against that pin. The
+chip's AXI4-Lite master must be clocked from ``axil_clk_out``, and its paths fit these
+budgets, both counted from the rising edge of ``axil_clk_out`` at the block's pin:
+
+* Into the block: the master's clock insertion from the pin, its clock-to-output and the
+  wire may take at most 750 ps, and the input must not change before 0 ps.
+* Out of the block: the block's output is valid 610 ps after the edge (1,360 ps less
+  750 ps), so the wire, the master's setup and its clock insertion may take 750 ps. The
+  output holds until 0 ps after the edge, so the master's hold time must be covered by its
+  wire less its clock insertion.
+
+One ``axil_clk_out`` period stretches to 2,040 ps at each assertion of the core reset, and
+no period is ever shorter than 1,360 ps. The block's sign-off holds the AXI4-Lite port
+registers within 14.0 ps of their mean clock arrival (limit 68 ps).
+
+Resets and power-up
+-------------------
+
+``rst_n`` and ``axil_rst_n`` are active low and may be asserted and released
+asynchronously. Each passes a two-flop synchronizer inside the block (``rst_n`` on
+``clk``, ``axil_rst_n`` on ``axil_clk``), and both pins are bounded to 680 ps from the pin
+to their synchronizer.
+
+============== ============================ ===================================================
+Reset          Minimum low at the pin       Clears
+============== ============================ ===================================================
+``rst_n``      8 ``clk`` (4 ``axil_clk``)   core, lanes, split engine, register file, and loads
+                                            the clock divider once
+``axil_rst_n`` 4 ``axil_clk`` (8 ``clk``)   AXI4-Lite protocol state only
+============== ============================ ===================================================
+
+The power-up sequence is:
+
+#. Start ``clk`` with both resets high, and keep them high for at least 4 ``clk`` cycles.
+#. Assert both resets for at least their minimum lengths. The assertion of ``rst_n``
+   loads the free-running divider, so ``axil_clk_out`` has a known phase from then on. A
+   reset that is low from the first clock edge never loads it, and ``axil_clk_out`` stays
+   unknown in a four-state simulation.
+#. Release the resets. The AXI4-Lite master should share ``axil_rst_n``.
+#. Wait until ``STATUS.INIT_BUSY`` reads 0, about 130 ``clk`` cycles after the core
+   reset, while every lane clears its split map and leaf state.
+#. Write the base multiplier and seeds if they differ from their reset values, then set
+   ``CTRL.ENABLE``. Hash registers are refused with SLVERR after the first enable until
+   the next core reset.
+
+No port accepts a transfer while the logic behind it is in reset: the AXI4-Lite readies
+stay low while either reset is active, and ``in_ready`` stays low until initialization is
+over and ``CTRL.ENABLE`` is set.
+
+Supply, bumps and power
+-----------------------
+
+The block has one supply, VDD and VSS. Its grid ends in M9 straps, three straps of 2.0 um
+a net, 1.333 um apart, every 20 um, centred at ``x = 5 + 20 i`` um for VDD and
+``x = 15 + 20 i`` um for VSS, and M8 straps of 1.68 um every 5.4 um cross them. The M9
+straps are the block's supply pins in the abstract.
+
+The block's IR analysis feeds the grid from a bump plan of 148 bumps on a 50 um grid at
+``x = 25 + 50 i`` (i = 0 to 16) and ``y = 25 + 50 j`` (j = 0 to 11) um, leaving out the
+points in the notch. Columns with even ``i`` carry VDD (80 bumps) and odd ones VSS
+(68 bumps). Each bump sits on a 16 um pad over the three M9 straps of its column's net. A
+chip whose bumps lie elsewhere must run the block's IR analysis again with its own
+positions.
+
+Power comes from the sign-off command's analysis at TT (0.70 V, 25 C) with the activity of
+the sustained workload run of the testbench and the extracted parasitics. The SRAMs count
+with the specification's figures (13.2 mW a lane).
+
+=================== ============== ==========================================================
+Level               Power          Run
+=================== ============== ==========================================================
+One lane            111.6 mW       the lane's whole sign-off run with its record
+                                   (2026-12-24), on the top's workload
+Eight lanes         892.5 mW       eight times the lane
+Top's own cells     129.7 mW       run 09n, the block less eight lanes
+Block               1,022.1 mW     run 09n, whole sign-off of ``rfc_top``
+=================== ============== ==========================================================
+
+The static drop limit of 2.5% a rail is shared between the levels, whose drops add.
+
+========== ======== ============== ============== ==========================================
+Level      Share    VDD            VSS            Run
+========== ======== ============== ============== ==========================================
+Lane       0.75%    0.59% (4.1 mV) 0.45% (3.2 mV) lane sign-off, layout of lane run E
+                                                  (3619d3a)
+Top        1.75%    1.25% (8.7 mV) 1.15% (8.0 mV) run 09n, each lane at 111.6 mW
+Sum        2.5%     1.84%          1.60%
+========== ======== ============== ============== ==========================================
+
+The chip's own drop from the package to the bumps is outside these figures and must fit
+the chip's own budget.
+
+Timing views and corners
+------------------------
+
+``make views`` writes the views of both levels from a clean checkout. The README's section
+Hand-off views lists how each one is made and what checked it.
+
+================================== ================================================================
+View                               Files under ``build/``
+================================== ================================================================
+GDS, the eight lanes merged        ``rfc_top/views/rfc_top.gds``
+Abstract                           ``rfc_top/views/rfc_top.lef``
+Timing models                      ``rfc_top/views/rfc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Netlist                            ``rfc_top/views/rfc_top.v`` and the lane's ``rfc_lane/views/rfc_lane.v``
+Parasitics                         ``rfc_top/views/rfc_top_nom.spef`` and the lane's
+                                   ``rfc_lane/views/rfc_lane_nom.spef``, read once for each lane
+                                   instance (``g_lane[n].u_lane``)
+Constraints by mode                ``rfc_top/views/rfc_top_func.sdc``, ``rfc_top_shift.sdc``
+Lane views                         the same set under ``rfc_lane/views/``, for flat timing
+================================== ================================================================
+
+===== ============= ============ ==========================================================
+Model Voltage       Temperature  Use
+===== ============= ============ ==========================================================
+SS    0.63 V        100 C        setup, the signed-off corner at 680 ps
+TT    0.70 V        25 C         typical timing and power
+FF    0.77 V        0 C          hold
+===== ============= ============ ==========================================================
+
+Each model is written in a session of its own corner, from the functional constraints
+without driving cells, so no driver's delay is counted into an arc. The constraints by
+mode are the files that the block's sign-off reads for ``func`` and ``shift``, written out
+whole with every object resolved. They set ``scan_en`` by case analysis (0 in ``func``, 1 in
+``shift``) and name the port budgets' reference register, the one nearest the mean clock
+arrival at SS, TT and FF together.
+
+The lane's model was compared with the lane's netlist in place, for every port group of
+every instance at SS and FF (``make model-vs-flat``, the record of the lane model against
+flat timing in runs/). The model read at most 2.9 ps less slack than the flat timing (setup at
+FF, ``bc_*`` of lane 1) and at most 0.4 ps more (hold at FF, ``xr_*`` of lane 4). No port group meets an SRAM in its first stage inside
+the lane. The top's own models were not compared with its layout.
+
+Note these points when the views are used:
+
+* The top's models relate the AXI4-Lite pins to ``clk``, because the divider's phase
+  can't be stated in Liberty, and give ``axil_clk_out`` as an arc from ``clk``. Their
+  AXI4-Lite checks are therefore taken against every ``clk`` edge. Time the AXI4-Lite
+  interface against ``axil_clk_out`` with the budgets above, or with the netlist,
+  parasitics and ``func`` constraints.
+* The model writer leaves out path exceptions with ``-through`` or ``-to``, such as the
+  flow's multicycle paths into the scan chain ends, so the models are tighter than the
+  layout there.
+* In OpenSTA, the ``shift`` constraints' case analysis of ``scan_en`` at 1 stops the clock
+  at every clock gate, because ASAP7's clock gate passes no edge with its test enable
+  held at 1. Read back on the views, the top then read hold -425.6 ps at SS from
+  ``axil_clk`` into ``clk`` registers, against +21.3 ps at sign-off. Without that case
+  analysis the same session read +21.6 ps.
+* The parasitics are the layout flow's own extraction, which the sign-off command does
+  not use. On them the top reads setup -3.0 ps at SS in ``func``, against +2.0 ps at
+  sign-off, and the lane +23.6 ps against +29.2 ps.
+* The SRAM macros have a typical view only, timed at every corner under a 10% derate,
+  and the kit has no layout for them, so their cells are empty in the GDS. Figures that
+  rest on them are estimates.
+
+Lane budgets
+------------
+
+The lane's port budgets are one file, ``constraints/lane_budget.csv``, used unchanged for
+all eight instances. From it ``constraints/lane_budget.py`` writes the lane's port
+constraints and the lane's sign-off budget. Each row is a port group with its input or
+output delay (maximum and minimum, in ps, from the mean clock arrival at the lane's port
+registers), the driver of its inputs and the load of its outputs.
+
+============ ========= ======================================== ========== ========== ============
+Group        Direction Ports                                    Max (ps)   Min (ps)   Driver, load
+============ ========= ======================================== ========== ========== ============
+``in_*``     input     ``in_valid in_commit in_flush in_data*`` 200        0          BUFx4
+``bc_*``     input     ``bc_valid bc_addr* bc_data*``           200        0          BUFx4
+ln_credit    input     ``ln_credit``                            200        0          BUFx4
+rst_n        input     ``rst_n``                                200        0          BUFx4
+scan_en      input     ``scan_en``                              200        0          BUFx4
+scan_in      input     ``scan_in*``                             200        0          BUFx4
+``xr_*``     output    ``xr_valid xr_part* xr_leaf* xr_pos*``   200        -40        15 fF
+                       ``xr_entry*``
+``ln_*``     output    ``ln_valid ln_data* ln_tag*``            200        -40        15 fF
+``st_*``     output    ``st_queue_high st_busy st_idle``        200        -40        15 fF
+scan_out     output    ``scan_out*``                            200        -40        15 fF
+============ ========= ======================================== ========== ========== ============
+
+The specification's section Budgets derives these figures. In flat timing of run 09n
+with both levels' netlists and parasitics, no lane port group of any instance had
+negative slack in ``func``: the worst were setup +22.9 ps at SS on ``ln_*`` of lane 0 and
+hold +28.1 ps at FF on ``in_*`` of lane 3.
+
+.. The rebudget reference below is to be completed with the record's name.
+
+**Rebudget.** The budgets are redone once from the flat result. The file's history and
+the before-and-after slack of every port group and instance are in the rebudget record in
+runs/ *(reference to be completed)*.
+
+Known weaknesses
 ----------------
 
-Pins lie only on the west edge (ingress, AXI4-Lite, clock, resets, forwarded clock
-and scan) and on the south edge (both egress ports). The notch edges and the rest of
-the outline carry none. The ingress and the AXI4-Lite interface should therefore come
-from the west and the egress consumers sit to the south. The block routes signals on M1 to
-M7 and its supply on M8 and M9, and its LEF blocks all nine layers over the outline.
-
-Power
------
-
-M8 (horizontal, 1.68 um every 5.4 um) and M9 (vertical, three 2.0 um straps of each net
-every 20 um) carry the block's supply. Each net's M9 straps are centred on its bump columns, and the IR analysis takes its sources from a bump grid at
-``x = 25 + 50 i`` and ``y = 25 + 50 j`` um from the block's lower-left corner,
-leaving out the notch, with VDD in even columns and VSS in odd ones. A chip whose
-bumps lie elsewhere must rerun the block's IR analysis with its own positions. The
-block's static IR limit is 2.5% a rail, shared as 0.75% in the lane and 1.75% at the
-top.
-
-What was checked
-----------------
-
-The block is signed off with ``signoff`` at each level, and the flat timing across
-both levels with extracted parasitics is run by the project's own script. The README
-states the current result. Timing through the SRAMs and the IR drop rest on typical
-SRAM models and are estimates.
+* Flat timing across both levels misses setup in the top's own paths by 28.7 ps at SS in
+  ``func`` (TNS -11.5 ns on 849 ends), worst on the ingress inputs (``in_data[727]``), on
+  run 09n. With the lanes' registers in the netlist, the port budgets' reference register
+  is picked among all of them and moves, and this has not been traced. Hold is met (+36.5 ps
+  at SS, +11.0 ps at FF).
+* The top meets setup at SS by 2.0 ps (run 09n), reached by clocking two launching
+  registers earlier. A slightly different run moved by more than that (run 09o).
+* Hold in mode ``shift`` at FF is met by 8.3 ps (run 09n).
+* The lane port budget report was last made on run z5, before the rebudget, with a worst
+  flat slack of -6.2 ps at SS on ``ln_*`` of lane 1. Run 09n's flat tables have no negative
+  lane port group.
+* The views' parasitics are the flow's extraction, on which the top reads -3.0 ps at SS
+  against +2.0 ps at sign-off (run 09n).
+* The top's models state the AXI4-Lite ports against ``clk`` and leave out exceptions with
+  ``-through`` or ``-to``. They were not compared with the layout.
+* In OpenSTA the ``shift`` constraints stop the clock at every clock gate while ``scan_en``
+  is held at 1, which read hold -425.6 ps at SS on the views against +21.3 ps at sign-off
+  (run 09n).
+* The abstract's size is the bounding box, and the kit has no overlap layer for the L, so
+  the notch is marked free only by the obstructions.
+* The SRAMs have a typical view only, timed under a 10% derate at every corner, and no
+  layout, so their cells are empty in the GDS.
+* The sign-off DRC ran the kit's deck on 1,032 of the die's 5,160 windows and found no
+  marker in the rules that it judges (run 09n). The router's own check covered the whole
+  die and found no violation.
+* The IR figures rest on the assumed bump plan above (1.25% VDD and 1.15% VSS at the top,
+  run 09n).
+* Throughput depends on the split rate. The bench's workload gives 1.0 at a threshold of
+  56 (17 commits in the window) and 0.971 at 44 (114 commits), because each partial line
+  costs a later stall while egress is loaded to 100%.
+* The clock divider is unknown in a four-state simulation until the first assertion of the
+  core reset, which the power-up sequence provides.
