@@ -86,5 +86,5 @@ Not checked
 
 The top's abstract and its timing models were not compared with the layout. The top's
 models relate the AXI4-Lite ports to ``clk``, and the model writer warned once a corner
-that it leaves out exceptions with ``-through`` or ``-to`` (LPN-0006). The lane's models
+that it leaves out exceptions with ``-through`` or ``-to``. The lane's models
 were compared with flat timing in the record of the lane model against flat timing.
