@@ -18,8 +18,8 @@ Outline and notch
 The block is an L of 851.958 um by 596.430 um (1.43:1). The notch is 383.184 um wide and
 327.780 um high and spans from (468.774, 268.650) um to the block's north-east corner, all
 coordinates from the block's lower-left corner. The block has no cells, wires, supply
-straps or pins in the notch, and none of its shapes comes closer than 1 um to the notch's
-south edge.
+straps or pins in the notch, and the M9 supply straps of the south band stop 1 um short
+of the notch's south edge.
 
 The abstract states the outline as follows, because the kit's technology LEF has no
 overlap layer to carry an L:
