@@ -66,3 +66,7 @@ rfc_top_09l,rfc_top,7af2d76,final,-7.2,-78.8,8.5,672,0,21356,129933,band M5 pair
 rfc_top_09m,rfc_top,7af2d76,final,-7.2,-78.8,8.5,672,0,21356,129933,run 09l at 8 threads: the same DEF byte for byte; the layout of the whole sign-off run
 rfc_top_09n,rfc_top,332dbab,final,-3.2,-16.5,8.6,767,0,21330,129681,M9 as three 2.0 um straps a net; ECO clock hook sizes up stages above late port leaves (39; worst leaf 23.9 ps from the mean); last ECO round sizes up 2 launch leaf buffers; OpenROAD extraction +1.8 ps and hold +8.3 ps at FF (without the launch sizing -2.2 ps); the layout of the whole sign-off run
 rfc_top_09o,rfc_top,318e6ce,final,-89.1,-9324.5,5.9,947,,22277,140202,run 09n's first ECO with lane report middle stages in the broadcast's halfway regions (uncommitted patch); placement shifted and port 1's skid flag and ingress middle stages missed by up to 89 ps; not kept
+rfc_top_09q,rfc_top,282130e+,eco_before,-477.8,-95002.6,-90.0,391,,17803,88694,trial on run 09n's lane views: signal wires estimated on M6 and M7 (set_wire_rc -signal -layers) and no hold repair on estimates; placement read +47.5 ps with 14400 fewer repeaters but global route -194.4 ps before repair and the extracted routed layout -477.8 ps; stopped before the ECO; not kept
+rfc_top_09p,rfc_top,282130e+,final,-16.3,-52.6,5.0,553,0,19829,111709,trial on run 09n's lane views: hold repaired in the ECO alone (estimate_hold_repair 0); 1355 ends short at FF on the routed layout and 10385 hold buffers in the first ECO round (28574 hold buffers in run 09n); worst port 1's hop; final report on OpenROAD's extraction
+rfc_lane_11a,rfc_lane,ba28ab1,final,-15.9,-1254.4,9.2,50,,7430,47314,RTL without stagger after a commit and the rebudget (outputs 345 ps outside and 65 ps of hold); hold buffers on the ln_data outputs miss setup; no ECO repair
+rfc_lane_11b,rfc_lane,6795433,final,4.9,0.0,8.5,50,,7470,47796,lane run 11a with the ECO's setup and hold repair on extracted wires; 89 hold buffers taken out of ln_data paths
