@@ -161,33 +161,35 @@ every lane and the lanes stop reporting.
 **Commit latency.** The requirements count from the cycle in which the lane's
 register takes the crossing to the commit beat at the ingress port, at most 12
 cycles without contention. As built, the register that takes the crossing is the
-report register at L10, and the count is 6:
+report register at L10, and the count is 7:
 
 =========================================== =======
 Step                                        Cycles
 =========================================== =======
 top stages from the lane to the engine      3
-engine: version read, version check and     2
-new entry
+engine: pick register, version read,        3
+version check and new entry
 registered ``in_ready`` (the commit beat)   1
-Total                                       6
+Total                                       7
 =========================================== =======
 
-This leaves 6 cycles for distance. If timing needs another stage, it is taken from
-those 6.
+This leaves 5 cycles for distance. The pick register was taken from them: the report
+stages of the eight lanes lie far apart, and gathering the granted report and reading
+the 128-entry version table in one cycle missed timing by up to 281 ps at placement
+(top run 12a).
 
 **Overshoot.** A tuple accepted in beat ``b`` passes the three top stages and L0 to
 L10, so it is in the report register in cycle ``b + 14``, and the commit beat follows
-at ``b + 20``. Every tuple accepted in beats ``b + 1`` to ``b + 19`` is hashed with
+at ``b + 21``. Every tuple accepted in beats ``b + 1`` to ``b + 20`` is hashed with
 the old map. In the worst case all of them belong to the crossing leaf, so a leaf can
-take 19 tuples per lane beyond the crossing tuple. At the 12-cycle limit this grows
-to 25. The bench's ``commits`` run sees every commit beat 20 beats after its
+take 20 tuples per lane beyond the crossing tuple. At the 12-cycle limit this grows
+to 25. The bench's ``commits`` run sees every commit beat 21 beats after its
 crossing tuple. The receivers must buffer that overshoot for the whole engine:
 
 ================== ============= =========== ================== ==================
 Case               Cycles        Per lane    Engine, 8 lanes    Engine, 5 lanes
 ================== ============= =========== ================== ==================
-As built           14 + 6        19 tuples   152 (2,432 bytes)  95 (1,520 bytes)
+As built           14 + 7        20 tuples   160 (2,560 bytes)  100 (1,600 bytes)
 Limit              14 + 12       25 tuples   200 (3,200 bytes)  125 (2,000 bytes)
 ================== ============= =========== ================== ==================
 
@@ -329,9 +331,11 @@ of the wave's 128 commits in its window, 0.028 per cycle, and at 4,096 the same 
 spreads over about 9.6 times as many cycles (the square root of 4,096/44). The run at
 44 therefore stands for the application, at about ten times its commit rate, and is
 the run's default, which gives the sign-off figure. A threshold of 56 puts only the
-start of that wave (17 commits) into the window. The run at 20 gives the highest split rate that an application would set: a
-threshold below the overshoot of 19 tuples a lane makes a leaf take more tuples after
-its crossing than before it.
+start of that wave (17 commits) into the window. The run at 20 gives the highest
+split rate that an application would set: a threshold below the overshoot of 20
+tuples a lane makes a leaf take more tuples after its crossing than before it. The
+runs above were made before the engine's pick register added a beat to every commit
+(20 tuples of overshoot in place of 19).
 
 Figures of the workload run, before (282130e) and after (2d4c08e) the change that
 ends the stagger after a commit, both with their testbench (``+test=workload

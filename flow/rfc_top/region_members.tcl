@@ -23,7 +23,7 @@ set lane_slices {
 }
 
 set region_patterns {
-  split_engine {^u_split_engine\.(ready_|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
+  split_engine {^u_split_engine\.(ready_|taken|pick|commit_|versions|next_leaf|epoch|seed_next|last_lane)}
   split_engine {^u_config_broadcast\.(source_|seen_toggle|pool_sent)}
   egress_merge_1_7 {^u_egress_high\.(eg_|skid_)}
   egress_port_1_7 {^u_egress_high_slice\.(eg_|skid_)}

@@ -1,9 +1,9 @@
 // Split engine
 //
 // Crossing reports come from every lane through three register stages, and one is picked per cycle
-// round-robin. We check its entry version against our own version table and drop it when stale, when
-// the leaf pool is empty or while a commit is still waiting, because the lane keeps reporting until
-// the next commit beat. An accepted report takes the next free leaf and a seed, and the new entry
+// round-robin and registered. We check its entry version against our own version table and drop it
+// when stale, when the leaf pool is empty or while a commit is still waiting, because the lane keeps
+// reporting until the next commit beat. An accepted report takes the next free leaf and a seed, and the new entry
 // waits in the commit register until ingress has room for its beat.
 
 module rfc_split_engine #(
@@ -53,6 +53,8 @@ module rfc_split_engine #(
   logic [INDEX_W-1:0] grant_lane;
   report_t granted;
 
+  logic taken_valid;
+  report_t taken;
   logic pick_valid;
   report_t pick;
   logic [1:0] pick_version;
@@ -114,11 +116,13 @@ module rfc_split_engine #(
     if (!core_rst_n) begin
       grant <= '0;
       last_lane <= '0;
+      taken_valid <= 1'b0;
       pick_valid <= 1'b0;
     end else begin
       grant <= grant_next;
       last_lane <= last_lane_next;
-      pick_valid <= grant != '0;
+      taken_valid <= grant != '0;
+      pick_valid <= taken_valid;
     end
   end
 
@@ -131,11 +135,14 @@ module rfc_split_engine #(
     end
   end
 
-  // The table is read here, a cycle before the check. A write in the same cycle is for a commit,
-  // which blocks the next check anyway, so the old value read here is never used.
+  // The granted report is registered beside the version table before the read, because the report
+  // stages of the eight lanes lie far apart and the gather and the 128-way read missed the cycle
+  // together. The table is read a cycle before the check. A write in the same cycle is for a
+  // commit, which blocks the next check anyway, so the old value read here is never used.
   always_ff @(posedge clk) begin
-    pick <= granted;
-    pick_version <= versions[granted.part];
+    taken <= granted;
+    pick <= taken;
+    pick_version <= versions[taken.part];
   end
 
   // version check and new entry
