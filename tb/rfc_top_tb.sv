@@ -712,7 +712,7 @@ module rfc_top_tb;
 
   // With no other report in flight the commit beat comes a fixed number of beats after the crossing
   // tuple, so a crossing decided one tuple early or late shows as a different distance.
-  localparam int COMMIT_DISTANCE = 20;
+  localparam int COMMIT_DISTANCE = 21;
 
   task automatic cross_scripted(int leaf);
     int seed;
@@ -1648,10 +1648,13 @@ module rfc_top_tb;
     if (model.epoch != 132) fail($sformatf("bench: %0d commits ahead of leaf 4, expected 132", model.epoch));
 
     // commit of leaf 4 with tuples of leaf 5 right behind it, at every phase across the lanes
+    // Lanes 1 to 7 start with a bubble, which sets the phases of their patterns against the commit
+    // beat 21 beats after lane 0's crossing tuple.
     set_threshold(32);
     key_mode = KEYS_SCRIPT;
     repeat (32) push_leaf(0, 4);
     repeat (30) push_leaf(0, 5);
+    for (int lane = 1; lane < LANES; lane++) push_bubble(lane);
     repeat (7) push_leaf(1, 4);
     repeat (7) push_leaf(2, 4);
     for (int i = 0; i < 30; i++) begin
