@@ -26,9 +26,11 @@ SEEDS_RESET = (
 )
 THRESHOLD_RESET = 4096
 
-# Beats from a crossing tuple at the ingress port until the engine sees its report, then until the commit beat
-# is at the ingress port. Ingress to L11 is 14, and L11 to the commit beat is 7 in the plan.
-REPORT_LAG = 19
+# Beats from a crossing tuple at the ingress port until the engine checks its report, then until the commit
+# beat is at the ingress port. The report register at L10 is 14 beats from the port, and the three top stages
+# and the engine's pick and check registers add 5. The commit register and the registered in_ready make the
+# other 2, so the commit beat follows the crossing tuple by 21 beats.
+REPORT_LAG = 14 + 5
 COMMIT_LAG = 2
 
 

@@ -282,6 +282,23 @@ def test_back_to_back_commits():
         assert lane.map[17].leaves[2] == 128 and lane.map[90].leaves[2] == 129
 
 
+def test_commit_distance_and_overshoot():
+    # one lane crosses leaf 17 alone and goes on sending it
+    threshold = 16
+    model = Model(lanes=1, threshold=threshold)
+    beats = [model.offer([(key_in(17, low), low)]) for low in range(threshold + 40)]
+    model.settle()
+
+    crossing = beats[threshold - 1]
+    assert model.commit_cycles == [crossing + 21]
+    assert beats[threshold + 19] == crossing + 20
+    assert beats[threshold + 20] == crossing + 22
+
+    # the tuples of the next 20 beats are hashed with the old map, so the old leaf takes 20 past its crossing
+    old_epoch = sum(line.count for line in model.lines if line.leaf == 17 and line.epoch == 0)
+    assert old_epoch - threshold == 20
+
+
 def test_pool_exhaustion():
     rng = random.Random(3)
     lanes = 8
