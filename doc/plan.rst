@@ -334,8 +334,10 @@ the run's default, which gives the sign-off figure. A threshold of 56 puts only 
 start of that wave (17 commits) into the window. The run at 20 gives the highest
 split rate that an application would set: a threshold below the overshoot of 20
 tuples a lane makes a leaf take more tuples after its crossing than before it. The
-runs above were made before the engine's pick register added a beat to every commit
-(20 tuples of overshoot in place of 19).
+table below was measured before the engine's pick register added a beat to every
+commit (20 tuples of overshoot in place of 19). With the pick register (fe870ce) the
+runs at 44, 20 and 8 give 1.000 with 118, 199 and 254 commits in the window, and
+``in_ready`` is low only in the commit beats.
 
 Figures of the workload run, before (282130e) and after (2d4c08e) the change that
 ends the stagger after a commit, both with their testbench (``+test=workload
@@ -354,7 +356,7 @@ beats, so no queue reached its high level. The run at 20 prints::
 
     FIGURE ingress_efficiency 1.00000
     FIGURE split_threshold 20
-    FIGURE window_commits 203
+    FIGURE window_commits 199
 
 With random keys the requirement of one tuple per lane and cycle, less one ingress
 cycle per map update, is therefore met up to the highest split rate. It is not met
