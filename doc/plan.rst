@@ -352,7 +352,7 @@ Threshold   Commits, before    Before       Commits, after     After
 =========== ================== ============ ================== ============
 
 After the change the runs at 44 and 20 hold ``in_ready`` low in exactly their commit
-beats, so no queue reached its high level. The run at 20 prints::
+beats, so no queue reached its high level. With the pick register the run at 20 prints::
 
     FIGURE ingress_efficiency 1.00000
     FIGURE split_threshold 20
