@@ -40,7 +40,11 @@ proc macros_of {pins} {
 }
 
 set budget [open $budget_file]
-if {[gets $budget] ne "group,direction,ports,max_ps,min_ps,driver,load_ff"} { fail "unparsed header in $budget_file" }
+set header [gets $budget]
+while {[string match #* $header]} {
+  set header [gets $budget]
+}
+if {$header ne "group,direction,ports,max_ps,min_ps,driver,load_ff"} { fail "unparsed header in $budget_file" }
 file mkdir $out_dir
 set csv [open $out_dir/lane_sram_ports.csv w]
 puts $csv "group,direction,macros"

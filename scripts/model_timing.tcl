@@ -85,6 +85,9 @@ set_timing_derate -late -net_delay 1.05
 # port groups
 set budget [open $budget_file]
 set header [gets $budget]
+while {[string match #* $header]} {
+  set header [gets $budget]
+}
 if {$header ne "group,direction,ports,max_ps,min_ps,driver,load_ff"} { fail "unparsed header in $budget_file: $header" }
 set port_groups {}
 while {[gets $budget line] >= 0} {

@@ -26,7 +26,7 @@ def number(text, where):
 
 def read_budget_groups(path):
     with open(path, newline="") as handle:
-        rows = list(csv.reader(handle))
+        rows = list(csv.reader(line for line in handle if not line.startswith("#")))
     if not rows or rows[0] != ["group", "direction", "ports", "max_ps", "min_ps", "driver", "load_ff"]:
         raise Unparsed(f"{path}: unparsed header")
     groups = []
