@@ -13,6 +13,8 @@ include tools/bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# A release run passes --release here, so that one pass builds and judges both levels.
+SIGNOFF_FLAGS ?=
 LEVELS := rfc_lane rfc_top
 
 # The top's floorplan reads the lane's views
@@ -22,6 +24,7 @@ floorplan-rfc_top: views-rfc_lane
 help:
 	@echo "make ci         what CI runs: function checks, the lane to GDS and the top to global route, early, layout and own checks"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and own checks"
+	@echo "                (SIGNOFF_FLAGS=--release for the release bars)"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make views      hand-off views of both levels"
 
@@ -95,8 +98,8 @@ ci: function model-reference bench-four-state early layout-checks checks
 
 .PHONY: signoff
 signoff: final-rfc_lane views-rfc_lane final-rfc_top
-	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks hierarchy-checks
 
 .PHONY: views
