@@ -232,3 +232,23 @@ xcheck             986 samples, no unknown control output after the release
 scan shift         rfc_top 101,825 bits, none wrong; rfc_lane 8,500 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results on the layouts of top run 12b (fe870ce) and lane run 11b
+-----------------------------------------------------------------
+
+The build folder held both layouts as the flow built them, and ``make checks`` ran with its flow
+prerequisites, which found every stage's inputs unchanged, 2026-12-24: 10 passed, 0 open.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; lane utilization 69.0% of the 188.84 x 154.17 um core, top
+                   50.1% of the 851.96 x 596.43 um core, 16 chains of 2,118 or 2,119 flops
+                   (each a lane chain and top flops)
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 12.2% SLVT (5,872 of 48,047 cells), rfc_top 13.7% (15,193 of
+                   111,101 cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+scan shift         rfc_top 101,893 bits, none wrong; rfc_lane 8,500 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================

@@ -70,3 +70,7 @@ rfc_top_09q,rfc_top,282130e+,eco_before,-477.8,-95002.6,-90.0,391,,17803,88694,t
 rfc_top_09p,rfc_top,282130e+,final,-16.3,-52.6,5.0,553,0,19829,111709,trial on run 09n's lane views: hold repaired in the ECO alone (estimate_hold_repair 0); 1355 ends short at FF on the routed layout and 10385 hold buffers in the first ECO round (28574 hold buffers in run 09n); worst port 1's hop; final report on OpenROAD's extraction
 rfc_lane_11a,rfc_lane,ba28ab1,final,-15.9,-1254.4,9.2,50,,7430,47314,RTL without stagger after a commit and the rebudget (outputs 345 ps outside and 65 ps of hold); hold buffers on the ln_data outputs miss setup; no ECO repair
 rfc_lane_11b,rfc_lane,6795433,final,4.9,0.0,8.5,50,,7470,47796,lane run 11a with the ECO's setup and hold repair on extracted wires; 89 hold buffers taken out of ln_data paths
+rfc_top_12a,rfc_top,eee5d31,final,-77.7,-14062.1,0.5,890,,20348,119432,lane run 11b's views; hold in the ECO alone (3339 ends and 16422 buffers in the first round); split engine grant to pick_version placed at -281.1 ps; port 1's hop chains alternate between spine and channel; not kept
+rfc_top_12e,rfc_top,fbbfa74+,eco3_before,-102.3,-19545.2,-0.6,,,21356,131634,run 12a with the hold repairs on estimates back on; stopped after the third ECO round's repair; not kept
+rfc_top_12b,rfc_top,fe870ce,final,5.1,0.0,4.9,1231,0,20060,111082,split engine registers the granted report before the version read; placed -238.1 ps and -229.3 ps extracted before the ECO; 14379 hold buffers; the layout of the whole sign-off run
+rfc_top_12c,rfc_top,fe870ce+,final,-9.4,-78.1,5.0,1381,,20277,112650,run 12b with a placement hook that moves port 1's hop stages from the channel to the spine where the chain returns there (6 moved); placed -127.0 ps; not kept
