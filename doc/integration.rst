@@ -9,8 +9,10 @@ on its west edge at 680 ps and sends 536-bit lines out on two egress ports on it
 edge. Its registers are reached over AXI4-Lite at half the core clock, on a clock that the
 block forwards.
 
-Unless a figure names another run, it comes from run 09n (commit 332dbab), the layout on
-which both levels are signed off, and from the views that ``make views`` writes from it.
+Unless a figure names another run, it comes from top run 12b (commit fe870ce) with lane run
+11b (commit 6795433), the layout on which both levels are being signed off. The top's whole
+sign-off run on it passes every check except the check of levels, because the lane's sign-off
+report is older than the split engine change of fe870ce (Known weaknesses).
 
 Outline and notch
 -----------------
@@ -41,7 +43,8 @@ Pins lie only on the west edge (M4) and the south edge (M5). The north and east 
 both notch edges carry none. Each group is spread evenly over its stretch in bit order,
 lowest bit first, from south to north on the west edge and from west to east on the south
 edge. The AXI4-Lite and scan pins follow in the order of the table. The stretches below
-are the pin centres, read off the abstract.
+are the pin centres, read off the abstract of run 09n. The pins of run 12b lie at the same
+places.
 
 =============================== ======= ===== ================== ==========================================
 Interface                       Edge    Layer Stretch (um)       Order
@@ -87,7 +90,7 @@ Clock               Period    At the block
 
 The ingress and egress ports are timed on ``clk``. Their outside shares, 270 ps for
 ingress and 310 ps for egress, count from the mean arrival of ``clk`` at the block's port
-registers, which is 666.0 ps after the ``clk`` pin at SS. The block's Liberty models carry
+registers, which is 723.3 ps after the ``clk`` pin at SS. The block's Liberty models carry
 that insertion delay in their arcs, so the chip times these interfaces with the models,
 and its clock tree should reach the ``clk`` pin early by about that delay.
 
@@ -105,7 +108,8 @@ budgets, both counted from the rising edge of ``axil_clk_out`` at the block's pi
 
 One ``axil_clk_out`` period stretches to 2,040 ps at each assertion of the core reset, and
 no period is ever shorter than 1,360 ps. The block's sign-off holds the AXI4-Lite port
-registers within 14.0 ps of their mean clock arrival (limit 68 ps).
+registers within 8.8 ps of their mean clock arrival (limit 68 ps), and the ``clk`` port
+registers within 15.2 ps at SS and 19.8 ps at FF (limit 34 ps).
 
 Resets and power-up
 -------------------
@@ -163,11 +167,11 @@ with the specification's figures (13.2 mW a lane).
 =================== ============== ==========================================================
 Level               Power          Run
 =================== ============== ==========================================================
-One lane            111.6 mW       the lane's whole sign-off run with its record
-                                   (2026-12-24), on the top's workload
-Eight lanes         892.5 mW       eight times the lane
-Top's own cells     129.7 mW       run 09n, the block less eight lanes
-Block               1,022.1 mW     run 09n, whole sign-off of ``rfc_top``
+One lane            110.0 mW       the lane's whole sign-off run on lane run 11b, on the
+                                   top's workload
+Eight lanes         880.3 mW       eight times the lane
+Top's own cells     123.0 mW       run 12b, the block less eight lanes
+Block               1,003.3 mW     run 12b, whole sign-off run of ``rfc_top``
 =================== ============== ==========================================================
 
 The static drop limit of 2.5% a rail is shared between the levels, whose drops add.
@@ -175,10 +179,9 @@ The static drop limit of 2.5% a rail is shared between the levels, whose drops a
 ========== ======== ============== ============== ==========================================
 Level      Share    VDD            VSS            Run
 ========== ======== ============== ============== ==========================================
-Lane       0.75%    0.59% (4.1 mV) 0.45% (3.2 mV) lane sign-off, layout of lane run E
-                                                  (3619d3a)
-Top        1.75%    1.25% (8.7 mV) 1.15% (8.0 mV) run 09n, each lane at 111.6 mW
-Sum        2.5%     1.84%          1.60%
+Lane       0.75%    0.63% (4.4 mV) 0.58% (4.0 mV) lane sign-off, lane run 11b
+Top        1.75%    0.97% (6.8 mV) 1.11% (7.8 mV) run 12b, each lane at 110.0 mW
+Sum        2.5%     1.61%          1.68%
 ========== ======== ============== ============== ==========================================
 
 The chip's own drop from the package to the bumps is outside these figures and must fit
@@ -219,11 +222,18 @@ whole with every object resolved. They set ``scan_en`` by case analysis (0 in ``
 ``shift``) and name the port budgets' reference register, the one nearest the mean clock
 arrival at SS, TT and FF together.
 
+The parasitics come from the same extraction as the sign-off command's, OpenROAD's
+extractor with the kit's via resistance on the final DEF. On the DEF of run 09n the top's
+file equals the sign-off's SS parasitics byte for byte below the date line (Top run 12:
+closure across both levels, section Extraction), so the views, the final report and flat
+timing all read the wires that sign-off reads.
+
 The lane's model was compared with the lane's netlist in place, for every port group of
-every instance at SS and FF (``make model-vs-flat``, the record of the lane model against
-flat timing in runs/). The model read at most 2.9 ps less slack than the flat timing (setup at
-FF, ``bc_*`` of lane 1) and at most 0.4 ps more (hold at FF, ``xr_*`` of lane 4). No port group meets an SRAM in its first stage inside
-the lane. The top's own models were not compared with its layout.
+every instance at SS and FF in ``func`` on run 12b (``make model-vs-flat``, Lane timing model
+against flat timing). The model read at most 4.3 ps less slack than the flat timing (hold
+at SS, ``bc_*`` of lane 7) and at most 0.2 ps more (setup at SS, ``ln_credit`` of lane 4).
+No port group meets an SRAM in its first stage inside the lane. The top's own models were
+not compared with its layout.
 
 Note these points when the views are used:
 
@@ -237,12 +247,10 @@ Note these points when the views are used:
   layout there.
 * In OpenSTA, the ``shift`` constraints' case analysis of ``scan_en`` at 1 stops the clock
   at every clock gate, because ASAP7's clock gate passes no edge with its test enable
-  held at 1. Read back on the views, the top then read hold -425.6 ps at SS from
-  ``axil_clk`` into ``clk`` registers, against +21.3 ps at sign-off. Without that case
-  analysis the same session read +21.6 ps.
-* The parasitics are the layout flow's own extraction, which the sign-off command does
-  not use. On them the top reads setup -3.0 ps at SS in ``func``, against +2.0 ps at
-  sign-off, and the lane +23.6 ps against +29.2 ps.
+  held at 1. Read back on the views of run 09n, the top then read hold -425.6 ps at SS
+  from ``axil_clk`` into ``clk`` registers, against +21.3 ps at that run's sign-off.
+  Without that case analysis the same session read +21.6 ps. The top's views of run 12b
+  were not read back.
 * The SRAM macros have a typical view only, timed at every corner under a 10% derate,
   and the kit has no layout for them, so their cells are empty in the GDS. Figures that
   rest on them are estimates.
@@ -259,62 +267,92 @@ registers), the driver of its inputs and the load of its outputs.
 ============ ========= ======================================== ========== ========== ============
 Group        Direction Ports                                    Max (ps)   Min (ps)   Driver, load
 ============ ========= ======================================== ========== ========== ============
-``in_*``     input     ``in_valid in_commit in_flush in_data*`` 200        0          BUFx4
-``bc_*``     input     ``bc_valid bc_addr* bc_data*``           200        0          BUFx4
-ln_credit    input     ``ln_credit``                            200        0          BUFx4
-rst_n        input     ``rst_n``                                200        0          BUFx4
+``in_*``     input     ``in_valid in_commit in_flush in_data*`` 185        -5         BUFx4
+``bc_*``     input     ``bc_valid bc_addr* bc_data*``           180        -5         BUFx4
+ln_credit    input     ``ln_credit``                            270        10         BUFx4
+rst_n        input     ``rst_n``                                155        0          BUFx4
 scan_en      input     ``scan_en``                              200        0          BUFx4
 scan_in      input     ``scan_in*``                             200        0          BUFx4
-``xr_*``     output    ``xr_valid xr_part* xr_leaf* xr_pos*``   200        -40        15 fF
+``xr_*``     output    ``xr_valid xr_part* xr_leaf* xr_pos*``   345        -60        15 fF
                        ``xr_entry*``
-``ln_*``     output    ``ln_valid ln_data* ln_tag*``            200        -40        15 fF
-``st_*``     output    ``st_queue_high st_busy st_idle``        200        -40        15 fF
+``ln_*``     output    ``ln_valid ln_data* ln_tag*``            345        -65        15 fF
+``st_*``     output    ``st_queue_high st_busy st_idle``        225        -65        15 fF
 scan_out     output    ``scan_out*``                            200        -40        15 fF
 ============ ========= ======================================== ========== ========== ============
 
-The specification's section Budgets derives these figures. In flat timing of run 09n
-with both levels' netlists and parasitics, no lane port group of any instance had
-negative slack in ``func``: the worst were setup +22.9 ps at SS on ``ln_*`` of lane 0 and
-hold +28.1 ps at FF on ``in_*`` of lane 3.
+The specification's section Budgets explains why one file can serve every instance. The
+figures in the table come from the rebudget below.
 
-.. The rebudget reference below is to be completed with the record's name.
+Flat timing of run 12b, with both levels' netlists and parasitics, finds no lane port group
+of any instance with negative slack at SS or FF in either mode. The worst contexts are setup
++38.4 ps at SS on ``ln_*`` of lane 4 and hold +5.1 ps at FF on ``ln_*`` of lane 1. The top's
+own paths read setup +3.7 ps at SS and hold +5.1 ps at FF, close to the sign-off's +3.7 and
++4.9 ps. Flat timing now counts the port budgets from the sign-off's reference register,
+picked among the top's own registers (Top run 12: closure across both levels, section Flat
+timing and its reference).
 
-**Rebudget.** The budgets are redone once from the flat result. The file's history and
-the before-and-after slack of every port group and instance are in the rebudget record in
-runs/ *(reference to be completed)*.
+**Rebudget.** The budgets were redone once, from flat timing of run 09n (commit 332dbab)
+with lane run E (commit 3619d3a) on the sign-off command's parasitics of both levels. Each
+port group's budget was moved so that the lane's own slack at the group equals the worst
+flat slack of that group over the eight instances, at SS and FF and in both modes, less
+20 ps for setup and 10 ps for hold. The scan groups keep their budgets, because they carry
+data only in ``shift`` at 5,000 ps. Each group's worst contexts with its old and new budget
+are in the record Lane port budgets, derived from the placed contexts.
+
+The lane was then closed again against the new file (lane run 11b) and the top with it
+(run 12b). The worst flat contexts of the lane ports in ``func``, from the budget reports
+Lane port budgets against flat timing, before the rebudget and Lane port budgets against
+flat timing, after the rebudget (sections SS corner and FF corner):
+
+============== ====================== ================================ ================================
+Budgets        Layout                 Worst setup, SS                  Worst hold, FF
+============== ====================== ================================ ================================
+before         run 09n, lane run E    +25.6 ps, ``ln_*`` of lane 0     +22.2 ps, ``in_*`` of lane 3
+after          run 12b, lane run 11b  +38.4 ps, ``ln_*`` of lane 4     +5.1 ps, ``ln_*`` of lane 1
+============== ====================== ================================ ================================
+
+The reports in mode ``shift`` (the same titles with ", mode shift") have no negative context
+either. The SRAM macros are timed there from their typical view, so every figure in these
+reports is an estimate.
 
 Known weaknesses
 ----------------
 
-* Flat timing across both levels misses setup in the top's own paths by 28.7 ps at SS in
-  ``func`` (TNS -11.5 ns on 849 ends), worst on the ingress inputs (``in_data[727]``), on
-  run 09n. With the lanes' registers in the netlist, the port budgets' reference register
-  is picked among all of them and moves, and this has not been traced. Hold is met (+36.5 ps
-  at SS, +11.0 ps at FF).
-* The top meets setup at SS by 2.0 ps (run 09n), reached by clocking two launching
-  registers earlier. A slightly different run moved by more than that (run 09o).
-* Hold in mode ``shift`` at FF is met by 8.3 ps (run 09n).
-* The lane port budget report was last made on run z5, before the rebudget, with a worst
-  flat slack of -6.2 ps at SS on ``ln_*`` of lane 1. Run 09n's flat tables have no negative
-  lane port group.
-* The views' parasitics are the flow's extraction, on which the top reads -3.0 ps at SS
-  against +2.0 ps at sign-off (run 09n).
+* The top's whole sign-off run on run 12b ends with ``SIGNOFF FAIL``, on the check of levels
+  alone (28 checks pass). The lane's sign-off report on lane run 11b passes, but it is older
+  than the split engine change of fe870ce, and the lane's testbench runs through the top. The
+  lane's sign-off must run again before the block counts as signed off. Its figures quoted
+  here (110.0 mW, drop 0.63% and 0.58%) come from that older run.
+* The top meets setup at SS by 3.7 ps (``in_data[442]`` into the ingress register) and hold at
+  FF by 4.9 ps in both modes (``ln_data[506]`` of lane 2 into port 0's capture register).
+* Runs that differ only slightly move by more than that margin. Run 12c, with a placement
+  hook for port 1's hop, placed 111 ps better than run 12b but ended at -9.4 ps.
+* Port 1's hop from its merge to the pin slice still closes only in the ECO. Its repeater
+  chains alternate between the spine's lowest rows and the channel between the lane rows, so
+  the wire crosses lane 4 up to five times.
+* After the rebudget the lane's output hold budgets are looser than several contexts. At FF
+  the flat hold of ``xr_*`` of lane 2 is 25.6 ps below the lane's own slack against its budget,
+  and of ``ln_*`` of lane 1 22.9 ps below, so the margin of those contexts is held by the top's
+  hold repair and not by the budget.
+* The SRAMs have a typical view only, timed under a 10% derate at every corner, and no
+  layout, so their cells are empty in the GDS.
+* The sign-off DRC ran the kit's deck on 1,032 of the die's 5,160 windows and found no
+  marker in the rules that it judges (run 12b). The router's own check covered the whole
+  die and found no violation.
 * The top's models state the AXI4-Lite ports against ``clk`` and leave out exceptions with
-  ``-through`` or ``-to``. They were not compared with the layout.
+  ``-through`` or ``-to``, and they were not compared with the layout. The lane's model reads
+  within -4.3 and +0.2 ps of flat timing.
 * In OpenSTA the ``shift`` constraints stop the clock at every clock gate while ``scan_en``
   is held at 1, which read hold -425.6 ps at SS on the views against +21.3 ps at sign-off
   (run 09n).
 * The abstract's size is the bounding box, and the kit has no overlap layer for the L, so
   the notch is marked free only by the obstructions.
-* The SRAMs have a typical view only, timed under a 10% derate at every corner, and no
-  layout, so their cells are empty in the GDS.
-* The sign-off DRC ran the kit's deck on 1,032 of the die's 5,160 windows and found no
-  marker in the rules that it judges (run 09n). The router's own check covered the whole
-  die and found no violation.
-* The IR figures rest on the assumed bump plan above (1.25% VDD and 1.15% VSS at the top,
-  run 09n).
-* Throughput depends on the split rate. The bench's workload gives 1.0 at a threshold of
-  56 (17 commits in the window) and 0.971 at 44 (114 commits), because each partial line
-  costs a later stall while egress is loaded to 100%.
+* The IR figures rest on the assumed bump plan above (0.97% VDD and 1.11% VSS at the top,
+  run 12b).
+* The testbench's workload run gives an ingress efficiency of 1.0 at thresholds of 44, 20
+  and 8 (118, 199 and 254 commits in its window) with the split engine's pick register.
+  Keys that leave one tuple of the split leaf in every lane and none in the new leaf cost
+  two stall beats per commit, 0.899 at the rate of the run at 20. Regular keys after a wave
+  of commits can bring a burst of lines, and no testbench run measures either case.
 * The clock divider is unknown in a four-state simulation until the first assertion of the
   core reset, which the power-up sequence provides.
