@@ -270,3 +270,27 @@ Flat timing of the top on the flow's parasitics (``scripts/flat_timing.tcl``, ru
 outputs in a scratch folder) read setup -28.7 ps at SS in mode func (TNS -11.5 ns, worst
 ``in_data[727]``), +209.8 ps in mode shift, and hold +36.5 and +21.5 ps at SS, +11.0 and +8.6 ps
 at FF (func, shift). The lane port budget report was not made again.
+
+Whole run on top run 12b (fe870ce)
+----------------------------------
+
+Top run 12b is the layout of the closure across both levels (runs/rfc_top_12_closure.rst), built
+at fe870ce in the build folder to which ``build`` links, on lane run 11b's views. The whole run
+was made at 4cd1464 (2026-12-24, ``-j 10``, ``--record``, about 57 minutes)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       (port skew 15.2 ps at SS, 16.1 ps at TT, 19.8 ps at FF; at most 34)
+    PASS  ir           drop/VDD: 0.97486 % (at most 1.75), drop/VSS: 1.1083 %
+    PASS  drc          the deck ran on 1032 of the die's 5160 windows
+    PASS  lvs          7 of 7 items passed
+    FAIL  levels       0 of 1 items passed
+            fail rfc_lane: build/signoff/rfc_lane/report.json says PASS, but changed since: rtl/top/rfc_split_engine.sv
+    SIGNOFF FAIL rfc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +3.7 ps (``in_data[442]`` into its port register), at TT +83.8 ps and at FF
++123.8 ps; hold is +4.9 ps at FF in both modes (lane 2's ``ln_data[506]`` into port 0's
+merge), and power 1,003 mW on the workload run at TT. The only miss is ``levels``: the lane's
+report of 18:23 (lane run 11b, ``SIGNOFF PASS rfc_lane: 28 passed``) predates the split
+engine's pick register, and the lane's bench runs through the top, so the lane's whole run has
+to be made again before the top's. No pending row was written for it; the release run makes
+both in that order.
