@@ -13,15 +13,33 @@ The routed top of run 12b with its eight lanes, the notch at the north-east, the
 the spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-**Status at 4cd1464 and later.** Both levels were reclosed on a lane without the stagger after a
+**Status.** Both levels are signed off with the release bars at 168085c (Release 1.0 below).
+The paragraph that follows tells how the working checkout got there.
+
+**Before the release run.** Both levels were reclosed on a lane without the stagger after a
 commit, a rebudget of the lane's ports and a pick register in the split engine (top run 12b at
 fe870ce, lane run 11b at 6795433). The top's whole sign-off run on run 12b (2026-12-24, with
 `--record`) gives `SIGNOFF FAIL rfc_top (not signed off): 28 passed; failed: levels`: every
 design check passes, and `levels` fails because the lane's sign-off report (`SIGNOFF PASS
 rfc_lane: 28 passed`, lane run 11b, 18:23) is older than the split engine's RTL, which the
-lane's bench reads through the top. Neither level is signed off at this commit until both
+lane's bench reads through the top. Neither level was signed off then, until both
 whole runs are made again in order, which the release run does (`make signoff`, below). Flat
 timing across both levels, the budget report and the own checks pass on runs 12b and 11b.
+
+## Release 1.0
+
+Release 1.0 is commit 168085c, tagged `v1.0`: both levels reclosed (top run 12b, lane run 11b),
+the rebudgeted lane, the hand-off views and integration notes, and the specification with the
+throughput derivation. From a clean clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both final DEFs byte for byte and gave, with the release bars
+(`runs/release_1_0.rst`):
+
+    SIGNOFF PASS rfc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's run was made a second time in the same clone after the machine's disk filled during
+the first; the own checks (10 of 10), flat timing and the budget report passed after it.
+`signoff/pending` is empty. What stays open is listed below under Open and Known weaknesses.
 
 ## Targets and results
 
@@ -67,7 +85,6 @@ Closed in this round (issue of closure across both levels):
 
 Open:
 
-- Both levels must be signed off again in order at one commit (the release run).
 - Port 1's hop (the merge's registers in the spine to the slice at the south edge) is closed by
   the ECO alone; its buffer chains alternate between the spine and the channel between the lane
   rows, and a placement hook that straightened them did not close (run 12c).
