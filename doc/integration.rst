@@ -10,9 +10,9 @@ edge. Its registers are reached over AXI4-Lite at half the core clock, on a cloc
 block forwards.
 
 Unless a figure names another run, it comes from top run 12b (commit fe870ce) with lane run
-11b (commit 6795433), the layout on which both levels are being signed off. The top's whole
-sign-off run on it passes every check except the check of levels, because the lane's sign-off
-report is older than the split engine change of fe870ce (Known weaknesses).
+11b (commit 6795433), the layout of Release 1.0. The release run rebuilt both levels from a
+clean clone of commit 168085c and signed both off with the release bars (SIGNOFF PASS rfc_lane,
+28 passed; SIGNOFF PASS rfc_top, 29 passed), with the figures quoted here.
 
 Outline and notch
 -----------------
@@ -318,11 +318,6 @@ reports is an estimate.
 Known weaknesses
 ----------------
 
-* The top's whole sign-off run on run 12b ends with ``SIGNOFF FAIL``, on the check of levels
-  alone (28 checks pass). The lane's sign-off report on lane run 11b passes, but it is older
-  than the split engine change of fe870ce, and the lane's testbench runs through the top. The
-  lane's sign-off must run again before the block counts as signed off. Its figures quoted
-  here (110.0 mW, drop 0.63% and 0.58%) come from that older run.
 * The top meets setup at SS by 3.7 ps (``in_data[442]`` into the ingress register) and hold at
   FF by 4.9 ps in both modes (``ln_data[506]`` of lane 2 into port 0's capture register).
 * Runs that differ only slightly move by more than that margin. Run 12c, with a placement
