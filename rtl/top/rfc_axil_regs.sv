@@ -2,8 +2,9 @@
 //
 // One write and one read are handled at a time. The address and data channels are taken in any
 // order, and a write is carried out in the cycle after both have arrived, when no B response is
-// waiting. The register file is reset by the core reset as seen in this domain, the channel state by
-// the AXI4-Lite reset, and the readies are low while either is asserted.
+// waiting and neither reset is asserted. The register file is reset by the core reset as seen in
+// this domain, the channel state by the AXI4-Lite reset, and the readies are low while either is
+// asserted.
 
 module rfc_axil_regs #(
   parameter int LANES = 8
@@ -90,7 +91,9 @@ module rfc_axil_regs #(
   assign s_axil_awready = !aw_full && !blocked;
   assign s_axil_wready = !w_full && !blocked;
   assign s_axil_arready = !ar_full && !blocked;
-  assign write_execute = aw_full && w_full && !s_axil_bvalid && axil_protocol_rst_n;
+  // A write accepted as the core reset arrives waits for its release and takes effect on the
+  // reset register file, instead of being lost under the reset with an OKAY response.
+  assign write_execute = aw_full && w_full && !s_axil_bvalid && !blocked;
   assign read_execute = ar_full && !s_axil_rvalid && axil_protocol_rst_n;
 
   always_ff @(posedge axil_clk) begin
