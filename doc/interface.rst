@@ -240,11 +240,11 @@ Offset     Name           Access     Reset         Fields
 ========== ============== ========== ============= ===================================================
 
 Unlisted bits read 0. After a core reset STATUS reads INIT_BUSY = 1 and all other
-bits 0, until the lanes have cleared their state (about 130 ``clk`` cycles).
-FLUSH_BUSY is 1 from the flush write until the flush is done. FLUSH_DONE is set when
-a flush completes and cleared by the next FLUSH write or a core reset. POOL_EMPTY is
-set after the commit that takes leaf 511. INGRESS_READY shows the current
-``in_ready``. The ID reads 0x52460105 with five lanes.
+bits 0, until the lanes have cleared their state, at most 140 ``clk`` cycles after
+``rst_n`` rises. FLUSH_BUSY is 1 from the flush write until the flush is done.
+FLUSH_DONE is set when a flush completes and cleared by the next FLUSH write or a core
+reset. POOL_EMPTY is set after the commit that takes leaf 511. INGRESS_READY shows the
+current ``in_ready``. The ID reads 0x52460105 with five lanes.
 
 The rules of the register file are these:
 
@@ -257,11 +257,14 @@ The rules of the register file are these:
   returns SLVERR and changes nothing. Such a read returns 0.
 * A write of CTRL also writes ENABLE from bit 0, so a flush write should carry the
   ENABLE value that software wants after the flush.
-* WSTRB is honoured per byte on RW registers. A write with no strobe returns OKAY and
-  changes nothing.
-* A write takes effect once both its address and its data have been accepted and
-  the previous write response has been taken. Every accepted write gives exactly one
-  B response, and every read exactly one R response, in order.
+* WSTRB is honoured per byte on RW registers. A write with no strobe to an RW
+  register that accepts writes returns OKAY and changes nothing.
+* A write takes effect in the ``axil_clk`` cycle after its address and data are in
+  and the previous B has been taken. A read takes the register's value in the cycle
+  after its address is in and the previous R has been taken, and never waits for a
+  write. When both fall in one cycle, the read returns the old value. Every accepted
+  write gives exactly one B response, and every read exactly one R response, in
+  order.
 * Each change of the base multiplier, a seed or the threshold reaches every lane as
   exactly one configuration write. A write of either half of BASE or a SEED sends the
   whole 64-bit value with the other half unchanged.
@@ -292,29 +295,37 @@ A commit and a flush step due in   The commit goes first and the flush step in t
 one beat                           that is not held.
 A flush and a full queue           Flush steps and commits wait while any lane's queue holds
                                    40 lines or more, and nothing is lost. FLUSH_BUSY stays 1.
-A FLUSH write during a flush       OKAY, no effect. The running flush goes on.
-An AXI4-Lite write and read of     The read returns the old value.
-one register in one cycle
+A FLUSH write during a flush       OKAY. ENABLE is written from bit 0, and the running
+                                   flush goes on without a restart.
+An AXI4-Lite write and read of     A read accepted with the write's last beat returns the
+one register in one cycle          old value, unless an earlier R is still waiting.
 A hash write after the first       SLVERR, no change, no configuration write. Hashing and the
 enable                             map are unchanged.
 A threshold change at any time     OKAY. It reaches all lanes as one configuration write that
-                                   is not tied to an ingress beat, so tuples near the change
-                                   may be compared with either value. Afterwards a leaf at or
-                                   above a lowered threshold reports with its next tuple. A
-                                   report made before a raise may still commit.
+                                   is not tied to an ingress beat. A tuple accepted more than
+                                   12 ``clk`` cycles before the write takes effect is compared
+                                   with the old value, and one accepted after the write's B
+                                   response with the new value. Afterwards a leaf at or above
+                                   a lowered threshold reports with its next tuple. A report
+                                   made before a raise may still commit.
 A report while the pool is empty   Dropped by the engine. No commit, no epoch step. The lanes
                                    stop reporting when pool empty reaches them.
 A core reset in mid-transfer       Tuples accepted before it, staged tuples and queued lines
                                    are lost, ``in_ready`` and ``eg*_valid`` fall, and a line
                                    shown on an egress port is withdrawn. AXI4-Lite readies
                                    fall, the register file returns to its reset values, and a
-                                   pending B or R response is given exactly once. An address
-                                   or data beat accepted before the reset stays, and its
-                                   write takes effect on the reset register file.
-An AXI4-Lite reset in              Pending responses and half-accepted writes are dropped,
-mid-transfer                       readies fall. A write that has taken effect stays. The core
-                                   and its traffic go on.
-An access in the first cycle       Not accepted. The AXI4-Lite readies rise a few
+                                   pending B or R response is given exactly once. If a read
+                                   accepted before the reset is answered after it, its data
+                                   may be the value before or after the reset. A write that
+                                   takes effect before the core reset reaches the
+                                   ``axil_clk`` domain, where it also drops the readies, is
+                                   cleared by the reset. A write with a beat or its previous
+                                   B response still outstanding then takes effect on the
+                                   reset register file.
+An AXI4-Lite reset in              Pending responses and writes that have not taken effect
+mid-transfer                       are dropped, readies fall. A write that has taken effect
+                                   stays. The core and its traffic go on.
+An access in the first cycle       Not accepted. The AXI4-Lite readies rise within three
 after a reset                      ``axil_clk`` cycles after the release, once the
                                    synchronized reset has ended in that domain, and the
                                    access is then accepted against the reset values. After a
