@@ -135,8 +135,8 @@ The power-up sequence is:
    reset that is low from the first clock edge never loads it, and ``axil_clk_out`` stays
    unknown in a four-state simulation.
 #. Release the resets. The AXI4-Lite master should share ``axil_rst_n``.
-#. Wait until ``STATUS.INIT_BUSY`` reads 0, about 130 ``clk`` cycles after the core
-   reset, while every lane clears its split map and leaf state.
+#. Wait until ``STATUS.INIT_BUSY`` reads 0, at most 140 ``clk`` cycles after ``rst_n``
+   rises, while every lane clears its split map and leaf state.
 #. Write the base multiplier and seeds if they differ from their reset values, then set
    ``CTRL.ENABLE``. Hash registers are refused with SLVERR after the first enable until
    the next core reset.

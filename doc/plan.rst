@@ -253,9 +253,16 @@ drained. Without the threshold the queues would overrun. A leaf's first line aft
 reset or a flush step therefore closes at ``1 + leaf[1:0]`` tuples, which spreads the
 leaves over the four phases of a line. In any window of 128 such beats only a quarter
 of the leaves complete lines, and the load stays at 100%. The first lines cost each
-port 3/8 of a slot per lane and leaf, about 192 slots once after a reset (four lanes,
-128 leaves), so ingress stalls for about 192 beats soon after it. After a flush the
-cost grows with the leaves in use, up to 768 slots with all 512.
+port 3/8 of a slot per lane and leaf, about 192 slots after a reset (four lanes, 128
+leaves), and after a flush up to 768 slots with all 512 leaves in use. The tuples that
+the leaves keep staged while they first fill take no slot and balance that cost (1.5 a
+leaf on average, also 3/8 of a slot), so the ports absorb the first lines. In the
+testbench's workload runs at thresholds 44, 20 and 8, ``in_ready`` is low after a
+reset only in the commit beats, the first 1,200 cycles included, and the sequential
+run (``+test=sequential``, no split) holds no beat and measures 1.0. Runs of the
+testbench with random keys and no split over 8,000 cycles, and with sequential keys
+(a counter per lane, with the reset base multiplier, a random one or 2^54 + 1) and no
+split, held no beat either.
 
 A commit restarts only its own two leaves while every other leaf keeps its phase, so
 the split leaf and the new leaf go on with lines of four. Staggering them as well
@@ -439,13 +446,14 @@ file, and loads the divider once. ``axil_clk`` keeps running. Tuples in the pipe
 staged tuples, queued lines and a line shown on an egress port are lost. The
 AXI4-Lite protocol state is kept, so a response that was pending is given exactly
 once. An AXI4-Lite reset alone clears only the protocol state (pending responses and
-half-accepted writes), while the core, the register file and the traffic go on.
+writes that have not taken effect), while the core, the register file and the traffic
+go on.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 readies stay low while either reset is active, the core reset as seen in the
 ``axil_clk`` domain included. After a core reset, ``in_ready`` stays low until every
-lane has cleared its 128 map entries and leaf-state words, about 130 cycles
-(``STATUS.INIT_BUSY``), and until ``CTRL.ENABLE`` is set.
+lane has cleared its 128 map entries and leaf-state words (``STATUS.INIT_BUSY``, at
+most 140 ``clk`` cycles after ``rst_n`` rises), and until ``CTRL.ENABLE`` is set.
 
 Modes, scan and clock gating
 ----------------------------
