@@ -259,10 +259,9 @@ the leaves keep staged while they first fill take no slot and balance that cost 
 leaf on average, also 3/8 of a slot), so the ports absorb the first lines. In the
 testbench's workload runs at thresholds 44, 20 and 8, ``in_ready`` is low after a
 reset only in the commit beats, the first 1,200 cycles included, and the sequential
-run (``+test=sequential``, no split) holds no beat and measures 1.0. Runs of the
-testbench with random keys and no split over 8,000 cycles, and with sequential keys
-(a counter per lane, with the reset base multiplier, a random one or 2^54 + 1) and no
-split, held no beat either.
+run (``+test=sequential``, no split) holds no beat and measures 1.0. The workload run
+with random keys and no split (``+threshold=65535``) held no beat over about 5,500
+cycles of traffic.
 
 A commit restarts only its own two leaves while every other leaf keeps its phase, so
 the split leaf and the new leaf go on with lines of four. Staggering them as well
@@ -435,8 +434,8 @@ Reset          Minimum at the pin             What it clears
 The asynchronous edges may cost one cycle, so 8 ``clk`` cycles at the pin give at
 least 7 cycles of synchronized core reset. These contain at least two ``axil_clk``
 edges even when the divider load stretches one period to three ``clk`` cycles. The
-first edge resets the register file, which lives on ``axil_clk``, and the second
-holds the AXI4-Lite readies low for a whole cycle. Every core and lane register with
+first edge drops the AXI4-Lite readies and the second resets the register file, which
+lives on ``axil_clk``. Every core and lane register with
 a reset clears on one ``clk`` edge. Likewise, 4 ``axil_clk`` cycles of
 ``axil_rst_n`` give at least 3 in the AXI4-Lite domain, one to clear the protocol
 state and one to hold the readies low, with one to spare.
