@@ -172,7 +172,7 @@ Port                Dir   Width   Meaning
 ``ln_data``         out   512     four tuples, tuple 0 in 127:0
 ``ln_tag``          out   20      leaf (8:0), epoch (17:9), count less one (19:18)
 ``ln_credit``       in    1       one credit returned
-``st_queue_high``   out   1       line queue holds 40 lines or more
+``st_queue_high``   out   1       line queue holds 44 lines or more
 ``st_busy``         out   1       clearing map and leaf state after reset
 ``st_idle``         out   1       no beat in the pipeline, queue and output buffer empty,
                                   all credits back
@@ -294,7 +294,7 @@ Two lanes report the same leaf     The leaf splits once. The second report is cl
 A commit and a flush step due in   The commit goes first and the flush step in the next beat
 one beat                           that is not held.
 A flush and a full queue           Flush steps and commits wait while any lane's queue holds
-                                   40 lines or more, and nothing is lost. FLUSH_BUSY stays 1.
+                                   44 lines or more, and nothing is lost. FLUSH_BUSY stays 1.
 A FLUSH write during a flush       OKAY. ENABLE is written from bit 0, and the running
                                    flush goes on without a restart.
 An AXI4-Lite write and read of     A read accepted with the write's last beat returns the

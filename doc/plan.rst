@@ -274,13 +274,16 @@ and 4 from the queue to the port. ``st_queue_high`` is registered with the queue
 count, in the cycle of the write, and passes three top register stages and the
 registered ``in_ready``. Every beat adds at most one line to a queue, because a
 tuple completes at most one line and a mark flushes at most one leaf. The lane
-asserts ``st_queue_high`` while its queue holds 40 lines or more. After the write of
-the 40th line, the beats accepted in the next 19 cycles can still reach the queue,
-so it holds at most 59 of its 64 lines. Up to three marks can still be scheduled
+asserts ``st_queue_high`` while its queue holds 44 lines or more. After the write of
+the 44th line, the beats accepted in the next 19 cycles can still reach the queue,
+so it holds at most 63 of its 64 lines. Up to three marks can still be scheduled
 after ``st_queue_high`` rises, because commits and flush steps are held only once the
-top's third stage has seen it, and they are among those 19 beats. That leaves 5 lines for stages that timing may add between the
-lanes and the top. ``in_ready`` falls, and commits and flush steps are held, while
-any lane asserts it.
+top's third stage has seen it, and they are among those 19 beats. The testbench's
+runs with egress held stop ingress at exactly that bound. ``in_ready`` falls, and
+commits and flush steps are held, while any lane asserts it. The level is set this
+high because the lines that a wave of commits sends at low thresholds must fit above
+the level at which the queues run under full load (Throughput), and a stage added
+between the lanes and the top would lower it by one line.
 
 Throughput
 ----------
@@ -316,7 +319,7 @@ Even fills, staggered first lines after a commit    4.5   1.5   2     0.899
 One tuple in every lane, new leaf takes no tuple    3     0     2     0.899
 =================================================== ===== ===== ===== ===================
 
-The line queues hide the loss for a while. A port's queues take about 40 lines a lane
+The line queues hide the loss for a while. A port's queues take about 44 lines a lane
 before ``in_ready`` falls, so a window of a few thousand cycles measures less loss
 than the formula gives.
 

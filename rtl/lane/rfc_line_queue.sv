@@ -23,8 +23,9 @@ module rfc_line_queue
 
   localparam int DEPTH = 64;
 
-  // At 40 lines the 22-beat round trip to in_ready can add at most 22 more.
-  localparam int HIGH_LEVEL = 40;
+  // After the write that reaches the high level, the beats of the next 19 cycles can still add a
+  // line each before in_ready falls, so the queue holds at most 63 lines.
+  localparam int HIGH_LEVEL = 44;
 
   localparam int CREDIT_W = $clog2(LINE_CREDITS + 1);
 
