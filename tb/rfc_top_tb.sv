@@ -1996,6 +1996,12 @@ module rfc_top_tb;
       wait_cycles(250);
     end
 
+    // A write waiting only for an untaken B when the reset comes, with the B taken during the reset
+    for (int length = 10; length <= 15; length++) write_behind_held_response(length, length % 2 == 0 ? 0.15 : 0.65);
+
+    // a write presented at every clk offset around the assertion, with no response pending
+    for (int offset = -6; offset <= 7; offset++) write_at_reset_offset(offset);
+
     // reads and responses held by the master across the reset
     for (int offset = 0; offset < 8; offset++) begin
       u_axil.hold_responses = 6;
@@ -2041,6 +2047,116 @@ module rfc_top_tb;
       wait_cycles(400);
     end
     drain("reset_core");
+  endtask
+
+  task automatic wait_init_done(string where);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_INIT_BUSY]) return;
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: INIT_BUSY still set %0d cycles after the reset", where, cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // Both beats of a THRESHOLD write are taken while an unlisted write's B is held, so it waits for
+  // that B alone. The B is then taken while rst_n is still low, after the readies have fallen.
+  task automatic write_behind_held_response(int length, real phase);
+    int first_id;
+    int id;
+    bit first_in_reset;
+    logic [31:0] value;
+    string where;
+    where = $sformatf("core reset of %0d cycles behind a held B", length);
+    u_axil.hold_responses = 1000000;
+    first_id = u_axil.post_write(12'h300, 32'h0, 4'hF);
+    id = u_axil.post_write(REG_THRESHOLD, 32'h0000_0123, 4'hF);
+    while (!u_axil.accept_tick.exists(id) && !u_axil.done.exists(id)) @(posedge clk);
+    wait_cycles(3);
+    first_in_reset = 0;
+    fork
+      core_reset(length, phase);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(5);
+        u_axil.hold_responses = 0;
+        u_axil.wait_done(first_id);
+        first_in_reset = rst_n === 1'b0;
+      end
+    join
+    u_axil.wait_done(id);
+    if (!first_in_reset) fail($sformatf("%s: bench took the held B after the release", where));
+    if (u_axil.abandoned.exists(first_id) || u_axil.abandoned.exists(id)) begin
+      fail($sformatf("%s: a write got no B response", where));
+    end else begin
+      model.check_write(12'h300, 32'h0, 4'hF, u_axil.result_resp[first_id]);
+      if (u_axil.result_resp[id] !== RESP_OKAY) fail($sformatf("%s: THRESHOLD write answered %b", where, u_axil.result_resp[id]));
+    end
+    wait_init_done(where);
+    reg_read(REG_THRESHOLD, value);
+    if (value !== 32'h0000_0123) fail($sformatf("%s: THRESHOLD reads %h, expected 00000123", where, value));
+    model.threshold = value[15:0];
+    bring_up(24);
+    wait_cycles(150);
+  endtask
+
+  // A write whose B is seen by the tick at which the readies fall was carried out ahead of the reset,
+  // which then clears it. Any later B belongs to a write that must hold on the reset register file.
+  task automatic write_at_reset_offset(int offset);
+    int id;
+    bit reset_done;
+    longint blocked_tick;
+    longint response_tick;
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [31:0] value;
+    string where;
+    where = $sformatf("write %0d cycles from a core reset", offset);
+    written = 32'(32'h0000_0200 + offset + 6);
+    id = 0;
+    reset_done = 0;
+    blocked_tick = -1;
+    response_tick = -1;
+    fork
+      begin
+        if (offset < 0) wait_cycles(-offset);
+        core_reset(12, 0.15);
+        reset_done = 1;
+      end
+      begin
+        if (offset > 0) wait_cycles(offset);
+        id = u_axil.post_write(REG_THRESHOLD, written, 4'hF);
+      end
+      begin
+        while (!reset_done || id == 0 || !u_axil.done.exists(id)) begin
+          @(u_axil.tick_event);
+          if (rst_n === 1'b0 && s_axil_arready === 1'b0 && blocked_tick < 0) blocked_tick = u_axil.tick;
+          if (id != 0 && s_axil_bvalid === 1'b1 && response_tick < 0) response_tick = u_axil.tick;
+        end
+      end
+    join
+    if (u_axil.abandoned.exists(id)) begin
+      fail($sformatf("%s: no B response", where));
+    end else if (u_axil.result_resp[id] !== RESP_OKAY) begin
+      fail($sformatf("%s: THRESHOLD write answered %b", where, u_axil.result_resp[id]));
+    end
+    if (blocked_tick < 0) fail($sformatf("%s: readies never fell", where));
+    expected = response_tick >= 0 && response_tick <= blocked_tick ? 32'(THRESHOLD_RESET) : written;
+    wait_init_done(where);
+    reg_read(REG_THRESHOLD, value);
+    note($sformatf("%s: B seen at tick %0d, readies low from tick %0d, THRESHOLD reads %h", where, response_tick,
+                   blocked_tick, value));
+    if (value !== expected) begin
+      fail($sformatf("%s: THRESHOLD reads %h, expected %h (B seen at tick %0d, readies low from tick %0d)",
+                     where, value, expected, response_tick, blocked_tick));
+    end
+    model.threshold = value[15:0];
+    bring_up(24);
+    wait_cycles(150);
   endtask
 
   // AXI4-Lite resets alone: the core and the traffic go on
