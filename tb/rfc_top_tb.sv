@@ -152,6 +152,7 @@ module rfc_top_tb;
   longint window_cycles = 0;
   longint window_accepted = 0;
   longint window_low = 0;
+  longint window_low_beats [$];
   longint last_accept_cycle = 0;
   int low_after_accept = -1;
 
@@ -570,7 +571,10 @@ module rfc_top_tb;
     end
     if (window_on) begin
       window_cycles++;
-      if (in_ready_now !== 1'b1) window_low++;
+      if (in_ready_now !== 1'b1) begin
+        window_low++;
+        window_low_beats.push_back(cycle + 1);
+      end
     end
     if (flush_armed && low_run >= 400) begin
       board.flush_boundary();
@@ -688,6 +692,7 @@ module rfc_top_tb;
     window_cycles = 0;
     window_accepted = 0;
     window_low = 0;
+    window_low_beats.delete();
     window_on = 1;
     wait_cycles(length);
     read_epoch(epoch_end);
@@ -750,29 +755,93 @@ module rfc_top_tb;
     wait_scripts();
   endtask
 
+  // Every line carries the epoch of its newest tuple, so two beats that accepted tuples give the
+  // number of commit beats between them. Low beats of the window beyond that count held ingress
+  // for another reason. Runs once every line has left.
+  function automatic int low_beats_beyond_commits(bit must_hold);
+    int epoch_at [longint];
+    longint beat;
+    longint previous;
+    int low_index;
+    int low_between;
+    int commits_between;
+    int beyond;
+    int spans_shown;
+    line_record_t record;
+    if (window_low_beats.size() == 0) return 0;
+    foreach (board.lines[i]) begin
+      record = board.lines[i];
+      if (record.era != board.era) continue;
+      beat = board.tuples[record.lane][record.serials[record.count - 1]].accept_cycle;
+      if (beat < window_low_beats[0] - 200 || beat > window_low_beats[$] + 200) continue;
+      if (epoch_at.exists(beat) && epoch_at[beat] != record.epoch) begin
+        fail($sformatf("workload: lines of tuples accepted in cycle %0d tagged with epochs %0d and %0d",
+                       beat, epoch_at[beat], record.epoch));
+      end
+      epoch_at[beat] = record.epoch;
+    end
+
+    beyond = 0;
+    spans_shown = 0;
+    low_index = 0;
+    previous = -1;
+    foreach (epoch_at[current]) begin
+      if (previous >= 0) begin
+        low_between = 0;
+        while (low_index < window_low_beats.size() && window_low_beats[low_index] < current) begin
+          if (window_low_beats[low_index] > previous) low_between++;
+          low_index++;
+        end
+        commits_between = (epoch_at[current] - epoch_at[previous] + 512) % 512;
+        if (low_between > commits_between) begin
+          beyond += low_between - commits_between;
+          if (must_hold && spans_shown < 8) begin
+            fail($sformatf("workload: in_ready low in %0d beats between cycles %0d and %0d, with %0d commits among them",
+                           low_between, previous, current, commits_between));
+            spans_shown++;
+          end
+        end
+      end
+      previous = current;
+    end
+    return beyond;
+  endfunction
+
   // runs
   task automatic test_workload();
     int threshold;
     real efficiency;
     int commits_in_window;
+    int beyond;
+    bit commit_beats_only;
     watchdog_cycles = 30000;
     threshold = 44;
     if ($value$plusargs("threshold=%d", threshold)) note($sformatf("threshold %0d", threshold));
+    commit_beats_only = $test$plusargs("commit_beats_only");
     set_threshold(threshold);
     bring_up(threshold);
     key_mode = KEYS_RANDOM;
     valid_pct = 100;
     wait_cycles(1200);
     measure_window(4200, efficiency, commits_in_window);
-    $display("FIGURE ingress_efficiency %0.5f", efficiency);
-    $display("FIGURE split_threshold %0d", threshold);
-    $display("FIGURE window_commits %0d", commits_in_window);
-    $display("FIGURE window_cycles %0d", window_cycles);
-    $display("FIGURE window_ready_low %0d", window_low);
-    $display("FIGURE window_start_ns %0.1f", window_start_ns);
-    $display("FIGURE window_end_ns %0.1f", window_end_ns);
+
+    // The sign-off reads the window's figures from the default run alone.
+    if (commit_beats_only) begin
+      note($sformatf("workload at threshold %0d: ingress efficiency %0.5f", threshold, efficiency));
+    end else begin
+      $display("FIGURE ingress_efficiency %0.5f", efficiency);
+      $display("FIGURE split_threshold %0d", threshold);
+      $display("FIGURE window_commits %0d", commits_in_window);
+      $display("FIGURE window_cycles %0d", window_cycles);
+      $display("FIGURE window_ready_low %0d", window_low);
+      $display("FIGURE window_start_ns %0.1f", window_start_ns);
+      $display("FIGURE window_end_ns %0.1f", window_end_ns);
+    end
     if (commits_in_window == 0) fail("workload: no split in the measured window");
     drain("workload");
+
+    beyond = low_beats_beyond_commits(commit_beats_only);
+    note($sformatf("workload: in_ready low in %0d beats of the window that are not commit beats", beyond));
   endtask
 
   task automatic test_sequential();
