@@ -863,19 +863,19 @@ module rfc_top_tb;
   // the line queues reach their high level, after a fixed number of tuples. The first lines of the
   // leaves are one, two and three tuples long after the flush, so the lines come fast. The first 32
   // tuples of a lane close a line each and the next ones a line every second tuple. A lane that has
-  // sent s lines past its queue asserts its high level at line 40 + s, and the beats of the next 19
-  // cycles still reach the queue, so ingress stops after 32 + 2 * (8 + s) + 19 tuples.
+  // sent s lines past its queue asserts its high level at line 44 + s, and the beats of the next 19
+  // cycles still reach the queue, so ingress stops after 32 + 2 * (12 + s) + 19 tuples.
   localparam int LINE_CREDITS = 4;
   localparam int EGRESS_HELD = 4;
 
   function automatic int stop_tuples(int sent);
-    return 32 + 2 * (8 + sent) + 19;
+    return 32 + 2 * (12 + sent) + 19;
   endfunction
 
   // Each held port fills its line buffers and the four registers after its merge (output and skid
   // register, then the slice at the pins). The merge takes the registers' lines round-robin, so with
   // four busy lanes on a port every lane sends one of the four. Alone, a lane sends 8 lines past its
-  // queue and stops after 83 tuples, and with all lanes of a port busy each sends 5 and stops after 77.
+  // queue and stops after 91 tuples, and with all lanes of a port busy each sends 5 and stops after 85.
   task automatic queue_level();
     queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD),
                LINE_CREDITS + EGRESS_HELD);
