@@ -54,7 +54,6 @@
       "+test=neighbour",
       "+test=commits",
       "+test=pool",
-      "+test=carry",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil"

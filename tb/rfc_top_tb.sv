@@ -1005,6 +1005,10 @@ module rfc_top_tb;
     ready_period[1] = 0;
     drain("random");
     board.check_bit_values("random");
+
+    // The carry keys take the random state of a run without +seed, so they stay the same whatever
+    // seed the traffic above had.
+    carry_keys();
   endtask
 
   task automatic test_stall();
@@ -1349,8 +1353,11 @@ module rfc_top_tb;
     drain("carry");
   endtask
 
-  task automatic test_carry();
-    watchdog_cycles = 60000;
+  // each era from a core reset, which unlocks the hash
+  task automatic carry_keys();
+    watchdog_cycles = cycle + 60000;
+    core_reset(8);
+    seed_random(0);
     carry_era(BASE_RESET, 3, 1500);
     core_reset(8);
     carry_era(~BASE_RESET | 64'd1, 19, 1500);
@@ -2285,12 +2292,22 @@ module rfc_top_tb;
     drain("reset_axil");
   endtask
 
+  // random states that +seed gives a run at its start, 0 for a run without it
+  logic [63:0] random_origin;
+
+  function automatic void seed_random(longint seed);
+    model.random_state = random_origin ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    u_axil.random_state = model.random_state ^ 64'h1234_5678_9ABC_DEF0;
+  endfunction
+
   // main serial
   initial begin
     longint seed;
     if ($value$plusargs("test=%s", test_name)) ;
-    if ($value$plusargs("seed=%d", seed)) model.random_state = model.random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
-    u_axil.random_state = model.random_state ^ 64'h1234_5678_9ABC_DEF0;
+    random_origin = model.random_state;
+    seed = 0;
+    if ($value$plusargs("seed=%d", seed)) ;
+    seed_random(seed);
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
 
     // Power-up: both resets stay high for six clk cycles and are then asserted together. The divider
@@ -2385,15 +2402,6 @@ module rfc_top_tb;
     if (test_name == "pool") begin
       known_run = 1;
       test_pool();
-      finish_run();
-    end
-  end
-
-  initial begin
-    @(run_start);
-    if (test_name == "carry") begin
-      known_run = 1;
-      test_carry();
       finish_run();
     end
   end
