@@ -47,6 +47,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
+      "+test=streams",
       "+test=sequential",
       "+test=random +seed=1",
       "+test=stall",

@@ -758,7 +758,7 @@ module rfc_top_tb;
   // Every line carries the epoch of its newest tuple, so two beats that accepted tuples give the
   // number of commit beats between them. Low beats of the window beyond that count held ingress
   // for another reason. Runs once every line has left.
-  function automatic int low_beats_beyond_commits(bit must_hold);
+  function automatic int low_beats_beyond_commits(string where, bit must_hold);
     int epoch_at [longint];
     longint beat;
     longint previous;
@@ -775,8 +775,8 @@ module rfc_top_tb;
       beat = board.tuples[record.lane][record.serials[record.count - 1]].accept_cycle;
       if (beat < window_low_beats[0] - 200 || beat > window_low_beats[$] + 200) continue;
       if (epoch_at.exists(beat) && epoch_at[beat] != record.epoch) begin
-        fail($sformatf("workload: lines of tuples accepted in cycle %0d tagged with epochs %0d and %0d",
-                       beat, epoch_at[beat], record.epoch));
+        fail($sformatf("%s: lines of tuples accepted in cycle %0d tagged with epochs %0d and %0d",
+                       where, beat, epoch_at[beat], record.epoch));
       end
       epoch_at[beat] = record.epoch;
     end
@@ -796,8 +796,8 @@ module rfc_top_tb;
         if (low_between > commits_between) begin
           beyond += low_between - commits_between;
           if (must_hold && spans_shown < 8) begin
-            fail($sformatf("workload: in_ready low in %0d beats between cycles %0d and %0d, with %0d commits among them",
-                           low_between, previous, current, commits_between));
+            fail($sformatf("%s: in_ready low in %0d beats between cycles %0d and %0d, with %0d commits among them",
+                           where, low_between, previous, current, commits_between));
             spans_shown++;
           end
         end
@@ -807,23 +807,35 @@ module rfc_top_tb;
     return beyond;
   endfunction
 
-  // runs
-  task automatic test_workload();
-    int threshold;
-    real efficiency;
-    int commits_in_window;
-    int beyond;
-    bit commit_beats_only;
-    watchdog_cycles = 30000;
-    threshold = 44;
-    if ($value$plusargs("threshold=%d", threshold)) note($sformatf("threshold %0d", threshold));
-    commit_beats_only = $test$plusargs("commit_beats_only");
+  // random keys on every lane in every cycle with both egress readies high
+  task automatic random_window(int threshold, output real efficiency, output int commits_in_window);
     set_threshold(threshold);
     bring_up(threshold);
     key_mode = KEYS_RANDOM;
     valid_pct = 100;
     wait_cycles(1200);
     measure_window(4200, efficiency, commits_in_window);
+  endtask
+
+  task automatic drain_window(string where, int commits_in_window, bit commit_beats_only);
+    int beyond;
+    if (commits_in_window == 0) fail($sformatf("%s: no split in the measured window", where));
+    drain(where);
+    beyond = low_beats_beyond_commits(where, commit_beats_only);
+    note($sformatf("%s: in_ready low in %0d beats of the window that are not commit beats", where, beyond));
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int threshold;
+    real efficiency;
+    int commits_in_window;
+    bit commit_beats_only;
+    watchdog_cycles = 30000;
+    threshold = 44;
+    if ($value$plusargs("threshold=%d", threshold)) note($sformatf("threshold %0d", threshold));
+    commit_beats_only = $test$plusargs("commit_beats_only");
+    random_window(threshold, efficiency, commits_in_window);
 
     // The sign-off reads the window's figures from the default run alone.
     if (commit_beats_only) begin
@@ -837,11 +849,56 @@ module rfc_top_tb;
       $display("FIGURE window_start_ns %0.1f", window_start_ns);
       $display("FIGURE window_end_ns %0.1f", window_end_ns);
     end
-    if (commits_in_window == 0) fail("workload: no split in the measured window");
-    drain("workload");
+    drain_window("workload", commits_in_window, commit_beats_only);
+  endtask
 
-    beyond = low_beats_beyond_commits(commit_beats_only);
-    note($sformatf("workload: in_ready low in %0d beats of the window that are not commit beats", beyond));
+  // Workload key streams, as threshold and +seed, that hold in_ready low outside the commit beats when
+  // the line queue's high level is 40 lines. Each starts from a core reset with the random state that
+  // its seed gives the workload run, and must hold in_ready low only in commit beats. +streams=T:S,T:S
+  // runs others.
+  localparam int STREAMS [5][2] = '{'{8, 249}, '{8, 259}, '{10, 157}, '{12, 206}, '{16, 203}};
+
+  task automatic test_streams();
+    string list;
+    string pair;
+    int thresholds [$];
+    int seeds [$];
+    int threshold;
+    int seed;
+    int start;
+    foreach (STREAMS[i]) begin
+      thresholds.push_back(STREAMS[i][0]);
+      seeds.push_back(STREAMS[i][1]);
+    end
+    if ($value$plusargs("streams=%s", list)) begin
+      thresholds.delete();
+      seeds.delete();
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i < list.len() && list[i] != ",") continue;
+        pair = list.substr(start, i - 1);
+        if ($sscanf(pair, "%d:%d", threshold, seed) != 2) begin
+          fail($sformatf("streams: %s is not threshold:seed", pair));
+          return;
+        end
+        thresholds.push_back(threshold);
+        seeds.push_back(seed);
+        start = i + 1;
+      end
+    end
+
+    foreach (thresholds[i]) begin
+      string where;
+      real efficiency;
+      int commits_in_window;
+      where = $sformatf("stream %0d:%0d", thresholds[i], seeds[i]);
+      watchdog_cycles = cycle + 15000;
+      core_reset(8);
+      seed_random(seeds[i]);
+      random_window(thresholds[i], efficiency, commits_in_window);
+      note($sformatf("%s: ingress efficiency %0.5f", where, efficiency));
+      drain_window(where, commits_in_window, 1);
+    end
   endtask
 
   task automatic test_sequential();
@@ -2402,6 +2459,15 @@ module rfc_top_tb;
     if (test_name == "pool") begin
       known_run = 1;
       test_pool();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "streams") begin
+      known_run = 1;
+      test_streams();
       finish_run();
     end
   end
