@@ -3,6 +3,7 @@
 #   make bench-verilator          every run of designs/rfc_top.json, logs in build/bench/verilator
 #   make bench-poppy              the same in four states
 #   make bench-poppy-random       the same from a random two-state start of rfc_top
+#   make bench-streams            workload key streams by threshold, table in runs/workload_streams.rst
 #
 # Each target fails when any run fails, after all runs have been tried.
 
@@ -40,14 +41,21 @@ define bench_loop
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
 endef
 
-.PHONY: bench-verilator bench-poppy bench-poppy-random
+.PHONY: bench-verilator bench-verilator-build bench-streams bench-poppy bench-poppy-random
 
-bench-verilator:
+bench-verilator-build:
 	@mkdir -p $(BENCH_OUT)/verilator
 	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --top-module $(BENCH_TOP) -f tb/bench.f \
 	  -Mdir $(BENCH_OUT)/verilator/obj -o $(BENCH_TOP) > $(BENCH_OUT)/verilator/build.log 2>&1 \
 	  || { tail -20 $(BENCH_OUT)/verilator/build.log; exit 1; }
+
+bench-verilator: bench-verilator-build
 	$(call bench_loop,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/obj/$(BENCH_TOP))
+
+# Fails while any stream holds in_ready low outside the commit beats.
+bench-streams: bench-verilator-build
+	$(PYTHON) scripts/workload_streams.py $(BENCH_OUT)/verilator/obj/$(BENCH_TOP) --thresholds 8 10 12 16 20 44 \
+	  --seeds 101..300 --jobs $(BENCH_THREADS) --logs $(BENCH_OUT)/streams --output runs/workload_streams.rst
 
 # Four states from power-up: no --x-initial or -initreg.
 bench-poppy:
