@@ -18,8 +18,17 @@ proc tool_repair_setup_routed { margin } {
 # its default it stopped the top's ECO after 34 resizes with 119 ends still missing ("further
 # steps gained less than they cost", run 09c). A level that sets eco_area_per_period lets it spend
 # that much area for one percent of the period, at its high effort.
+# With the worst end out of reach, the repair stopped without closing the ends that it could reach
+# (run 13a: 125 ends left at -53.6 ps). A level that sets eco_close_reachable goes on with those.
 proc tool_eco_settings {} {
+  set options {}
   if { [info exists ::eco_area_per_period] } {
-    set_opt_config -area_per_period $::eco_area_per_period -effort high
+    lappend options -area_per_period $::eco_area_per_period -effort high
+  }
+  if { [info exists ::eco_close_reachable] && $::eco_close_reachable } {
+    lappend options -close_reachable 1
+  }
+  if { [llength $options] } {
+    set_opt_config {*}$options
   }
 }
