@@ -93,6 +93,15 @@ set eco_area_per_period 20
 # of setup slack on their own inputs, so the last round clocks such launching registers earlier.
 set eco_launch_sizing 1
 set eco_launch_keep_groups {^(ingress_ports|egress_port_\d+_\d+)$}
+# The setup repair stopped once the worst end was out of its reach and left 124 others that sizing
+# could close, most of them long hops with buffer chains of x1 to x3 cells (run 13a), so it goes on
+# with the ends within reach.
+set eco_close_reachable 1
+# After that one end was left at -28.4 ps, lane 7's busy flag into any_busy, launched 71 ps after
+# its capture over a route twice its length, with 180 ps to spare behind it, so the last round may
+# clock such a capturing register later.
+set eco_capture_delay 1
+set eco_capture_delay_buffer BUFx2_ASAP7_75t_R
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.

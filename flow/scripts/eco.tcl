@@ -18,6 +18,7 @@ set eco_setup [expr { [info exists eco_setup] ? $eco_setup : 0 }]
 set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin : 0.0 }]
 set eco_launch_sizing [expr { [info exists eco_launch_sizing] ? $eco_launch_sizing : 0 }]
 set eco_launch_keep_groups [expr { [info exists eco_launch_keep_groups] ? $eco_launch_keep_groups : {^$} }]
+set eco_capture_delay [expr { [info exists eco_capture_delay] ? $eco_capture_delay : 0 }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
   # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -227,6 +228,83 @@ if { $eco_hold || $eco_setup } {
     puts "eco: $sized leaf buffers of launching registers made larger"
     if { $sized && $eco_hold } {
       repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+    }
+  }
+
+  # Capture clock delay, in the last round where a level asks for it: a register whose setup still
+  # misses after the repairs gets a buffer in front of its clock pin, which clocks it later, and up
+  # to four in a chain. A buffer stays only where the end gains, the register's own outputs keep the
+  # setup margin, the worst setup slack does not drop and no hold check at FF comes to miss.
+  # Registers in the level's port groups keep their clocks, as above.
+  if { $eco_setup && $eco_capture_delay && $eco_round == $::env(ECO_ROUNDS) } {
+    set delayed 0
+    set count 0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      set end [get_full_name [get_property $path endpoint]]
+      if { ![regexp {^(.*)/D$} $end match name] } {
+        continue
+      }
+      set register [$block findInst $name]
+      if { $register eq "NULL" || [$register findITerm CLK] eq "NULL" } {
+        continue
+      }
+      set group [$register getGroup]
+      if { $group ne "NULL" && [regexp $eco_launch_keep_groups [$group getName]] } {
+        continue
+      }
+      set output [get_pins -quiet [list $name/QN $name/Q]]
+      set clock_pin [$register findITerm CLK]
+      lassign [$register getLocation] x y
+      for { set step 0 } { $step < 4 } { incr step } {
+        set end_before [get_property [get_pins $end] slack_max]
+        if { $end_before >= 0.0 } {
+          break
+        }
+        set setup_before [worst_slack -max -corner slow]
+        set hold_before [worst_slack -min -corner fast]
+        while { [$block findInst capture_clock_delay_$count] ne "NULL" } {
+          incr count
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_capture_delay_buffer] \
+          capture_clock_delay_$count]
+        set clock_net [$clock_pin getNet]
+        set later [odb::dbNet_create $block capture_clock_delay_${count}_out]
+        $later setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm Y] connect $later
+        $clock_pin disconnect
+        $clock_pin connect $later
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set end_after [get_property [get_pins $end] slack_max]
+        set output_after [expr { [llength $output] ? [get_property $output slack_max] : 1e9 }]
+        set setup_after [worst_slack -max -corner slow]
+        set hold_after [worst_slack -min -corner fast]
+        if { $end_after > $end_before + 0.2 && $output_after >= $eco_setup_margin &&
+             $setup_after >= $setup_before && $hold_after >= min($hold_before, 0.0) } {
+          incr delayed
+          puts [format "eco: clock of %s delayed by %s, its setup %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+            $name capture_clock_delay_$count $end_before $end_after $hold_before $hold_after]
+        } else {
+          $clock_pin disconnect
+          $clock_pin connect $clock_net
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $later
+          break
+        }
+      }
+    }
+    puts "eco: $delayed clock delay buffers in front of capturing registers"
+    # With the ends that sizing could not reach moved, sizing goes on with the rest: it changed no
+    # cell while the worst end missed by 54 ps, and closed most of the others once it missed by 36
+    # (run 13a).
+    if { $delayed } {
+      repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
+      repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+      if { $eco_hold } {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+      }
     }
   }
 
