@@ -46,7 +46,10 @@ set scan_out_port scan_out
 
 # place
 set place_density 0.55
-set place_seed 1
+# The placer's draw moves the top's ECO result by more than its margin: with the first draw the
+# tree came out 109 ps wide, port 0's slice leaves 30 to 36 ps late, and the routed top ended at
+# -18.3 ps after the ECO (run 13b); the third draw ended at +10.0 ps (run 13d).
+set place_seed 3
 set scan_strip_um 12.0
 set scan_not_last {*_sync.meta*}
 # Chains take the flops of one clock gate in a row (scan_stitch.tcl).
@@ -102,6 +105,9 @@ set eco_close_reachable 1
 # clock such a capturing register later.
 set eco_capture_delay 1
 set eco_capture_delay_buffer BUFx2_ASAP7_75t_R
+# eg0_ready reached port 0's bit-group gates through three hold buffers that its skid and valid
+# registers need, and missed setup there by up to 18 ps with 48 ps of hold to spare (run 13b).
+set eco_hold_bypass 1
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.

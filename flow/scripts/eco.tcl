@@ -19,6 +19,7 @@ set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin 
 set eco_launch_sizing [expr { [info exists eco_launch_sizing] ? $eco_launch_sizing : 0 }]
 set eco_launch_keep_groups [expr { [info exists eco_launch_keep_groups] ? $eco_launch_keep_groups : {^$} }]
 set eco_capture_delay [expr { [info exists eco_capture_delay] ? $eco_capture_delay : 0 }]
+set eco_hold_bypass [expr { [info exists eco_hold_bypass] ? $eco_hold_bypass : 0 }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
   # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -306,6 +307,58 @@ if { $eco_hold || $eco_setup } {
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
       }
     }
+  }
+
+  # Hold buffers bypassed, in the last round where a level asks for it: hold repair puts its buffers
+  # where the ends of a net need them, and the other ends on that net carry them too. An end that
+  # still misses setup and is driven by a hold buffer is moved to the buffer's input, and on up the
+  # chain, while its hold slack at FF keeps the hold margin and 5 ps, its setup gains and no other
+  # hold check at FF comes to miss.
+  if { $eco_setup && $eco_hold_bypass && $eco_round == $::env(ECO_ROUNDS) } {
+    set bypassed 0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      set end [get_full_name [get_property $path endpoint]]
+      if { ![regexp {^(.*)/([^/]+)$} $end match name pin_name] } {
+        continue
+      }
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set pin [$inst findITerm $pin_name]
+      while { 1 } {
+        set net [$pin getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] } {
+            set driver [$other getInst]
+          }
+        }
+        if { $driver eq "" || ![regexp {^hold\d+$} [$driver getName]] } {
+          break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        set setup_before [get_property [get_pins $end] slack_max]
+        set hold_before [worst_slack -min -corner fast]
+        $pin disconnect
+        $pin connect $upstream
+        set setup_after [get_property [get_pins $end] slack_max]
+        set hold_after [worst_slack -min -corner fast]
+        set end_hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $end]] 0] slack]
+        if { $setup_after > $setup_before + 0.2 && $end_hold >= $eco_hold_margin + 5.0 &&
+             $hold_after >= min($hold_before, 0.0) } {
+          incr bypassed
+          puts [format "eco: %s moved ahead of %s, its setup %.1f to %.1f ps, its hold at FF %.1f ps" \
+            $end [$driver getName] $setup_before $setup_after $end_hold]
+        } else {
+          $pin disconnect
+          $pin connect $net
+          break
+        }
+      }
+    }
+    puts "eco: $bypassed hold buffers bypassed by ends that miss setup"
   }
 
   detailed_placement
