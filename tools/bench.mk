@@ -53,9 +53,10 @@ bench-verilator: bench-verilator-build
 	$(call bench_loop,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/obj/$(BENCH_TOP))
 
 # Fails while any stream holds in_ready low outside the commit beats.
+STREAMS_OUT ?= runs/workload_streams.rst
 bench-streams: bench-verilator-build
 	$(PYTHON) scripts/workload_streams.py $(BENCH_OUT)/verilator/obj/$(BENCH_TOP) --thresholds 8 10 12 16 20 44 \
-	  --seeds 101..300 --jobs $(BENCH_THREADS) --logs $(BENCH_OUT)/streams --output runs/workload_streams.rst
+	  --seeds 101..300 --jobs $(BENCH_THREADS) --logs $(BENCH_OUT)/streams --output $(STREAMS_OUT)
 
 # Four states from power-up: no --x-initial or -initreg.
 bench-poppy:
