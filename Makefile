@@ -64,6 +64,11 @@ checks: final-rfc_lane final-rfc_top
 	$(CHECK) equiv_rfc_top -- $(MAKE) --no-print-directory equiv-rfc_top
 	@echo "own checks: $$(grep -c ^PASS build/checks_summary.txt) passed, $$(grep -c ^OPEN build/checks_summary.txt) open"
 
+# Throughput over many key streams, outside CI for its run time (about 8 minutes on 4 cores)
+.PHONY: throughput-checks
+throughput-checks:
+	$(CHECK) throughput_thresholds_8_10 -- $(MAKE) --no-print-directory bench-streams STREAMS_OUT=build/bench/workload_streams.rst
+
 # Across the hierarchy, on both routed levels (outside CI until the top routes)
 .PHONY: hierarchy-checks
 hierarchy-checks: final-rfc_top
@@ -100,7 +105,7 @@ ci: function model-reference bench-four-state early layout-checks checks
 signoff: final-rfc_lane views-rfc_lane final-rfc_top
 	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks hierarchy-checks
+	$(MAKE) --no-print-directory checks hierarchy-checks throughput-checks
 
 .PHONY: views
 views: views-rfc_lane views-rfc_top

@@ -348,6 +348,21 @@ commit (20 tuples of overshoot in place of 19). With the pick register (fe870ce)
 runs at 44, 20 and 8 give 1.000 with 118, 199 and 254 commits in the window, and
 ``in_ready`` is low only in the commit beats.
 
+**Key streams.** At low thresholds one key stream is not enough. ``make bench-streams``
+runs the workload at thresholds 8, 10, 12, 16, 20 and 44 over 200 key streams each
+(``+seed=101`` to ``300``) and counts the streams that hold ``in_ready`` low in a beat
+of the window that is not a commit beat (``runs/workload_streams.rst``). With the
+queues' high level at 44, no stream does at 12 and above. At 8, 9 of the 200 do, with
+efficiency down to 0.99545 (mean 0.99992), and at 10, 89 do, down to 0.98529 (mean
+0.99764). With the former high level of 40, 31, 159, 17 and 9 streams missed at 8, 10,
+12 and 16. The cause is the egress bandwidth. In a wave of commits at these thresholds
+the split leaves' partial lines take slots faster than the commit beats free them, at
+a port load of 100%, and the slots that the new leaves' staging gives back come only
+as those leaves fill, hundreds of cycles later. The queues absorb the difference only
+above their high level, within the 19 beats of headroom (Queue threshold), and a
+higher level would let them overrun. The testbench's streams run (``+test=streams``)
+holds five streams at thresholds 8 to 16 that missed with the level of 40 and pass now.
+
 Figures of the workload run, before (282130e) and after (2d4c08e) the change that
 ends the stagger after a commit, both with their testbench (``+test=workload
 +threshold=N``):
@@ -368,8 +383,8 @@ beats, so no queue reached its high level. With the pick register the run at 20 
     FIGURE window_commits 199
 
 With random keys the requirement of one tuple per lane and cycle, less one ingress
-cycle per map update, is therefore met up to the highest split rate. It is not met
-for every key set. Keys that leave one tuple of the split leaf in every lane and none
+cycle per map update, is therefore met at thresholds of 12 and above, and missed at 8
+and 10 for some key streams (above). It is not met for every key set either. Keys that leave one tuple of the split leaf in every lane and none
 in the new leaf cost two stall beats per commit beyond the commit beat, 0.899 at the
 rate of the run at 20. Regular keys fill leaves in step, and a wave of commits
 restarts the split and new leaves within a few hundred beats, so their lines can come
