@@ -252,3 +252,25 @@ xcheck             986 samples, no unknown control output after the release
 scan shift         rfc_top 101,893 bits, none wrong; rfc_lane 8,500 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results on the layouts of top run 13d and lane run 12a (flow of 3c2c50d)
+------------------------------------------------------------------------
+
+``make checks`` ran on a build folder that started empty, after both layouts were built,
+2026-12-25: 10 passed, 0 open. ``make hierarchy-checks`` (flat timing and the budget report)
+passed, and ``make throughput-checks`` gave ``OPEN throughput_thresholds_8_10: failed, listed in
+signoff/pending``, with the table of ``runs/workload_streams.rst`` unchanged.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; lane utilization 69.0% of the 188.84 x 154.17 um core, top
+                   50.1% of the 851.96 x 596.43 um core, 16 chains of 2,118 or 2,119 flops
+                   (each a lane chain and top flops)
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 10.4% SLVT (4,948 of 47,634 cells), rfc_top 16.4% (18,005 of
+                   109,923 cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+scan shift         rfc_top 101,893 bits, none wrong; rfc_lane 8,500 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================

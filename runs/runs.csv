@@ -74,3 +74,8 @@ rfc_top_12a,rfc_top,eee5d31,final,-77.7,-14062.1,0.5,890,,20348,119432,lane run 
 rfc_top_12e,rfc_top,fbbfa74+,eco3_before,-102.3,-19545.2,-0.6,,,21356,131634,run 12a with the hold repairs on estimates back on; stopped after the third ECO round's repair; not kept
 rfc_top_12b,rfc_top,fe870ce,final,5.1,0.0,4.9,1231,0,20060,111082,split engine registers the granted report before the version read; placed -238.1 ps and -229.3 ps extracted before the ECO; 14379 hold buffers; the layout of the whole sign-off run
 rfc_top_12c,rfc_top,fe870ce+,final,-9.4,-78.1,5.0,1381,,20277,112650,run 12b with a placement hook that moves port 1's hop stages from the channel to the spine where the chain returns there (6 moved); placed -127.0 ps; not kept
+rfc_lane_12a,rfc_lane,209ae84,final,6.9,0.0,5.3,19,0,7454,47383,line queue high level 44; the layout of the lane's whole sign-off run (setup +11.6 ps and hold +9.8 ps there); rebuilt bit for bit by each later flow commit
+rfc_top_13a,rfc_top,209ae84,final,-39.3,-1806.3,5.1,393,0,20138,114294,AXI4-Lite write fix and lane run 12a; first draw placed -86.2 ps and read -96.3 ps routed; the ECO's sizing changed no cell after its first round while the worst end missed by 54 ps; 125 ends left on long hops with x1 to x3 buffer chains; not kept
+rfc_top_13b,rfc_top,40430b1,final,-18.3,-153.1,5.1,393,0,20144,114409,run 13a with the last ECO round clocking 46 capturing registers later and sizing again; 15 ends left (eg0_ready into port 0's slice and two hops); with the hold buffer bypass its third round read -16.8 ps; not kept
+rfc_top_13c,rfc_top,40430b1+,route,,,,2867,,,,second placement draw: placed -85.4 ps and global route -191.7 ps; detailed routing had 21 violations after 19 minutes and was stopped; not kept
+rfc_top_13d,rfc_top,3c2c50d,final,10.0,0.0,5.1,587,0,19760,109904,third placement draw: placed -251.6 ps and -103.7 ps routed before the ECO; closed in the ECO with no clock delay or bypass; the layout of the whole sign-off run

@@ -107,3 +107,34 @@ ingress (9ae2d6a); the top's levels check of run z5 reads this run.
 After the top's RTL changed (9ae2d6a), the top's levels check refused that run. The lane was
 run whole again with ``--record`` on 2026-12-24: ``SIGNOFF PASS rfc_lane: 27 passed``, and
 runs/signoff.csv came out unchanged (111.56 mW).
+
+Lane run 12a (2026-12-25)
+-------------------------
+
+The line queue's high level went from 40 to 44 (209ae84), and the lane was laid out again (lane
+run 12a, DEF SHA-1 ``d8398a52``). Its whole run with ``--record`` at 3c2c50d, on a build folder
+that started empty, gave ``SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``::
+
+    PASS  slack        36 of 36 items passed, 295 s
+    PASS  bench        15 of 15 items passed, 726 s
+    PASS  coverage     3 of 3 items passed, 739 s
+    PASS  ir           2 of 2 items passed, 977 s
+    PASS  gatesim      24 of 24 items passed, 984 s
+    PASS  mutants      2 of 2 items passed, 1075 s
+
+================================ ============ ============
+Figure                           Run 11b      Run 12a
+================================ ============ ============
+Setup slack at SS (ps)           +23.2        +11.6
+Hold slack at FF (ps)            +8.5         +9.8
+Power on the workload (mW)       110.05       110.25
+Static drop VDD / VSS            0.63 / 0.58% 0.59 / 0.53%
+Cells after synthesis            37,630       37,692
+Cells placed                                  47,634
+Lines and branches covered                    100%, 99.2%
+Mutants caught (all, control)                 100%, 95%
+================================ ============ ============
+
+The bench now holds the streams run and the carry keys inside the random run (12 runs, 16.8 s
+of simulation). runs/signoff.csv took the new figures.

@@ -294,3 +294,39 @@ report of 18:23 (lane run 11b, ``SIGNOFF PASS rfc_lane: 28 passed``) predates th
 engine's pick register, and the lane's bench runs through the top, so the lane's whole run has
 to be made again before the top's. No pending row was written for it; the release run makes
 both in that order.
+
+Whole run on top run 13d (3c2c50d)
+----------------------------------
+
+Top run 13d is the layout after the repairs of the AXI4-Lite register file and the lane's
+line queue (runs/rfc_top_13_repair.rst), built by the flow of 3c2c50d on a build folder that
+started empty, on lane run 12a's views. The lane's whole run came first (runs/signoff_rfc_lane.rst).
+The top's whole run was made at a103c53, which changed documents and make targets only
+(2026-12-25, ``-j 12``, ``--record``, 5,493 s, most of it DRC)::
+
+    PASS  slack        36 of 36 items passed, 878 s
+    PASS  ir           2 of 2 items passed, 2116 s
+    PASS  clocks       16 of 16 items passed, 2642 s
+    PASS  lvs          7 of 7 items passed, 3401 s
+    PASS  drc          3 of 3 items passed, 5493 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ================ ================
+Figure                           Run 12b          Run 13d
+================================ ================ ================
+Setup at SS (ps)                 +3.7             +9.3 (``in_data[625]``)
+Setup at TT, FF (ps)             +83.8, +123.8    +102.4, +148.3
+Hold at FF, func and shift (ps)  +4.9, +4.9       +6.2, +5.2
+Port skew of ``clk`` SS/TT/FF    15.2/16.1/19.8   28.7/28.9/29.9 (at most 34)
+Static drop VDD / VSS            0.97 / 1.11%     1.02 / 1.24%
+Power on the workload (mW)       1,003            1,004.9
+Cells after synthesis            63,870           63,812
+Cells placed                     111,101          109,923
+================================ ================ ================
+
+The worst hold in mode func is ``eg0_ready`` into port 0's bit-group gate 8, and the largest
+port skew is port 0's slice (``eg_data[524]``, 670.7 ps at SS against a mean of 642.0 ps). The
+mutant check passed with survivors noted in the lane's status logic (``lane_side_rst_n[0]``
+stuck at 1 in ``u_lane_status``) and in lane 0's configuration copy (``bc_valid`` stuck at 1
+for ``base_q``), which no run yet tells apart.
