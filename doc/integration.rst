@@ -9,10 +9,9 @@ on its west edge at 680 ps and sends 536-bit lines out on two egress ports on it
 edge. Its registers are reached over AXI4-Lite at half the core clock, on a clock that the
 block forwards.
 
-Unless a figure names another run, it comes from top run 12b (commit fe870ce) with lane run
-11b (commit 6795433), the layout of Release 1.0. The release run rebuilt both levels from a
-clean clone of commit 168085c and signed both off with the release bars (SIGNOFF PASS rfc_lane,
-28 passed; SIGNOFF PASS rfc_top, 29 passed), with the figures quoted here.
+Unless a figure names another run, it comes from top run 13d with lane run 12a, both laid
+out by the flow of commit 3c2c50d and signed off by their whole sign-off runs (SIGNOFF PASS
+rfc_lane, 28 passed; SIGNOFF PASS rfc_top, 29 passed).
 
 Outline and notch
 -----------------
@@ -43,7 +42,7 @@ Pins lie only on the west edge (M4) and the south edge (M5). The north and east 
 both notch edges carry none. Each group is spread evenly over its stretch in bit order,
 lowest bit first, from south to north on the west edge and from west to east on the south
 edge. The AXI4-Lite and scan pins follow in the order of the table. The stretches below
-are the pin centres, read off the abstract of run 09n. The pins of run 12b lie at the same
+are the pin centres, read off the abstract of run 09n. The pins of run 13d lie at the same
 places.
 
 =============================== ======= ===== ================== ==========================================
@@ -167,11 +166,11 @@ with the specification's figures (13.2 mW a lane).
 =================== ============== ==========================================================
 Level               Power          Run
 =================== ============== ==========================================================
-One lane            110.0 mW       the lane's whole sign-off run on lane run 11b, on the
+One lane            110.3 mW       the lane's whole sign-off run on lane run 12a, on the
                                    top's workload
-Eight lanes         880.3 mW       eight times the lane
-Top's own cells     123.0 mW       run 12b, the block less eight lanes
-Block               1,003.3 mW     run 12b, whole sign-off run of ``rfc_top``
+Eight lanes         882.0 mW       eight times the lane
+Top's own cells     122.8 mW       run 13d, the block less eight lanes
+Block               1,004.9 mW     run 13d, whole sign-off run of ``rfc_top``
 =================== ============== ==========================================================
 
 The static drop limit of 2.5% a rail is shared between the levels, whose drops add.
@@ -179,9 +178,9 @@ The static drop limit of 2.5% a rail is shared between the levels, whose drops a
 ========== ======== ============== ============== ==========================================
 Level      Share    VDD            VSS            Run
 ========== ======== ============== ============== ==========================================
-Lane       0.75%    0.63% (4.4 mV) 0.58% (4.0 mV) lane sign-off, lane run 11b
-Top        1.75%    0.97% (6.8 mV) 1.11% (7.8 mV) run 12b, each lane at 110.0 mW
-Sum        2.5%     1.61%          1.68%
+Lane       0.75%    0.59% (4.1 mV) 0.53% (3.7 mV) lane sign-off, lane run 12a
+Top        1.75%    1.02% (7.2 mV) 1.24% (8.7 mV) run 13d, each lane at 110.3 mW
+Sum        2.5%     1.61%          1.77%
 ========== ======== ============== ============== ==========================================
 
 The chip's own drop from the package to the bumps is outside these figures and must fit
@@ -229,9 +228,11 @@ closure across both levels, section Extraction), so the views, the final report 
 timing all read the wires that sign-off reads.
 
 The lane's model was compared with the lane's netlist in place, for every port group of
-every instance at SS and FF in ``func`` on run 12b (``make model-vs-flat``, Lane timing model
-against flat timing). The model read at most 4.3 ps less slack than the flat timing (hold
-at SS, ``bc_*`` of lane 7) and at most 0.2 ps more (setup at SS, ``ln_credit`` of lane 4).
+every instance at SS and FF in ``func`` on run 13d (``make model-vs-flat``, Lane timing model
+against flat timing). The model read at most 4.3 ps less slack than the flat timing (setup
+at SS, ``bc_*`` of lane 1) and at most 1.9 ps more (setup at SS, ``ln_credit`` of lane 1), so
+the chip should keep 2 ps of setup and hold margin at the lanes' ports when it times them by
+the model.
 No port group meets an SRAM in its first stage inside the lane. The top's own models were
 not compared with its layout.
 
@@ -249,8 +250,8 @@ Note these points when the views are used:
   at every clock gate, because ASAP7's clock gate passes no edge with its test enable
   held at 1. Read back on the views of run 09n, the top then read hold -425.6 ps at SS
   from ``axil_clk`` into ``clk`` registers, against +21.3 ps at that run's sign-off.
-  Without that case analysis the same session read +21.6 ps. The top's views of run 12b
-  were not read back.
+  Without that case analysis the same session read +21.6 ps. The top's views of runs 12b
+  and 13d were not read back.
 * The SRAM macros have a typical view only, timed at every corner under a 10% derate,
   and the kit has no layout for them, so their cells are empty in the GDS. Figures that
   rest on them are estimates.
@@ -283,11 +284,11 @@ scan_out     output    ``scan_out*``                            200        -40  
 The specification's section Budgets explains why one file can serve every instance. The
 figures in the table come from the rebudget below.
 
-Flat timing of run 12b, with both levels' netlists and parasitics, finds no lane port group
+Flat timing of run 13d, with both levels' netlists and parasitics, finds no lane port group
 of any instance with negative slack at SS or FF in either mode. The worst contexts are setup
-+38.4 ps at SS on ``ln_*`` of lane 4 and hold +5.1 ps at FF on ``ln_*`` of lane 1. The top's
-own paths read setup +3.7 ps at SS and hold +5.1 ps at FF, close to the sign-off's +3.7 and
-+4.9 ps. Flat timing now counts the port budgets from the sign-off's reference register,
++59.0 ps at SS on ``bc_*`` of lane 5 and hold +9.6 ps at FF on ``ln_*`` of lane 1. The top's
+own paths read setup +9.3 ps at SS and hold +6.2 ps (``func``) and +5.2 ps (``shift``) at FF,
+as the sign-off does, and the sign-off's 30 worst paths of each report come out equal. Flat timing now counts the port budgets from the sign-off's reference register,
 picked among the top's own registers (Top run 12: closure across both levels, section Flat
 timing and its reference).
 
@@ -300,7 +301,8 @@ data only in ``shift`` at 5,000 ps. Each group's worst contexts with its old and
 are in the record Lane port budgets, derived from the placed contexts.
 
 The lane was then closed again against the new file (lane run 11b) and the top with it
-(run 12b). The worst flat contexts of the lane ports in ``func``, from the budget reports
+(run 12b), and both were laid out again after the repairs of the RTL (lane run 12a, run 13d)
+with the same file. The worst flat contexts of the lane ports in ``func``, from the budget reports
 Lane port budgets against flat timing, before the rebudget and Lane port budgets against
 flat timing, after the rebudget (sections SS corner and FF corner):
 
@@ -309,6 +311,7 @@ Budgets        Layout                 Worst setup, SS                  Worst hol
 ============== ====================== ================================ ================================
 before         run 09n, lane run E    +25.6 ps, ``ln_*`` of lane 0     +22.2 ps, ``in_*`` of lane 3
 after          run 12b, lane run 11b  +38.4 ps, ``ln_*`` of lane 4     +5.1 ps, ``ln_*`` of lane 1
+after          run 13d, lane run 12a  +59.0 ps, ``bc_*`` of lane 5     +9.6 ps, ``ln_*`` of lane 1
 ============== ====================== ================================ ================================
 
 The reports in mode ``shift`` (the same titles with ", mode shift") have no negative context
@@ -318,36 +321,40 @@ reports is an estimate.
 Known weaknesses
 ----------------
 
-* The top meets setup at SS by 3.7 ps (``in_data[442]`` into the ingress register) and hold at
-  FF by 4.9 ps in both modes (``ln_data[506]`` of lane 2 into port 0's capture register).
-* Runs that differ only slightly move by more than that margin. Run 12c, with a placement
-  hook for port 1's hop, placed 111 ps better than run 12b but ended at -9.4 ps.
+* The top meets setup at SS by 9.3 ps (``in_data[625]`` into the ingress register), hold at
+  FF by 5.2 ps in mode shift and 6.2 ps in mode func (``eg0_ready`` into port 0's bit-group
+  gate), and the port skew by 4.1 ps (29.9 of 34 ps at FF, port 0's slice).
+* Runs that differ only slightly move by more than that margin. With the same sources, the
+  placer's first draw ended at -39.3 ps and its third at +10.0 ps (Top run 13: the repaired
+  RTL laid out again).
 * Port 1's hop from its merge to the pin slice still closes only in the ECO. Its repeater
   chains alternate between the spine's lowest rows and the channel between the lane rows, so
   the wire crosses lane 4 up to five times.
 * After the rebudget the lane's output hold budgets are looser than several contexts. At FF
-  the flat hold of ``xr_*`` of lane 2 is 25.6 ps below the lane's own slack against its budget,
-  and of ``ln_*`` of lane 1 22.9 ps below, so the margin of those contexts is held by the top's
-  hold repair and not by the budget.
+  on run 13d the flat hold of ``ln_*`` of lane 1 is 15.3 ps below the lane's own slack against
+  its budget, and of ``xr_*`` of lane 5 12.6 ps below, so the margin of those contexts is held
+  by the top's hold repair and not by the budget.
 * The SRAMs have a typical view only, timed under a 10% derate at every corner, and no
   layout, so their cells are empty in the GDS.
 * The sign-off DRC ran the kit's deck on 1,032 of the die's 5,160 windows and found no
-  marker in the rules that it judges (run 12b). The router's own check covered the whole
+  marker in the rules that it judges (run 13d). The router's own check covered the whole
   die and found no violation.
 * The top's models state the AXI4-Lite ports against ``clk`` and leave out exceptions with
   ``-through`` or ``-to``, and they were not compared with the layout. The lane's model reads
-  within -4.3 and +0.2 ps of flat timing.
+  within -4.3 and +1.9 ps of flat timing.
 * In OpenSTA the ``shift`` constraints stop the clock at every clock gate while ``scan_en``
   is held at 1, which read hold -425.6 ps at SS on the views against +21.3 ps at sign-off
   (run 09n).
 * The abstract's size is the bounding box, and the kit has no overlap layer for the L, so
   the notch is marked free only by the obstructions.
-* The IR figures rest on the assumed bump plan above (0.97% VDD and 1.11% VSS at the top,
-  run 12b).
-* The testbench's workload run gives an ingress efficiency of 1.0 at thresholds of 44, 20
-  and 8 (118, 199 and 254 commits in its window) with the split engine's pick register.
-  Keys that leave one tuple of the split leaf in every lane and none in the new leaf cost
-  two stall beats per commit, 0.899 at the rate of the run at 20. Regular keys after a wave
+* The IR figures rest on the assumed bump plan above (1.02% VDD and 1.24% VSS at the top,
+  run 13d).
+* Over 200 random key streams a threshold, ingress holds ``in_ready`` low only in commit
+  beats at split thresholds of 12 and above, while 9 streams at 8 and 89 at 10 lose beats
+  (efficiency down to 0.99545 and 0.98529), a miss of the requirement at those thresholds
+  (the specification, Throughput). Software that needs the full rate should not set the
+  threshold below 12. Keys that leave one tuple of the split leaf in every lane and none in
+  the new leaf cost two stall beats per commit, 0.899 at the rate of the run at 20. Regular keys after a wave
   of commits can bring a burst of lines, and no testbench run measures either case.
 * The clock divider is unknown in a four-state simulation until the first assertion of the
   core reset, which the power-up sequence provides.

@@ -9,90 +9,82 @@ of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc
 
 <img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The routed top of run 12b with its eight lanes, the notch at the north-east, the south band and
+The routed top of run 13d with its eight lanes, the notch at the north-east, the south band and
 the spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-**Status.** Both levels are signed off with the release bars at 168085c (Release 1.0 below).
-The paragraph that follows tells how the working checkout got there.
+**Status.** Both levels were laid out again after two repairs of the RTL, by the flow of
+3c2c50d, and signed off in the working checkout (2026-12-25, whole runs with `--record`, the
+lane's at 3c2c50d and then the top's at a103c53, which changed documents and make targets
+only):
 
-**Before the release run.** Both levels were reclosed on a lane without the stagger after a
-commit, a rebudget of the lane's ports and a pick register in the split engine (top run 12b at
-fe870ce, lane run 11b at 6795433). The top's whole sign-off run on run 12b (2026-12-24, with
-`--record`) gives `SIGNOFF FAIL rfc_top (not signed off): 28 passed; failed: levels`: every
-design check passes, and `levels` fails because the lane's sign-off report (`SIGNOFF PASS
-rfc_lane: 28 passed`, lane run 11b, 18:23) is older than the split engine's RTL, which the
-lane's bench reads through the top. Neither level was signed off then, until both
-whole runs are made again in order, which the release run does (`make signoff`, below). Flat
-timing across both levels, the budget report and the own checks pass on runs 12b and 11b.
+    SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-## Release 1.0
-
-Release 1.0 is commit 168085c, tagged `v1.0`: both levels reclosed (top run 12b, lane run 11b),
-the rebudgeted lane, the hand-off views and integration notes, and the specification with the
-throughput derivation. From a clean clone with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both final DEFs byte for byte and gave, with the release bars
-(`runs/release_1_0.rst`):
-
-    SIGNOFF PASS rfc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS rfc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-
-The top's run was made a second time in the same clone after the machine's disk filled during
-the first; the own checks (10 of 10), flat timing and the budget report passed after it.
-`signoff/pending` is empty. What stays open is listed below under Open and Known weaknesses.
+The own checks (10 of 10), flat timing across both levels and the budget report pass on these
+layouts. One requirement stays missed and is listed in `signoff/pending` under the own check
+`throughput_thresholds_8_10`: some random key streams at split thresholds 8 and 10 hold
+`in_ready` low outside the commit beats (below). Release 1.0 (168085c) was the last release;
+its layouts are those of runs 12b and 11b, which differ from these.
 
 ## Targets and results
 
-The top's figures come from its whole sign-off run on run 12b (`runs/signoff_rfc_top.rst`,
-`runs/rfc_top_12_closure.rst`); the lane's from its whole run on lane run 11b before fe870ce
-(`runs/signoff_rfc_lane.rst`). Flat timing and the budget report ran on both layouts with
-`scripts/flat_timing.tcl` and `scripts/budget_report.py`.
+The figures come from the whole sign-off runs on top run 13d and lane run 12a
+(`runs/signoff_rfc_top.rst`, `runs/signoff_rfc_lane.rst`, `runs/rfc_top_13_repair.rst`). Flat
+timing and the budget report ran on both layouts with `scripts/flat_timing.tcl` and
+`scripts/budget_report.py`.
 
-| Item | Target | Lane (run 11b, sign-off) | Top (run 12b, sign-off) |
+| Item | Target | Lane (run 12a, sign-off) | Top (run 13d, sign-off) |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +23.2 ps | +3.7 ps (`in_data[442]`) |
-| Setup at TT and FF | no negative slack | met | +83.8 ps, +123.8 ps |
-| Hold at FF, TT and SS, both modes | no negative slack | +8.5 ps | +4.9 ps (FF, lane 2's `ln_data` into port 0's merge) |
-| Port register skew | within 34 ps of the mean arrival | met | 15.2 ps at SS, 16.1 ps at TT, 19.8 ps at FF (2,109 port registers) |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | met | 0.97% VDD, 1.11% VSS |
-| Power (workload run, TT) | | 110.0 mW | 1,003 mW with eight lanes |
-| SLVT share | at most 28% of cells | 12.2% | 13.7% (15,193 of 111,101 cells) |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +11.6 ps | +9.3 ps (`in_data[625]`) |
+| Setup at TT and FF | no negative slack | +124.9 ps, +176.7 ps | +102.4 ps, +148.3 ps |
+| Hold at FF, TT and SS, both modes | no negative slack | +9.8 ps | +5.2 ps (FF, mode `shift`); +6.2 ps in `func` (`eg0_ready` into port 0's bit-group gate) |
+| Port register skew | within 34 ps of the mean arrival | 11.8 ps at SS | 28.7 ps at SS, 28.9 ps at TT, 29.9 ps at FF (2,109 port registers) |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.53% VSS | 1.02% VDD, 1.24% VSS |
+| Power (workload run, TT) | | 110.25 mW | 1,004.9 mW with eight lanes |
+| SLVT share | at most 28% of cells | 10.4% | 16.4% (18,005 of 109,923 cells) |
 | Outline (die area goals) | 29,300 um2 lane, 508,200 um2 top | 29,282 um2 | 508,133 um2 (851.96 x 596.43 um, notch 383.18 x 327.78 um) |
 | Router DRC | none | 0 | 0 |
 | Kit DRC (sign-off deck) and LVS | none | pass, pass | DRC pass on 1,032 of 5,160 windows, LVS pass (metal traced to the pins) |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 | 1.0 at the workload threshold of 44 (118 commits in the window) |
-| Cells after synthesis | about 34,000 a lane; top planned at 60,000 | 37,630 | 63,870 (black-box lanes) |
-| Cells after layout | | 48,047 | 111,101 (run 09n: 129,700) |
-| Flat timing across both levels | no negative flat slack | | top's own paths +3.7 ps at SS, hold +5.1 ps at FF; lane port contexts at least +38.4 ps setup and +5.1 ps hold (both modes) |
-| Budget report, all eight lanes | no negative context | | none before the rebudget (run 09n) or after it (run 12b) |
-| Own checks | pass | | 10 of 10 (`runs/checks.rst`) |
+| Throughput over 200 key streams a threshold (`make bench-streams`) | `in_ready` low only in commit beats | | no miss at 12, 16, 20 and 44; 9 streams miss at 8 (down to 0.99545) and 89 at 10 (down to 0.98529); listed |
+| Cells after synthesis | about 34,000 a lane; top planned at 60,000 | 37,692 | 63,812 (black-box lanes) |
+| Cells after layout | | 47,634 | 109,923 (run 12b: 111,101) |
+| Flat timing across both levels | no negative flat slack | | top's own paths +9.3 ps at SS, hold +6.2 ps (func) and +5.2 ps (shift) at FF, the sign-off's worst paths equal within 0.0 ps; lane port contexts at least +59.0 ps setup and +9.6 ps hold (both modes) |
+| Budget report, all eight lanes | no negative context | | none (`runs/budget_report_after.rst`, `runs/budget_report_after_shift.rst`) |
+| Own checks | pass | | 10 of 10 |
 
-Closed in this round (issue of closure across both levels):
+Closed in this round:
 
-- Flat timing counted the top's port budgets from a reference register picked among all
-  registers, the lanes' included; it now picks among the top's own registers as sign-off does,
-  and the top's own sign-off paths come out within 0.05 ps in the flat session (run 09n).
-- The final report, views and flat timing read OpenROAD's extraction of the final DEF, equal to
-  sign-off's parasitics byte for byte; the final report read +5.1 ps on run 12b against
-  sign-off's +3.7 ps, a difference not traced.
-- The lane's port budgets were derived once from the worst of their eight contexts
-  (`runs/lane_rebudget.rst`), with the reports before and after (`runs/budget_report_before.rst`,
-  `runs/budget_report_after.rst`), and the lane's model was compared with its netlist in place
-  (`runs/model_vs_flat.rst`, -4.3 to +0.2 ps).
-- Hold is repaired on extracted wires only: 14,379 hold buffers against 28,574 (run 09n).
-- The split engine registers the granted report before the version read (commit latency 7 of
-  the 12 allowed cycles), and the stagger of first lines is dropped after a commit.
+- A write whose beats were accepted as a core reset reached the `axil_clk` domain, or whose
+  previous B was taken during the reset, was carried out while the reset held the register
+  file, and lost with an OKAY response. A write now waits while the core reset blocks the
+  channels and takes effect on the reset register file (4c3c241). The testbench's
+  `reset_core` run covers both cases and failed eight times on the former RTL.
+- Random key streams at split thresholds 8 to 16 held `in_ready` low outside the commit
+  beats. The line queues' high level is 44 in place of 40, the most that their 19 beats of
+  headroom allow with a line to spare (209ae84). Over 200 streams a threshold the misses fell
+  from 31, 159, 17 and 9 to 9, 89, 0 and 0 at 8, 10, 12 and 16, and the testbench's `streams`
+  run keeps five streams that missed with the level of 40. At 8 and 10 the miss stays, and its
+  cause is the egress bandwidth that the requirements fix (the specification, Throughput).
+- The interface document says in which cycle a register read and write take their values, and
+  gives the outcomes and bounds at resets, threshold changes and a FLUSH write during a flush.
+  INIT_BUSY clears at most 140 `clk` cycles after `rst_n` rises.
+- The top's last ECO round clocks capturing registers later, and moves ends ahead of hold
+  buffers, where setup still misses. The flow draws the placer's third draw, which closed
+  with no such change (`runs/rfc_top_13_repair.rst`).
 
 Open:
 
+- Throughput at split thresholds 8 and 10, as above.
+- The top's result depends on the placer's draw by more than the ECO makes up: the first draw
+  ended at -39.3 ps, and at -16.8 ps with the new ECO steps, the second did not finish detailed
+  routing, and the third closed at +10.0 ps (runs 13a to 13d).
 - Port 1's hop (the merge's registers in the spine to the slice at the south edge) is closed by
-  the ECO alone; its buffer chains alternate between the spine and the channel between the lane
-  rows, and a placement hook that straightened them did not close (run 12c).
-- The top's setup margin is 3.7 ps and its hold margin 4.9 ps; runs that differ slightly move
-  by more (runs 12a to 12c).
-- Placement against the routed layout before the ECO agrees within 1.3% of the period on run 12b;
-  estimating long wires on M6 and M7 made it read +47.5 ps against -477.8 ps routed (run 09q),
-  so the kit's average stays.
+  the ECO's sizing; its buffer chains alternate between the spine and the channel between the
+  lane rows.
+- The top's margins are +9.3 ps of setup at SS, +5.2 ps of hold at FF, and 4.1 ps of port
+  skew (29.9 of 34 ps at FF, port 0's slice).
 
 What moved the top over the last sessions, each change judged by sign-off:
 
@@ -106,6 +98,7 @@ What moved the top over the last sessions, each change judged by sign-off:
 | 09m | band M5 straps every 2.7 um | -8.0 ps, 5 ends, -0.010 ns; hold met | 1.22% VDD, 1.12% VSS |
 | 09n | M9 as three 2.0 um straps a net; late port leaves' slowest stage one size larger; last ECO round sizes up the leaf buffers of two launching registers | +2.0 ps; hold met; port skew 24.7 ps | 1.25% VDD, 1.15% VSS |
 | 12b | new lane (no stagger after a commit, rebudget); hold repaired in the ECO alone; split engine pick register | +3.7 ps; hold +4.9 ps; port skew 19.8 ps | 0.97% VDD, 1.11% VSS |
+| 13d | AXI4-Lite write repair; lane with the queue level of 44; third placement draw | +9.3 ps; hold +5.2 ps; port skew 29.9 ps | 1.02% VDD, 1.24% VSS |
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
@@ -115,16 +108,17 @@ copies by unit and lane strip, `in_ready` copies per lane and copies of the merg
 entry selects (`runs/rfc_top_05_egress_slices.rst`), a third broadcast register per lane
 and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`), clock gates by
 bit group for the egress words and line buffer entries, the ingress mark one stage later
-(`runs/rfc_top_08_extraction_and_gates.rst`), and the split engine's pick register
-(`runs/rfc_top_12_closure.rst`). The lane's leaf state closes lines of four after a commit
-(the specification, Throughput).
+(`runs/rfc_top_08_extraction_and_gates.rst`), the split engine's pick register
+(`runs/rfc_top_12_closure.rst`), and a write that waits out the core reset (the testbench's
+`reset_core` run). The lane's leaf state closes lines of four after a commit, and its line
+queues hold `in_ready` from 44 lines (the specification, Throughput and Queue threshold).
 
 Known weaknesses, found by runs and not yet answered:
 
-- Throughput is 1.0 with random keys at thresholds 44, 20 and 8. Keys that leave one tuple of
-  the split leaf in every lane cost two stall beats per commit (0.899 at the rate of the run at
-  20, derived), and regular keys after a wave of commits can burst; no testbench run measures
-  either.
+- Throughput at split thresholds 8 and 10 for some random key streams, as above. Keys that
+  leave one tuple of the split leaf in every lane cost two stall beats per commit (0.899 at
+  the rate of the run at 20, derived), and regular keys after a wave of commits can burst; no
+  testbench run measures either.
 - The lane's global route keeps some edges one track over capacity at the staging macros' pin
   edges, although its detailed route is clean.
 - The clock divider is unknown in a four-state simulation until the first assertion of the
@@ -138,8 +132,23 @@ Known weaknesses, found by runs and not yet answered:
   5,160); the router's own check covers the whole die and found no violation.
 - A second `add_pdn_stripe` on M9 in one grid was left out of the grid without a message, so
   the M9 straps of both nets are one pattern of six.
-- CI was last run from a fresh clone of 2d55d4e; the release run stands in for it at the
-  release commit.
+- CI runs at every landing and passed at the last one (2,886 s). `make signoff` was not run
+  from a clean clone for these layouts; the whole runs above were made in the working
+  checkout on a build folder that started empty.
+
+## Release 1.0
+
+Release 1.0 is commit 168085c: both levels closed then (top run 12b, lane run 11b), the
+rebudgeted lane, the hand-off views and integration notes, and the specification with the
+throughput derivation. From a clean clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both final DEFs byte for byte and gave, with the release bars
+(`runs/release_1_0.rst`):
+
+    SIGNOFF PASS rfc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's run was made a second time in the same clone after the machine's disk filled during
+the first. The layouts of 168085c carry the two RTL faults mended since.
 
 ## Building
 
@@ -147,7 +156,8 @@ Known weaknesses, found by runs and not yet answered:
 |---|---|
 | `make ci` | the test command, run by CI: function checks of the sign-off command, the bench in the four-state simulator, both levels to GDS with the sign-off command's layout checks, the early constraint checks and the own checks |
 | `make views-rfc_lane`, `make final-rfc_top` | one level from synthesis to GDS (stages are redone only when the content of their inputs changes) |
-| `make signoff` | both levels to GDS, then the whole sign-off run of each level, the own checks, flat timing and the budget report (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | both levels to GDS, then the whole sign-off run of each level, the own checks, flat timing, the budget report and the key-stream throughput check (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make bench-streams` | the workload run over 200 key streams at each of six split thresholds, table in `runs/workload_streams.rst` (about 8 minutes on 4 cores) |
 | `make model` | the Murphi models of the split protocol and the leaf-state pipeline (outside CI; needs the `rumur` package) |
 | `make model-reference` | the tests of the Python reference model |
 
@@ -163,12 +173,13 @@ lists for that mode (`[[mode]]` in `signoff/LEVEL.toml`), read as the sign-off c
 them and written out whole, with the port budgets' reference register picked at SS, TT and
 FF together. Every view file is named in a stage stamp, so a missing or stale view is
 written again. The views were first checked on run 09n (332dbab) at c501d6f; the model
-against flat timing was made again on run 12b.
+against flat timing was made again on run 13d. The top's views of run 13d were written by
+`make views-rfc_top` and were not read back.
 
 | Level | View | File under `build/` | Made by | Checked by |
 |---|---|---|---|---|
 | `rfc_lane` | abstract | `rfc_lane/views/rfc_lane.lef` | typical session of `views-rfc_lane`; supply straps in 5.4 um pieces (`flow/rfc_lane/views.tcl`) | the top's layout and its whole sign-off run |
-| `rfc_lane` | timing models SS, TT, FF | `rfc_lane/views/rfc_lane_{ss,tt,ff}.lib` | one session a corner | the top's whole sign-off run, which times the lanes by them; SS and FF against flat timing of all eight instances (`make model-vs-flat`, -4.3 to +0.2 ps on run 12b, `runs/model_vs_flat.rst`) |
+| `rfc_lane` | timing models SS, TT, FF | `rfc_lane/views/rfc_lane_{ss,tt,ff}.lib` | one session a corner | the top's whole sign-off run, which times the lanes by them; SS and FF against flat timing of all eight instances (`make model-vs-flat`, -4.3 to +1.9 ps on run 13d, `runs/model_vs_flat.rst`) |
 | `rfc_lane` | netlist | `rfc_lane/views/rfc_lane.v` | typical session, equal to `rfc_lane/6_final.v` | own equivalence check against the RTL; flat timing |
 | `rfc_lane` | parasitics | `rfc_lane/views/rfc_lane_nom.spef` | the final stage's extraction (OpenROAD's, as sign-off's), copied | flat timing reads it |
 | `rfc_lane` | constraints `func`, `shift` | `rfc_lane/views/rfc_lane_{func,shift}.sdc` | one session a mode (`flow/scripts/views_sdc.tcl`) | read back on the view netlist and parasitics at SS and FF (`runs/views.rst`) |
@@ -183,9 +194,9 @@ against flat timing was made again on run 12b.
 The SRAM macros have a typical view only and no layout in the kit, so their cells in both
 GDS files are empty, and every figure that rests on their timing is an estimate.
 `make model-vs-flat` times every lane port group of every instance with the lane's model and
-with its netlist in place, and joins both tables. On run 12b the model reads at most 4.3 ps
-less and 0.2 ps more slack than flat timing at SS and FF, and no port group meets an SRAM in
-its first stage. How the views are used at the chip is in the integration notes, section
+with its netlist in place, and joins both tables. On run 13d the model reads at most 4.3 ps
+less and 1.9 ps more slack than flat timing at SS and FF (setup of `ln_credit` of lane 1 at
+SS), and no port group meets an SRAM in its first stage. How the views are used at the chip is in the integration notes, section
 Timing views and corners.
 
 ## Tools
