@@ -132,9 +132,10 @@ Known weaknesses, found by runs and not yet answered:
   5,160); the router's own check covers the whole die and found no violation.
 - A second `add_pdn_stripe` on M9 in one grid was left out of the grid without a message, so
   the M9 straps of both nets are one pattern of six.
-- CI runs at every landing and passed at the last one (2,886 s). `make signoff` was not run
-  from a clean clone for these layouts; the whole runs above were made in the working
-  checkout on a build folder that started empty.
+- `make signoff` was not run from a clean clone for these layouts; the whole runs above were
+  made in the working checkout on a build folder that started empty. `.ci/run` from a fresh
+  clone of 55df81f with an empty HOME passed in about 64 minutes, and its flow rebuilt both
+  final DEFs byte for byte (SHA-1 `1c673910` top, `d8398a52` lane).
 
 ## Release 1.0
 
