@@ -15,6 +15,7 @@ package rfc_pkg;
   localparam int COUNT_W = 16;
   localparam int LINE_W = 512;
   localparam int TAG_W = 20;
+  localparam int LEVEL_W = 6;
   localparam int PARTITIONS = 128;
   localparam int LEAVES = 512;
 

@@ -30,6 +30,7 @@ module rfc_lane
   output logic [LINE_W-1:0] ln_data,
   output logic [TAG_W-1:0] ln_tag,
   input  logic ln_credit,
+  output logic [LEVEL_W-1:0] ln_level,
 
   output logic st_queue_high,
   output logic st_busy,
@@ -286,6 +287,7 @@ module rfc_lane
     .ln_valid(ln_valid),
     .ln_data(ln_data),
     .ln_tag(ln_tag),
+    .ln_level(ln_level),
     .queue_high(st_queue_high),
     .queue_idle(queue_idle)
   );

@@ -1,7 +1,8 @@
 // Line queue of 64 lines in two single-port 64x256 macros (low and high half at
 // one address) with the 20-bit tags in flops beside them. A line write always
 // takes the port, and a read is issued in any other cycle when a line waits and
-// a credit is left. Read lines go out through one output register.
+// a credit is left. Read lines go out through one output register. The occupancy goes out as
+// ln_level, so that the egress merge can empty the fullest queue first.
 
 module rfc_line_queue
   import rfc_pkg::*;
@@ -17,6 +18,7 @@ module rfc_line_queue
   output logic ln_valid,
   output logic [LINE_W-1:0] ln_data,
   output logic [TAG_W-1:0] ln_tag,
+  output logic [LEVEL_W-1:0] ln_level,
   output logic queue_high,
   output logic queue_idle
 );
@@ -47,6 +49,7 @@ module rfc_line_queue
       read_pointer <= '0;
       occupancy <= '0;
       credits <= CREDIT_W'(LINE_CREDITS);
+      ln_level <= '0;
       queue_high <= 1'b0;
       read_wait <= 1'b0;
       read_data_valid <= 1'b0;
@@ -56,6 +59,7 @@ module rfc_line_queue
       read_pointer <= read_pointer + 6'(read_issue);
       occupancy <= occupancy_next;
       credits <= credits - CREDIT_W'(read_issue) + CREDIT_W'(ln_credit);
+      ln_level <= occupancy_next[6] ? '1 : occupancy_next[LEVEL_W-1:0];
       queue_high <= occupancy_next >= 7'(HIGH_LEVEL);
       read_wait <= read_issue;
       read_data_valid <= read_wait;

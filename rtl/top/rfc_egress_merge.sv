@@ -2,19 +2,25 @@
 //
 // Each lane's lines are captured by one register and written into a four-entry line buffer, which
 // the lane may fill without asking because it holds one credit per entry. The merge pops one buffered
-// line a cycle, round-robin over the lanes with a line, adds the lane number to the tag and returns
-// the lane's credit. The pop of the next cycle is chosen a cycle ahead and held in registers, so the
-// wide read multiplexer starts at flops. The output register drives eg_valid and eg_data, and a skid
-// register behind it takes the one line that the merge may send in a cycle in which eg_ready is low.
-// The entry selects are held in SELECT_COPIES copies, each driving a slice of the line's bits,
-// because one flop a select could not reach 532 multiplexer bits spread along 400 um of pins.
+// line a cycle, adds the lane number to the tag and returns the lane's credit. It pops from the lane
+// whose line queue holds the most lines, by the levels that the lanes report, and round-robin among
+// lanes of equal level. At full load every lane sends a quarter of the port, so plain round-robin
+// would never work off the backlog that one lane's split leaves add, and that lane's queue would stop
+// ingress while the port's other queues had room.
+//
+// The pop of the next cycle is chosen a cycle ahead and held in registers, so the wide read
+// multiplexer starts at flops. The output register drives eg_valid and eg_data, and a skid register
+// behind it takes the one line that the merge may send in a cycle in which eg_ready is low. The entry
+// selects are held in SELECT_COPIES copies, each driving a slice of the line's bits, because one flop
+// a select could not reach 532 multiplexer bits spread along 400 um of pins.
 
 module rfc_egress_merge #(
   parameter int LANE_BASE = 0,
   parameter int LANE_COUNT = 4,
   parameter int LINE_CREDITS = 4,
   parameter int SELECT_COPIES = 8,
-  parameter int GATE_GROUPS = 16
+  parameter int GATE_GROUPS = 16,
+  parameter int LEVEL_W = 6
 ) (
   input  logic clk,
   input  logic core_rst_n,
@@ -24,6 +30,7 @@ module rfc_egress_merge #(
   input  logic [LANE_COUNT-1:0][511:0] ln_data,
   input  logic [LANE_COUNT-1:0][19:0] ln_tag,
   output logic [LANE_COUNT-1:0] ln_credit,
+  input  logic [LANE_COUNT-1:0][LEVEL_W-1:0] ln_level,
   output logic eg_valid,
   output logic [535:0] eg_data,
   input  logic eg_ready,
@@ -42,6 +49,8 @@ module rfc_egress_merge #(
   logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer;
   logic [LANE_COUNT-1:0][COUNT_W-1:0] count;
 
+  logic [LANE_COUNT-1:0][LEVEL_W-1:0] capture_level;
+  logic [LANE_COUNT-1:0][LANE_COUNT-1:0] fuller;
   logic [LANE_COUNT-1:0] grant;
   logic [SELECT_COPIES-1:0][LANE_COUNT-1:0][LINE_CREDITS-1:0] entry_select;
   logic [LANE_COUNT-1:0][LINE_CREDITS-1:0] select_next;
@@ -55,6 +64,8 @@ module rfc_egress_merge #(
   logic [LANE_COUNT-1:0][COUNT_W-1:0] count_next;
   logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer_next;
   logic [LANE_COUNT-1:0] request_next;
+  logic [LANE_COUNT-1:0] outranked;
+  logic [LANE_COUNT-1:0] candidate;
   logic [INDEX_W-1:0] last_lane_next;
   logic [LANE_COUNT-1:0] later;
   logic [LANE_COUNT-1:0] later_request;
@@ -118,7 +129,23 @@ module rfc_egress_merge #(
     assign request_next[j] = count_next[j] != '0;
   end
 
-  // next pop, round-robin after the lane popped last
+  // queue levels
+  // The levels arrive two cycles late, which only delays the change of order by as much.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      capture_level <= '0;
+      fuller <= '0;
+    end else begin
+      capture_level <= ln_level;
+      for (int j = 0; j < LANE_COUNT; j++) begin
+        for (int k = 0; k < LANE_COUNT; k++) begin
+          fuller[j][k] <= capture_level[j] > capture_level[k];
+        end
+      end
+    end
+  end
+
+  // next pop, fullest first and round-robin after the lane popped last
   assign merge_valid = grant != '0;
   assign load_out = !eg_valid || eg_ready;
   assign skid_valid_next = !load_out && (skid_valid || merge_valid);
@@ -137,13 +164,20 @@ module rfc_egress_merge #(
     for (int j = 0; j < LANE_COUNT; j++) begin
       later[j] = j > int'(last_lane_next);
     end
-    later_request = request_next & later;
+    for (int j = 0; j < LANE_COUNT; j++) begin
+      outranked[j] = 1'b0;
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        outranked[j] = outranked[j] | (request_next[k] & fuller[k][j]);
+      end
+    end
+    candidate = request_next & ~outranked;
+    later_request = candidate & later;
     if (skid_valid_next) begin
       grant_next = '0;
     end else if (later_request != '0) begin
       grant_next = later_request & (~later_request + 1'b1);
     end else begin
-      grant_next = request_next & (~request_next + 1'b1);
+      grant_next = candidate & (~candidate + 1'b1);
     end
   end
 

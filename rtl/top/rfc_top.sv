@@ -42,7 +42,8 @@ module rfc_top #(
   output logic [15:0] scan_out
 );
 
-  localparam int LANES_LOW = 4;
+  // Port 0 takes the lower half of the lanes, and the odd lane of an odd count.
+  localparam int LANES_LOW = (LANES + 1) / 2;
   localparam int LANES_HIGH = LANES - LANES_LOW;
 
   // clocks and resets
@@ -119,6 +120,7 @@ module rfc_top #(
   logic [LANES-1:0][511:0] lane_ln_data;
   logic [LANES-1:0][19:0] lane_ln_tag;
   logic [LANES-1:0] lane_ln_credit;
+  logic [LANES-1:0][5:0] lane_ln_level;
   logic [LANES-1:0] lane_st_queue_high;
   logic [LANES-1:0] lane_st_busy;
   logic [LANES-1:0] lane_st_idle;
@@ -300,7 +302,7 @@ module rfc_top #(
     .flush_done(flush_done)
   );
 
-  // egress, lanes 0 to 3 on port 0 and the rest on port 1
+  // egress, the lower lanes on port 0 and the rest on port 1
   rfc_egress_merge #(
     .LANE_BASE(0),
     .LANE_COUNT(LANES_LOW)
@@ -313,6 +315,7 @@ module rfc_top #(
     .ln_data(lane_ln_data[LANES_LOW-1:0]),
     .ln_tag(lane_ln_tag[LANES_LOW-1:0]),
     .ln_credit(lane_ln_credit[LANES_LOW-1:0]),
+    .ln_level(lane_ln_level[LANES_LOW-1:0]),
     .eg_valid(merge_low_valid),
     .eg_data(merge_low_data),
     .eg_ready(merge_low_ready),
@@ -348,6 +351,7 @@ module rfc_top #(
     .ln_data(lane_ln_data[LANES-1:LANES_LOW]),
     .ln_tag(lane_ln_tag[LANES-1:LANES_LOW]),
     .ln_credit(lane_ln_credit[LANES-1:LANES_LOW]),
+    .ln_level(lane_ln_level[LANES-1:LANES_LOW]),
     .eg_valid(merge_high_valid),
     .eg_data(merge_high_data),
     .eg_ready(merge_high_ready),
@@ -396,6 +400,7 @@ module rfc_top #(
       .ln_data(lane_ln_data[n]),
       .ln_tag(lane_ln_tag[n]),
       .ln_credit(lane_ln_credit[n]),
+      .ln_level(lane_ln_level[n]),
       .st_queue_high(lane_st_queue_high[n]),
       .st_busy(lane_st_busy[n]),
       .st_idle(lane_st_idle[n]),
