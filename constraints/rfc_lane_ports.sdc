@@ -12,7 +12,7 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_in*}]
 }
 set_load 15 [get_ports {xr_valid xr_part* xr_leaf* xr_pos* xr_entry*}]
-set_load 15 [get_ports {ln_valid ln_data* ln_tag*}]
+set_load 15 [get_ports {ln_valid ln_data* ln_tag* ln_level*}]
 set_load 15 [get_ports {st_queue_high st_busy st_idle}]
 set_load 15 [get_ports {scan_out*}]
 
@@ -47,8 +47,8 @@ set_output_delay {*}$outside -max 345 [get_ports {xr_valid xr_part* xr_leaf* xr_
 set_output_delay {*}$outside -min -60 [get_ports {xr_valid xr_part* xr_leaf* xr_pos* xr_entry*}]
 
 # ln_*
-set_output_delay {*}$outside -max 345 [get_ports {ln_valid ln_data* ln_tag*}]
-set_output_delay {*}$outside -min -65 [get_ports {ln_valid ln_data* ln_tag*}]
+set_output_delay {*}$outside -max 345 [get_ports {ln_valid ln_data* ln_tag* ln_level*}]
+set_output_delay {*}$outside -min -65 [get_ports {ln_valid ln_data* ln_tag* ln_level*}]
 
 # st_*
 set_output_delay {*}$outside -max 225 [get_ports {st_queue_high st_busy st_idle}]

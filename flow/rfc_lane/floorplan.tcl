@@ -174,7 +174,7 @@ set order {}
 foreach pattern {
   {scan_in[0]} in_valid in_commit in_flush in_data* bc_valid bc_addr* bc_data*
   rst_n scan_en clk {scan_out[0]} {scan_in[1]} st_busy st_idle xr_* st_queue_high
-  ln_credit ln_valid ln_tag* ln_data* {scan_out[1]}
+  ln_credit ln_level* ln_valid ln_tag* ln_data* {scan_out[1]}
 } {
   foreach name [ports_like $pattern] {
     if { $name ni $order } {

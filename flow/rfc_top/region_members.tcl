@@ -1,9 +1,9 @@
 # Members of the top's placement regions, by register name
 #
 # Lane port registers are found by bus slice: 128 ingress bits, 64 broadcast data and 4 address
-# bits, 82 report bits and 532 line bits a lane. A merge's capture valid feeds only its pop logic,
-# so it stays free to stand between the lane and the merge (in the strip its path to the entry
-# selects missed by 195 ps).
+# bits, 82 report bits, 532 line bits and 6 queue level bits a lane. A merge's capture valid feeds
+# only its pop logic, so it stays free to stand between the lane and the merge (in the strip its
+# path to the entry selects missed by 195 ps).
 
 set lane_slices {
   {^u_ingress\.lane_data\[(\d+)\]} 128 0
@@ -15,8 +15,10 @@ set lane_slices {
   {^u_split_engine\.capture_valid\[(\d+)\]} 1 0
   {^u_egress_low\.capture_line\[(\d+)\]} 532 0
   {^u_egress_low\.ln_credit\[(\d+)\]} 1 0
+  {^u_egress_low\.capture_level\[(\d+)\]} 6 0
   {^u_egress_high\.capture_line\[(\d+)\]} 532 4
   {^u_egress_high\.ln_credit\[(\d+)\]} 1 4
+  {^u_egress_high\.capture_level\[(\d+)\]} 6 4
   {^u_lane_status\.\w+_capture\[(\d+)\]} 1 0
   {^lane_rst_n\[(\d+)\]} 1 0
   {^lane_side_rst_n\[(\d+)\]} 1 0
