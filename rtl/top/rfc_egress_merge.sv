@@ -6,7 +6,9 @@
 // whose line queue holds the most lines, by the levels that the lanes report, and round-robin among
 // lanes of equal level. At full load every lane sends a quarter of the port, so plain round-robin
 // would never work off the backlog that one lane's split leaves add, and that lane's queue would stop
-// ingress while the port's other queues had room.
+// ingress while the port's other queues had room. A lane that has been passed over 15 times
+// while it had a line buffered goes before fuller lanes, so a short queue never waits for good
+// behind queues that a slow egress keeps full.
 //
 // The pop of the next cycle is chosen a cycle ahead and held in registers, so the wide read
 // multiplexer starts at flops. The output register drives eg_valid and eg_data, and a skid register
@@ -20,7 +22,8 @@ module rfc_egress_merge #(
   parameter int LINE_CREDITS = 4,
   parameter int SELECT_COPIES = 8,
   parameter int GATE_GROUPS = 16,
-  parameter int LEVEL_W = 6
+  parameter int LEVEL_W = 6,
+  parameter int PASS_LIMIT = 15
 ) (
   input  logic clk,
   input  logic core_rst_n,
@@ -41,6 +44,7 @@ module rfc_egress_merge #(
   localparam int POINTER_W = $clog2(LINE_CREDITS);
   localparam int COUNT_W = $clog2(LINE_CREDITS + 1);
   localparam int INDEX_W = LANE_COUNT > 1 ? $clog2(LANE_COUNT) : 1;
+  localparam int PASS_W = $clog2(PASS_LIMIT + 1);
 
   logic [LANE_COUNT-1:0] capture_valid;
   logic [LANE_COUNT-1:0][LINE_W-1:0] capture_line;
@@ -51,6 +55,8 @@ module rfc_egress_merge #(
 
   logic [LANE_COUNT-1:0][LEVEL_W-1:0] capture_level;
   logic [LANE_COUNT-1:0][LANE_COUNT-1:0] fuller;
+  logic [LANE_COUNT-1:0][PASS_W-1:0] passed;
+  logic [LANE_COUNT-1:0] overdue;
   logic [LANE_COUNT-1:0] grant;
   logic [SELECT_COPIES-1:0][LANE_COUNT-1:0][LINE_CREDITS-1:0] entry_select;
   logic [LANE_COUNT-1:0][LINE_CREDITS-1:0] select_next;
@@ -65,6 +71,7 @@ module rfc_egress_merge #(
   logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer_next;
   logic [LANE_COUNT-1:0] request_next;
   logic [LANE_COUNT-1:0] outranked;
+  logic [LANE_COUNT-1:0] overdue_request;
   logic [LANE_COUNT-1:0] candidate;
   logic [INDEX_W-1:0] last_lane_next;
   logic [LANE_COUNT-1:0] later;
@@ -145,7 +152,26 @@ module rfc_egress_merge #(
     end
   end
 
-  // next pop, fullest first and round-robin after the lane popped last
+  // pops passed over
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      passed <= '0;
+    end else begin
+      for (int j = 0; j < LANE_COUNT; j++) begin
+        if (grant[j]) begin
+          passed[j] <= '0;
+        end else if (merge_valid && count[j] != '0 && !overdue[j]) begin
+          passed[j] <= passed[j] + 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < LANE_COUNT; j++) begin : g_overdue
+    assign overdue[j] = passed[j] == PASS_W'(PASS_LIMIT);
+  end
+
+  // next pop: overdue lanes, else the fullest, round-robin after the lane popped last
   assign merge_valid = grant != '0;
   assign load_out = !eg_valid || eg_ready;
   assign skid_valid_next = !load_out && (skid_valid || merge_valid);
@@ -170,7 +196,8 @@ module rfc_egress_merge #(
         outranked[j] = outranked[j] | (request_next[k] & fuller[k][j]);
       end
     end
-    candidate = request_next & ~outranked;
+    overdue_request = request_next & overdue;
+    candidate = overdue_request != '0 ? overdue_request : request_next & ~outranked;
     later_request = candidate & later;
     if (skid_valid_next) begin
       grant_next = '0;
