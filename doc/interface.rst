@@ -22,10 +22,10 @@ Port                Dir   Width            Edge   Meaning
 ``in_valid``        in    ``LANES``        west   one tuple valid per lane
 ``in_data``         in    128 x ``LANES``  west   lane n in bits 128n+127 to 128n
 ``in_ready``        out   1                west   one ready for the whole beat, registered
-``eg0_valid``       out   1                south  line valid, lanes 0 to 3
+``eg0_valid``       out   1                south  line valid, lanes 0 to ``(LANES + 1) / 2 - 1``
 ``eg0_data``        out   536              south  egress word
 ``eg0_ready``       in    1                south  line taken
-``eg1_valid``       out   1                south  line valid, lanes 4 to ``LANES - 1``
+``eg1_valid``       out   1                south  line valid, the lanes above port 0's
 ``eg1_data``        out   536              south  egress word
 ``eg1_ready``       in    1                south  line taken
 ``s_axil_awvalid``  in    1                west   write address valid
@@ -291,6 +291,12 @@ different lanes                    Each commit is checked against the version ta
                                    in the end if they stay above the threshold.
 Two lanes report the same leaf     The leaf splits once. The second report is cleared by the
                                    commit beat or dropped as stale.
+Lines of several lanes wait for    The lane whose line queue holds the most lines goes first,
+one egress port                    and lanes that hold equally many go round-robin. A lane
+                                   whose buffered line has been passed over 15 times goes
+                                   next. The counts reach the merge three cycles late, so the
+                                   order between lanes is free within that bound. Lines of
+                                   one lane keep their order.
 A commit and a flush step due in   The commit goes first and the flush step in the next beat
 one beat                           that is not held.
 A flush and a full queue           Flush steps and commits wait while any lane's queue holds

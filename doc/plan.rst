@@ -215,9 +215,29 @@ through one port, so a flush under full queues is paced by the queue threshold.
 Egress
 ------
 
-Egress port 0 merges lanes 0 to 3 and port 1 merges lanes 4 to ``LANES - 1``. Each
-merge is round-robin over per-lane line buffers of four entries (``LINE_CREDITS``),
-pipelined with credits, and can issue one line every cycle. A lane holds one credit
+Egress port 0 merges the lower half of the lanes and port 1 the rest, with the odd
+lane of an odd count on port 0: lanes 0 to 3 and 4 to 7 with eight lanes, 0 to 3 and
+4 to 6 with seven, 0 to 2 and 3 to 5 with six, and 0 to 2 and 3 to 4 with five. Each
+merge pops from per-lane line buffers of four entries (``LINE_CREDITS``), pipelined
+with credits, and can issue one line every cycle.
+
+A merge pops from the lane whose line queue holds the most lines, and round-robin
+among lanes that hold equally many. Each lane sends its queue's count on ``ln_level``
+(6 bits, registered with the count), the merge captures it in a register beside the
+lane, and a second register holds the comparison of every pair of lanes, so the
+order follows the queues three cycles late. At full load a port has no slot to
+spare, and with plain round-robin every lane would get exactly its own arrival rate.
+A lane whose split leaves add partial lines would then keep its backlog, and its
+queue would stop ingress at the high level while the port's other queues had room.
+Fullest first keeps the four queues of a port within a few lines of each other, so
+the port's backlog can grow to about four times the high level before ingress
+stops. Lines of one lane keep their order. A lane that has been passed over 15
+times while it had a line in its buffer goes next, ahead of fuller lanes, because a
+slow egress can keep the other queues of its port full for any length of time. It
+then takes at most one pop in 16 from the fuller lanes, which still work off their
+backlog.
+
+A lane holds one credit
 per entry of its buffer, and a credit comes back 7 cycles after the queue read that
 used it. The lane's queue read and output register take 3 of them, the top's
 capture register and the pop 2, and the ``ln_credit`` register and the lane's
@@ -280,18 +300,19 @@ so it holds at most 63 of its 64 lines. Up to three marks can still be scheduled
 after ``st_queue_high`` rises, because commits and flush steps are held only once the
 top's third stage has seen it, and they are among those 19 beats. The testbench's
 runs with egress held stop ingress at exactly that bound. ``in_ready`` falls, and
-commits and flush steps are held, while any lane asserts it. The level is set this
-high because the lines that a wave of commits sends at low thresholds must fit above
-the level at which the queues run under full load (Throughput), and a stage added
-between the lanes and the top would lower it by one line.
+commits and flush steps are held, while any lane asserts it. The level is the
+highest that the round trip allows, because the partial lines of a wave of commits
+at low thresholds wait in the queues of a fully loaded port (Throughput). A stage
+added between the lanes and the top would lower it by one line.
 
 Throughput
 ----------
 
 Each egress port passes one 536-bit word per cycle, a line of four 128-bit tuples
-with its 24-bit tag, and takes the lines of four lanes. Four lanes bring four tuples
-per cycle, so a port has no capacity to spare at full lines. This holds for port 0 at
-every lane count from 5 to 8. A slot that a port spends on a short line is paid for
+with its 24-bit tag, and takes the lines of up to four lanes. Four lanes bring four
+tuples per cycle, so a port has no capacity to spare at full lines. This holds for
+both ports with eight lanes and for port 0 with seven, while five and six lanes load
+each port to 75% or less. A slot that a port spends on a short line is paid for
 by an ingress beat that brings no tuples, once the line queues have filled to their
 high level. The requirements allow
 one such beat per map update, and the commit beat is that beat: it frees one slot on
