@@ -70,12 +70,9 @@ module rfc_egress_merge #(
   logic [LANE_COUNT-1:0][COUNT_W-1:0] count_next;
   logic [LANE_COUNT-1:0][POINTER_W-1:0] read_pointer_next;
   logic [LANE_COUNT-1:0] request_next;
-  logic [LANE_COUNT-1:0] outranked;
-  logic [LANE_COUNT-1:0] overdue_request;
-  logic [LANE_COUNT-1:0] candidate;
   logic [INDEX_W-1:0] last_lane_next;
-  logic [LANE_COUNT-1:0] later;
-  logic [LANE_COUNT-1:0] later_request;
+  logic [LANE_COUNT-1:0][LANE_COUNT-1:0] ahead;
+  logic [LANE_COUNT-1:0] beaten;
   logic [LANE_COUNT-1:0] grant_next;
   logic skid_valid_next;
 
@@ -186,25 +183,38 @@ module rfc_egress_merge #(
     last_lane_next = merge_valid ? grant_lane : last_lane;
   end
 
+  // Lane k goes before lane j when it is overdue and j is not, when it is fuller and neither is
+  // overdue, or else when it comes first after the lane popped last. The order is a total one and
+  // depends on registers alone, so the requests of the next cycle pass only two gates to the pop.
   always_comb begin
-    for (int j = 0; j < LANE_COUNT; j++) begin
-      later[j] = j > int'(last_lane_next);
-    end
-    for (int j = 0; j < LANE_COUNT; j++) begin
-      outranked[j] = 1'b0;
-      for (int k = 0; k < LANE_COUNT; k++) begin
-        outranked[j] = outranked[j] | (request_next[k] & fuller[k][j]);
+    for (int k = 0; k < LANE_COUNT; k++) begin
+      for (int j = 0; j < LANE_COUNT; j++) begin
+        logic turn_before;
+        if (k > int'(last_lane_next)) begin
+          turn_before = j <= int'(last_lane_next) || k < j;
+        end else begin
+          turn_before = j <= int'(last_lane_next) && k < j;
+        end
+        if (overdue[k] != overdue[j]) begin
+          ahead[k][j] = overdue[k];
+        end else if (overdue[k]) begin
+          ahead[k][j] = turn_before;
+        end else begin
+          ahead[k][j] = fuller[k][j] || (!fuller[j][k] && turn_before);
+        end
       end
     end
-    overdue_request = request_next & overdue;
-    candidate = overdue_request != '0 ? overdue_request : request_next & ~outranked;
-    later_request = candidate & later;
-    if (skid_valid_next) begin
-      grant_next = '0;
-    end else if (later_request != '0) begin
-      grant_next = later_request & (~later_request + 1'b1);
-    end else begin
-      grant_next = candidate & (~candidate + 1'b1);
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANE_COUNT; j++) begin
+      beaten[j] = 1'b0;
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        if (k != j) begin
+          beaten[j] = beaten[j] | (request_next[k] & ahead[k][j]);
+        end
+      end
+      grant_next[j] = !skid_valid_next && request_next[j] && !beaten[j];
     end
   end
 
