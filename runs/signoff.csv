@@ -1,5 +1,5 @@
 name,figure,value
-rfc_lane,bench_cycles,6673
+rfc_lane,bench_cycles,6617
 rfc_lane,bench_ingress_efficiency,1
 rfc_lane,bench_split_threshold,44
 rfc_lane,bench_window_commits,118
@@ -7,18 +7,18 @@ rfc_lane,bench_window_cycles,4206
 rfc_lane,bench_window_end_ns,3794.1
 rfc_lane,bench_window_ready_low,118
 rfc_lane,bench_window_start_ns,934
-rfc_lane,cell_area_um2,7465.24
+rfc_lane,cell_area_um2,7507.56
 rfc_lane,core_area_um2,29113.2
 rfc_lane,die_area_um2,29282
 rfc_lane,excepted_endpoints,0
 rfc_lane,exceptions,2
-rfc_lane,hold_slack_ns,0.009763
+rfc_lane,hold_slack_ns,0.010257
 rfc_lane,period_ns,0.68
-rfc_lane,power_mw,110.254
-rfc_lane,setup_slack_ns,0.011581
-rfc_lane,synth_cells,37692
-rfc_lane,timed_endpoints,39182
-rfc_lane,wire_length_um,407669
+rfc_lane,power_mw,110.536
+rfc_lane,setup_slack_ns,0.019279
+rfc_lane,synth_cells,37021
+rfc_lane,timed_endpoints,39218
+rfc_lane,wire_length_um,404857
 rfc_top,bench_cycles,6673
 rfc_top,bench_ingress_efficiency,1
 rfc_top,bench_split_threshold,44
