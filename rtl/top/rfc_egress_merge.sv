@@ -73,6 +73,7 @@ module rfc_egress_merge #(
   logic [INDEX_W-1:0] last_lane_next;
   logic [LANE_COUNT-1:0][LANE_COUNT-1:0] ahead;
   logic [LANE_COUNT-1:0] beaten;
+  logic [LANE_COUNT-1:0] pick_next;
   logic [LANE_COUNT-1:0] grant_next;
   logic skid_valid_next;
 
@@ -214,7 +215,8 @@ module rfc_egress_merge #(
           beaten[j] = beaten[j] | (request_next[k] & ahead[k][j]);
         end
       end
-      grant_next[j] = !skid_valid_next && request_next[j] && !beaten[j];
+      pick_next[j] = request_next[j] && !beaten[j];
+      grant_next[j] = !skid_valid_next && pick_next[j];
     end
   end
 
@@ -232,10 +234,13 @@ module rfc_egress_merge #(
     end
   end
 
+  // The entry selects follow the pick whether or not the output can take a line, so the port's
+  // ready, which comes from the slice at the pins, reaches only the grant flops. Without a grant the
+  // multiplexer's word is not used.
   always_comb begin
     for (int j = 0; j < LANE_COUNT; j++) begin
       for (int e = 0; e < LINE_CREDITS; e++) begin
-        select_next[j][e] = grant_next[j] && read_pointer_next[j] == POINTER_W'(e);
+        select_next[j][e] = pick_next[j] && read_pointer_next[j] == POINTER_W'(e);
       end
     end
   end
