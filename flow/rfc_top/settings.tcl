@@ -105,6 +105,12 @@ set eco_close_reachable 1
 # clock such a capturing register later.
 set eco_capture_delay 1
 set eco_capture_delay_buffer BUFx2_ASAP7_75t_R
+# eg1_ready reached port 1's slice valid register through six hold buffers that FF needs and missed
+# setup at SS by 8.7 ps, with the register 12 ps before the mean clock arrival (run 14f). Port
+# registers may be clocked later too while they stay within 25 ps of the mean, 9 ps inside the
+# specification's port skew.
+set eco_capture_delay_port_window 25.0
+set eco_clock_target_report port_clock_leaves.rpt
 # eg0_ready reached port 0's bit-group gates through three hold buffers that its skid and valid
 # registers need, and missed setup there by up to 18 ps with 48 ps of hold to spare (run 13b).
 set eco_hold_bypass 1

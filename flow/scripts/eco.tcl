@@ -19,6 +19,8 @@ set eco_setup_margin [expr { [info exists eco_setup_margin] ? $eco_setup_margin 
 set eco_launch_sizing [expr { [info exists eco_launch_sizing] ? $eco_launch_sizing : 0 }]
 set eco_launch_keep_groups [expr { [info exists eco_launch_keep_groups] ? $eco_launch_keep_groups : {^$} }]
 set eco_capture_delay [expr { [info exists eco_capture_delay] ? $eco_capture_delay : 0 }]
+set eco_capture_delay_port_window [expr { [info exists eco_capture_delay_port_window] ?
+  $eco_capture_delay_port_window : 0.0 }]
 set eco_hold_bypass [expr { [info exists eco_hold_bypass] ? $eco_hold_bypass : 0 }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
@@ -236,10 +238,41 @@ if { $eco_hold || $eco_setup } {
   # misses after the repairs gets a buffer in front of its clock pin, which clocks it later, and up
   # to four in a chain. A buffer stays only where the end gains, the register's own outputs keep the
   # setup margin, the worst setup slack does not drop and no hold check at FF comes to miss.
-  # Registers in the level's port groups keep their clocks, as above.
+  # Registers in the level's port groups keep their clocks, as above, unless the level gives a
+  # window: a port register may then be clocked later while its clock arrival, midway between early
+  # and late as the port budgets take it, stays within the window of the mean arrival of all
+  # registers at SS and at FF. The mean is the one that the level's clock hook wrote before the
+  # first round, since only these buffers change the tree afterwards.
   if { $eco_setup && $eco_capture_delay && $eco_round == $::env(ECO_ROUNDS) } {
     set delayed 0
     set count 0
+    set port_target {}
+    if { $eco_capture_delay_port_window > 0.0 } {
+      set in [open $reports/$eco_clock_target_report]
+      set found [regexp {target \(mean of all registers, ps\): slow ([-0-9.]+) fast ([-0-9.]+)} [read $in] match \
+        target_slow target_fast]
+      close $in
+      if { !$found } {
+        error "eco: no mean clock arrival in $reports/$eco_clock_target_report"
+      }
+      set port_target [dict create slow $target_slow fast $target_fast]
+    }
+    proc clock_pin_offset { pin_name target } {
+      set worst 0.0
+      foreach corner { slow fast } {
+        sta::redirect_string_begin
+        report_arrival -scene $corner -digits 3 [get_pins $pin_name]
+        set text [sta::redirect_string_end]
+        if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late] } {
+          return 1e9
+        }
+        set offset [expr { ($early + $late) / 2.0 - [dict get $target $corner] }]
+        if { abs($offset) > abs($worst) } {
+          set worst $offset
+        }
+      }
+      return $worst
+    }
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
         -endpoint_path_count 1 -slack_max 0.0] {
       set end [get_full_name [get_property $path endpoint]]
@@ -251,7 +284,8 @@ if { $eco_hold || $eco_setup } {
         continue
       }
       set group [$register getGroup]
-      if { $group ne "NULL" && [regexp $eco_launch_keep_groups [$group getName]] } {
+      set port_register [expr { $group ne "NULL" && [regexp $eco_launch_keep_groups [$group getName]] }]
+      if { $port_register && ![dict size $port_target] } {
         continue
       }
       set output [get_pins -quiet [list $name/QN $name/Q]]
@@ -282,8 +316,10 @@ if { $eco_hold || $eco_setup } {
         set output_after [expr { [llength $output] ? [get_property $output slack_max] : 1e9 }]
         set setup_after [worst_slack -max -corner slow]
         set hold_after [worst_slack -min -corner fast]
+        set offset_after [expr { $port_register ? [clock_pin_offset $name/CLK $port_target] : 0.0 }]
         if { $end_after > $end_before + 0.2 && $output_after >= $eco_setup_margin &&
-             $setup_after >= $setup_before && $hold_after >= min($hold_before, 0.0) } {
+             $setup_after >= $setup_before && $hold_after >= min($hold_before, 0.0) &&
+             abs($offset_after) <= $eco_capture_delay_port_window } {
           incr delayed
           puts [format "eco: clock of %s delayed by %s, its setup %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
             $name capture_clock_delay_$count $end_before $end_after $hold_before $hold_after]
