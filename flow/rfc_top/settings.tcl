@@ -48,8 +48,10 @@ set scan_out_port scan_out
 set place_density 0.55
 # The placer's draw moves the top's ECO result by more than its margin: with the first draw the
 # tree came out 109 ps wide, port 0's slice leaves 30 to 36 ps late, and the routed top ended at
-# -18.3 ps after the ECO (run 13b); the third draw ended at +10.0 ps (run 13d).
-set place_seed 3
+# -18.3 ps after the ECO (run 13b); the third draw ended at +10.0 ps (run 13d). With the merge's
+# queue levels and the tree's 150 um limit, the third draw left port 1's hop at -71.6 ps (run 14d)
+# and the fourth the ready inputs of both egress slices within 12 ps (run 14f).
+set place_seed 4
 set scan_strip_um 12.0
 set scan_not_last {*_sync.meta*}
 # Chains take the flops of one clock gate in a row (scan_stitch.tcl).
@@ -114,6 +116,11 @@ set eco_clock_target_report port_clock_leaves.rpt
 # eg0_ready reached port 0's bit-group gates through three hold buffers that its skid and valid
 # registers need, and missed setup there by up to 18 ps with 48 ps of hold to spare (run 13b).
 set eco_hold_bypass 1
+# eg1_ready still missed setup by 11.7 ps into port 1's skid register with 7.9 ps of hold at FF:
+# its six RVT hold buffers took 11 ps each at FF and 28 ps at SS. As LVT cells they gave 31 ps at SS
+# for 7 ps at FF (run 14f).
+set eco_hold_flavor L
+set eco_hold_flavor_keep 3.0
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.

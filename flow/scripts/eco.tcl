@@ -22,6 +22,8 @@ set eco_capture_delay [expr { [info exists eco_capture_delay] ? $eco_capture_del
 set eco_capture_delay_port_window [expr { [info exists eco_capture_delay_port_window] ?
   $eco_capture_delay_port_window : 0.0 }]
 set eco_hold_bypass [expr { [info exists eco_hold_bypass] ? $eco_hold_bypass : 0 }]
+set eco_hold_flavor [expr { [info exists eco_hold_flavor] ? $eco_hold_flavor : "" }]
+set eco_hold_flavor_keep [expr { [info exists eco_hold_flavor_keep] ? $eco_hold_flavor_keep : 3.0 }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
   # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -395,6 +397,52 @@ if { $eco_hold || $eco_setup } {
       }
     }
     puts "eco: $bypassed hold buffers bypassed by ends that miss setup"
+  }
+
+  # Hold buffers of a faster flavor, in the last round where a level asks for it: hold repair takes
+  # RVT buffers, whose delay grows about 2.5 times from FF to SS, against about 1.6 times for the
+  # clock tree's LVT cells, so a port path that needs them at FF can miss setup at SS. The hold
+  # buffers on the path of an end that still misses setup are swapped to the level's flavor one at
+  # a time, nearest the end first, where its setup gains, its own hold slack at FF keeps
+  # eco_hold_flavor_keep and no hold check at FF comes below that or its value before. The cells
+  # keep their footprint.
+  if { $eco_setup && $eco_hold_flavor ne "" && $eco_round == $::env(ECO_ROUNDS) } {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      set end [get_full_name [get_property $path endpoint]]
+      set buffers {}
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if { [regexp {^(hold\d+)/Y$} $pin_name match name] } {
+          set buffers [linsert $buffers 0 [$block findInst $name]]
+        }
+      }
+      foreach buffer $buffers {
+        set master [[$buffer getMaster] getName]
+        if { ![regsub {_ASAP7_75t_R$} $master "_ASAP7_75t_$eco_hold_flavor" faster] } {
+          continue
+        }
+        set setup_before [get_property [get_pins $end] slack_max]
+        if { $setup_before >= 0.0 } {
+          break
+        }
+        set hold_before [worst_slack -min -corner fast]
+        $buffer swapMaster [[ord::get_db] findMaster $faster]
+        set setup_after [get_property [get_pins $end] slack_max]
+        set hold_after [worst_slack -min -corner fast]
+        set end_hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $end]] 0] slack]
+        if { $setup_after > $setup_before + 0.2 && $end_hold >= $eco_hold_flavor_keep &&
+             $hold_after >= min($hold_before, $eco_hold_flavor_keep) } {
+          incr swapped
+          puts [format "eco: %s to %s for %s, its setup %.1f to %.1f ps, its hold at FF %.1f ps" \
+            [$buffer getName] $faster $end $setup_before $setup_after $end_hold]
+        } else {
+          $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+      }
+    }
+    puts "eco: $swapped hold buffers made faster on ends that miss setup"
   }
 
   detailed_placement
