@@ -121,6 +121,7 @@ set eco_hold_bypass 1
 # for 7 ps at FF (run 14f).
 set eco_hold_flavor L
 set eco_hold_flavor_keep 3.0
+set eco_last_margin 5.0
 
 # final
 # Each Vt has its own implant, so each gets fillers of its own.

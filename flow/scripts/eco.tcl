@@ -24,6 +24,10 @@ set eco_capture_delay_port_window [expr { [info exists eco_capture_delay_port_wi
 set eco_hold_bypass [expr { [info exists eco_hold_bypass] ? $eco_hold_bypass : 0 }]
 set eco_hold_flavor [expr { [info exists eco_hold_flavor] ? $eco_hold_flavor : "" }]
 set eco_hold_flavor_keep [expr { [info exists eco_hold_flavor_keep] ? $eco_hold_flavor_keep : 3.0 }]
+# The last round's clock delays, bypasses and faster hold buffers work on the ends below this
+# slack, since that round's own routing moves ends by a few ps: two ingress ends that it left alone
+# came out at -0.1 ps (run 14h).
+set eco_last_margin [expr { [info exists eco_last_margin] ? $eco_last_margin : 0.0 }]
 if { $eco_hold || $eco_setup } {
   read_spef $build/$eco_from.spef
   # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -276,7 +280,7 @@ if { $eco_hold || $eco_setup } {
       return $worst
     }
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
-        -endpoint_path_count 1 -slack_max 0.0] {
+        -endpoint_path_count 1 -slack_max $eco_last_margin] {
       set end [get_full_name [get_property $path endpoint]]
       if { ![regexp {^(.*)/D$} $end match name] } {
         continue
@@ -295,7 +299,7 @@ if { $eco_hold || $eco_setup } {
       lassign [$register getLocation] x y
       for { set step 0 } { $step < 4 } { incr step } {
         set end_before [get_property [get_pins $end] slack_max]
-        if { $end_before >= 0.0 } {
+        if { $end_before >= $eco_last_margin } {
           break
         }
         set setup_before [worst_slack -max -corner slow]
@@ -355,7 +359,7 @@ if { $eco_hold || $eco_setup } {
   if { $eco_setup && $eco_hold_bypass && $eco_round == $::env(ECO_ROUNDS) } {
     set bypassed 0
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max 0.0] {
+        -endpoint_path_count 1 -slack_max $eco_last_margin] {
       set end [get_full_name [get_property $path endpoint]]
       if { ![regexp {^(.*)/([^/]+)$} $end match name pin_name] } {
         continue
@@ -409,7 +413,7 @@ if { $eco_hold || $eco_setup } {
   if { $eco_setup && $eco_hold_flavor ne "" && $eco_round == $::env(ECO_ROUNDS) } {
     set swapped 0
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max 0.0] {
+        -endpoint_path_count 1 -slack_max $eco_last_margin] {
       set end [get_full_name [get_property $path endpoint]]
       set buffers {}
       foreach point [get_property $path points] {
@@ -424,7 +428,7 @@ if { $eco_hold || $eco_setup } {
           continue
         }
         set setup_before [get_property [get_pins $end] slack_max]
-        if { $setup_before >= 0.0 } {
+        if { $setup_before >= $eco_last_margin } {
           break
         }
         set hold_before [worst_slack -min -corner fast]
