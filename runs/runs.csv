@@ -79,3 +79,12 @@ rfc_top_13a,rfc_top,209ae84,final,-39.3,-1806.3,5.1,393,0,20138,114294,AXI4-Lite
 rfc_top_13b,rfc_top,40430b1,final,-18.3,-153.1,5.1,393,0,20144,114409,run 13a with the last ECO round clocking 46 capturing registers later and sizing again; 15 ends left (eg0_ready into port 0's slice and two hops); with the hold buffer bypass its third round read -16.8 ps; not kept
 rfc_top_13c,rfc_top,40430b1+,route,,,,2867,,,,second placement draw: placed -85.4 ps and global route -191.7 ps; detailed routing had 21 violations after 19 minutes and was stopped; not kept
 rfc_top_13d,rfc_top,3c2c50d,final,10.0,0.0,5.1,587,0,19760,109904,third placement draw: placed -251.6 ps and -103.7 ps routed before the ECO; closed in the ECO with no clock delay or bypass; the layout of the whole sign-off run
+rfc_lane_14a,rfc_lane,e8d82a9,final,-0.3,-0.3,-2.8,,0,7497,47656,ln_level port for the egress merge; the flow's final report missed by 0.3 ps on ln_data[153] (output budget) while the whole sign-off run read setup +19.3 ps and hold +10.3 ps; final DEF 736eedae
+rfc_top_14a,rfc_top,f34bc30,final,-29.4,-5969.6,-7.6,,0,19972,110815,fullest-first merge with pass limit; about 200 west ingress port registers missed: behind a 175 um branch near the clock root they came 115 ps after the budgets' reference at FF and 78 ps before it at SS; port leaves up to 45 ps from the mean; overflow not kept (logs overwritten); not kept
+rfc_top_14b,rfc_top,66317e5,final,-91.8,-9046.4,3.1,418,0,20923,122869,a tree cell at least every 80 um: the whole tree was rebuilt (mean latency 641 ps at SS against 730) and the first ECO round added 22000 cells; port leaves up to 60 ps late; not kept
+rfc_top_14c,rfc_top,f34bc30,final,-92.8,-41207.1,-5.6,1291,0,21174,122454,run 14a's sources with placement seed 4; ingress ports of lanes 4 and 5 missed as in run 14a (port leaves up to 63 ps late at FF); not kept
+rfc_top_14d,rfc_top,66317e5+,final,-71.6,-1566.8,3.2,433,0,20984,123029,run 14b with a tree cell at least every 150 um (working tree, committed as c8dffc2): port leaves within 24 ps of the mean and the ingress ports met; port 1's ready hop (slice skid_valid to the merge's entry selects) missed by 71.6 ps with six gates after the hop and 100 ps of adverse skew; not kept
+rfc_top_14e,rfc_top,c8dffc2,eco,-63.6,-2406.4,-8.6,,,20056,114490,the merge's entry selects follow the pick (port 1's ready hop gone from the worst paths) with placement seed 3; split engine and port 1 data hops at -63.6 ps after the first ECO round; stopped in the second round
+rfc_top_14f,rfc_top,c8dffc2+,final,-8.7,-17.2,4.0,425,0,20544,120879,placement seed 4 (6 threads); ready inputs of both egress slices at -8.7 to -2.0 ps with the hold buffers that FF needs; port leaves within 26 ps of the mean; its routed DEF equals run 14g's
+rfc_top_14g,rfc_top,cda6944+,final,-11.7,-22.4,4.2,425,0,20544,120878,run 14f at 8 threads with port registers allowed a capture clock delay; the routed DEF was byte for byte run 14f's; the delay found no port register whose hold at FF allowed it; eg1_ready into port 1's skid register at -11.7 ps with 7.9 ps of hold
+rfc_top_14h,rfc_top,4b1bd60,final,-0.2,-0.4,4.0,425,0,20544,120878,run 14g with the hold buffers of failing ends swapped to LVT (three buffers: eg1_ready into port 1 skid -14.8 to +1.8 ps and eg0_ready into port 0 valid -2.8 to +7.5 ps); a write pointer into an entry gate (-0.2 ps) and two ingress ends (-0.1 ps) that had met before the last routing missed after it
