@@ -240,9 +240,9 @@ if { $eco_hold || $eco_setup } {
     }
   }
 
-  # Capture clock delay, in the last round where a level asks for it: a register whose setup still
-  # misses after the repairs gets a buffer in front of its clock pin, which clocks it later, and up
-  # to four in a chain. A buffer stays only where the end gains, the register's own outputs keep the
+  # Capture clock delay, in the last round where a level asks for it: a register or clock gate whose
+  # setup still misses after the repairs gets a buffer in front of its clock pin, which clocks it (and
+  # a gate's registers) later, and up to four in a chain. A buffer stays only where the end gains, the register's own outputs keep the
   # setup margin, the worst setup slack does not drop and no hold check at FF comes to miss.
   # Registers in the level's port groups keep their clocks, as above, unless the level gives a
   # window: a port register may then be clocked later while its clock arrival, midway between early
@@ -282,7 +282,7 @@ if { $eco_hold || $eco_setup } {
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
         -endpoint_path_count 1 -slack_max $eco_last_margin] {
       set end [get_full_name [get_property $path endpoint]]
-      if { ![regexp {^(.*)/D$} $end match name] } {
+      if { ![regexp {^(.*)/(?:D|ENA)$} $end match name] } {
         continue
       }
       set register [$block findInst $name]
