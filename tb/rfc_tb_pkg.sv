@@ -2,7 +2,18 @@
 
 package rfc_tb_pkg;
 
+  // lane count of the build
+`ifdef RFC_TB_LANES
+  localparam int LANES = `RFC_TB_LANES;
+`else
   localparam int LANES = 8;
+`endif
+  localparam int LANES_LOW = (LANES + 1) / 2;
+
+  // Arrays of queues keep eight entries whatever LANES is, because Verilator 5.046 loses push_back on
+  // an element of an unpacked array of queues whose size is not a power of two.
+  localparam int QUEUE_LANES = 8;
+
   localparam int PARTITIONS = 128;
   localparam int LEAVES = 512;
   localparam int FIRST_NEW_LEAF = 128;
@@ -21,6 +32,19 @@ package rfc_tb_pkg;
   localparam logic [11:0] REG_BASE_HI = 12'h024;
   localparam logic [11:0] REG_SEED_LO = 12'h040;
   localparam logic [31:0] ID_VALUE = {16'h5246, 8'h01, 8'(LANES)};
+
+  // Port 0 takes the lower half of the lanes, and the odd lane of an odd count.
+  function automatic int port_of_lane(int lane);
+    return lane < LANES_LOW ? 0 : 1;
+  endfunction
+
+  function automatic int first_lane_of_port(int port);
+    return port == 0 ? 0 : LANES_LOW;
+  endfunction
+
+  function automatic int lanes_of_port(int port);
+    return port == 0 ? LANES_LOW : LANES - LANES_LOW;
+  endfunction
 
   localparam int STATUS_HASH_LOCKED = 0;
   localparam int STATUS_INIT_BUSY = 1;

@@ -58,7 +58,7 @@ package rfc_tb_scoreboard_pkg;
 
   class rfc_tb_scoreboard;
 
-    tuple_record_t tuples [LANES][$];
+    tuple_record_t tuples [QUEUE_LANES][$];
     int first_open [LANES];
     line_record_t lines [$];
     hash_config_t era_hash [$];
@@ -230,7 +230,7 @@ package rfc_tb_scoreboard_pkg;
         fail($sformatf("egress %0d: source lane %0d does not exist", port, record.lane));
         return;
       end
-      if ((record.lane < 4 ? 0 : 1) != port) begin
+      if (port_of_lane(record.lane) != port) begin
         fail($sformatf("egress %0d: line of lane %0d on the wrong port", port, record.lane));
       end
       if (record.leaf >= FIRST_NEW_LEAF && record.epoch < record.leaf - 127) begin

@@ -44,7 +44,15 @@ module rfc_top_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // LANES is passed on only where the build sets RFC_TB_LANES, because the sign-off bench must leave
+  // the design's parameters at their defaults.
+`ifdef RFC_TB_LANES
+  rfc_top #(
+    .LANES(LANES)
+  ) dut (
+`else
   rfc_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .axil_rst_n(axil_rst_n),
@@ -125,7 +133,7 @@ module rfc_top_tb;
   int valid_pct = 100;
   logic [63:0] sequential_key [LANES];
   int partition_set [$];
-  script_item_t script [LANES][$];
+  script_item_t script [QUEUE_LANES][$];
   bit offer_active [LANES];
   bit offer_bubble [LANES];
   logic [63:0] offer_key [LANES];
@@ -325,6 +333,7 @@ module rfc_top_tb;
 
   function automatic void push_key(int lane, logic [63:0] key);
     script_item_t item;
+    if (lane >= LANES) fail($sformatf("bench: key scripted for lane %0d of %0d", lane, LANES));
     item.bubble = 0;
     item.key = key;
     script[lane].push_back(item);
@@ -332,6 +341,7 @@ module rfc_top_tb;
 
   function automatic void push_bubble(int lane);
     script_item_t item;
+    if (lane >= LANES) fail($sformatf("bench: bubble scripted for lane %0d of %0d", lane, LANES));
     item.bubble = 1;
     item.key = 0;
     script[lane].push_back(item);
@@ -343,6 +353,48 @@ module rfc_top_tb;
     scripted_leaf[key] = leaf;
     push_key(lane, key);
   endfunction
+
+  // Scripts written for eight lanes: in a build with fewer, the part for lane n >= LANES is held back
+  // and runs on lane n - LANES once the rest has been taken (run_folded).
+  script_item_t folded [QUEUE_LANES][$];
+
+  function automatic void fold_key(int lane, logic [63:0] key);
+    script_item_t item;
+    if (lane < LANES) begin
+      push_key(lane, key);
+      return;
+    end
+    item.bubble = 0;
+    item.key = key;
+    folded[lane - LANES].push_back(item);
+  endfunction
+
+  function automatic void fold_bubble(int lane);
+    script_item_t item;
+    if (lane < LANES) begin
+      push_bubble(lane);
+      return;
+    end
+    item.bubble = 1;
+    item.key = 0;
+    folded[lane - LANES].push_back(item);
+  endfunction
+
+  function automatic void fold_leaf(int lane, int leaf);
+    logic [63:0] key;
+    key = model.key_for_leaf(leaf);
+    scripted_leaf[key] = leaf;
+    fold_key(lane, key);
+  endfunction
+
+  task automatic run_folded(string where);
+    if (LANES >= 8) return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (folded[lane].size() > 0) script[lane].push_back(folded[lane].pop_front());
+    end
+    note($sformatf("%s: the script of lanes %0d to 7 runs on lanes 0 to %0d after the rest", where, LANES, 7 - LANES));
+    wait_scripts();
+  endtask
 
   // leaf of the scripted tuple that a lane took in a beat: -1 for none, -2 for an unscripted key
   function automatic int leaf_taken(int lane, longint beat);
@@ -852,11 +904,16 @@ module rfc_top_tb;
     drain_window("workload", commits_in_window, commit_beats_only);
   endtask
 
-  // Workload key streams, as threshold and +seed, that hold in_ready low outside the commit beats when
-  // the line queue's high level is 40 lines. Each starts from a core reset with the random state that
-  // its seed gives the workload run, and must hold in_ready low only in commit beats. +streams=T:S,T:S
-  // runs others.
-  localparam int STREAMS [5][2] = '{'{8, 249}, '{8, 259}, '{10, 157}, '{12, 206}, '{16, 203}};
+  // Workload key streams, as threshold and +seed, that held in_ready low outside the commit beats. The
+  // first five eight-lane ones did so with the line queue's high level at 40, the other eight-lane ones
+  // with a round-robin egress merge, and the five-lane ones with that merge and lanes 0 to 3 on port 0.
+  // Each starts from a core reset with the random state that its seed gives the workload run, and must
+  // hold in_ready low only in commit beats. A build of six or seven lanes runs the eight-lane streams.
+  // +streams=T:S,T:S runs others. The run ends with the egress balance cases, since the sign-off bench
+  // takes twelve runs at most.
+  localparam int STREAMS_EIGHT [9][2] = '{'{8, 249}, '{8, 259}, '{10, 157}, '{12, 206}, '{16, 203},
+                                          '{8, 104}, '{8, 151}, '{10, 101}, '{10, 282}};
+  localparam int STREAMS_FIVE [5][2] = '{'{8, 1767}, '{10, 102}, '{10, 171}, '{10, 244}, '{10, 276}};
 
   task automatic test_streams();
     string list;
@@ -866,9 +923,17 @@ module rfc_top_tb;
     int threshold;
     int seed;
     int start;
-    foreach (STREAMS[i]) begin
-      thresholds.push_back(STREAMS[i][0]);
-      seeds.push_back(STREAMS[i][1]);
+    if (LANES == 5) begin
+      foreach (STREAMS_FIVE[i]) begin
+        thresholds.push_back(STREAMS_FIVE[i][0]);
+        seeds.push_back(STREAMS_FIVE[i][1]);
+      end
+    end else begin
+      if (LANES != 8) note($sformatf("streams: the streams found with eight lanes, run with %0d", LANES));
+      foreach (STREAMS_EIGHT[i]) begin
+        thresholds.push_back(STREAMS_EIGHT[i][0]);
+        seeds.push_back(STREAMS_EIGHT[i][1]);
+      end
     end
     if ($value$plusargs("streams=%s", list)) begin
       thresholds.delete();
@@ -899,6 +964,7 @@ module rfc_top_tb;
       note($sformatf("%s: ingress efficiency %0.5f", where, efficiency));
       drain_window(where, commits_in_window, 1);
     end
+    test_balance();
   endtask
 
   task automatic test_sequential();
@@ -930,19 +996,27 @@ module rfc_top_tb;
   endfunction
 
   // Each held port fills its line buffers and the four registers after its merge (output and skid
-  // register, then the slice at the pins). The merge takes the registers' lines round-robin, so with
-  // four busy lanes on a port every lane sends one of the four. Alone, a lane sends 8 lines past its
-  // queue and stops after 91 tuples, and with all lanes of a port busy each sends 5 and stops after 85.
+  // register, then the slice at the pins). With equal queue levels the merge takes the lanes in turn,
+  // so with n busy lanes on a port the lane that sends fewest sends 4 / n of the four, rounded down,
+  // and stops ingress first. Alone, a lane sends 8 lines past its queue and stops after 91 tuples,
+  // and with four busy lanes on a port each sends 5 and stops after 85.
   task automatic queue_level();
-    queue_stop("queue level, lane 4 alone", 4, 1, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD),
-               LINE_CREDITS + EGRESS_HELD);
+    int high_lanes;
+    high_lanes = lanes_of_port(1);
+    queue_stop($sformatf("queue level, lane %0d alone", LANES_LOW), LANES_LOW, 1, 2'b10,
+               stop_tuples(LINE_CREDITS + EGRESS_HELD), LINE_CREDITS + EGRESS_HELD);
     queue_stop("queue level, lane 0 alone", 0, 1, 2'b01, stop_tuples(LINE_CREDITS + EGRESS_HELD),
                LINE_CREDITS + EGRESS_HELD);
-    queue_stop("queue level, lanes 4 to 7", 4, 4, 2'b10, stop_tuples(LINE_CREDITS + EGRESS_HELD / 4), 120);
-    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS + EGRESS_HELD / 4), 120);
+    queue_stop($sformatf("queue level, lanes %0d to %0d", LANES_LOW, LANES - 1), LANES_LOW, high_lanes, 2'b10,
+               stop_tuples(LINE_CREDITS + EGRESS_HELD / high_lanes), 120);
+    queue_stop("queue level, both ports held", 0, LANES, 2'b11, stop_tuples(LINE_CREDITS + EGRESS_HELD / LANES_LOW),
+               120);
   endtask
 
-  // Once ready rises, a held port must pass a line in every cycle for at least streak lines.
+  // Once ready rises, a held port must pass a line in every cycle for at least streak lines. A port
+  // with one or two busy lanes is held only to the lines waiting in its line buffers and registers,
+  // because a queue's single port takes writes first, so two lanes that close a line in every beat
+  // leave the merge gaps.
   task automatic queue_stop(string where, int first_lane, int lane_count, bit [1:0] hold, int expected, int streak);
     int accepted_before [LANES];
     int accepted_stop;
@@ -992,24 +1066,189 @@ module rfc_top_tb;
     for (int port = 0; port < 2; port++) begin
       longint last;
       int run;
+      int busy;
+      int port_streak;
       if (!hold[port]) continue;
+      busy = 0;
+      for (int lane = first_lane; lane < first_lane + lane_count; lane++) if (port_of_lane(lane) == port) busy++;
+      port_streak = busy < 3 && busy * LINE_CREDITS + EGRESS_HELD < streak ? busy * LINE_CREDITS + EGRESS_HELD : streak;
       last = -1;
       run = 0;
-      for (int i = lines_before; i < board.lines.size() && run < streak; i++) begin
+      for (int i = lines_before; i < board.lines.size() && run < port_streak; i++) begin
         if (board.lines[i].port != port) continue;
         if (last >= 0 && board.lines[i].cycle != last + 1) break;
         if (last < 0 && board.lines[i].cycle > release_cycle + 3) break;
         last = board.lines[i].cycle;
         run++;
       end
-      if (run < streak) begin
+      if (run < port_streak) begin
         fail($sformatf("%s: port %0d passed %0d lines back to back after ready rose, expected %0d",
-                       where, port, run, streak));
+                       where, port, run, port_streak));
       end
     end
     wait_scripts();
     drain(where);
   endtask
+
+  // Egress balance. After a flush, one lane closes the staggered first lines of leaves 0 to 255 of
+  // one, two and three tuples (192 lines in 448 beats, 80 more than a quarter line a beat), while
+  // every other lane closes a line every fourth beat, which loads a port of four lanes to exactly
+  // 100%. Such a port never drains its backlog, so the lane that is behind must catch up by taking
+  // slots from the others until their queues hold about as many lines as its own. Ingress must hold
+  // only in commit beats, since the port's queues together stay far below their high level. A lane's
+  // waiting lines are counted from the beat that took the newest tuple of each line to the line's
+  // egress cycle, and the lines of the flush that ends the case are left out.
+  //
+  // The cases put the lane behind on port 0 at threshold 10, and on port 1 at threshold 8 and with no
+  // split. At 8 and 10 the steady traffic splits its 64 leaves in a wave of commits. +balance=L:T,L:T
+  // runs other lanes and thresholds.
+  localparam int QUEUE_HIGH = 44;
+  localparam int BALANCE_BEATS = 1280;
+  localparam int BALANCE_MARGIN = 8;
+
+  task automatic test_balance();
+    int behind [$];
+    int thresholds [$];
+    string list;
+    int lane;
+    int threshold;
+    int start;
+    behind = '{0, LANES - 1, LANES_LOW};
+    thresholds = '{10, 8, 16'hFFFF};
+    if ($value$plusargs("balance=%s", list)) begin
+      behind.delete();
+      thresholds.delete();
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i < list.len() && list[i] != ",") continue;
+        if ($sscanf(list.substr(start, i - 1), "%d:%d", lane, threshold) != 2 || lane >= LANES) begin
+          fail($sformatf("balance: %s is not lane:threshold", list.substr(start, i - 1)));
+          return;
+        end
+        behind.push_back(lane);
+        thresholds.push_back(threshold);
+        start = i + 1;
+      end
+    end
+    foreach (behind[i]) balance_case(behind[i], thresholds[i]);
+  endtask
+
+  task automatic balance_case(int behind, int threshold);
+    string where;
+    int leaves [$];
+    int port;
+    int port_lanes;
+    longint first_beat;
+    longint last_beat;
+    int waiting [LANES];
+    int total [2];
+    int peak [2];
+    int behind_end;
+    int other_end;
+    int worst_lead;
+    longint worst_beat;
+    int beyond;
+    int lines_closed;
+    port = port_of_lane(behind);
+    port_lanes = lanes_of_port(port);
+    where = $sformatf("balance, lane %0d behind at threshold %0d", behind, threshold);
+    watchdog_cycles = cycle + 30000;
+
+    // leaves 128 to 255 from a level-0 split of every partition, then a flush, so that every leaf
+    // closes a staggered first line again
+    core_reset(8);
+    bring_up(1);
+    for (int leaf = 0; leaf < PARTITIONS; leaf++) leaves.push_back(leaf);
+    split_in_order(leaves);
+    set_threshold(16'hFFFF);
+    start_flush(1);
+    wait_flush_done(where);
+    set_threshold(threshold);
+
+    // The lane behind alternates a tuple that closes a line with one that does not, so that its
+    // queue, which takes writes first, can still be read in every other cycle.
+    key_mode = KEYS_SCRIPT;
+    for (int leaf = 0; leaf < 2 * PARTITIONS; leaf += 4) begin
+      push_leaf(behind, leaf);
+      push_leaf(behind, leaf + 3);
+    end
+    for (int leaf = 1; leaf < 2 * PARTITIONS; leaf += 4) repeat (2) push_leaf(behind, leaf);
+    for (int leaf = 2; leaf < 2 * PARTITIONS; leaf += 4) repeat (3) push_leaf(behind, leaf);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int beat = lane == behind ? 448 : 0; beat < BALANCE_BEATS; beat += 4) begin
+        repeat (4) push_leaf(lane, 3 + (beat / 4) % 64 * 4);
+      end
+    end
+    first_beat = cycle + 1;
+    window_cycles = 0;
+    window_accepted = 0;
+    window_low = 0;
+    window_low_beats.delete();
+    window_on = 1;
+    wait_scripts();
+    window_on = 0;
+    last_beat = last_accept_cycle;
+    stop_traffic();
+    wait_cycles(400);
+    lines_closed = board.lines.size();
+    drain(where);
+    beyond = low_beats_beyond_commits(where, 1);
+
+    // waiting lines of each lane, every fourth beat
+    peak[0] = 0;
+    peak[1] = 0;
+    worst_lead = -1000;
+    worst_beat = 0;
+    behind_end = 0;
+    other_end = 0;
+    for (longint beat = first_beat; beat <= last_beat; beat += 4) begin
+      int other;
+      waiting_lines(beat, lines_closed, waiting);
+      total[0] = 0;
+      total[1] = 0;
+      other = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total[port_of_lane(lane)] += waiting[lane];
+        if (lane != behind && port_of_lane(lane) == port && waiting[lane] > other) other = waiting[lane];
+      end
+      for (int p = 0; p < 2; p++) if (total[p] > peak[p]) peak[p] = total[p];
+
+      // the last 256 beats of full traffic
+      if (beat + 256 > last_beat && waiting[behind] - other > worst_lead) begin
+        worst_lead = waiting[behind] - other;
+        worst_beat = beat;
+        behind_end = waiting[behind];
+        other_end = other;
+      end
+    end
+    note($sformatf("%s: in_ready low in %0d of %0d beats, %0d of them not commit beats", where, window_low,
+                   window_cycles, beyond));
+    note($sformatf("%s: at most %0d and %0d lines waiting for ports 0 and 1, room for %0d and %0d", where, peak[0],
+                   peak[1], QUEUE_HIGH * lanes_of_port(0), QUEUE_HIGH * lanes_of_port(1)));
+    note($sformatf("%s: in the last 256 beats lane %0d waited with at most %0d lines more than the port's fullest other lane (%0d against %0d in cycle %0d)",
+                   where, behind, worst_lead, behind_end, other_end, worst_beat));
+    if (peak[port] >= QUEUE_HIGH * port_lanes) begin
+      fail($sformatf("%s: bench: %0d lines waited for port %0d, which leaves its queues no room", where, peak[port],
+                     port));
+    end
+    if (worst_lead > BALANCE_MARGIN) begin
+      fail($sformatf("%s: lane %0d did not catch up: %0d lines waiting against %0d in the port's fullest other lane (cycle %0d)",
+                     where, behind, behind_end, other_end, worst_beat));
+    end
+  endtask
+
+  // Lines of each lane, among the first count lines, whose newest tuple was taken by a beat and which
+  // had not left by then
+  function automatic void waiting_lines(longint beat, int count, output int waiting [LANES]);
+    line_record_t record;
+    for (int lane = 0; lane < LANES; lane++) waiting[lane] = 0;
+    for (int i = count - 1; i >= 0; i--) begin
+      record = board.lines[i];
+      if (record.cycle <= beat) break;
+      if (record.era != board.era) continue;
+      if (board.tuples[record.lane][record.serials[record.count - 1]].accept_cycle <= beat) waiting[record.lane]++;
+    end
+  endfunction
 
   task automatic test_random();
     watchdog_cycles = 60000;
@@ -1116,7 +1355,7 @@ module rfc_top_tb;
       ready_pct[0] = 0;
       ready_pct[1] = 0;
       key_mode = KEYS_SCRIPT;
-      push_key(4 * port, model.random64());
+      push_key(first_lane_of_port(port), model.random64());
       wait_scripts();
       wait_cycles(100);
       start_flush(1);
@@ -1166,7 +1405,7 @@ module rfc_top_tb;
     key_mode = KEYS_SCRIPT;
     for (int n = 0; n < count; n++) begin
       leaves.push_back(4 * n + 1 + n % 3);
-      push_key(4 * port, model.key_for_leaf(leaves[n]));
+      push_key(first_lane_of_port(port), model.key_for_leaf(leaves[n]));
     end
     wait_scripts();
     wait_cycles(50);
@@ -1267,11 +1506,12 @@ module rfc_top_tb;
       push_key(2, model.key_for_leaf(4 + (i / 2) % 2));
       if (i % 3 == 0) push_key(3, model.key_for_leaf(4 + (i / 3) % 2)); else push_bubble(3);
       push_key(4, model.key_for_leaf(4));
-      push_key(5, model.key_for_leaf(4 + int'(model.random64() % 2)));
-      push_key(6, model.key_for_leaf(4 + i % 4));
-      push_key(7, model.key_for_leaf(2 + i % 2));
+      fold_key(5, model.key_for_leaf(4 + int'(model.random64() % 2)));
+      fold_key(6, model.key_for_leaf(4 + i % 4));
+      fold_key(7, model.key_for_leaf(2 + i % 2));
     end
     wait_scripts();
+    run_folded("neighbour: leaves 4 and 5");
     for (int i = 0; i < 40; i++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if ((i + lane) % 3 == 0) push_bubble(lane); else push_key(lane, model.key_for_leaf(4 + (i + lane) % 2));
@@ -1439,8 +1679,7 @@ module rfc_top_tb;
       cross_alone(lane, 16 + 3 * lane, -1, 1, 0);
       leaves.push_back(16 + 3 * lane);
       first_lane = (lane + 1) % LANES;
-      if (lane == 5) second_lane = 0;
-      else second_lane = (lane & 2) == 0 ? lane + 3 : lane - 1;
+      second_lane = ((lane & 2) == 0 ? lane + 3 : lane - 1) % LANES;
       first_leaf = 17 + 3 * lane;
       second_leaf = 18 + 3 * lane;
       epoch_before = model.epoch;
@@ -1599,14 +1838,15 @@ module rfc_top_tb;
     // Each lane alone splits a fresh partition three times, the last at the leaf that the first split
     // made. Every crossing carries the entry that the lane's own map holds, so a lane whose map has a
     // wrong version after the second split has its third report dropped as stale and the leaf never
-    // splits. The other lanes put tuples in every leaf after each split, below the threshold.
+    // splits. The other lanes put 21 tuples or a few more in the partition after each split, so that
+    // every leaf takes some, below the threshold.
     for (int lane = 0; lane < LANES; lane++) begin
       int partition;
       partition = 110 + lane;
       for (int split = 0; split < 3; split++) begin
         cross_leaf(lane, split < 2 ? partition : entry_leaf(model.entries[partition], 2), 16);
         for (int other = 0; other < LANES; other++) begin
-          if (other != lane) repeat (3) push_key(other, model.key_in_partition(partition));
+          if (other != lane) repeat ((21 + LANES - 2) / (LANES - 1)) push_key(other, model.key_in_partition(partition));
         end
         wait_scripts();
       end
@@ -1632,7 +1872,7 @@ module rfc_top_tb;
     // partition 17 splits again
     epoch_before += 2;
     key_mode = KEYS_SCRIPT;
-    for (int i = 0; i < 40; i++) push_key(5, model.key_in_partition(17));
+    for (int i = 0; i < 40; i++) push_key(5 % LANES, model.key_in_partition(17));
     wait_scripts();
     wait_cycles(60);
     read_epoch(epoch_after);
@@ -1658,7 +1898,10 @@ module rfc_top_tb;
     set_threshold(16);
 
     // the neighbour takes a leaf id that is a multiple of four, so the new leaf's first line would be two long
-    for (int filler = 120; (FIRST_NEW_LEAF + model.epoch) % 4 != 0; filler++) cross_leaf(0, filler, 16);
+    for (int filler = 120; (FIRST_NEW_LEAF + model.epoch) % 4 != 0; filler++) begin
+      cross_leaf(0, filler, 16);
+      populate(filler);
+    end
     cross_leaf(0, 24, 16);
     neighbour = FIRST_NEW_LEAF + model.epoch - 1;
     new_leaf = neighbour + 1;
@@ -1686,7 +1929,7 @@ module rfc_top_tb;
 
   // Four tuples of each leaf in lanes 0, 2 and 5, and the length of the first line that each closes
   task automatic next_lines(string where, int first_leaf, int second_leaf);
-    int lanes [3] = '{0, 2, 5};
+    int lanes [3] = '{0, 2, LANES > 5 ? 5 : 4};
     int leaves [2];
     int expected [2];
     int lines_before;
@@ -1797,23 +2040,30 @@ module rfc_top_tb;
       push_leaf(2, 5);
       push_leaf(3, 4);
       push_leaf(3, 5);
-      push_leaf(7, 4);
-      push_bubble(7);
+      if (LANES > 7) begin
+        push_leaf(7, 4);
+        push_bubble(7);
+      end
     end
     for (int i = 0; i < 22; i++) begin
       push_leaf(4, 4);
       push_bubble(4);
       push_leaf(4, 5);
-      push_leaf(6, 5);
-      push_bubble(6);
-      push_bubble(6);
+      if (LANES > 6) begin
+        push_leaf(6, 5);
+        push_bubble(6);
+        push_bubble(6);
+      end
     end
-    for (int i = 0; i < 15; i++) begin
-      push_leaf(5, 4);
-      push_leaf(5, 4);
-      push_leaf(5, 5);
-      push_leaf(5, 5);
+    if (LANES > 5) begin
+      for (int i = 0; i < 15; i++) begin
+        push_leaf(5, 4);
+        push_leaf(5, 4);
+        push_leaf(5, 5);
+        push_leaf(5, 5);
+      end
     end
+    if (LANES < 8) note($sformatf("pool: the phases of lanes %0d to 7 around commit 133 are left out", LANES));
     wait_scripts();
     wait_epoch(133, 4000);
     model.commit(4, seed, level);
@@ -1841,8 +2091,8 @@ module rfc_top_tb;
       push_leaf(0, 260);
       push_leaf(2, 260);
       push_leaf(2, 4);
-      push_leaf(7, 5);
-      push_leaf(7, 260);
+      fold_leaf(7, 5);
+      fold_leaf(7, 260);
     end
     for (int i = 0; i < 16; i++) begin
       push_leaf(1, 4);
@@ -1851,9 +2101,9 @@ module rfc_top_tb;
       push_leaf(4, 4);
       push_leaf(4, 260);
       push_leaf(4, 132);
-      push_leaf(5, 260);
-      push_bubble(5);
-      push_leaf(5, 4);
+      fold_leaf(5, 260);
+      fold_bubble(5);
+      fold_leaf(5, 4);
     end
     for (int i = 0; i < 12; i++) begin
       push_leaf(3, 4);
@@ -1861,8 +2111,12 @@ module rfc_top_tb;
       push_leaf(3, 260);
       push_leaf(3, 260);
     end
-    for (int i = 0; i < 48; i++) push_leaf(6, model.random64() % 2 == 0 ? 4 : 260);
+    for (int i = 0; i < 48; i++) fold_leaf(6, model.random64() % 2 == 0 ? 4 : 260);
     wait_scripts();
+
+    // Lanes 0 to 2 already hold 30 tuples of leaf 5, so the folded script would split it.
+    if (LANES < 8) set_threshold(16'hFFFF);
+    run_folded("pool: leaves 4 and 260");
     wait_cycles(40);
     read_epoch(epoch);
     if (epoch != 133) fail($sformatf("pool: EPOCH %0d after traffic to leaves 4 and 260, expected 133", epoch));
@@ -1897,10 +2151,12 @@ module rfc_top_tb;
     read_status(data);
     if (!data[STATUS_POOL_EMPTY]) fail("pool: POOL_EMPTY clear after the last commit");
 
-    // traffic to every partition once the pool is empty
+    // traffic to every partition once the pool is empty, 32 tuples or a few more each
     wait_cycles(200);
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      for (int lane = 0; lane < LANES; lane++) repeat (4) push_key(lane, model.key_in_partition(partition));
+      for (int lane = 0; lane < LANES; lane++) begin
+        repeat ((32 + LANES - 1) / LANES) push_key(lane, model.key_in_partition(partition));
+      end
     end
     wait_scripts();
     wait_cycles(300);
@@ -2365,7 +2621,7 @@ module rfc_top_tb;
     seed = 0;
     if ($value$plusargs("seed=%d", seed)) ;
     seed_random(seed);
-    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    $display("run %s, %0d lanes, clk period %0.3f ns", test_name, LANES, period_ns);
 
     // Power-up: both resets stay high for six clk cycles and are then asserted together. The divider
     // is loaded only at an assertion edge of the synchronized core reset, so a reset held low from
@@ -2468,6 +2724,15 @@ module rfc_top_tb;
     if (test_name == "streams") begin
       known_run = 1;
       test_streams();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "balance") begin
+      known_run = 1;
+      test_balance();
       finish_run();
     end
   end

@@ -158,7 +158,8 @@ the first. The layouts of 168085c carry the two RTL faults mended since.
 | `make ci` | the test command, run by CI: function checks of the sign-off command, the bench in the four-state simulator, both levels to GDS with the sign-off command's layout checks, the early constraint checks and the own checks |
 | `make views-rfc_lane`, `make final-rfc_top` | one level from synthesis to GDS (stages are redone only when the content of their inputs changes) |
 | `make signoff` | both levels to GDS, then the whole sign-off run of each level, the own checks, flat timing, the budget report and the key-stream throughput check (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make bench-streams` | the workload run over 200 key streams at each of six split thresholds, table in `runs/workload_streams.rst` (about 8 minutes on 4 cores) |
+| `make bench-five-lanes` | every testbench run in a build of five lanes (`BENCH_LANES` sets the lane count of the testbench build; about a minute) |
+| `make bench-streams` | the workload run over 200 key streams at each of six split thresholds, in builds of five and eight lanes, table in `runs/workload_streams.rst` (about 8 minutes on 4 cores) |
 | `make model` | the Murphi models of the split protocol and the leaf-state pipeline (outside CI; needs the `rumur` package) |
 | `make model-reference` | the tests of the Python reference model |
 
