@@ -58,6 +58,7 @@ checks: final-rfc_lane final-rfc_top
 	$(CHECK) vt_mix_rfc_lane -- $(PYTHON) scripts/check_vt_mix.py rfc_lane
 	$(CHECK) vt_mix_rfc_top -- $(PYTHON) scripts/check_vt_mix.py rfc_top
 	$(CHECK) xcheck -- $(MAKE) --no-print-directory xcheck
+	$(CHECK) bench_five_lanes -- $(MAKE) --no-print-directory bench-five-lanes
 	$(CHECK) scan_shift_rfc_lane -- $(MAKE) --no-print-directory scan-shift-rfc_lane
 	$(CHECK) scan_shift_rfc_top -- $(MAKE) --no-print-directory scan-shift-rfc_top
 	$(CHECK) equiv_rfc_lane -- $(MAKE) --no-print-directory equiv-rfc_lane
