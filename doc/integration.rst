@@ -277,6 +277,7 @@ scan_in      input     ``scan_in*``                             200        0    
 ``xr_*``     output    ``xr_valid xr_part* xr_leaf* xr_pos*``   345        -60        15 fF
                        ``xr_entry*``
 ``ln_*``     output    ``ln_valid ln_data* ln_tag*``            345        -65        15 fF
+                       ``ln_level*``
 ``st_*``     output    ``st_queue_high st_busy st_idle``        225        -65        15 fF
 scan_out     output    ``scan_out*``                            200        -40        15 fF
 ============ ========= ======================================== ========== ========== ============

@@ -610,7 +610,7 @@ The west edge takes about 1,175 pins (1,024 tuple bits, the valids and
 on M4 and M6, one every 0.51 um. The south edge takes 1,076 egress pins on M5 and
 M7, one every 0.80 um. Each egress port's data bits run in order along its stretch,
 with valid and ready between bits 267 and 268, so that ``eg_ready`` reaches the output
-gates at both ends of the word alike. The lane has about 827 pins on its 190 um south edge, one every
+gates at both ends of the word alike. The lane has 833 signal pins on its 190 um south edge, one every
 0.23 um, which is about one M5 track in five.
 
 **Layers.** The lanes route on M1 to M6. The top routes signals up to M7, which is
