@@ -860,13 +860,16 @@ module rfc_top_tb;
   endfunction
 
   // random keys on every lane in every cycle with both egress readies high
-  task automatic random_window(int threshold, output real efficiency, output int commits_in_window);
+  localparam int WINDOW_LENGTH = 4200;
+
+  task automatic random_window(int threshold, output real efficiency, output int commits_in_window,
+                               input int length = WINDOW_LENGTH);
     set_threshold(threshold);
     bring_up(threshold);
     key_mode = KEYS_RANDOM;
     valid_pct = 100;
     wait_cycles(1200);
-    measure_window(4200, efficiency, commits_in_window);
+    measure_window(length, efficiency, commits_in_window);
   endtask
 
   task automatic drain_window(string where, int commits_in_window, bit commit_beats_only);
@@ -883,11 +886,29 @@ module rfc_top_tb;
     real efficiency;
     int commits_in_window;
     bit commit_beats_only;
-    watchdog_cycles = 30000;
+    int length;
+    int epoch;
+    longint window_end;
     threshold = 44;
     if ($value$plusargs("threshold=%d", threshold)) note($sformatf("threshold %0d", threshold));
     commit_beats_only = $test$plusargs("commit_beats_only");
-    random_window(threshold, efficiency, commits_in_window);
+
+    // A window of +window_cycles=N clk cycles, which the EPOCH reads at its edges lengthen by a few.
+    // One longer than the default must see the split wave end, so the pool must be empty after it.
+    length = WINDOW_LENGTH;
+    if ($value$plusargs("window_cycles=%d", length)) note($sformatf("window of %0d cycles asked for", length));
+    watchdog_cycles = 30000 + (length > WINDOW_LENGTH ? length - WINDOW_LENGTH : 0);
+    random_window(threshold, efficiency, commits_in_window, length);
+    if (length > WINDOW_LENGTH) begin
+      window_end = cycle;
+      read_epoch(epoch);
+      note($sformatf("workload: %0d commits, %0d of them before the window, the last low beat %0d cycles before its end",
+                     epoch, epoch - commits_in_window, window_low_beats.size() > 0 ? window_end - window_low_beats[$] : -1));
+      if (epoch < POOL_LEAVES) begin
+        fail($sformatf("workload: window of %0d cycles ended after %0d commits, before the pool of %0d leaves was used",
+                       window_cycles, epoch, POOL_LEAVES));
+      end
+    end
 
     // The sign-off reads the window's figures from the default run alone.
     if (commit_beats_only) begin
@@ -909,8 +930,8 @@ module rfc_top_tb;
   // with a round-robin egress merge, and the five-lane ones with that merge and lanes 0 to 3 on port 0.
   // Each starts from a core reset with the random state that its seed gives the workload run, and must
   // hold in_ready low only in commit beats. A build of six or seven lanes runs the eight-lane streams.
-  // +streams=T:S,T:S runs others. The run ends with the egress balance cases, since the sign-off bench
-  // takes twelve runs at most.
+  // +streams=T:S,T:S runs others. The run ends with the egress balance and wait bound cases, since the
+  // sign-off bench takes twelve runs at most.
   localparam int STREAMS_EIGHT [9][2] = '{'{8, 249}, '{8, 259}, '{10, 157}, '{12, 206}, '{16, 203},
                                           '{8, 104}, '{8, 151}, '{10, 101}, '{10, 282}};
   localparam int STREAMS_FIVE [5][2] = '{'{8, 1767}, '{10, 102}, '{10, 171}, '{10, 244}, '{10, 276}};
@@ -1101,7 +1122,7 @@ module rfc_top_tb;
   //
   // The cases put the lane behind on port 0 at threshold 10, and on port 1 at threshold 8 and with no
   // split. At 8 and 10 the steady traffic splits its 64 leaves in a wave of commits. +balance=L:T,L:T
-  // runs other lanes and thresholds.
+  // runs other lanes and thresholds and leaves out the wait bound cases (+test=wait_bound runs those alone).
   localparam int QUEUE_HIGH = 44;
   localparam int BALANCE_BEATS = 1280;
   localparam int BALANCE_MARGIN = 8;
@@ -1131,6 +1152,10 @@ module rfc_top_tb;
       end
     end
     foreach (behind[i]) balance_case(behind[i], thresholds[i]);
+    if (!$test$plusargs("balance")) begin
+      wait_bound(0);
+      wait_bound(1);
+    end
   endtask
 
   task automatic balance_case(int behind, int threshold);
@@ -1235,6 +1260,115 @@ module rfc_top_tb;
       fail($sformatf("%s: lane %0d did not catch up: %0d lines waiting against %0d in the port's fullest other lane (cycle %0d)",
                      where, behind, behind_end, other_end, worst_beat));
     end
+  endtask
+
+  // Bounded wait at the merge. All lanes of a port but its last close a line every fourth beat, while
+  // the port takes a line only every PERIOD cycles, PERIOD being chosen so that their queues fill to
+  // the high level and ingress then holds with the port. The last lane then closes two lines and idles,
+  // so by queue level it is the emptiest lane of the port until the others stop. Leaves 3, 7, 11 and
+  // so on close their first line after a reset with the fourth tuple, so no tuple is left staged.
+  //
+  // Once a line is its lane's oldest in the merge's buffer, the merge passes it over at most PASS_LIMIT
+  // times. Then it waits for the pop already chosen a cycle ahead and for each of the other n - 1
+  // lanes of the port that is overdue as well. The EGRESS_HELD lines behind the merge leave first, so
+  // at most EGRESS_HELD + PASS_LIMIT + n lines leave ahead of it, one per ready cycle. The lane's own
+  // path to the buffer does not wait, since the lane is idle and holds all its credits. With L0 the
+  // latency of a line through the idle port, measured first, a line may leave at most
+  // L0 + PERIOD * (EGRESS_HELD + PASS_LIMIT + n + 1) cycles after the beat that took its last tuple,
+  // or after the previous line of its lane left, whichever is later. The extra PERIOD covers the phase
+  // of the ready pattern.
+  localparam int PASS_LIMIT = 15;
+  localparam int WAIT_BUSY_TUPLES = 1600;
+
+  task automatic wait_bound(int port);
+    string where;
+    int port_lanes;
+    int last_lane;
+    int period;
+    int bound;
+    int unloaded;
+    int lines_before;
+    int found;
+    int leaf;
+    longint start;
+    longint busy_end;
+    line_record_t record;
+    port_lanes = lanes_of_port(port);
+    last_lane = first_lane_of_port(port) + port_lanes - 1;
+    where = $sformatf("wait bound, lane %0d on port %0d", last_lane, port);
+    if (port_lanes < 2) begin
+      note($sformatf("%s: skipped, the port has one lane", where));
+      return;
+    end
+    period = 4 / (port_lanes - 1) + 1;
+    watchdog_cycles = cycle + 30000;
+    core_reset(8);
+    bring_up(32'hFFFF);
+    key_mode = KEYS_SCRIPT;
+
+    // latency through the idle port
+    lines_before = board.lines.size();
+    repeat (4) push_leaf(last_lane, 99);
+    wait_scripts();
+    wait_cycles(200);
+    unloaded = -1;
+    for (int i = lines_before; i < board.lines.size(); i++) begin
+      record = board.lines[i];
+      if (record.lane == last_lane && record.era == board.era) begin
+        unloaded = int'(record.cycle - board.tuples[last_lane][record.serials[record.count - 1]].accept_cycle);
+      end
+    end
+    if (unloaded < 0) begin
+      fail($sformatf("%s: no line of the idle port", where));
+      return;
+    end
+    bound = unloaded + period * (EGRESS_HELD + PASS_LIMIT + port_lanes + 1);
+
+    // the other lanes of the port to their high level
+    ready_period[port] = period;
+    ready_pattern[port] = 16'b1;
+    for (int lane = first_lane_of_port(port); lane < last_lane; lane++) begin
+      for (int tuple = 0; tuple < WAIT_BUSY_TUPLES; tuple += 4) repeat (4) push_leaf(lane, 3 + (tuple / 4) % (PARTITIONS / 4) * 4);
+    end
+    start = cycle;
+    while (in_ready === 1'b1 && cycle - start < 5000) @(posedge clk);
+    if (in_ready === 1'b1) fail($sformatf("%s: bench: the busy lanes never held ingress", where));
+    wait_cycles(100);
+
+    // two lines of the last lane
+    lines_before = board.lines.size();
+    repeat (8) push_leaf(last_lane, 103);
+    wait_scripts();
+    busy_end = last_accept_cycle;
+    ready_period[port] = 0;
+    drain(where);
+
+    found = 0;
+    start = 0;
+    for (int i = lines_before; i < board.lines.size(); i++) begin
+      longint ready_from;
+      int waited;
+      int passed;
+      record = board.lines[i];
+      if (record.lane != last_lane || record.era != board.era) continue;
+      ready_from = board.tuples[last_lane][record.serials[record.count - 1]].accept_cycle;
+      if (start > ready_from) ready_from = start;
+      waited = int'(record.cycle - ready_from);
+      passed = 0;
+      for (int k = lines_before; k < i; k++) begin
+        if (board.lines[k].port == port && board.lines[k].cycle > ready_from) passed++;
+      end
+      note($sformatf("%s: line %0d left %0d cycles after cycle %0d, behind %0d lines of the port (bound %0d cycles, %0d through the idle port)",
+                     where, found, waited, ready_from, passed, bound, unloaded));
+      if (waited > bound) begin
+        fail($sformatf("%s: line %0d of the lane waited %0d cycles, more than %0d, behind %0d lines of the port",
+                       where, found, waited, bound, passed));
+      end
+      if (record.cycle > busy_end) note($sformatf("%s: line %0d left after the other lanes' last tuple", where, found));
+      start = record.cycle;
+      found++;
+    end
+    if (found != 2) fail($sformatf("%s: %0d lines of lane %0d left, expected 2", where, found, last_lane));
   endtask
 
   // Lines of each lane, among the first count lines, whose newest tuple was taken by a beat and which
@@ -2733,6 +2867,16 @@ module rfc_top_tb;
     if (test_name == "balance") begin
       known_run = 1;
       test_balance();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "wait_bound") begin
+      known_run = 1;
+      wait_bound(0);
+      wait_bound(1);
       finish_run();
     end
   end
