@@ -154,3 +154,69 @@ The fixes changed the architecture, so the plan was reviewed again in the same w
        interface.
      - Sign-off port budgets, counted from the mean clock arrival, and the flat
        timing across both levels
+
+Third review
+------------
+
+The egress merges' pop order changed from round-robin to fullest first, with a queue level
+from every lane and an even split of the lanes between the ports, so the change was reviewed
+in the same way, from the requirements, the plan and a description of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Eight lanes, threshold 10: some random key streams still hold ``in_ready`` low
+       outside the commit beats. Every order that never idles gives a port the same total
+       of waiting lines, so the order only decides when the first queue reaches its high
+       level, about four times the level at best.
+     - serious
+     - None in the merge. The queues of a full port stand within a few lines of each
+       other at the hold, so the limit is the port's capacity in a wave of commits. The
+       miss is listed (the specification, Throughput).
+     - ``make bench-streams`` and the own check ``throughput_thresholds_8_10``, listed in
+       ``signoff/pending``
+   * - T2
+     - Port 0 with ``eg0_ready`` high every other cycle, lanes 0 to 2 busy at their high
+       level and lane 3 with one buffered line: lane 3 is outranked on every pop, and its
+       line waits until the other lanes stop.
+     - serious
+     - A lane passed over 15 times while it has a buffered line goes next, ahead of fuller
+       lanes.
+     - ``+test=wait_bound`` (also in ``+test=streams``): each line of the waiting lane
+       leaves within 71 cycles at eight lanes, 1,594 cycles before the limit
+   * - T3
+     - The workload window of 4,206 cycles holds only part of the split wave at thresholds
+       12 to 44, so those thresholds are not tested through the dense part of the wave.
+     - minor
+     - A long-window option of the workload run (``+window_cycles``), which fails unless
+       the pool of 384 leaves is used up within it.
+     - 50 key streams each at 12, 16, 20 and 44 with a window of 20,006 cycles, no miss;
+       at 12 and 16 the wave begins before the window, which starts 1,200 cycles after
+       ingress opens
+   * - T4
+     - Five and six lanes: lane 3 joins port 1, but the floorplan's lane slots and port 1's
+       merge in the upper spine are drawn for eight lanes.
+     - minor
+     - None yet. The layout scripts place lane n in slot n and are run for eight lanes
+       only; a build with fewer lanes must place port 1's lanes in the spine's slots.
+     - Listed as open (README)
+   * - T5
+     - Crafted keys (every partition three times in each lane, then once) make every tuple
+       of 128 beats complete a line, four lines a cycle for one port, about 0.72 of the
+       rate with any order.
+     - minor
+     - None: it predates the change, and the specification states that the rate is not
+       met for every key set.
+     - The specification, Throughput
+
+The reviewers also found sound: a port never idles while a lane has a buffered line (one
+snapshot of levels and a strict comparison), lines of one lane keep their order, the 63-line
+bound with egress held, the flush, the reset of the new registers, absent lanes at five to seven
+lanes, the cost in flops and pins, and the ``ln_level`` budget in the lane's one constraint set.
