@@ -371,18 +371,26 @@ runs at 44, 20 and 8 give 1.000 with 118, 199 and 254 commits in the window, and
 
 **Key streams.** At low thresholds one key stream is not enough. ``make bench-streams``
 runs the workload at thresholds 8, 10, 12, 16, 20 and 44 over 200 key streams each
-(``+seed=101`` to ``300``) and counts the streams that hold ``in_ready`` low in a beat
-of the window that is not a commit beat (``runs/workload_streams.rst``). With the
-queues' high level at 44, no stream does at 12 and above. At 8, 9 of the 200 do, with
-efficiency down to 0.99545 (mean 0.99992), and at 10, 89 do, down to 0.98529 (mean
-0.99764). With the former high level of 40, 31, 159, 17 and 9 streams missed at 8, 10,
-12 and 16. The cause is the egress bandwidth. In a wave of commits at these thresholds
-the split leaves' partial lines take slots faster than the commit beats free them, at
-a port load of 100%, and the slots that the new leaves' staging gives back come only
-as those leaves fill, hundreds of cycles later. The queues absorb the difference only
-above their high level, within the 19 beats of headroom (Queue threshold), and a
-higher level would let them overrun. The testbench's streams run (``+test=streams``)
-holds five streams at thresholds 8 to 16 that missed with the level of 40 and pass now.
+(``+seed=101`` to ``300``), in builds of five and eight lanes, and counts the streams
+that hold ``in_ready`` low in a beat of the window that is not a commit beat
+(``runs/workload_streams.rst``). Over seeds 101 to 700 at thresholds 8 and 10, with five
+to eight lanes, only threshold 10 misses: 6 of 600 streams with seven lanes (lowest
+efficiency 0.99797) and 29 of 600 with eight (lowest 0.99366). No stream misses with five
+or six lanes, none at 8, and none at 12 and above (seeds 101 to 300, and 50 streams each
+with a window of 20,006 cycles).
+
+In every miss the queues of a fully loaded port stand within a few lines of each other when
+the first reaches its high level. With eight lanes and ``+seed=289`` at threshold 10, port
+0's queues held 44, 43, 42 and 41 lines and its line buffers 10 more, while port 1's held
+31 to 32. With seven lanes and ``+seed=683``, port 0's four queues held 41, 39, 40 and 44
+and port 1's three held 0, 3 and 1. The limit is the capacity of a port that carries four
+lanes. In a wave of commits at threshold 10, one every 7 cycles, the split leaves' partial
+lines need more slots than the commit beats free, and a port has no slot to spare, so the
+difference waits in its four queues until the first reaches 44 lines. With seven lanes
+port 1 has a quarter of its slots free, and a line that could leave by either port would
+not wait. Lanes are tied to one port each, and no path takes a lane's lines to the other
+merge. The testbench's streams run (``+test=streams``) holds streams at thresholds 8 and 10
+that missed with the former round-robin merge and pass now, with eight and with five lanes.
 
 Figures of the workload run, before (282130e) and after (2d4c08e) the change that
 ends the stagger after a commit, both with their testbench (``+test=workload
@@ -404,8 +412,9 @@ beats, so no queue reached its high level. With the pick register the run at 20 
     FIGURE window_commits 199
 
 With random keys the requirement of one tuple per lane and cycle, less one ingress
-cycle per map update, is therefore met at thresholds of 12 and above, and missed at 8
-and 10 for some key streams (above). It is not met for every key set either. Keys that leave one tuple of the split leaf in every lane and none
+cycle per map update, is therefore met with five and six lanes at every threshold tried,
+and with seven and eight lanes at every threshold tried but 10, where some key streams
+miss it (above). It is not met for every key set either. Keys that leave one tuple of the split leaf in every lane and none
 in the new leaf cost two stall beats per commit beyond the commit beat, 0.899 at the
 rate of the run at 20. Regular keys fill leaves in step, and a wave of commits
 restarts the split and new leaves within a few hundred beats, so their lines can come
