@@ -9,7 +9,7 @@ on its west edge at 680 ps and sends 536-bit lines out on two egress ports on it
 edge. Its registers are reached over AXI4-Lite at half the core clock, on a clock that the
 block forwards.
 
-Unless a figure names another run, it comes from top run 13d with lane run 12a, both laid
+Unless a figure names another run, it comes from top run 14j with lane run 14a, both laid
 out by the flow of commit 3c2c50d and signed off by their whole sign-off runs (SIGNOFF PASS
 rfc_lane, 28 passed; SIGNOFF PASS rfc_top, 29 passed).
 
@@ -42,7 +42,7 @@ Pins lie only on the west edge (M4) and the south edge (M5). The north and east 
 both notch edges carry none. Each group is spread evenly over its stretch in bit order,
 lowest bit first, from south to north on the west edge and from west to east on the south
 edge. The AXI4-Lite and scan pins follow in the order of the table. The stretches below
-are the pin centres, read off the abstract of run 09n. The pins of run 13d lie at the same
+are the pin centres, read off the abstract of run 09n. The pins of run 14j lie at the same
 places.
 
 =============================== ======= ===== ================== ==========================================
@@ -166,7 +166,7 @@ with the specification's figures (13.2 mW a lane).
 =================== ============== ==========================================================
 Level               Power          Run
 =================== ============== ==========================================================
-One lane            110.3 mW       the lane's whole sign-off run on lane run 12a, on the
+One lane            110.5 mW       the lane's whole sign-off run on lane run 14a, on the
                                    top's workload
 Eight lanes         882.0 mW       eight times the lane
 Top's own cells     122.8 mW       run 13d, the block less eight lanes
@@ -178,9 +178,9 @@ The static drop limit of 2.5% a rail is shared between the levels, whose drops a
 ========== ======== ============== ============== ==========================================
 Level      Share    VDD            VSS            Run
 ========== ======== ============== ============== ==========================================
-Lane       0.75%    0.59% (4.1 mV) 0.53% (3.7 mV) lane sign-off, lane run 12a
-Top        1.75%    1.02% (7.2 mV) 1.24% (8.7 mV) run 13d, each lane at 110.3 mW
-Sum        2.5%     1.61%          1.77%
+Lane       0.75%    0.60% (4.2 mV) 0.50% (3.5 mV) lane sign-off, lane run 14a
+Top        1.75%    1.03% (7.2 mV) 1.11% (7.8 mV) run 14j, each lane at 110.5 mW
+Sum        2.5%     1.63%          1.61%
 ========== ======== ============== ============== ==========================================
 
 The chip's own drop from the package to the bumps is outside these figures and must fit
@@ -228,10 +228,10 @@ closure across both levels, section Extraction), so the views, the final report 
 timing all read the wires that sign-off reads.
 
 The lane's model was compared with the lane's netlist in place, for every port group of
-every instance at SS and FF in ``func`` on run 13d (``make model-vs-flat``, Lane timing model
-against flat timing). The model read at most 4.3 ps less slack than the flat timing (setup
-at SS, ``bc_*`` of lane 1) and at most 1.9 ps more (setup at SS, ``ln_credit`` of lane 1), so
-the chip should keep 2 ps of setup and hold margin at the lanes' ports when it times them by
+every instance at SS and FF in ``func`` on run 14j (``make model-vs-flat``, Lane timing model
+against flat timing). The model read at most 1.4 ps less slack than the flat timing (setup
+at SS, ``st_*`` of lane 0) and at most 4.8 ps more (setup at SS, ``ln_credit`` of lane 0), so
+the chip should keep 5 ps of setup and hold margin at the lanes' ports when it times them by
 the model.
 No port group meets an SRAM in its first stage inside the lane. The top's own models were
 not compared with its layout.
@@ -250,8 +250,8 @@ Note these points when the views are used:
   at every clock gate, because ASAP7's clock gate passes no edge with its test enable
   held at 1. Read back on the views of run 09n, the top then read hold -425.6 ps at SS
   from ``axil_clk`` into ``clk`` registers, against +21.3 ps at that run's sign-off.
-  Without that case analysis the same session read +21.6 ps. The top's views of runs 12b
-  and 13d were not read back.
+  Without that case analysis the same session read +21.6 ps. The top's views of runs 12b,
+  13d and 14j were not read back.
 * The SRAM macros have a typical view only, timed at every corner under a 10% derate,
   and the kit has no layout for them, so their cells are empty in the GDS. Figures that
   rest on them are estimates.
@@ -285,11 +285,11 @@ scan_out     output    ``scan_out*``                            200        -40  
 The specification's section Budgets explains why one file can serve every instance. The
 figures in the table come from the rebudget below.
 
-Flat timing of run 13d, with both levels' netlists and parasitics, finds no lane port group
+Flat timing of run 14j, with both levels' netlists and parasitics, finds no lane port group
 of any instance with negative slack at SS or FF in either mode. The worst contexts are setup
-+59.0 ps at SS on ``bc_*`` of lane 5 and hold +9.6 ps at FF on ``ln_*`` of lane 1. The top's
-own paths read setup +9.3 ps at SS and hold +6.2 ps (``func``) and +5.2 ps (``shift``) at FF,
-as the sign-off does, and the sign-off's 30 worst paths of each report come out equal. Flat timing now counts the port budgets from the sign-off's reference register,
++19.3 ps at SS on ``ln_*`` of lane 5 and hold +4.3 ps at FF on ``ln_*`` of lane 4. The top's
+own paths read setup +7.8 ps at SS and hold +3.7 ps at FF in both modes, as the sign-off
+does, and the sign-off's 30 worst paths of each report come out equal. Flat timing now counts the port budgets from the sign-off's reference register,
 picked among the top's own registers (Top run 12: closure across both levels, section Flat
 timing and its reference).
 
@@ -303,7 +303,8 @@ are in the record Lane port budgets, derived from the placed contexts.
 
 The lane was then closed again against the new file (lane run 11b) and the top with it
 (run 12b), and both were laid out again after the repairs of the RTL (lane run 12a, run 13d)
-with the same file. The worst flat contexts of the lane ports in ``func``, from the budget reports
+and after the merge's change of pop order (lane run 14a, run 14j) with the same file, to which
+``ln_level`` joined in the ``ln_*`` group. The worst flat contexts of the lane ports in ``func``, from the budget reports
 Lane port budgets against flat timing, before the rebudget and Lane port budgets against
 flat timing, after the rebudget (sections SS corner and FF corner):
 
@@ -313,6 +314,7 @@ Budgets        Layout                 Worst setup, SS                  Worst hol
 before         run 09n, lane run E    +25.6 ps, ``ln_*`` of lane 0     +22.2 ps, ``in_*`` of lane 3
 after          run 12b, lane run 11b  +38.4 ps, ``ln_*`` of lane 4     +5.1 ps, ``ln_*`` of lane 1
 after          run 13d, lane run 12a  +59.0 ps, ``bc_*`` of lane 5     +9.6 ps, ``ln_*`` of lane 1
+after          run 14j, lane run 14a  +19.3 ps, ``ln_*`` of lane 5     +4.3 ps, ``ln_*`` of lane 4
 ============== ====================== ================================ ================================
 
 The reports in mode ``shift`` (the same titles with ", mode shift") have no negative context
@@ -322,40 +324,48 @@ reports is an estimate.
 Known weaknesses
 ----------------
 
-* The top meets setup at SS by 9.3 ps (``in_data[625]`` into the ingress register), hold at
-  FF by 5.2 ps in mode shift and 6.2 ps in mode func (``eg0_ready`` into port 0's bit-group
-  gate), and the port skew by 4.1 ps (29.9 of 34 ps at FF, port 0's slice).
+* The top meets setup at SS by 7.8 ps (``in_data[454]`` into the ingress register) and hold
+  at FF by 3.7 ps in both modes (``in_data[440]``). The ingress and egress ready inputs need
+  hold buffers at FF that setup at SS can barely carry, and the last ECO round closes them
+  with LVT hold buffers and later capture clocks (Top run 14: the egress merge's new pop
+  order laid out).
 * Runs that differ only slightly move by more than that margin. With the same sources, the
-  placer's first draw ended at -39.3 ps and its third at +10.0 ps (Top run 13: the repaired
-  RTL laid out again).
+  placer's third draw ended at -71.6 ps and its fourth at -8.7 ps before the last ECO steps
+  (Top run 14).
 * Port 1's hop from its merge to the pin slice still closes only in the ECO. Its repeater
   chains alternate between the spine's lowest rows and the channel between the lane rows, so
   the wire crosses lane 4 up to five times.
 * After the rebudget the lane's output hold budgets are looser than several contexts. At FF
   on run 13d the flat hold of ``ln_*`` of lane 1 is 15.3 ps below the lane's own slack against
   its budget, and of ``xr_*`` of lane 5 12.6 ps below, so the margin of those contexts is held
-  by the top's hold repair and not by the budget.
+  by the top's hold repair and not by the budget. On run 14j the same holds for ``xr_*`` of
+  six lanes (up to 26.9 ps below) and ``ln_*`` of seven (up to 13.1 ps below).
 * The SRAMs have a typical view only, timed under a 10% derate at every corner, and no
   layout, so their cells are empty in the GDS.
 * The sign-off DRC ran the kit's deck on 1,032 of the die's 5,160 windows and found no
-  marker in the rules that it judges (run 13d). The router's own check covered the whole
+  marker in the rules that it judges (run 14j). The router's own check covered the whole
   die and found no violation.
 * The top's models state the AXI4-Lite ports against ``clk`` and leave out exceptions with
   ``-through`` or ``-to``, and they were not compared with the layout. The lane's model reads
-  within -4.3 and +1.9 ps of flat timing.
+  within -1.4 and +4.8 ps of flat timing.
 * In OpenSTA the ``shift`` constraints stop the clock at every clock gate while ``scan_en``
   is held at 1, which read hold -425.6 ps at SS on the views against +21.3 ps at sign-off
   (run 09n).
 * The abstract's size is the bounding box, and the kit has no overlap layer for the L, so
   the notch is marked free only by the obstructions.
-* The IR figures rest on the assumed bump plan above (1.02% VDD and 1.24% VSS at the top,
-  run 13d).
-* Over 200 random key streams a threshold, ingress holds ``in_ready`` low only in commit
-  beats at split thresholds of 12 and above, while 9 streams at 8 and 89 at 10 lose beats
-  (efficiency down to 0.99545 and 0.98529), a miss of the requirement at those thresholds
-  (the specification, Throughput). Software that needs the full rate should not set the
-  threshold below 12. Keys that leave one tuple of the split leaf in every lane and none in
-  the new leaf cost two stall beats per commit, 0.899 at the rate of the run at 20. Regular keys after a wave
-  of commits can bring a burst of lines, and no testbench run measures either case.
+* The IR figures rest on the assumed bump plan above (1.03% VDD and 1.11% VSS at the top,
+  run 14j).
+* With random keys, ingress holds ``in_ready`` low only in commit beats with five and six
+  lanes at every split threshold tried, and with seven and eight lanes at every threshold
+  tried but 10. At 10, 6 of 600 streams with seven lanes and 29 of 600 with eight lose beats
+  (efficiency down to 0.99797 and 0.99366), a miss of the requirement there (the
+  specification, Throughput). Software that needs the full rate with seven or eight lanes
+  should not set the threshold to 10; 8 and 12 and above gave no miss. Keys that leave one
+  tuple of the split leaf in every lane and none in the new leaf cost two stall beats per
+  commit, 0.899 at the rate of the run at 20. Regular keys after a wave of commits can
+  bring a burst of lines, and no testbench run measures either case.
+* The layout scripts are written for eight lanes: lane n takes slot n. A build with five or
+  six lanes puts lane 3 on port 1, whose merge sits in the upper spine, so its lanes must be
+  placed in the spine's slots, which the scripts do not do.
 * The clock divider is unknown in a four-state simulation until the first assertion of the
   core reset, which the power-up sequence provides.
