@@ -88,3 +88,5 @@ rfc_top_14e,rfc_top,c8dffc2,eco,-63.6,-2406.4,-8.6,,,20056,114490,the merge's en
 rfc_top_14f,rfc_top,c8dffc2+,final,-8.7,-17.2,4.0,425,0,20544,120879,placement seed 4 (6 threads); ready inputs of both egress slices at -8.7 to -2.0 ps with the hold buffers that FF needs; port leaves within 26 ps of the mean; its routed DEF equals run 14g's
 rfc_top_14g,rfc_top,cda6944+,final,-11.7,-22.4,4.2,425,0,20544,120878,run 14f at 8 threads with port registers allowed a capture clock delay; the routed DEF was byte for byte run 14f's; the delay found no port register whose hold at FF allowed it; eg1_ready into port 1's skid register at -11.7 ps with 7.9 ps of hold
 rfc_top_14h,rfc_top,4b1bd60,final,-0.2,-0.4,4.0,425,0,20544,120878,run 14g with the hold buffers of failing ends swapped to LVT (three buffers: eg1_ready into port 1 skid -14.8 to +1.8 ps and eg0_ready into port 0 valid -2.8 to +7.5 ps); a write pointer into an entry gate (-0.2 ps) and two ingress ends (-0.1 ps) that had met before the last routing missed after it
+rfc_top_14i,rfc_top,fad19c5,final,-0.2,-0.2,4.0,425,0,20545,120891,the last round's clock delays bypasses and LVT swaps below 5 ps of slack (12 clock delays on ingress ends); the write pointer into port 0's entry gate stayed at -0.2 ps
+rfc_top_14j,rfc_top,2a62f84,final,7.9,0.0,3.3,425,0,20546,120895,clock gates take the capture clock delay too; the layout of the flow from 2a62f84 on (top DEF d28acb67 with lane run 14a)

@@ -138,3 +138,37 @@ Mutants caught (all, control)                 100%, 95%
 
 The bench now holds the streams run and the carry keys inside the random run (12 runs, 16.8 s
 of simulation). runs/signoff.csv took the new figures.
+
+Lane run 14a (2026-12-25)
+-------------------------
+
+The lane gained the ``ln_level`` port, its line queue's count for the egress merge's fullest-first
+order (8199e0c), and was laid out again (lane run 14a, flow of e8d82a9, DEF SHA-1 ``736eedae``).
+Its whole run with ``--record`` at f76de58 gave ``SIGNOFF PASS rfc_lane: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``::
+
+    PASS  slack        36 of 36 items passed, 342 s
+    PASS  bench        15 of 15 items passed, 902 s
+    PASS  coverage     3 of 3 items passed, 978 s
+    PASS  ir           2 of 2 items passed, 1134 s
+    PASS  gatesim      24 of 24 items passed, 1357 s
+    PASS  drc          3 of 3 items passed, 1367 s
+    PASS  mutants      2 of 2 items passed, 1481 s
+            note: survivor 109 (control): rtl/lane/rfc_lane_monitor.sv:33: '!pipeline_active' stuck at 1
+            in '!clear_active && !pipeline_active', in the logic of u_monitor.st_idle
+
+================================ ============ ============
+Figure                           Run 12a      Run 14a
+================================ ============ ============
+Setup slack at SS (ps)           +11.6        +19.3
+Hold slack at FF (ps)            +9.8         +10.3
+Power on the workload (mW)       110.25       110.54
+Static drop VDD / VSS            0.59 / 0.53% 0.60 / 0.50%
+Cells after synthesis            37,692       37,021
+Cells placed                     47,634       47,656
+================================ ============ ============
+
+The bench was the testbench of f76de58, before the balance, wait-bound and five-lane work,
+which came later. The flow's final report read -0.3 ps of setup on ``ln_data[153]`` and -2.8 ps
+of hold where the sign-off read +19.3 and +10.3 ps; the cause of that difference was not looked
+into.
