@@ -274,3 +274,28 @@ xcheck             986 samples, no unknown control output after the release
 scan shift         rfc_top 101,893 bits, none wrong; rfc_lane 8,500 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results on the layouts of top run 14j and lane run 14a (flow of 2a62f84)
+------------------------------------------------------------------------
+
+``make checks`` at 1a28eb1 with the testbench of 7e09c38, 2026-12-25: 11 passed, 0 open (the new
+check ``bench_five_lanes`` runs every testbench run in a five-lane build). ``make
+hierarchy-checks`` (flat timing and the budget report) passed, and ``make bench-streams`` failed
+on the seven streams at threshold 10 with eight lanes that ``runs/workload_streams.rst`` lists.
+The own check ``throughput_thresholds_8_10`` runs that target and is listed in signoff/pending;
+``make throughput-checks`` itself was not run this time.
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; lane utilization 69.1% of the 188.84 x 154.17 um core, top
+                   50.2% of the 851.96 x 596.43 um core, 16 chains of 2,124 or 2,125 flops
+                   (each a lane chain and top flops)
+router DRC         rfc_top: 0 violations in the router's check from scratch
+Vt mix             rfc_lane 12.8% SLVT (6,111 of 47,907 cells), rfc_top 14.9% (18,040 of
+                   120,914 cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+bench, five lanes  every run of the list passes in a build of five lanes
+scan shift         rfc_top 102,045 bits, none wrong; rfc_lane 8,506 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+================== ==============================================================================
