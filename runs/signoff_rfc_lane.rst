@@ -172,3 +172,11 @@ The bench was the testbench of f76de58, before the balance, wait-bound and five-
 which came later. The flow's final report read -0.3 ps of setup on ``ln_data[153]`` and -2.8 ps
 of hold where the sign-off read +19.3 and +10.3 ps; the cause of that difference was not looked
 into.
+
+The top's whole run on top run 14j failed its levels check only, because the lane's report
+predated two changes of the egress merge, whose RTL the lane's bench reads. The lane's whole run
+was made again with ``--record`` at f56eb2e, on the same layout and with the testbench of
+7e09c38 (balance, wait-bound and five-lane work), and gave ``SIGNOFF PASS rfc_lane: 28 passed``
+with the same figures (setup +19.3 ps, hold +10.3 ps, 110.54 mW) and the same mutant survivor
+(109, the lane monitor's ``st_idle``). The top's levels check, run alone after it with its own
+output folder, passed.

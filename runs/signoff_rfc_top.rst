@@ -330,3 +330,56 @@ port skew is port 0's slice (``eg_data[524]``, 670.7 ps at SS against a mean of 
 mutant check passed with survivors noted in the lane's status logic (``lane_side_rst_n[0]``
 stuck at 1 in ``u_lane_status``) and in lane 0's configuration copy (``bc_valid`` stuck at 1
 for ``base_q``), which no run yet tells apart.
+
+Whole run on top run 14j (2a62f84)
+----------------------------------
+
+Top run 14j is the layout after the egress merges' change to a fullest-first pop order
+(runs/rfc_top_14_balance.rst), on lane run 14a's views; a second clone of the repository built it
+with the same flow, and its build was then taken into the working build folder, where every
+stage read as unchanged. The lane's whole run came first (runs/signoff_rfc_lane.rst, at
+f76de58). The top's whole run was made at 1a28eb1 (2026-12-25, ``-j 10``, ``--record``,
+about 5,000 s, most of it DRC, with a fresh-clone CI run beside it in its last 40 minutes)::
+
+    PASS  bench        15 of 15 items passed, 84 s
+    PASS  mutants      2 of 2 items passed, 677 s
+    PASS  slack        36 of 36 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 1648 s
+    PASS  clocks       16 of 16 items passed, 2283 s
+    PASS  lvs          7 of 7 items passed, 2919 s
+    PASS  drc          3 of 3 items passed, 4962 s
+            note: the deck ran on 1032 of the die's 5160 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rfc_lane: build/signoff/rfc_lane/report.json says PASS, but changed since:
+            rtl/top/rfc_egress_merge.sv
+    SIGNOFF FAIL rfc_top (not signed off): 28 passed; failed: levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+The lane's design names the top's RTL for its bench, and the merge changed twice after the
+lane's whole run (f34bc30 and 1cfdce6), so the lane's report no longer stood for
+the sources. The lane's whole run was made again (runs/signoff_rfc_lane.rst, its last section), and
+the top's levels check, run alone after it (``--only levels``, its own output folder), passed::
+
+    PASS  levels       1 of 1 items passed, 18 s
+
+A second whole run of the top did not fit in the session, so the top is not signed off in one
+whole run at these sources: its whole run failed levels alone, and levels passed alone after the
+lane's run.
+
+================================ ================ ================
+Figure                           Run 13d          Run 14j
+================================ ================ ================
+Setup at SS (ps)                 +9.3             +7.8 (``in_data[454]``)
+Setup at TT, FF (ps)             +102.4, +148.3   +95.5, +142.0
+Hold at FF, func and shift (ps)  +6.2, +5.2       +3.7, +3.7 (``in_data[440]``)
+Port skew of ``clk``             29.9 at FF       within 34 ps (clocks passed)
+Static drop VDD / VSS            1.02 / 1.24%     1.03 / 1.11%
+Power on the workload (mW)       1,004.9          1,006.6
+Cells after synthesis            63,812           65,504
+Cells placed                     109,923          120,895
+================================ ================ ================
+
+The mutant check passed with survivors in ``u_lane_status`` (``lane_side_rst_n[0]`` stuck at 1),
+lane 0's configuration copy (``bc_valid`` stuck at 1 for ``base_q``), lane 7's crossing position,
+lane 2's queue address register and lane 5's staging access, none yet told apart by a run. The
+port skew's figures were not printed by this run, and were not read otherwise.
