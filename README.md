@@ -9,82 +9,93 @@ of one hardened lane partition (`rfc_lane`, 11 SRAM macros each) and a top (`rfc
 
 <img src="doc/images/rfc_top_route.png" width="480" alt="Routed top: eight lanes around the notch, the bands and the spine">
 
-The routed top of run 13d with its eight lanes, the notch at the north-east, the south band and
+The routed top of run 14j with its eight lanes, the notch at the north-east, the south band and
 the spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-**Status.** Both levels were laid out again after two repairs of the RTL, by the flow of
-3c2c50d, and signed off in the working checkout (2026-12-25, whole runs with `--record`, the
-lane's at 3c2c50d and then the top's at a103c53, which changed documents and make targets
-only):
+**Status.** The egress merges now pop from the fullest line queue, so the lane gained a port
+and both levels were laid out again (lane run 14a, top run 14j, the flow of 2a62f84). The lane is
+signed off; the top is not, in one whole run at these sources. Whole runs with `--record` in the
+working checkout (2026-12-25): the lane's at f76de58, the top's at 1a28eb1, then the lane's again
+at f56eb2e, because the lane's bench reads the top's RTL and its first report predated two changes
+of the merge:
 
     SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL rfc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The own checks (10 of 10), flat timing across both levels and the budget report pass on these
-layouts. One requirement stays missed and is listed in `signoff/pending` under the own check
-`throughput_thresholds_8_10`: some random key streams at split thresholds 8 and 10 hold
-`in_ready` low outside the commit beats (below). Release 1.0 (168085c) was the last release;
-its layouts are those of runs 12b and 11b, which differ from these.
+The top's levels check failed only on that stale lane report, and passed when run alone after the
+lane's second run (`--only levels`); a second whole run of the top did not fit in the session
+(`runs/signoff_rfc_top.rst`). Every other check of the top passed.
+
+The own checks, flat timing across both levels and the budget report pass on these layouts
+(11 of 11 own checks). One requirement stays missed and is listed in `signoff/pending` under the own
+check `throughput_thresholds_8_10`: with seven and eight lanes, some random key streams at split
+threshold 10 hold `in_ready` low outside the commit beats (below). Release 1.0 (168085c) was the
+last release; its layouts are those of runs 12b and 11b, which differ from these.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs on top run 13d and lane run 12a
-(`runs/signoff_rfc_top.rst`, `runs/signoff_rfc_lane.rst`, `runs/rfc_top_13_repair.rst`). Flat
+The figures come from the whole sign-off runs on top run 14j and lane run 14a
+(`runs/signoff_rfc_top.rst`, `runs/signoff_rfc_lane.rst`, `runs/rfc_top_14_balance.rst`). Flat
 timing and the budget report ran on both layouts with `scripts/flat_timing.tcl` and
 `scripts/budget_report.py`.
 
-| Item | Target | Lane (run 12a, sign-off) | Top (run 13d, sign-off) |
+| Item | Target | Lane (run 14a, sign-off) | Top (run 14j, sign-off) |
 |---|---|---|---|
-| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +11.6 ps | +9.3 ps (`in_data[625]`) |
-| Setup at TT and FF | no negative slack | +124.9 ps, +176.7 ps | +102.4 ps, +148.3 ps |
-| Hold at FF, TT and SS, both modes | no negative slack | +9.8 ps | +5.2 ps (FF, mode `shift`); +6.2 ps in `func` (`eg0_ready` into port 0's bit-group gate) |
-| Port register skew | within 34 ps of the mean arrival | 11.8 ps at SS | 28.7 ps at SS, 28.9 ps at TT, 29.9 ps at FF (2,109 port registers) |
-| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.59% VDD, 0.53% VSS | 1.02% VDD, 1.24% VSS |
-| Power (workload run, TT) | | 110.25 mW | 1,004.9 mW with eight lanes |
-| SLVT share | at most 28% of cells | 10.4% | 16.4% (18,005 of 109,923 cells) |
+| Setup at SS, 680 ps, 5% OCV, 20 ps uncertainty | no negative slack | +19.3 ps | +7.8 ps (`in_data[454]`) |
+| Setup at TT and FF | no negative slack | | +95.5 ps, +142.0 ps |
+| Hold at FF, TT and SS, both modes | no negative slack | +10.3 ps | +3.7 ps (FF, `in_data[440]`, both modes) |
+| Port register skew | within 34 ps of the mean arrival | pass | pass at SS, TT and FF (the run printed no figure) |
+| Static IR drop | lane 0.75%, top 1.75% of the rail | 0.60% VDD, 0.50% VSS | 1.03% VDD, 1.11% VSS |
+| Power (workload run, TT) | | 110.54 mW | 1,006.6 mW with eight lanes |
+| SLVT share | at most 28% of cells | 12.8% (6,111 of 47,907 cells) | 14.9% (18,040 of 120,914 cells) |
 | Outline (die area goals) | 29,300 um2 lane, 508,200 um2 top | 29,282 um2 | 508,133 um2 (851.96 x 596.43 um, notch 383.18 x 327.78 um) |
 | Router DRC | none | 0 | 0 |
 | Kit DRC (sign-off deck) and LVS | none | pass, pass | DRC pass on 1,032 of 5,160 windows, LVS pass (metal traced to the pins) |
 | Throughput (`bench_ingress_efficiency`) | at least 0.998 | 1.0 | 1.0 at the workload threshold of 44 (118 commits in the window) |
-| Throughput over 200 key streams a threshold (`make bench-streams`) | `in_ready` low only in commit beats | | no miss at 12, 16, 20 and 44; 9 streams miss at 8 (down to 0.99545) and 89 at 10 (down to 0.98529); listed |
-| Cells after synthesis | about 34,000 a lane; top planned at 60,000 | 37,692 | 63,812 (black-box lanes) |
-| Cells after layout | | 47,634 | 109,923 (run 12b: 111,101) |
-| Flat timing across both levels | no negative flat slack | | top's own paths +9.3 ps at SS, hold +6.2 ps (func) and +5.2 ps (shift) at FF, the sign-off's worst paths equal within 0.0 ps; lane port contexts at least +59.0 ps setup and +9.6 ps hold (both modes) |
+| Throughput over random key streams (`make bench-streams`, and seeds 101 to 700 at 8 and 10) | `in_ready` low only in commit beats | | no miss with five or six lanes, at threshold 8, or at 12 and above; at 10, 6 of 600 streams miss with seven lanes (down to 0.99797) and 29 of 600 with eight (down to 0.99366); listed |
+| Cells after synthesis | about 34,000 a lane; top planned at 60,000 | 37,021 | 65,504 (black-box lanes) |
+| Cells after layout | | 47,656 | 120,895 |
+| Flat timing across both levels | no negative flat slack | | top's own paths +7.8 ps at SS, hold +3.7 ps at FF in both modes, the sign-off's worst paths equal within 0.0 ps; lane port contexts at least +19.3 ps setup and +4.3 ps hold (both modes) |
 | Budget report, all eight lanes | no negative context | | none (`runs/budget_report_after.rst`, `runs/budget_report_after_shift.rst`) |
-| Own checks | pass | | 10 of 10 |
+| Own checks | pass | | 11 of 11 |
 
 Closed in this round:
 
-- A write whose beats were accepted as a core reset reached the `axil_clk` domain, or whose
-  previous B was taken during the reset, was carried out while the reset held the register
-  file, and lost with an OKAY response. A write now waits while the core reset blocks the
-  channels and takes effect on the reset register file (4c3c241). The testbench's
-  `reset_core` run covers both cases and failed eight times on the former RTL.
-- Random key streams at split thresholds 8 to 16 held `in_ready` low outside the commit
-  beats. The line queues' high level is 44 in place of 40, the most that their 19 beats of
-  headroom allow with a line to spare (209ae84). Over 200 streams a threshold the misses fell
-  from 31, 159, 17 and 9 to 9, 89, 0 and 0 at 8, 10, 12 and 16, and the testbench's `streams`
-  run keeps five streams that missed with the level of 40. At 8 and 10 the miss stays, and its
-  cause is the egress bandwidth that the requirements fix (the specification, Throughput).
-- The interface document says in which cycle a register read and write take their values, and
-  gives the outcomes and bounds at resets, threshold changes and a FLUSH write during a flush.
-  INIT_BUSY clears at most 140 `clk` cycles after `rst_n` rises.
-- The top's last ECO round clocks capturing registers later, and moves ends ahead of hold
-  buffers, where setup still misses. The flow draws the placer's third draw, which closed
-  with no such change (`runs/rfc_top_13_repair.rst`).
+- One lane's line queue could stop ingress at its high level while the other queues of its
+  port had room, because each egress merge was round-robin, and a fully loaded port gives every
+  lane exactly its own arrival rate. Each lane now reports its queue count (`ln_level`), the
+  merge pops from the fullest queue, round-robin among equals, and a lane passed over 15 times
+  with a buffered line goes next. The ports split the lanes evenly at five to seven lanes.
+  Over 200 random key streams a threshold, the streams that hold `in_ready` low outside the
+  commit beats fell from 9 to 0 at threshold 8 and from 89 to 7 at 10 with eight lanes, and
+  from 36 to 0 at 10 with five. The testbench's `balance` and `wait_bound` cases and nine added
+  streams failed on the former RTL and pass now, at five to eight lanes, and every testbench run
+  passes in a five-lane build (own check `bench_five_lanes`).
+- The top's clock tree gets a cell at least every 150 um, which kept the port clock leaves
+  within 26 ps of the mean at SS and FF. The last ECO round swaps hold buffers on failing ends to
+  LVT, takes clock gates and port registers (within 25 ps of the mean) into its capture clock
+  delay, and works on the ends below 5 ps (`runs/rfc_top_14_balance.rst`).
+- No earlier ECO script or metal patch became unneeded: the layout is built by the same scripted
+  flow, whose ECO steps act only where an end misses.
 
 Open:
 
-- Throughput at split thresholds 8 and 10, as above.
-- The top's result depends on the placer's draw by more than the ECO makes up: the first draw
-  ended at -39.3 ps, and at -16.8 ps with the new ECO steps, the second did not finish detailed
-  routing, and the third closed at +10.0 ps (runs 13a to 13d).
-- Port 1's hop (the merge's registers in the spine to the slice at the south edge) is closed by
-  the ECO's sizing; its buffer chains alternate between the spine and the channel between the
-  lane rows.
-- The top's margins are +9.3 ps of setup at SS, +5.2 ps of hold at FF, and 4.1 ps of port
-  skew (29.9 of 34 ps at FF, port 0's slice).
+- The top is not signed off in one whole run at these sources: its whole run failed the
+  levels check alone, on the lane's report that predated two changes of the merge, and levels
+  passed alone after the lane's second whole run.
+- Throughput at split threshold 10 with seven and eight lanes, as above. At the hold every queue
+  of the fully loaded port stands within a few lines of the high level (eight lanes, seed 289:
+  44, 43, 42 and 41), and with seven lanes the other port is nearly empty; lanes are tied to one
+  port, and no path takes a lane's lines to the other merge (the specification, Throughput).
+- The layout scripts are written for eight lanes (lane n in slot n); with five or six lanes,
+  lane 3 belongs to port 1, whose merge is in the upper spine, and the scripts do not place it
+  there.
+- The top's result depends on the placer's draw by more than the ECO makes up: with the same
+  sources the third draw ended at -71.6 ps and the fourth at -8.7 ps before the last ECO steps,
+  which closed it (runs 14d to 14j).
+- The top's margins are +7.8 ps of setup at SS and +3.7 ps of hold at FF, both on the ingress
+  ports, whose hold buffers at FF and setup at SS leave a narrow window.
 
 What moved the top over the last sessions, each change judged by sign-off:
 
@@ -99,6 +110,7 @@ What moved the top over the last sessions, each change judged by sign-off:
 | 09n | M9 as three 2.0 um straps a net; late port leaves' slowest stage one size larger; last ECO round sizes up the leaf buffers of two launching registers | +2.0 ps; hold met; port skew 24.7 ps | 1.25% VDD, 1.15% VSS |
 | 12b | new lane (no stagger after a commit, rebudget); hold repaired in the ECO alone; split engine pick register | +3.7 ps; hold +4.9 ps; port skew 19.8 ps | 0.97% VDD, 1.11% VSS |
 | 13d | AXI4-Lite write repair; lane with the queue level of 44; third placement draw | +9.3 ps; hold +5.2 ps; port skew 29.9 ps | 1.02% VDD, 1.24% VSS |
+| 14j | egress merges pop the fullest queue (lane `ln_level` port); tree cell every 150 um; LVT hold buffers and later capture clocks on the last failing ends; fourth placement draw | +7.8 ps; hold +3.7 ps; port skew within 34 ps | 1.03% VDD, 1.11% VSS |
 
 RTL freeze is declared at commit 7a5bad6: the lane core is fixed at 188.838 x 154.170 um
 from the trial synthesis at 63% (see the specification, Floorplan), and an RTL change
@@ -110,12 +122,15 @@ and a register on the egress idle flags (`runs/rfc_top_06_eco_setup.rst`), clock
 bit group for the egress words and line buffer entries, the ingress mark one stage later
 (`runs/rfc_top_08_extraction_and_gates.rst`), the split engine's pick register
 (`runs/rfc_top_12_closure.rst`), and a write that waits out the core reset (the testbench's
-`reset_core` run). The lane's leaf state closes lines of four after a commit, and its line
-queues hold `in_ready` from 44 lines (the specification, Throughput and Queue threshold).
+`reset_core` run), and egress merges that pop the fullest line queue, for which each lane
+reports its queue count (the testbench's `balance` and streams runs). The lane's leaf state
+closes lines of four after a commit, and its line queues hold `in_ready` from 44 lines (the
+specification, Throughput and Queue threshold).
 
 Known weaknesses, found by runs and not yet answered:
 
-- Throughput at split thresholds 8 and 10 for some random key streams, as above. Keys that
+- Throughput at split threshold 10 with seven and eight lanes for some random key streams, as
+  above. Keys that
   leave one tuple of the split leaf in every lane cost two stall beats per commit (0.899 at
   the rate of the run at 20, derived), and regular keys after a wave of commits can burst; no
   testbench run measures either.
@@ -133,9 +148,17 @@ Known weaknesses, found by runs and not yet answered:
 - A second `add_pdn_stripe` on M9 in one grid was left out of the grid without a message, so
   the M9 straps of both nets are one pattern of six.
 - `make signoff` was not run from a clean clone for these layouts; the whole runs above were
-  made in the working checkout on a build folder that started empty. `.ci/run` from a fresh
-  clone of 55df81f with an empty HOME passed in about 64 minutes, and its flow rebuilt both
-  final DEFs byte for byte (SHA-1 `1c673910` top, `d8398a52` lane).
+  made in the working checkout, the top's on a layout that a second clone built with the same
+  flow and sources, taken into the working build folder, where every stage read as unchanged.
+  `.ci/run` from a fresh clone of 2ed697a with an empty HOME passed in about 60 minutes (own
+  checks 11 of 11), and its flow rebuilt both final DEFs byte for byte (SHA-1 `d28acb67` top,
+  `736eedae` lane).
+- The testbench's wait bound leaves about one ready period of slack, and the long workload
+  window starts 1,200 cycles after ingress opens, so at thresholds 12 and 16 the start of the
+  wave lies outside it.
+- The mutant survivors noted in the last rounds (`lane_side_rst_n[0]` stuck at 1 in
+  `u_lane_status`, lane 0's `bc_valid` stuck at 1 for `base_q`, the lane monitor's
+  `st_idle`) are not yet answered by a test.
 
 ## Release 1.0
 
@@ -175,13 +198,13 @@ lists for that mode (`[[mode]]` in `signoff/LEVEL.toml`), read as the sign-off c
 them and written out whole, with the port budgets' reference register picked at SS, TT and
 FF together. Every view file is named in a stage stamp, so a missing or stale view is
 written again. The views were first checked on run 09n (332dbab) at c501d6f; the model
-against flat timing was made again on run 13d. The top's views of run 13d were written by
-`make views-rfc_top` and were not read back.
+against flat timing was made again on run 14j. The lane's views of run 14a were written by the
+flow, and the top's views of run 14j by `make views-rfc_top`; the top's were not read back.
 
 | Level | View | File under `build/` | Made by | Checked by |
 |---|---|---|---|---|
 | `rfc_lane` | abstract | `rfc_lane/views/rfc_lane.lef` | typical session of `views-rfc_lane`; supply straps in 5.4 um pieces (`flow/rfc_lane/views.tcl`) | the top's layout and its whole sign-off run |
-| `rfc_lane` | timing models SS, TT, FF | `rfc_lane/views/rfc_lane_{ss,tt,ff}.lib` | one session a corner | the top's whole sign-off run, which times the lanes by them; SS and FF against flat timing of all eight instances (`make model-vs-flat`, -4.3 to +1.9 ps on run 13d, `runs/model_vs_flat.rst`) |
+| `rfc_lane` | timing models SS, TT, FF | `rfc_lane/views/rfc_lane_{ss,tt,ff}.lib` | one session a corner | the top's whole sign-off run, which times the lanes by them; SS and FF against flat timing of all eight instances (`make model-vs-flat`, -1.4 to +4.8 ps on run 14j, `runs/model_vs_flat.rst`) |
 | `rfc_lane` | netlist | `rfc_lane/views/rfc_lane.v` | typical session, equal to `rfc_lane/6_final.v` | own equivalence check against the RTL; flat timing |
 | `rfc_lane` | parasitics | `rfc_lane/views/rfc_lane_nom.spef` | the final stage's extraction (OpenROAD's, as sign-off's), copied | flat timing reads it |
 | `rfc_lane` | constraints `func`, `shift` | `rfc_lane/views/rfc_lane_{func,shift}.sdc` | one session a mode (`flow/scripts/views_sdc.tcl`) | read back on the view netlist and parasitics at SS and FF (`runs/views.rst`) |
@@ -196,8 +219,8 @@ against flat timing was made again on run 13d. The top's views of run 13d were w
 The SRAM macros have a typical view only and no layout in the kit, so their cells in both
 GDS files are empty, and every figure that rests on their timing is an estimate.
 `make model-vs-flat` times every lane port group of every instance with the lane's model and
-with its netlist in place, and joins both tables. On run 13d the model reads at most 4.3 ps
-less and 1.9 ps more slack than flat timing at SS and FF (setup of `ln_credit` of lane 1 at
+with its netlist in place, and joins both tables. On run 14j the model reads at most 1.4 ps
+less and 4.8 ps more slack than flat timing at SS and FF (setup of `ln_credit` of lane 0 at
 SS), and no port group meets an SRAM in its first stage. How the views are used at the chip is in the integration notes, section
 Timing views and corners.
 
