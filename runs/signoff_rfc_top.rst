@@ -383,3 +383,21 @@ The mutant check passed with survivors in ``u_lane_status`` (``lane_side_rst_n[0
 lane 0's configuration copy (``bc_valid`` stuck at 1 for ``base_q``), lane 7's crossing position,
 lane 2's queue address register and lane 5's staging access, none yet told apart by a run. The
 port skew's figures were not printed by this run, and were not read otherwise.
+
+Whole run at b27917f
+--------------------
+
+The whole run was made again on the same layout (run 14j) at b27917f, whose changes since
+1a28eb1 are run records and the README, with the lane's second report in place, 2026-12-25
+(``signoff run signoff/rfc_top.toml -j 10 --record``, 92 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 898 s
+    PASS  slack        36 of 36 items passed, 1101 s
+    PASS  ir           2 of 2 items passed, 1998 s
+    PASS  routing      6 of 6 items passed, 4878 s
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the run above (setup +7.8 ps at SS, hold +3.7 ps at FF, 1,006.6 mW), so
+``runs/signoff.csv`` did not change. The mutant check named the same five survivors.
+
