@@ -174,6 +174,7 @@ module rfc_top_tb;
   // flush bookkeeping
   bit flush_armed = 0;
   bit flush_boundary_done = 0;
+  bit flush_resume_armed = 0;
 
   // directed cases: commit beats seen in an exact-epoch window, and the leaf each scripted key was made for
   longint commit_beat_log [$];
@@ -500,6 +501,7 @@ module rfc_top_tb;
     #(phase * period_ns);
     rst_n = 1'b0;
     board.core_reset_fall();
+    flush_resume_armed = 0;
     #(cycles * period_ns);
     rst_n = 1'b1;
     core_rise_axil_tick = u_axil.tick;
@@ -523,6 +525,7 @@ module rfc_top_tb;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
     board.core_reset_fall();
+    flush_resume_armed = 0;
     #(cycles * period_ns);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
@@ -632,6 +635,17 @@ module rfc_top_tb;
       board.flush_boundary();
       flush_armed = 0;
       flush_boundary_done = 1;
+      flush_resume_armed = 1;
+    end
+
+    // Ingress resumes only when the flush is done, so every line of the tuples ahead of it has left.
+    // FLUSH_DONE is read over AXI4-Lite and can be seen late, but in_ready shows an early done at once.
+    if (flush_resume_armed && in_ready_now === 1'b1) begin
+      flush_resume_armed = 0;
+      if (board.outstanding(1) != 0) begin
+        fail($sformatf("in_ready rose after a flush with %0d tuples ahead of the flush still to leave",
+                       board.outstanding(1)));
+      end
     end
 
     // next offers
@@ -2298,6 +2312,25 @@ module rfc_top_tb;
     if (epoch != POOL_LEAVES) fail($sformatf("pool: EPOCH %0d after traffic with the pool empty", epoch));
     board.close_epoch_window();
     drain("pool: in order");
+
+    // leaf 511 takes the flush's last step
+    last_step_line(0);
+    if (LANES > 1) last_step_line(LANES - 1);
+  endtask
+
+  // One tuple of leaf 511 in one lane alone, with every queue empty. The line of the last flush step
+  // is then the only one, and it is still in that lane's staging registers when the other lanes have
+  // gone idle, so FLUSH_DONE and in_ready must wait for that lane's line.
+  task automatic last_step_line(int lane);
+    string where;
+    where = $sformatf("pool: one tuple of leaf %0d in lane %0d", LEAVES - 1, lane);
+    key_mode = KEYS_SCRIPT;
+    push_leaf(lane, LEAVES - 1);
+    wait_scripts();
+    wait_cycles(100);
+    start_flush(1);
+    wait_flush_done(where);
+    board.check_drained(where, 0);
   endtask
 
   task automatic test_registers();
