@@ -10,6 +10,7 @@ include tools/xcheck.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/bench.mk
+include tests/mutants/mutants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -63,6 +64,7 @@ checks: final-rfc_lane final-rfc_top
 	$(CHECK) scan_shift_rfc_top -- $(MAKE) --no-print-directory scan-shift-rfc_top
 	$(CHECK) equiv_rfc_lane -- $(MAKE) --no-print-directory equiv-rfc_lane
 	$(CHECK) equiv_rfc_top -- $(MAKE) --no-print-directory equiv-rfc_top
+	$(CHECK) mutant_proofs -- $(MAKE) --no-print-directory mutant-proofs
 	@echo "own checks: $$(grep -c ^PASS build/checks_summary.txt) passed, $$(grep -c ^OPEN build/checks_summary.txt) open"
 
 # Throughput over many key streams, outside CI for its run time (about 8 minutes on 4 cores)
