@@ -180,3 +180,24 @@ was made again with ``--record`` at f56eb2e, on the same layout and with the tes
 with the same figures (setup +19.3 ps, hold +10.3 ps, 110.54 mW) and the same mutant survivor
 (109, the lane monitor's ``st_idle``). The top's levels check, run alone after it with its own
 output folder, passed.
+
+Whole run at 0a0609f
+--------------------
+
+The testbench gained a check that ``in_ready`` first rises after a flush only once every tuple
+accepted before it has left the egress, and a pool case with one tuple of leaf 511 in one lane
+(0f8bef7), which catch the lane monitor's ``st_idle`` mutant (109). The whole run on the same
+layout (run 14a) at 0a0609f, 2026-12-25 (``signoff run signoff/rfc_lane.toml -j 10 --record``,
+19 minutes)::
+
+    PASS  bench        15 of 15 items passed, 238 s
+    PASS  coverage     3 of 3 items passed, 243 s
+    PASS  mutants      2 of 2 items passed, 642 s
+            note: all: set aside by rule, without proof, and redrawn: 8. Each changes only a RAM's
+            idle pins, unused reads or order of words, or scan mode
+            note: control: set aside by rule, without proof, and redrawn: 99. ...
+    SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+No mutant survived. The figures are those above (setup +19.3 ps, hold +10.3 ps, 110.54 mW), and
+``runs/signoff.csv`` did not change.
+
