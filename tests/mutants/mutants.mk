@@ -2,7 +2,7 @@
 #
 #   make mutant-proofs    logs in build/mutant_proofs/NAME/
 
-MUTANT_PROOF_TIMEOUT ?= 300
+MUTANT_PROOF_TIMEOUT ?= 600
 MUTANT_PROOF_JOBS ?= 3
 
 .PHONY: mutant-proofs

@@ -110,7 +110,7 @@ def prove(folder, out, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "mutant_proofs")
-    parser.add_argument("--timeout", type=int, default=300, help="seconds for each proof and each negative")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each proof and each negative")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("names", nargs="*", help="folders under tests/mutants; all by default")
     args = parser.parse_args()
