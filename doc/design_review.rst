@@ -128,7 +128,9 @@ The fixes changed the architecture, so the plan was reviewed again in the same w
      - serious
      - Flush steps are marked beats through the ingress pipeline behind the last
        tuples, and the flush is done only after the lines have left.
-     - ``+test=flush``
+     - ``+test=flush``; ``+test=pool`` ends with one tuple of leaf 511 in one lane
+       before a flush, and every run fails when ``in_ready`` rises after a flush while
+       a tuple from before it is still to leave
    * - S2
      - A reset that loads the divider in a cycle after a pulse gives the next pulse
        one ``clk`` cycle later, a 680 ps ``axil_clk`` period.

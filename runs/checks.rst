@@ -21,6 +21,9 @@ Target                  What it does
                         ``scan_out`` after exactly the chain length
 ``equiv-LEVEL``         proves the layout netlist equal to the RTL with ``scan_en`` held at 0
                         and ``scan_out`` removed from both sides; only a proof passes
+``mutant-proofs``       proves each surviving mutant of the sign-off's draw equal to its
+                        original unit at the unit's outputs, and requires a broken copy of the
+                        same unit to fail (``tests/mutants/README.rst``)
 ======================= ======================================================================
 
 Results of 2026-12-22
@@ -299,3 +302,23 @@ bench, five lanes  every run of the list passes in a build of five lanes
 scan shift         rfc_top 102,045 bits, none wrong; rfc_lane 8,506 bits, none wrong
 equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
 ================== ==============================================================================
+
+Results in the CI run of 0a0609f
+--------------------------------
+
+``.ci/run`` from a fresh clone of 0a0609f with an empty HOME and an empty build folder,
+2026-12-25, 65 minutes: the flow rebuilt both final DEFs byte for byte (SHA-1 ``d28acb67`` top,
+``736eedae`` lane), and ``make checks`` gave 12 passed, 0 open. The mutant proofs, new in this
+run::
+
+    PASS  mutant   9 crossing_position: proof PASS (inductive at frame 46, 46 s); negative FAIL (difference at step 8, 11 s)
+    PASS  mutant  29 leaf_epoch: proof PASS (inductive at frame 3, 166 s); negative FAIL (difference at step 1, 3 s)
+    PASS  mutant  14 queue_address: proof PASS (the copies merge into one circuit before the search, 1 s); negative FAIL (difference at step 3, 1 s)
+    PASS  mutant 104 staging_read: proof PASS (inductive at frame 3, 11 s); negative FAIL (difference at step 3, 6 s)
+    PASS  mutant  18 status_reset: proof PASS (inductive at frame 11, 1 s); negative FAIL (difference at step 5, 1 s)
+    mutant proofs: 5 passed, 0 failed
+
+The leaf epoch proof took 166 s there, beside a whole sign-off run, and 64 s alone, so the
+time-out is 600 s a proof from 1d9b579. The frame at which a proof becomes inductive varies from
+run to run (35 and 46 for mutant 9).
+
