@@ -77,6 +77,12 @@ throughput-checks:
 hierarchy-checks: final-rfc_top
 	$(CHECK) budget_report -- $(MAKE) --no-print-directory budget-report
 
+# Hand-off views of both levels against each other, port by port
+.PHONY: views-check
+views-check: views
+	$(CHECK) views_rfc_lane -- $(PYTHON) scripts/check_views.py rfc_lane
+	$(CHECK) views_rfc_top -- $(PYTHON) scripts/check_views.py rfc_top
+
 # Flat timing of both levels and the lane port budget report
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
@@ -108,7 +114,7 @@ ci: function model-reference bench-four-state early layout-checks checks
 signoff: final-rfc_lane views-rfc_lane final-rfc_top
 	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks hierarchy-checks throughput-checks
+	$(MAKE) --no-print-directory checks hierarchy-checks throughput-checks views-check
 
 .PHONY: views
 views: views-rfc_lane views-rfc_top

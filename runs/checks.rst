@@ -21,6 +21,10 @@ Target                  What it does
                         ``scan_out`` after exactly the chain length
 ``equiv-LEVEL``         proves the layout netlist equal to the RTL with ``scan_en`` held at 0
                         and ``scan_out`` removed from both sides; only a proof passes
+``views-check``         reads each level's hand-off views (abstract, SS, TT and FF timing
+                        models, netlist) and compares them port by port, names and
+                        directions, with the supply pins and every pin's shape in the abstract
+                        and its size against the final DEF's die; part of ``make signoff``
 ``mutant-proofs``       proves each surviving mutant of the sign-off's draw equal to its
                         original unit at the unit's outputs, and requires a broken copy of the
                         same unit to fail (``tests/mutants/README.rst``)
@@ -321,4 +325,25 @@ run::
 The leaf epoch proof took 166 s there, beside a whole sign-off run, and 64 s alone, so the
 time-out is 600 s a proof from 1d9b579. The frame at which a proof becomes inductive varies from
 run to run (35 and 46 for mutant 9).
+
+Hand-off views
+--------------
+
+``scripts/check_views.py`` on the views of lane run 14a and top run 14j, 2026-12-26::
+
+    views rfc_top: netlist 2252 ports, abstract 2252 signal pins, size 851.958 x 596.43 um against die 851.958 x 596.43 um
+    views rfc_top: PASS, abstract, three timing models and netlist agree port by port
+    views rfc_lane: netlist 833 ports, abstract 833 signal pins, size 189.27 x 154.71 um against die 189.27 x 154.71 um
+    views rfc_lane: PASS, abstract, three timing models and netlist agree port by port
+
+On scratch copies of the top's views with the pin ``in_data[440]`` taken out of the abstract
+and ``in_ready`` turned to an input in the FF model it failed with both problems named, and
+with the TT model removed it failed on the missing file::
+
+    views rfc_top: abstract against netlist: 1 ports missing, such as in_data[440]
+    views rfc_top: ff model against netlist: 1 ports of another direction, such as in_ready
+    views rfc_top: FAIL, 2 problems
+
+The check compares names, directions and outlines only. The top's timing models are not
+compared with timing of its layout.
 
