@@ -401,3 +401,23 @@ The whole run was made again on the same layout (run 14j) at b27917f, whose chan
 Its figures equal the run above (setup +7.8 ps at SS, hold +3.7 ps at FF, 1,006.6 mW), so
 ``runs/signoff.csv`` did not change. The mutant check named the same five survivors.
 
+Whole run at 0a0609f
+--------------------
+
+After the testbench's flush check (0f8bef7) and the lane's whole run at 0a0609f, the top's whole
+run was made again on run 14j. A first attempt at 23:06 beside a CI run from a fresh clone was
+ended by the kernel's out-of-memory killer (a sign-off process of 31 GB) during DRC, with no
+verdict; the CI run finished and passed. The run made alone afterwards, 2026-12-26
+(``signoff run signoff/rfc_top.toml -j 10 --record``, 110 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 823 s
+    PASS  slack        36 of 36 items passed, 940 s
+    PASS  lvs          7 of 7 items passed, 3886 s
+    PASS  routing      6 of 6 items passed, 5827 s
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures are those of the runs above, and ``runs/signoff.csv`` did not change. The mutant
+check named the same five survivors; 9, 14, 18 and 104 are proved to change no output by
+``make mutant-proofs`` (``tests/mutants/README.rst``), and 97 (lane 0's ``bc_valid`` for
+``base_q``) has no proof.
+

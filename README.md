@@ -13,22 +13,19 @@ The routed top of run 14j with its eight lanes, the notch at the north-east, the
 the spine between the lane rows. The placed top is in `doc/images/rfc_top_place.png`, the
 routed lane in `doc/images/rfc_lane_route.png`.
 
-**Status.** The egress merges now pop from the fullest line queue, so the lane gained a port
-and both levels were laid out again (lane run 14a, top run 14j, the flow of 2a62f84). The lane is
-signed off; the top is not, in one whole run at these sources. Whole runs with `--record` in the
-working checkout (2026-12-25): the lane's at f76de58, the top's at 1a28eb1, then the lane's again
-at f56eb2e, because the lane's bench reads the top's RTL and its first report predated two changes
-of the merge:
+**Status.** Both levels are signed off on lane run 14a and top run 14j (the flow of 2a62f84).
+Whole runs with `--record` in the working checkout at 0a0609f (2026-12-25), the lane's first,
+because the lane's bench reads the top's RTL:
 
     SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL rfc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's levels check failed only on that stale lane report, and passed when run alone after the
-lane's second run (`--only levels`); a second whole run of the top did not fit in the session
-(`runs/signoff_rfc_top.rst`). Every other check of the top passed.
+The commits after 0a0609f change records, the README and the time-out of the mutant proofs
+only. The top had also passed a whole run at b27917f, before the testbench's new flush check
+(`runs/signoff_rfc_top.rst`).
 
 The own checks, flat timing across both levels and the budget report pass on these layouts
-(11 of 11 own checks). One requirement stays missed and is listed in `signoff/pending` under the own
+(12 of 12 own checks). One requirement stays missed and is listed in `signoff/pending` under the own
 check `throughput_thresholds_8_10`: with seven and eight lanes, some random key streams at split
 threshold 10 hold `in_ready` low outside the commit beats (below). Release 1.0 (168085c) was the
 last release; its layouts are those of runs 12b and 11b, which differ from these.
@@ -58,10 +55,21 @@ timing and the budget report ran on both layouts with `scripts/flat_timing.tcl` 
 | Cells after layout | | 47,656 | 120,895 |
 | Flat timing across both levels | no negative flat slack | | top's own paths +7.8 ps at SS, hold +3.7 ps at FF in both modes, the sign-off's worst paths equal within 0.0 ps; lane port contexts at least +19.3 ps setup and +4.3 ps hold (both modes) |
 | Budget report, all eight lanes | no negative context | | none (`runs/budget_report_after.rst`, `runs/budget_report_after_shift.rst`) |
-| Own checks | pass | | 11 of 11 |
+| Own checks | pass | | 12 of 12 |
 
-Closed in this round:
+Closed in the last two rounds:
 
+- The top passes its whole sign-off run, levels included, at b27917f and again at 0a0609f
+  (before, its whole run had failed levels alone, on a lane report older than two merge changes).
+- The testbench checks that `in_ready` first rises after a flush only once every tuple accepted
+  before it has left the egress, with a pool case of one tuple of leaf 511 in one lane. It
+  catches the lane monitor's `st_idle` mutant, so the lane's draw has no survivor.
+- Five survivors of the top's mutant draw are proved to change no output (`make mutant-proofs`,
+  own check `mutant_proofs`, `tests/mutants/README.rst`): lane 7's crossing position bit, a line
+  queue address bit, lane 0's status capture reset, a leaf record's epoch bit and a staging read.
+  Each proof has a broken copy that must fail, and each failed.
+- The hand-off views of both levels are read back and compared port by port with the netlist,
+  each other and the die (`make views-check`, part of `make signoff`).
 - Each egress merge pops from the lane whose line queue holds the most lines (each lane reports
   its count on `ln_level`), round-robin among equals, and a lane passed over 15 times with a
   buffered line goes next. The ports split the lanes evenly at five to seven lanes. With five
@@ -79,9 +87,6 @@ Closed in this round:
 
 Open:
 
-- The top is not signed off in one whole run at these sources: its whole run failed the
-  levels check alone, on the lane's report that predated two changes of the merge, and levels
-  passed alone after the lane's second whole run.
 - Throughput at split threshold 10 with seven and eight lanes, as above. At the hold every queue
   of the fully loaded port stands within a few lines of the high level (eight lanes, seed 289:
   44, 43, 42 and 41), and with seven lanes the other port is nearly empty; lanes are tied to one
@@ -94,6 +99,13 @@ Open:
   which closed it (runs 14d to 14j).
 - The top's margins are +7.8 ps of setup at SS and +3.7 ps of hold at FF, both on the ingress
   ports, whose hold buffers at FF and setup at SS leave a narrow window.
+- One survivor of the top's mutant draw has no proof: lane 0's `bc_valid` stuck at 1 for
+  `base_q`. In simulation the base entries that a core reset sends down the broadcast stages
+  marked invalid reach lane 0 one to three cycles before its reset ends, so the mutant loads
+  nothing that shows; with the shortest reset that the specification allows, that margin was
+  reckoned at zero cycles and not simulated.
+- The proofs of the queue address and staging read mutants cover 8 of 256 and 4 of 128 data bits
+  from a zero power-up, on the argument that every data bit is handled alike.
 
 What moved the top over the last sessions, each change judged by sign-off:
 
@@ -136,7 +148,6 @@ Known weaknesses, found by runs and not yet answered:
   edges, although its detailed route is clean.
 - The clock divider is unknown in a four-state simulation until the first assertion of the
   core reset, so the specification gives a power-up sequence (Resets).
-- Mutants believed unobservable at the ports stay survivors (see `runs/signoff_rfc_lane.rst`).
 - The top synthesizes to about twice the requirements' estimate, mostly its 17,024 line-buffer
   flops (the specification, Budgets).
 - After the rebudget the lane's output hold budgets are looser than some contexts at FF; their
@@ -148,15 +159,13 @@ Known weaknesses, found by runs and not yet answered:
 - `make signoff` was not run from a clean clone for these layouts; the whole runs above were
   made in the working checkout, the top's on a layout that a second clone built with the same
   flow and sources, taken into the working build folder, where every stage read as unchanged.
-  `.ci/run` from a fresh clone of 2ed697a with an empty HOME passed in about 60 minutes (own
-  checks 11 of 11), and its flow rebuilt both final DEFs byte for byte (SHA-1 `d28acb67` top,
-  `736eedae` lane).
+  `.ci/run` from a fresh clone of 0a0609f with an empty HOME passed in 65 minutes (own
+  checks 12 of 12), and its flow rebuilt both final DEFs byte for byte (SHA-1 `d28acb67` top,
+  `736eedae` lane). The CI run on record before it stopped when the disk filled during the own
+  checks; the run now prints the free space at its start and end.
 - The testbench's wait bound leaves about one ready period of slack, and the long workload
   window starts 1,200 cycles after ingress opens, so at thresholds 12 and 16 the start of the
   wave lies outside it.
-- The mutant survivors noted in the last rounds (`lane_side_rst_n[0]` stuck at 1 in
-  `u_lane_status`, lane 0's `bc_valid` stuck at 1 for `base_q`, the lane monitor's
-  `st_idle`) are not yet answered by a test.
 
 ## Release 1.0
 
@@ -179,6 +188,8 @@ the first. The layouts of 168085c carry the two RTL faults mended since.
 | `make ci` | the test command, run by CI: function checks of the sign-off command, the bench in the four-state simulator, both levels to GDS with the sign-off command's layout checks, the early constraint checks and the own checks |
 | `make views-rfc_lane`, `make final-rfc_top` | one level from synthesis to GDS (stages are redone only when the content of their inputs changes) |
 | `make signoff` | both levels to GDS, then the whole sign-off run of each level, the own checks, flat timing, the budget report and the key-stream throughput check (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make views-check` | the hand-off views of both levels read back and compared port by port with the netlist, each other and the die (after `make views`) |
+| `make mutant-proofs` | formal proofs that the mutant survivors of the sign-off's draw change no output, each beside a broken copy that must fail (about a minute, in the own checks) |
 | `make bench-five-lanes` | every testbench run in a build of five lanes (`BENCH_LANES` sets the lane count of the testbench build; about a minute) |
 | `make bench-streams` | the workload run over 200 key streams at each of six split thresholds, in builds of five and eight lanes, table in `runs/workload_streams.rst` (about 8 minutes on 4 cores) |
 | `make model` | the Murphi models of the split protocol and the leaf-state pipeline (outside CI; needs the `rumur` package) |
@@ -197,7 +208,9 @@ them and written out whole, with the port budgets' reference register picked at 
 FF together. Every view file is named in a stage stamp, so a missing or stale view is
 written again. The views were first checked on run 09n (332dbab) at c501d6f; the model
 against flat timing was made again on run 14j. The lane's views of run 14a were written by the
-flow, and the top's views of run 14j by `make views-rfc_top`; the top's were not read back.
+flow, and the top's views of run 14j by `make views-rfc_top`. `make views-check` reads the views of
+both levels back and compares them port by port (`runs/checks.rst`, Hand-off views); the top's
+timing models are not compared with timing of its layout.
 
 | Level | View | File under `build/` | Made by | Checked by |
 |---|---|---|---|---|
@@ -208,8 +221,8 @@ flow, and the top's views of run 14j by `make views-rfc_top`; the top's were not
 | `rfc_lane` | constraints `func`, `shift` | `rfc_lane/views/rfc_lane_{func,shift}.sdc` | one session a mode (`flow/scripts/views_sdc.tcl`) | read back on the view netlist and parasitics at SS and FF (`runs/views.rst`) |
 | `rfc_lane` | GDS | `rfc_lane/views/rfc_lane.gds` | the GDS merge of the final stage, copied | the lane's whole sign-off run (DRC, LVS) |
 | `rfc_top` | GDS, eight lanes merged | `rfc_top/views/rfc_top.gds` | the GDS merge of the final stage with the lane's GDS, copied | the top's whole sign-off run (DRC on 1,032 of 5,160 windows, LVS); eight placed lanes counted in it |
-| `rfc_top` | abstract | `rfc_top/views/rfc_top.lef` | typical session of `views-rfc_top`; obstructions on the L only (`flow/rfc_top/views.tcl`) | not checked by a tool; the pin table of the integration notes is read off it |
-| `rfc_top` | timing models SS, TT, FF | `rfc_top/views/rfc_top_{ss,tt,ff}.lib` | one session a corner | not checked against the layout |
+| `rfc_top` | abstract | `rfc_top/views/rfc_top.lef` | typical session of `views-rfc_top`; obstructions on the L only (`flow/rfc_top/views.tcl`) | `make views-check`: pins, directions and size against the netlist, the models and the die; the pin table of the integration notes is read off it |
+| `rfc_top` | timing models SS, TT, FF | `rfc_top/views/rfc_top_{ss,tt,ff}.lib` | one session a corner | `make views-check`: pins and directions; not compared with timing of the layout |
 | `rfc_top` | netlist | `rfc_top/views/rfc_top.v` (the lanes as `rfc_lane` instances) | typical session, equal to `rfc_top/6_final.v` | own equivalence check against the RTL; flat timing |
 | `rfc_top` | parasitics | `rfc_top/views/rfc_top_nom.spef` (the top alone) | the final stage's extraction (OpenROAD's, as sign-off's), copied | flat timing reads it |
 | `rfc_top` | constraints `func`, `shift` | `rfc_top/views/rfc_top_{func,shift}.sdc` | one session a mode | read back on the view netlist and parasitics with the lane models at SS and FF (`runs/views.rst`) |
@@ -240,6 +253,6 @@ KLayout merges the GDS, and Verilator runs the bench for the sign-off command.
 | `constraints/` | SDC by level and mode, the lane budget and its generator |
 | `flow/` | layout stages (OpenROAD commands) and each level's floorplan, grid and settings |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/`, `tests/` | own checks: floorplan targets, Vt mix, X check, scan shift, flat timing, budget report |
+| `scripts/`, `tests/` | own checks: floorplan targets, Vt mix, X check, scan shift, flat timing, budget report, view check, mutant proofs |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | everything that names the tools: make include, synthesis script, log excerpts |
