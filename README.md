@@ -20,8 +20,9 @@ because the lane's bench reads the top's RTL:
     SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The commits after 0a0609f change records, the README and the time-out of the mutant proofs
-only. The top had also passed a whole run at b27917f, before the testbench's new flush check
+The commits after 0a0609f change records, the README, the time-out of the mutant proofs and
+the new `make views-check` only, none of which the sign-off reads. The own checks' figures come
+from the CI run of 0a0609f, the views check from 2026-12-26 on the same layouts. The top had also passed a whole run at b27917f, before the testbench's new flush check
 (`runs/signoff_rfc_top.rst`).
 
 The own checks, flat timing across both levels and the budget report pass on these layouts
