@@ -355,15 +355,15 @@ Known weaknesses
   the notch is marked free only by the obstructions.
 * The IR figures rest on the assumed bump plan above (1.03% VDD and 1.11% VSS at the top,
   run 14j).
-* With random keys, ingress holds ``in_ready`` low only in commit beats with five and six
-  lanes at every split threshold tried, and with seven and eight lanes at every threshold
-  tried but 10. At 10, 6 of 600 streams with seven lanes and 29 of 600 with eight lose beats
-  (efficiency down to 0.99797 and 0.99366), a miss of the requirement there (the
-  specification, Throughput). Software that needs the full rate with seven or eight lanes
-  should not set the threshold to 10; 8 and 12 and above gave no miss. Keys that leave one
-  tuple of the split leaf in every lane and none in the new leaf cost two stall beats per
-  commit, 0.899 at the rate of the run at 20. Regular keys after a wave of commits can
-  bring a burst of lines, and no testbench run measures either case.
+* With random keys, ingress holds ``in_ready`` low only in commit beats with five to
+  eight lanes at every split threshold tried, 4 to 16, 20 and 44 (the specification,
+  Throughput), so no threshold needs to be avoided. Keys that leave one tuple of the
+  split leaf in every lane and none in the new leaf cost two stall beats per commit once
+  the queues are full, 0.899 at the rate of the run at 20. Regular keys after a wave of
+  commits can bring a burst of lines, and no testbench run measures either case.
+* A partial line of a split leaf with one or two tuples can leave long after its commit,
+  with the leaf's next tuple in that lane or at a flush, so a receiver must not take the
+  first line of a newer epoch as the end of an older one. A flush sends every held line.
 * The layout scripts are written for eight lanes: lane n takes slot n. A build with five or
   six lanes puts lane 3 on port 1, whose merge sits in the upper spine, so its lanes must be
   placed in the spine's slots, which the scripts do not do.

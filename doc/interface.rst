@@ -86,10 +86,13 @@ Bits         Width   Field
 
 Tuple positions past the count in a short line are all zero. Every
 tuple of a line belongs to the line's leaf under the map of its own epoch. A line
-holds four tuples, except a leaf's first line after reset or a flush step, which holds
-``1 + leaf[1:0]`` tuples, and a partial line sent by a commit or a flush step, which
-holds the leaf's staged tuples (one to three). After a commit, the split leaf and the
-new leaf close every line at four tuples.
+holds four tuples, except a partial line of the leaf's staged tuples (one to three) and
+a leaf's first line after reset or a flush step, which holds ``1 + leaf[1:0]`` tuples
+unless the pool still held the leaf then. A flush step sends a partial line, and so
+does a commit of a leaf with three staged tuples. One or two staged tuples of the
+split leaf are held, and the leaf's next tuple in that lane sends them, tagged with the
+epoch of the newer one, and is staged itself. After a commit, the split leaf and the
+new leaf close every line of the new map at four tuples.
 
 Hashing, map and leaf state
 ---------------------------
@@ -139,8 +142,9 @@ n-th commit after a core reset takes leaf ``127 + n`` and moves the epoch to n
 (mod 512). After leaf 511 the pool is empty and no further commit is made.
 
 A lane keeps a 32-bit record per leaf: fill (bits 1:0), running count (17:2,
-saturating at 65,535), started (19) and the epoch of the newest staged tuple (28:20),
-the other bits 0. A lane reports a crossing for every tuple whose leaf is splittable
+saturating at 65,535), started (19), the epoch of the newest staged tuple (28:20), base
+(30:29, the slot of the oldest staged tuple) and held (31, the staged tuples came before
+a commit of the leaf), bit 18 0. A lane reports a crossing for every tuple whose leaf is splittable
 and whose running count after the tuple is at or above the threshold, unless the
 pool is empty.
 
@@ -194,10 +198,12 @@ flush step  0           1          leaf (8:0), ``in_valid`` 0
 =========== =========== ========== ======================================================
 
 A commit writes the entry into the map, steps the lane's epoch, clears the split
-leaf's running count and fill, sets its started bit, and sends its staged tuples as a
-partial line tagged with the record's epoch. A flush step clears its leaf's fill and started bits and
-sends the staged tuples in the same way, without the map write, the epoch step and
-the count clear. The report register
+leaf's running count and sets its started bit. It sends three staged tuples of the
+leaf as a partial line tagged with the record's epoch, and holds one or two until the
+leaf's next tuple, which sends them in the same way. A flush step sends the staged
+tuples as a partial line and clears its leaf's fill and held bits, without the map
+write, the epoch step and the count clear. It clears the started bit, or sets it in a
+leaf that the pool still holds (``128 + epoch`` or above). The report register
 keeps the newest report and is cleared by every commit beat. The lane pushes a line
 only with a credit, starts with 4 credits, and gets one back for every
 ``ln_credit`` pulse. The lane's configuration copies reset to the register reset
@@ -291,6 +297,13 @@ different lanes                    Each commit is checked against the version ta
                                    in the end if they stay above the threshold.
 Two lanes report the same leaf     The leaf splits once. The second report is cleared by the
                                    commit beat or dropped as stale.
+A tuple of a leaf with held        The held tuples leave as a partial line with their epoch
+tuples                             in the tuple's beat, and the tuple is staged as the first
+                                   of the leaf's next line. Lines that the lane builds in
+                                   later beats come after them, and lines of other leaves
+                                   built between the commit and that beat come before.
+Another commit of a leaf whose     They stay held, with their own epoch, until the leaf's next
+tuples are held                    tuple or a flush step sends them.
 Lines of several lanes wait for    The lane whose line queue holds the most lines goes first,
 one egress port                    and lanes that hold equally many go round-robin. A lane
                                    whose buffered line has been passed over 15 times goes

@@ -48,11 +48,13 @@ L6 and L7    three rehash bits, bit 63 of ``seed * key mod 2^64``,  carried
              carry save
 L8           final add of the rehash and leaf select, 9-bit leaf    leaf taken from the mark's data
              id, leaf-state read registers
-L9           record update, line decision, crossing detect          clears fill, sets or clears started (Line length),
-                                                                    partial line if fill > 0 (a commit also clears the
-                                                                    running count and steps the lane's epoch counter)
-L10          report register, staging write of slot ``fill``, or    read of the staged slots
-             read of the staged slots for a line
+L9           record update, line decision, crossing detect          flush step: partial line if fill > 0, clears fill
+                                                                    and held, sets or clears started (Line length);
+                                                                    commit: holds or sends
+                                                                    the staged tuples, clears the running count, sets
+                                                                    started, steps the lane's epoch counter
+L10          report register, staging write of the next free slot,  read of the staged slots
+             read of the staged slots for a line, or both
 L11          line assembly                                          partial line assembly
 L12          line queue write                                       same
 ============ ====================================================== =====================================================
@@ -104,12 +106,17 @@ used, and every write carries all 64 bits.
 
 **Staging.** Slot ``k`` of leaf ``l`` is held in macro ``2k + l[8]`` at address
 ``l[7:0]``, one tuple a word. Leaf 300 (``l[8]`` = 1, ``l[7:0]`` = 44), for example,
-keeps its slots at address 44 of ``u_stage_1``, ``u_stage_3`` and ``u_stage_5``. A
-tuple either writes one macro or reads the staged slots of its leaf, never both, so
-a single port never sees two accesses in one cycle.
+keeps its slots at address 44 of ``u_stage_1``, ``u_stage_3`` and ``u_stage_5``. The
+record's ``base`` field is the slot of the leaf's oldest staged tuple, and the others
+follow it mod 3. A leaf with base 2 and fill 2 keeps its tuples in slots 2 and 0, and
+its next tuple goes to slot 1. The base moves only when a tuple sends held tuples (Split
+engine and the commit beat). A tuple writes the next free slot, reads the staged slots
+of its leaf for a line, or, when it sends held tuples, reads those and writes the slot
+after them. That slot is always in another macro, so a single port never sees two
+accesses in one cycle.
 
-**Line length.** A line holds four tuples, with two exceptions: the partial line that
-a commit or a flush step sends, and the first line of a leaf after a reset or a flush
+**Line length.** A line holds four tuples, with two exceptions: a partial line, which
+a flush step, a commit or the tuple that releases held tuples sends, and the first line of a leaf after a reset or a flush
 step, which closes at ``1 + leaf[1:0]`` tuples. The record's started bit is 0 until
 that first line has closed. A reset and a flush step clear it, and a commit sets it in
 the split leaf, so both leaves of a split go on with lines of four. The commit writes
@@ -146,12 +153,23 @@ partition, the split leaf and the new entry in its data field down the ingress
 pipeline. Because the pipeline has the same depth to every lane, all lanes write the
 entry at the same beat. Two commits can't overtake each other, and no lane holds a
 pending entry. In each lane the commit writes the map at L4. At L9 it steps the
-lane's epoch counter, clears the split leaf's running count and fill, sets its
-started bit and sends its staged tuples as a partial line tagged with the old
-epoch. The epoch is only read at L9 and beats keep their order, so every tuple
-behind the commit takes the new epoch and every tuple ahead of it the old one,
-exactly as with a step at the map. A line therefore never mixes tuples of two
-meanings of its leaf.
+lane's epoch counter, clears the split leaf's running count and sets its started
+bit. The epoch is only read at L9 and beats keep their order, so every tuple behind
+the commit takes the new epoch and every tuple ahead of it the old one, exactly as
+with a step at the map.
+
+The split leaf's staged tuples were hashed with the old map, so they never share a
+line with the tuples behind the commit. Three staged tuples leave at the commit as a
+partial line. One or two are held in their slots instead (the record's held bit), and
+the leaf's next tuple in that lane sends them as a partial line tagged with the
+record's epoch, while it takes the slot after them and starts the leaf's first line
+of four. The commit leaves the record's epoch as it is, so held tuples keep the epoch
+of the newest of them. For example, a lane holds tuples of leaf 40 in slots 0 and 1 when leaf 40
+splits. The commit keeps them held. The next tuple of leaf 40 reads slots 0 and 1 for
+a line of two with the old epoch, writes itself into slot 2 and sets base 2 and fill
+1. A flush step sends held tuples like any staged ones, and another commit of the
+same leaf keeps them held. The hold spreads the partial lines of a wave of commits
+over the time in which the split leaves take their next tuples (Throughput).
 
 A dropped report comes again with the next tuple of its leaf. A sibling that crossed
 during another split of its partition, or a leaf already past a lowered threshold,
@@ -203,9 +221,10 @@ Flush
 A write of ``CTRL.FLUSH`` holds ingress and then injects 512 flush steps, one for
 each leaf from 0 to 511, as marked beats through the same ingress pipeline. Every
 tuple accepted before the flush is ahead of the first step, so no step can overtake
-a tuple. A step sends its leaf's staged tuples as a partial line and clears the fill
-at L9, as a commit does, but it writes no map entry, steps no epoch, keeps the
-running count and clears the started bit (Line length). A commit and a flush step
+a tuple. A step sends its leaf's staged tuples, held ones included, as a partial
+line and clears the fill and the held bit at L9. It writes no map entry, steps no
+epoch, keeps the running count and clears the started bit, or sets it in a leaf still
+in the pool (Line length). A commit and a flush step
 that are due in the same beat go in turn, the commit first. The flush is done when the last step has
 passed every lane, every lane is idle and the top's line buffers and egress
 registers are empty. Ingress then resumes if it is enabled. A flush takes at least
@@ -285,15 +304,16 @@ cycles of traffic.
 
 A commit restarts only its own two leaves while every other leaf keeps its phase, so
 the split leaf and the new leaf go on with lines of four. Staggering them as well
-cost each port ``3 - leaf[1:0]`` slots per leaf, 3 per commit on average, which
-ingress paid for in stalls (Throughput).
+would cost each port ``3 - leaf[1:0]`` slots per leaf, 3 per commit on average, which
+ingress would pay for in stalls (Throughput).
 
 **Queue threshold.** The round trip from a queue to ``in_ready`` and back is 20
 beats: 16 from the ingress port to the queue write (three top stages and L0 to L12),
 and 4 from the queue to the port. ``st_queue_high`` is registered with the queue
 count, in the cycle of the write, and passes three top register stages and the
 registered ``in_ready``. Every beat adds at most one line to a queue, because a
-tuple completes at most one line and a mark flushes at most one leaf. The lane
+tuple either completes one line or sends the held tuples of its leaf, never both, and
+a mark sends at most one leaf's tuples. The lane
 asserts ``st_queue_high`` while its queue holds 44 lines or more. After the write of
 the 44th line, the beats accepted in the next 19 cycles can still reach the queue,
 so it holds at most 63 of its 64 lines. Up to three marks can still be scheduled
@@ -301,8 +321,9 @@ after ``st_queue_high`` rises, because commits and flush steps are held only onc
 top's third stage has seen it, and they are among those 19 beats. The testbench's
 runs with egress held stop ingress at exactly that bound. ``in_ready`` falls, and
 commits and flush steps are held, while any lane asserts it. The level is the
-highest that the round trip allows, because the partial lines of a wave of commits
-at low thresholds wait in the queues of a fully loaded port (Throughput). A stage
+highest that the round trip allows, because a fully loaded port pays for partial
+lines only with commit beats and the growth of the staged tuples, and until then they
+wait in its queues (Throughput). A stage
 added between the lanes and the top would lower it by one line.
 
 Throughput
@@ -334,13 +355,25 @@ counts it (tuples over ``LANES`` times the cycles less the commit beats), is
 =================================================== ===== ===== ===== ===================
 Case                                                ``c`` ``g`` ``s`` ``r`` = 0.048
 =================================================== ===== ===== ===== ===================
-Even fills, lines of four after a commit (as built) 1.5   1.5   -1    1
-Even fills, staggered first lines after a commit    4.5   1.5   2     0.899
-(the former rule)
+Even fills, lines of four after a commit            1.5   1.5   -1    1
 One tuple in every lane, new leaf takes no tuple    3     0     2     0.899
 =================================================== ===== ===== ===== ===================
 
-The line queues hide the loss for a while. A port's queues take about 44 lines a lane
+The formula holds over a whole wave of commits, but ``c`` and ``g`` come at different
+times. The staging of the split and new leaves grows only as they take tuples, one a
+lane every 256 cycles for a leaf of level 1, while at low thresholds the commits of a
+wave come every few cycles. A partial line that took its slot at the commit would
+therefore be paid for hundreds of cycles later, and with eight lanes the four queues
+of a port would have to carry the whole wave's partial lines in the meantime. This is
+why a commit holds one or two staged tuples (Split engine and the commit beat). A held
+line takes its slot when the leaf's next tuple reaches the lane, which is also when
+that leaf's staging starts to grow again, so cost and payment come together. Only
+three staged tuples leave at the commit, at a quarter of a slot. The hold delays the
+cost but does not remove it: after the pool is empty no commit beat frees a slot, and
+the held lines still waiting then stay in the queues as a backlog that a fully loaded
+port keeps.
+
+The line queues hide a loss for a while. A port's queues take about 44 lines a lane
 before ``in_ready`` falls, so a window of a few thousand cycles measures less loss
 than the formula gives.
 
@@ -364,62 +397,39 @@ the run's default, which gives the sign-off figure. A threshold of 56 puts only 
 start of that wave (17 commits) into the window. The run at 20 gives the highest
 split rate that an application would set: a threshold below the overshoot of 20
 tuples a lane makes a leaf take more tuples after its crossing than before it. The
-table below was measured before the engine's pick register added a beat to every
-commit (20 tuples of overshoot in place of 19). With the pick register (fe870ce) the
 runs at 44, 20 and 8 give 1.000 with 118, 199 and 254 commits in the window, and
-``in_ready`` is low only in the commit beats.
-
-**Key streams.** At low thresholds one key stream is not enough. ``make bench-streams``
-runs the workload at thresholds 8, 10, 12, 16, 20 and 44 over 200 key streams each
-(``+seed=101`` to ``300``), in builds of five and eight lanes, and counts the streams
-that hold ``in_ready`` low in a beat of the window that is not a commit beat
-(``runs/workload_streams.rst``). Over seeds 101 to 700 at thresholds 8 and 10, with five
-to eight lanes, only threshold 10 misses: 6 of 600 streams with seven lanes (lowest
-efficiency 0.99797) and 29 of 600 with eight (lowest 0.99366). No stream misses with five
-or six lanes, none at 8, and none at 12 and above (seeds 101 to 300, and 50 streams each
-with a window of 20,006 cycles).
-
-In every miss the queues of a fully loaded port stand within a few lines of each other when
-the first reaches its high level. With eight lanes and ``+seed=289`` at threshold 10, port
-0's queues held 44, 43, 42 and 41 lines and its line buffers 10 more, while port 1's held
-31 to 32. With seven lanes and ``+seed=683``, port 0's four queues held 41, 39, 40 and 44
-and port 1's three held 0, 3 and 1. The limit is the capacity of a port that carries four
-lanes. In a wave of commits at threshold 10, one every 7 cycles, the split leaves' partial
-lines need more slots than the commit beats free, and a port has no slot to spare, so the
-difference waits in its four queues until the first reaches 44 lines. With seven lanes
-port 1 has a quarter of its slots free, and a line that could leave by either port would
-not wait. Lanes are tied to one port each, and no path takes a lane's lines to the other
-merge. The testbench's streams run (``+test=streams``) holds streams at thresholds 8 and 10
-that missed with the former round-robin merge and pass now, with eight and with five lanes.
-
-Figures of the workload run, before (282130e) and after (2d4c08e) the change that
-ends the stagger after a commit, both with their testbench (``+test=workload
-+threshold=N``):
-
-=========== ================== ============ ================== ============
-Threshold   Commits, before    Before       Commits, after     After
-=========== ================== ============ ================== ============
-56          17                 1.000        17                 1.000
-44          114                0.971        118                1.000
-20          181                0.934        203                1.000
-=========== ================== ============ ================== ============
-
-After the change the runs at 44 and 20 hold ``in_ready`` low in exactly their commit
-beats, so no queue reached its high level. With the pick register the run at 20 prints::
+``in_ready`` is low only in the commit beats. The run at 20 prints::
 
     FIGURE ingress_efficiency 1.00000
     FIGURE split_threshold 20
     FIGURE window_commits 199
 
+**Key streams.** At low thresholds one key stream is not enough. ``make bench-streams``
+runs the workload at thresholds 4, 6 to 16, 20 and 44 over 200 key streams each
+(``+seed=101`` to ``300``), in builds of five, six, seven and eight lanes, and counts
+the streams that hold ``in_ready`` low in a beat of the window that is not a commit
+beat (run record "Workload key streams by lane count and threshold"). None does. Nor does any of 40 streams a threshold
+with a window of 20,006 cycles, at 8 to 16, 20 and 28 with seven and eight lanes. Below
+a threshold of 4 the pool is used up before the window opens, and the run reports that
+its window holds no commit.
+
+The thresholds at which the leaves' fill at the crossing is 1 or 2 (9, 10 and 13, for
+example) cost the most, because a commit there leaves one or two tuples in most lanes.
+With eight lanes and ``+seed=219`` at threshold 9, the four queues of a port hold at
+most 84 lines in the window, and no queue more than 23. Sent at their commits, the same
+partial lines would fill the queues to 44 lines and hold ``in_ready`` low in 41 beats
+beyond the commit beats (run record "Run 15: held partial lines"). The testbench's streams run
+(``+test=streams``) holds this stream and the eight-lane streams at threshold 10
+(``+seed=289``) and 13 (``+seed=120``).
+
 With random keys the requirement of one tuple per lane and cycle, less one ingress
-cycle per map update, is therefore met with five and six lanes at every threshold tried,
-and with seven and eight lanes at every threshold tried but 10, where some key streams
-miss it (above). It is not met for every key set either. Keys that leave one tuple of the split leaf in every lane and none
-in the new leaf cost two stall beats per commit beyond the commit beat, 0.899 at the
-rate of the run at 20. Regular keys fill leaves in step, and a wave of commits
-restarts the split and new leaves within a few hundred beats, so their lines can come
-in a burst after the wave while the ports idle before it. No testbench run measures
-either case yet.
+cycle per map update, is therefore met with five to eight lanes at every threshold
+tried. It is not met for every key set. Keys that leave one tuple of the split leaf in
+every lane and none in the new leaf cost two stall beats per commit beyond the commit
+beat once the queues are full, 0.899 at the rate of the run at 20. Regular keys fill
+leaves in step, and a wave of commits restarts the split and new leaves within a few
+hundred beats, so their lines can come in a burst after the wave while the ports idle
+before it. No testbench run measures either case.
 
 Clocks
 ------
@@ -734,17 +744,24 @@ leaf-state model follows one lane's leaf-state read-modify-write cycle by cycle,
 its bypass and the marks, on four leaves that share two words of the two macros.
 
 The message model abstracts a leaf's running count to one bit that says whether it is
-at or above the threshold, and it leaves out the seeds and the stagger of first
-lines. It has two start states. With one partition it follows one tuple from its lane
-to its line. With two partitions sharing the pool it follows no tuple, because one
-followed tuple with two partitions ran past the five-minute limit at 3.5 million
-states. Ownership of tuples across partitions is therefore checked only in the
-Python reference model. Note that the liveness properties of rumur say that from
-every state some path reaches the property, not that every fair run does.
+at or above the threshold, and it leaves out the seeds and the stagger of first lines,
+so a tuple may complete a line at any fill. Its commit holds one or two staged tuples
+of the split leaf until the leaf's next tuple in the lane or a flush step, as the
+design does, but only the followed tuple's leaf in its lane has a staging record. The
+tuples staged ahead of the followed one are counted but not followed, and the record's
+base slot is kept only relative to the followed tuple. The model has no line queue, so
+it checks the order of one leaf's tuples in a lane but not the order between lines of
+different leaves. It explores 948,318 states in 161 s on two threads. It
+has two start states. With one partition it follows one tuple from its lane to its
+line. With two partitions sharing the pool it follows no tuple and stages nothing,
+because one followed tuple with two partitions ran past the five-minute limit at 3.5
+million states. Ownership of tuples across partitions is therefore checked only in the
+Python reference model. Note that the liveness properties of rumur say that from every
+state some path reaches the property, not that every fair run does.
 
 The leaf-state model keeps fill and running count modulo 2, which is enough to show
-the first lost or doubled update. It leaves out the epoch field, the started bit and
-line lengths.
+the first lost or doubled update. It leaves out the epoch field, the started bit, the
+held bit, the base slot and line lengths.
 
 The models forced these decisions on the design:
 

@@ -157,13 +157,17 @@ class Record:
     count: int = 0
     started: int = 0
     epoch: int = 0
+    base: int = 0
+    held: int = 0
 
     @classmethod
     def unpack(cls, half):
-        return cls(half & 3, (half >> 2) & 0xFFFF, (half >> 19) & 1, (half >> 20) & 0x1FF)
+        return cls(half & 3, (half >> 2) & 0xFFFF, (half >> 19) & 1, (half >> 20) & 0x1FF, (half >> 29) & 3,
+                   (half >> 31) & 1)
 
     def pack(self):
-        return self.fill | self.count << 2 | self.started << 19 | self.epoch << 20
+        word = self.fill | self.count << 2 | self.started << 19 | self.epoch << 20
+        return word | self.base << 29 | self.held << 31
 
 
 def line_length(leaf, started):
@@ -320,8 +324,12 @@ class Lane:
             seeds[address - 8] = data | 1
             self.seeds = tuple(seeds)
 
-    def _staged(self, leaf, fill):
-        return tuple(self.stage[2 * k + (leaf >> 8)][leaf & 0xFF] for k in range(fill))
+    def _staged(self, leaf, record):
+        """Staged tuples of a leaf, oldest first from slot base on."""
+        return tuple(self.stage[2 * ((record.base + k) % 3) + (leaf >> 8)][leaf & 0xFF] for k in range(record.fill))
+
+    def _partial(self, leaf, record):
+        return Line(leaf, record.epoch, self._staged(leaf, record), self.number)
 
     def beat(self, tuple_=None, mark=None):
         """One beat: a (key, payload) tuple, a Commit or FlushStep mark, or neither. Returns the lines it makes."""
@@ -333,13 +341,13 @@ class Lane:
             new_leaf = new_leaf_of(self.map[mark.partition], mark.entry)
             self.map[mark.partition] = mark.entry
             self.epoch = (self.epoch + 1) % EPOCHS
-            self._clear(mark.leaf, lines, clear_count=True, started=1)
+            self._mark(mark.leaf, lines, commit=True)
             self.leaf_state.start(new_leaf)
             self.report = None
             return lines
 
         if isinstance(mark, FlushStep):
-            self._clear(mark.leaf, lines, clear_count=False, started=0)
+            self._mark(mark.leaf, lines, commit=False)
             return lines
 
         if tuple_ is None:
@@ -354,10 +362,13 @@ class Lane:
         outcome = {}
 
         def update(record):
-            n = line_length(leaf, record.started)
-            outcome["fill"] = record.fill
-            if record.fill == n - 1:
-                outcome["line"] = n
+            outcome["record"] = replace(record)
+            if record.held:
+                record.base = (record.base + record.fill) % 3
+                record.fill = 1
+                record.held = 0
+            elif record.fill == line_length(leaf, record.started) - 1:
+                outcome["line"] = True
                 record.fill = 0
                 record.started = 1
             else:
@@ -368,32 +379,46 @@ class Lane:
             return record
 
         self.leaf_state.cycle(leaf, update)
-        fill = outcome["fill"]
+        before = outcome["record"]
+
+        # held tuples leave ahead of the tuple, which takes the slot after them
+        if before.held:
+            lines.append(self._partial(leaf, before))
         if "line" in outcome:
-            tuples = self._staged(leaf, fill) + ((key, payload),)
-            lines.append(Line(leaf, epoch, tuples, self.number))
+            lines.append(Line(leaf, epoch, self._staged(leaf, before) + ((key, payload),), self.number))
         else:
-            self.stage[2 * fill + (leaf >> 8)][leaf & 0xFF] = (key, payload)
+            slot = (before.base + before.fill) % 3
+            self.stage[2 * slot + (leaf >> 8)][leaf & 0xFF] = (key, payload)
 
         if level < 2 and outcome["count"] >= self.threshold and not self.pool_empty:
             self.report = Report(self.number, partition, leaf, position, entry)
         return lines
 
-    def _clear(self, leaf, lines, clear_count, started):
+    def _mark(self, leaf, lines, commit):
         seen = {}
 
+        # A commit holds one or two staged tuples for the leaf's next tuple to send, which spreads the partial
+        # lines of a wave of commits. Three leave at once, since the next tuple would find no free slot.
         def update(record):
-            seen["record"] = replace(record)
-            record.fill = 0
-            record.started = started
-            if clear_count:
+            seen["before"] = replace(record)
+            if commit:
+                if record.fill == 3 and not record.held:
+                    record.fill = 0
+                elif record.fill:
+                    record.held = 1
                 record.count = 0
+                record.started = 1
+            else:
+                record.fill = 0
+                record.held = 0
+                record.started = 0
+            seen["after"] = replace(record)
             return record
 
         self.leaf_state.cycle(leaf, update)
-        record = seen["record"]
-        if record.fill:
-            lines.append(Line(leaf, record.epoch, self._staged(leaf, record.fill), self.number))
+        before, after = seen["before"], seen["after"]
+        if before.fill and not after.fill:
+            lines.append(self._partial(leaf, before))
 
 
 # Split engine

@@ -5,7 +5,7 @@ import random
 import pytest
 
 from rfc_model import (
-    BASE_RESET, LEAVES, MASK64, PARTITIONS, SEEDS_RESET, Commit, Entry, FlushStep, Lane, Model, apply_split,
+    BASE_RESET, LEAVES, MASK64, PARTITIONS, SEEDS_RESET, Commit, Entry, FlushStep, Lane, Model, Record, apply_split,
     hash, leaf_of, new_leaf_of, rehash,
 )
 
@@ -37,6 +37,13 @@ def test_entry_layout():
     assert entry.pack() == 0x0002_0020_9060_31AB
     assert Entry.unpack(entry.pack()) == entry
     assert Entry.reset(17).pack() == 17 << 12
+
+
+def test_record_layout():
+    record = Record(fill=2, count=0x1234, started=1, epoch=0x155, base=2, held=1)
+    assert record.pack() == 0xD558_48D2
+    assert Record.unpack(record.pack()) == record
+    assert Record.unpack(1 << 18) == Record()
 
 
 def test_leaf_select():
@@ -121,17 +128,35 @@ def commit(lane, leaf, new_leaf):
     return lane.beat(mark=Commit(partition, leaf, split))
 
 
+def send(lane, leaf, serials):
+    """Tuples of one leaf with their serials as payloads. Returns the lines they make."""
+    lines = []
+    for serial in serials:
+        lines += lane.beat((key_in_leaf(lane, leaf, serial), serial))
+    return lines
+
+
+def payloads(line):
+    return [payload for _, payload in line.tuples]
+
+
+def settled(lane, leaf):
+    """Record of a leaf once its write has landed."""
+    for _ in range(2):
+        lane.beat()
+    return lane.leaf_state.record(leaf)
+
+
 @pytest.mark.parametrize("leaf", [8, 9, 10, 11])
 def test_no_stagger_after_commit(leaf):
     lane = Lane(threshold=0xFFFF)
     staged = lengths(lane, [(leaf, 0)])
     assert staged == ({leaf: [1]} if leaf & 3 == 0 else {})
-    flushed = commit(lane, leaf, 130)
-    assert [line.count for line in flushed] == ([] if leaf & 3 == 0 else [1])
+    assert commit(lane, leaf, 130) == []
 
-    # both leaves close every line at four from the commit on
+    # after the held tuple, both leaves close every line at four
     counts = lengths(lane, [(leaf, serial) for serial in range(1, 17)] + [(130, serial) for serial in range(17, 29)])
-    assert counts == {leaf: [4] * 4, 130: [4] * 3}
+    assert counts == {leaf: ([] if leaf & 3 == 0 else [1]) + [4] * 4, 130: [4] * 3}
 
     # a flush brings the stagger back for both
     for step in (leaf, 130):
@@ -166,6 +191,90 @@ def test_split_and_new_leaf_in_one_word():
     assert [line.count for line in commit(lane, 132, 133)] == [3]
     counts = lengths(lane, [(leaf, serial) for serial, leaf in enumerate([132, 133] * 8, 10)])
     assert counts == {132: [4, 4], 133: [4, 4]}
+
+
+# Held partial lines
+
+@pytest.mark.parametrize("fill", [1, 2, 3])
+def test_commit_holds_one_or_two(fill):
+    lane = Lane(threshold=0xFFFF)
+    assert send(lane, 7, range(fill)) == []
+    held = fill < 3
+    lines = commit(lane, 7, 128)
+    assert [payloads(line) for line in lines] == ([] if held else [list(range(fill))])
+    record = settled(lane, 7)
+    assert (record.fill, record.held, record.count, record.started, record.epoch) == (fill * held, held, 0, 1, 0)
+
+    lines = send(lane, 7, [10])
+    assert [(line.epoch, payloads(line)) for line in lines] == ([(0, list(range(fill)))] if held else [])
+    record = settled(lane, 7)
+    assert (record.base, record.fill, record.held, record.count, record.epoch) == (fill % 3, 1, 0, 1, 1)
+
+
+def test_held_tuples_leave_with_their_epoch():
+    lane = Lane(threshold=0xFFFF)
+    send(lane, 6, [0, 1])
+    commit(lane, 6, 128)
+
+    # tuples of the new leaf leave the held pair alone
+    assert send(lane, 128, [2, 3, 4]) == []
+    lines = send(lane, 6, [5])
+    assert [(line.leaf, line.epoch, line.count, payloads(line)) for line in lines] == [(6, 0, 2, [0, 1])]
+    assert all(leaf_of(Entry.reset(6), key)[0] == 6 for key, _ in lines[0].tuples)
+    record = settled(lane, 6)
+    assert (record.base, record.fill, record.held, record.epoch) == (2, 1, 0, 1)
+    assert lane.stage[2 * 2][6][1] == 5
+
+    # the releasing tuple opens the leaf's first line of the new map
+    lines = send(lane, 128, [6]) + send(lane, 6, [7, 8, 9])
+    expected = [(128, 1, [2, 3, 4, 6]), (6, 1, [5, 7, 8, 9])]
+    assert [(line.leaf, line.epoch, payloads(line)) for line in lines] == expected
+
+
+@pytest.mark.parametrize("base", [1, 2])
+def test_lines_oldest_first_from_base(base):
+    lane = Lane(threshold=0xFFFF)
+    send(lane, 7, range(base))
+    commit(lane, 7, 128)
+    assert [payloads(line) for line in send(lane, 7, [10])] == [list(range(base))]
+    assert settled(lane, 7).base == base
+
+    # lines, commits and flush steps all read the slots from base, wrapping past slot 2
+    assert [payloads(line) for line in send(lane, 7, [11, 12, 13])] == [[10, 11, 12, 13]]
+    assert send(lane, 7, [20, 21, 22]) == []
+    assert [payloads(line) for line in commit(lane, 7, 129)] == [[20, 21, 22]]
+    assert send(lane, 7, [30, 31]) == []
+    assert [payloads(line) for line in lane.beat(mark=FlushStep(7))] == [[30, 31]]
+    assert settled(lane, 7).base == base
+
+
+def test_second_commit_keeps_held():
+    lane = Lane(threshold=0xFFFF)
+    send(lane, 6, [0, 1])
+    assert commit(lane, 6, 128) == []
+    assert send(lane, 128, [2]) == []
+    assert commit(lane, 6, 129) == []
+    assert lane.epoch == 2
+    record = settled(lane, 6)
+    assert (record.fill, record.held, record.count, record.started, record.epoch) == (2, 1, 0, 1, 0)
+
+    lines = send(lane, 6, [3])
+    assert [(line.leaf, line.epoch, payloads(line)) for line in lines] == [(6, 0, [0, 1])]
+    assert settled(lane, 6).base == 2
+
+
+def test_flush_sends_held():
+    lane = Lane(threshold=0xFFFF)
+    send(lane, 6, [0])
+    assert commit(lane, 6, 128) == []
+    lines = lane.beat(mark=FlushStep(6))
+    assert [(line.leaf, line.epoch, payloads(line)) for line in lines] == [(6, 0, [0])]
+    record = settled(lane, 6)
+    assert (record.fill, record.held, record.started) == (0, 0, 0)
+
+    # nothing is left to send, and the first line is short again
+    assert lane.beat(mark=FlushStep(6)) == []
+    assert [payloads(line) for line in send(lane, 6, [1, 2, 3])] == [[1, 2, 3]]
 
 
 # Word bypass (R1)
@@ -241,6 +350,12 @@ def check_lines(model, taken):
         for seen in (epoch, line.epoch):
             assert leaf_of(map_at(seen)[hash(key)], key)[0] == line.leaf
 
+    # a leaf of a lane sends its tuples in the order they were taken, held ones included
+    order = collections.defaultdict(list)
+    for line in model.lines:
+        order[line.lane, line.leaf] += [taken[payload][2] for _, payload in line.tuples]
+    assert all(cycles == sorted(cycles) for cycles in order.values())
+
 
 def test_exactly_once_with_flush():
     rng = random.Random(7)
@@ -264,10 +379,15 @@ def test_exactly_once_with_flush():
     assert all(lane.map == model.map_at(model.engine.commits) for lane in model.lanes)
     check_lines(model, taken)
 
-    # a new leaf has no first short line, so it makes one short line per split of its own and one at the flush
+    # A new leaf has no first short line. Each split of its own adds one short line, at the commit or with the
+    # leaf's next tuple, and the flush adds one, which may carry tuples held since the last commit.
     splits = collections.Counter(commit.leaf for commit in model.commit_log)
     short = collections.Counter((line.lane, line.leaf) for line in model.lines if line.count < 4)
     assert all(number <= splits[leaf] + 1 for (lane, leaf), number in short.items() if leaf >= PARTITIONS)
+
+    # held tuples were released, so staging has moved off slot 0
+    bases = collections.Counter(lane.leaf_state.record(leaf).base for lane in model.lanes for leaf in range(LEAVES))
+    assert bases[1] and bases[2]
 
 
 def test_back_to_back_commits():
@@ -332,15 +452,21 @@ def test_commit_flushes_old_meaning():
     assert lines == []
 
     split, _ = apply_split(lane.map[6], 0, 0, 128, 0)
-    lines = lane.beat(mark=Commit(6, 6, split))
-    assert len(lines) == 1
-    assert (lines[0].leaf, lines[0].epoch, lines[0].count) == (6, 0, 2)
+    assert lane.beat(mark=Commit(6, 6, split)) == []
     assert lane.epoch == 1
 
+    # the first tuple of leaf 6 under the new map sends the held pair in its own beat
     lines = []
+    held = True
     for low in range(3, 40):
         key = key_in(6, low)
-        lines += lane.beat((key, low))
+        made = lane.beat((key, low))
+        if held and leaf_of(lane.map[6], key)[0] == 6:
+            assert [(line.leaf, line.epoch, payloads(line)) for line in made] == [(6, 0, [0, 1])]
+            made = []
+            held = False
+        lines += made
+    assert not held
     assert lines and all(line.epoch == 1 and line.leaf in (6, 128) for line in lines)
     assert {line.leaf for line in lines} == {6, 128}
     assert all(line.count == 4 for line in lines)

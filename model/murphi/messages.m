@@ -7,7 +7,6 @@ const
   LEAVES: PARTS + POOL;
   SPLITS: POOL;
   DEPTH: 2;
-  BEHIND: 1;
 
 type
   lane_t: 0..LANES-1;
@@ -22,6 +21,8 @@ type
   next_t: PARTS..LEAVES;
   step_t: 0..LEAVES;
   choice_t: 0..PARTS*4;
+  offset_t: 0..2;
+  fill_t: 0..3;
 
   entry_t: record
     split1: boolean;
@@ -68,6 +69,8 @@ type
 
   where_t: enum { FREE, STAGED };
 
+  -- The followed tuple, with the staging record of its leaf in its lane (fill, held, newest). The record's base
+  -- slot is kept at 0 and the tuple's slot is counted from it (offset), which saves three rotations of every state.
   tracked_t: record
     where: where_t;
     lane: lane_t;
@@ -75,8 +78,10 @@ type
     part: part_t;
     bits: bits_t;
     epoch: epoch_t;
+    offset: offset_t;
+    fill: fill_t;
+    held: boolean;
     newest: epoch_t;
-    behind: 0..BEHIND;
   end;
 
 var
@@ -160,23 +165,90 @@ end;
 -- Tracked tuple
 
 -- One tuple at a time is followed from its lane to its line, and the lanes keep no other staged data. Its line is
--- checked against the map history at the epoch it was hashed with and at the epoch of the line's tag.
+-- checked against the map history at the epoch it was hashed with and at the epoch of the line's tag, and the
+-- leaf must cover the same keys at both.
 
-procedure deliver(newest: epoch_t);
+function owner(e: epoch_t; bits: bits_t): leaf_t;
 begin
-  assert newest >= tracked.epoch "line tagged older than its tuple";
-  assert history[tracked.epoch][tracked.part].leaf[position(history[tracked.epoch][tracked.part], tracked.bits)]
-         = tracked.leaf "tuple staged outside its leaf";
-  assert history[newest][tracked.part].leaf[position(history[newest][tracked.part], tracked.bits)]
-         = tracked.leaf "line holds a tuple of another meaning of its leaf";
+  return history[e][tracked.part].leaf[position(history[e][tracked.part], bits)];
+end;
+
+function same_meaning(older: epoch_t; newer: epoch_t): boolean;
+begin
+  for b: bits_t do
+    if (owner(older, b) = tracked.leaf) != (owner(newer, b) = tracked.leaf) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- first epoch after the newest staged tuple in which the leaf was split
+function split_after(upto: epoch_t): epoch_t;
+begin
+  for e: epoch_t do
+    if e > tracked.newest & e <= upto then
+      if !same_meaning(tracked.newest, e) then
+        return e;
+      end;
+    end;
+  end;
+  return upto;
+end;
+
+procedure deliver(tag: epoch_t);
+begin
+  assert tag >= tracked.epoch "line tagged older than its tuple";
+  assert owner(tracked.epoch, tracked.bits) = tracked.leaf "tuple staged outside its leaf";
+  assert same_meaning(tracked.epoch, tag) "line holds a tuple of another meaning of its leaf";
   undefine tracked;
   tracked.where := FREE;
 end;
 
+-- A line reads the staged slots from the base, so the followed tuple is in it. Called after the record update,
+-- which moved the base by shift slots, and the tuple's slot must then be free.
+procedure send(tag: epoch_t; shift: fill_t);
+begin
+  assert (tracked.offset + 3 - shift) % 3 >= tracked.fill "sent tuple still staged";
+  deliver(tag);
+end;
+
 procedure flush_leaf(n: lane_t; leaf: leaf_t);
+var
+  sent: boolean;
 begin
   if tracked.where = STAGED & tracked.lane = n & tracked.leaf = leaf then
-    deliver(tracked.newest);
+    alias t: tracked do
+      cover "a flush step sends held tuples" t.held;
+      sent := t.fill != 0;
+      t.fill := 0;
+      t.held := false;
+      if sent then send(t.newest, 0); end;
+    end;
+  end;
+end;
+
+-- Three staged tuples leave at the commit, and one or two are held for the leaf's next tuple in the lane. The
+-- record's epoch stays, so held tuples keep the epoch of the newest of them.
+procedure commit_leaf(n: lane_t; leaf: leaf_t; new_leaf: leaf_t);
+var
+  hold: boolean;
+  sent: boolean;
+begin
+  if tracked.where = STAGED & tracked.lane = n then
+    assert tracked.leaf != new_leaf "new leaf holds staged tuples";
+    if tracked.leaf = leaf then
+      alias t: tracked do
+        cover "a held leaf splits again" t.held;
+        hold := !t.held & (t.fill = 1 | t.fill = 2);
+        sent := !t.held & t.fill = 3;
+        cover "a commit holds the followed tuple" hold;
+        cover "a commit sends the followed tuple" sent;
+        if !t.held & !hold then t.fill := 0; end;
+        t.held := t.held | hold;
+        if sent then send(t.newest, 0); end;
+      end;
+    end;
   end;
 end;
 
@@ -290,7 +362,7 @@ ruleset n: lane_t do
       ln.epoch := b.seq;
       ln.above[b.leaf] := false;
       clear_report(ln.report);
-      flush_leaf(n, b.leaf);
+      commit_leaf(n, b.leaf, b.entry.leaf[new_position(old, pos)]);
     end;
     phase := phase + 1;
   end;
@@ -304,21 +376,26 @@ ruleset n: lane_t do
   end;
 
   -- Choice 0 is an empty lane, otherwise partition (choice - 1) / 4 and rehash bits (choice - 1) % 4. A running
-  -- count is only its above-threshold bit, and cross lets any tuple of a splittable leaf set it.
-  ruleset choice: choice_t; cross: boolean; track: boolean; complete: boolean do
+  -- count is only its above-threshold bit, and cross lets any tuple of a splittable leaf set it. The followed
+  -- tuple may find up to two tuples of its leaf staged ahead of it. Without the stagger of first lines, a tuple
+  -- may complete a line at any fill and must at three.
+  ruleset choice: choice_t; cross: boolean; track: boolean; complete: boolean; ahead: offset_t do
     rule "lane tuple"
       phase = n & ingress[DEPTH-1].kind = TUPLES
       & (choice = 0 -> !cross & !track & !complete)
+      & (!track -> ahead = 0)
       & (choice - 1) / 4 < active
       & (choice != 0 -> (cross -> splittable(n, choice) & !lanes[n].above[leaf_of(n, choice)])
                        & (track -> tracking & tracked.where = FREE & !complete)
-                       & (complete -> staged_here(n, choice))
-                       & (staged_here(n, choice) & !complete -> tracked.behind < BEHIND))
+                       & (complete -> staged_here(n, choice) & !tracked.held)
+                       & (staged_here(n, choice) & !tracked.held & tracked.fill = 3 -> complete))
     ==>
     var
       e: entry_t;
       pos: pos_t;
       leaf: leaf_t;
+      tag: epoch_t;
+      shift: fill_t;
     begin
       alias ln: lanes[n] do
         if choice != 0 then
@@ -333,13 +410,30 @@ ruleset n: lane_t do
             tracked.part := (choice - 1) / 4;
             tracked.bits := (choice - 1) % 4;
             tracked.epoch := ln.epoch;
+            tracked.offset := ahead;
+            tracked.fill := ahead + 1;
+            tracked.held := false;
             tracked.newest := ln.epoch;
-            tracked.behind := 0;
-          elsif complete then
-            deliver(ln.epoch);
           elsif staged_here(n, choice) then
-            tracked.behind := tracked.behind + 1;
-            tracked.newest := ln.epoch;
+            alias t: tracked do
+              if t.held then
+                -- held tuples leave with their own epoch, and this tuple takes the slot after them as the base
+                cover "held tuples leave before any later commit" split_after(ln.epoch) = ln.epoch;
+                cover "held tuples leave after a later commit" split_after(ln.epoch) < ln.epoch;
+                tag := t.newest;
+                shift := t.fill;
+                t.held := false;
+                t.fill := 1;
+                t.newest := ln.epoch;
+                send(tag, shift);
+              elsif complete then
+                t.fill := 0;
+                send(ln.epoch, 0);
+              else
+                t.fill := t.fill + 1;
+                t.newest := ln.epoch;
+              end;
+            end;
           end;
 
           if cross then ln.above[leaf] := true; end;
@@ -490,6 +584,12 @@ invariant "engine versions match its last entries"
 
 invariant "lanes learn of an empty pool after the engine"
   forall n: lane_t do lanes[n].pool_empty -> engine.next_leaf = limit end;
+
+invariant "a staged tuple stays in its leaf's staging"
+  tracked.where = STAGED -> tracked.offset < tracked.fill;
+
+invariant "a lane holds one or two tuples of a split leaf"
+  tracked.where = STAGED & tracked.held -> tracked.fill <= 2;
 
 liveness "the ingress pipeline drains"
   !flushing & engine.pending.kind = IDLE
