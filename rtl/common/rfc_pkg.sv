@@ -74,7 +74,8 @@ package rfc_pkg;
   localparam int RECORD_EPOCH_LSB = 20;
 
   typedef struct packed {
-    logic [2:0] reserved_high;
+    logic held;
+    logic [1:0] base;
     logic [EPOCH_W-1:0] epoch;
     logic started;
     logic reserved_low;

@@ -204,7 +204,9 @@ module rfc_lane
   logic [1:0] position;
   logic crossing;
   logic stage_store;
-  logic [1:0] stage_fill;
+  logic [1:0] stage_slot;
+  logic [1:0] stage_base;
+  logic [1:0] stage_count;
   logic line_read;
   logic line_tuple;
   line_tag_t stage_tag;
@@ -227,7 +229,9 @@ module rfc_lane
     .position(position),
     .crossing(crossing),
     .stage_store(stage_store),
-    .stage_fill(stage_fill),
+    .stage_slot(stage_slot),
+    .stage_base(stage_base),
+    .stage_count(stage_count),
     .line_valid(line_read),
     .line_tuple(line_tuple),
     .line_tag(stage_tag)
@@ -260,7 +264,9 @@ module rfc_lane
     .clk(clk),
     .rst_n(rst_n),
     .store(stage_store),
-    .fill(stage_fill),
+    .slot(stage_slot),
+    .base(stage_base),
+    .count(stage_count),
     .read_line(line_read),
     .line_tuple(line_tuple),
     .leaf(leaf),

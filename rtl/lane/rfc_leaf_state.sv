@@ -31,7 +31,9 @@ module rfc_leaf_state
   output logic [1:0] position,
   output logic crossing,
   output logic stage_store,
-  output logic [1:0] stage_fill,
+  output logic [1:0] stage_slot,
+  output logic [1:0] stage_base,
+  output logic [1:0] stage_count,
   output logic line_valid,
   output logic line_tuple,
   output line_tag_t line_tag
@@ -146,13 +148,29 @@ module rfc_leaf_state
   // line length and completion
   logic [1:0] last_slot;
   logic complete;
+  logic hold;
+  logic release_held;
   logic [COUNT_W-1:0] count_next;
   logic [EPOCH_W-1:0] epoch;
   logic unallocated;
+  logic [2:0] slot_sum;
+  logic [1:0] free_slot;
 
   assign last_slot = record.started ? 2'd3 : leaf[1:0];
-  assign complete = record.fill == last_slot;
+  assign complete = !record.held && record.fill == last_slot;
   assign count_next = (&record.count) ? record.count : record.count + 1'b1;
+
+  // The staged tuples of a leaf sit in slots base, base + 1 and base + 2, mod 3.
+  assign slot_sum = {1'b0, record.base} + {1'b0, record.fill};
+  assign free_slot = slot_sum >= 3'd3 ? 2'(slot_sum - 3'd3) : slot_sum[1:0];
+
+  // A commit keeps one or two staged tuples of the split leaf in their slots, held,
+  // and the leaf's next tuple in this lane sends them as a partial line while it
+  // takes the next free slot. The partial lines of a wave of commits then reach the
+  // port spread over the time that the leaves take to refill, not all at once.
+  // Three staged tuples leave at the commit, since the next tuple would need their slot.
+  assign hold = commit_beat && !record.held && (record.fill == 2'd1 || record.fill == 2'd2);
+  assign release_held = tuple_beat && record.held;
 
   // The n-th commit hands out leaf 127 + n, and the epoch never wraps since the
   // pool holds 384 leaves. A flush step sets started in a leaf still in the pool,
@@ -161,17 +179,26 @@ module rfc_leaf_state
 
   always_comb begin
     updated = record;
-    if (tuple_beat) begin
+    if (release_held) begin
+      updated.held = 1'b0;
+      updated.base = free_slot;
+      updated.fill = 2'd1;
+      updated.count = count_next;
+      updated.epoch = epoch;
+    end else if (tuple_beat) begin
       updated.fill = complete ? 2'd0 : record.fill + 1'b1;
       updated.started = record.started || complete;
       updated.count = count_next;
       updated.epoch = epoch;
+    end else if (commit_beat) begin
+      updated.held = record.held || hold;
+      updated.fill = record.held || hold ? record.fill : 2'd0;
+      updated.started = 1'b1;
+      updated.count = '0;
     end else begin
+      updated.held = 1'b0;
       updated.fill = 2'd0;
-      updated.started = commit_beat || unallocated;
-      if (commit_beat) begin
-        updated.count = '0;
-      end
+      updated.started = unallocated;
     end
   end
 
@@ -226,11 +253,15 @@ module rfc_leaf_state
 
   assign crossing = tuple_beat && splittable && !pool_empty && over[leaf[0]];
   assign stage_store = tuple_beat && !complete;
-  assign stage_fill = record.fill;
+  assign stage_slot = free_slot;
+  assign stage_base = record.base;
+  assign stage_count = record.fill;
   assign line_tuple = tuple_beat && complete;
-  assign line_valid = line_tuple || ((commit_beat || flush_beat) && record.fill != 2'd0);
+  assign line_valid = line_tuple || release_held
+                   || (commit_beat && !record.held && record.fill == 2'd3)
+                   || (flush_beat && record.fill != 2'd0);
   assign line_tag.leaf = leaf;
-  assign line_tag.epoch = tuple_beat ? epoch : record.epoch;
-  assign line_tag.count_less_one = tuple_beat ? record.fill : record.fill - 1'b1;
+  assign line_tag.epoch = line_tuple ? epoch : record.epoch;
+  assign line_tag.count_less_one = line_tuple ? record.fill : record.fill - 1'b1;
 
 endmodule

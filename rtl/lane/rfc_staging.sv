@@ -1,7 +1,9 @@
 // Tuple staging in six single-port macros and line assembly. Slot k of leaf l is
-// macro 2k + l[8] at address l[7:0]. A beat either stores its tuple in slot fill
-// or reads slots 0 to fill-1, and the line is assembled from those slots and,
-// when a tuple completes it, the tuple itself in position fill.
+// macro 2k + l[8] at address l[7:0]. A leaf's staged tuples sit in count slots
+// from slot base on, mod 3. A beat stores its tuple in a free slot, reads the
+// staged slots for a line, or, when it sends tuples held across a commit, both in
+// different macros. The line takes the staged tuples oldest first and, when a
+// tuple completes it, the tuple itself in position count.
 
 module rfc_staging
   import rfc_pkg::*;
@@ -9,7 +11,9 @@ module rfc_staging
   input  logic clk,
   input  logic rst_n,
   input  logic store,
-  input  logic [1:0] fill,
+  input  logic [1:0] slot,
+  input  logic [1:0] base,
+  input  logic [1:0] count,
   input  logic read_line,
   input  logic line_tuple,
   input  logic [LEAF_W-1:0] leaf,
@@ -27,15 +31,23 @@ module rfc_staging
   assign bank = leaf[LEAF_W-1];
 
   // macro accesses
+  logic [2:0] staged;
   logic [5:0] access;
   logic [5:0] write;
 
+  for (genvar k = 0; k < 3; k++) begin : g_staged
+    logic [1:0] position;
+
+    assign position = 2'(k) >= base ? 2'(k) - base : 2'(k) + 2'd3 - base;
+    assign staged[k] = position < count;
+  end
+
   for (genvar m = 0; m < 6; m++) begin : g_access
-    localparam logic [1:0] SLOT = 2'(m / 2);
+    localparam int SLOT = m / 2;
     localparam logic BANK = 1'(m % 2);
 
-    assign write[m] = store && bank == BANK && fill == SLOT;
-    assign access[m] = write[m] || (read_line && bank == BANK && SLOT < fill);
+    assign write[m] = store && bank == BANK && slot == 2'(SLOT);
+    assign access[m] = write[m] || (read_line && bank == BANK && staged[SLOT]);
   end
 
   rfc_sram_stage u_stage_0 (
@@ -101,7 +113,8 @@ module rfc_staging
   // line control while the macros read
   logic line_valid_read;
   logic line_tuple_read;
-  logic [1:0] fill_read;
+  logic [1:0] base_read;
+  logic [1:0] count_read;
   logic bank_read;
   line_tag_t tag_read;
   logic [TUPLE_W-1:0] tuple_read;
@@ -116,7 +129,8 @@ module rfc_staging
 
   always_ff @(posedge clk) begin
     line_tuple_read <= line_tuple;
-    fill_read <= fill;
+    base_read <= base;
+    count_read <= count;
     bank_read <= bank;
     tag_read <= tag;
     if (line_tuple) begin
@@ -125,8 +139,8 @@ module rfc_staging
   end
 
   // position selects, ready with the read data
-  logic [2:0] take_bank0;
-  logic [2:0] take_bank1;
+  // Position p takes slot base + p, mod 3, from the macro of the leaf's bank.
+  logic [2:0][5:0] take_macro;
   logic [3:0] take_tuple;
   logic [TUPLE_W-1:0] tuple_last;
 
@@ -139,12 +153,14 @@ module rfc_staging
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      take_bank0[k] <= 2'(k) < fill_read && !bank_read;
-      take_bank1[k] <= 2'(k) < fill_read && bank_read;
+    for (int p = 0; p < 3; p++) begin
+      for (int m = 0; m < 6; m++) begin
+        take_macro[p][m] <= 2'(p) < count_read && 1'(m % 2) == bank_read
+                            && ({1'b0, base_read} + 3'(p) == 3'(m / 2) || {1'b0, base_read} + 3'(p) == 3'(m / 2 + 3));
+      end
     end
-    for (int k = 0; k < 4; k++) begin
-      take_tuple[k] <= line_tuple_read && fill_read == 2'(k);
+    for (int p = 0; p < 4; p++) begin
+      take_tuple[p] <= line_tuple_read && count_read == 2'(p);
     end
     line_tag <= tag_read;
     if (line_tuple_read) begin
@@ -153,10 +169,13 @@ module rfc_staging
   end
 
   // line assembly, oldest tuple lowest
-  for (genvar k = 0; k < 3; k++) begin : g_position
-    assign line_data[TUPLE_W*k +: TUPLE_W] = ({TUPLE_W{take_bank0[k]}} & read_data[2*k])
-                                           | ({TUPLE_W{take_bank1[k]}} & read_data[2*k+1])
-                                           | ({TUPLE_W{take_tuple[k]}} & tuple_last);
+  for (genvar p = 0; p < 3; p++) begin : g_position
+    always_comb begin
+      line_data[TUPLE_W*p +: TUPLE_W] = {TUPLE_W{take_tuple[p]}} & tuple_last;
+      for (int m = 0; m < 6; m++) begin
+        line_data[TUPLE_W*p +: TUPLE_W] |= {TUPLE_W{take_macro[p][m]}} & read_data[m];
+      end
+    end
   end
 
   assign line_data[TUPLE_W*3 +: TUPLE_W] = {TUPLE_W{take_tuple[3]}} & tuple_last;
