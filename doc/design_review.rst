@@ -189,8 +189,8 @@ in the same way, from the requirements, the plan and a description of the change
        level and lane 3 with one buffered line: lane 3 is outranked on every pop, and its
        line waits until the other lanes stop.
      - serious
-     - A lane passed over 15 times while it has a buffered line goes next, ahead of fuller
-       lanes.
+     - A lane passed over 16 times while it has a buffered line goes next, ahead of fuller
+       lanes and after any other lane of its port passed over as often.
      - ``+test=wait_bound`` (also in ``+test=streams``): each line of the waiting lane
        leaves within 71 cycles at eight lanes, 1,594 cycles before the limit
    * - T3

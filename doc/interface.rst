@@ -306,10 +306,12 @@ Another commit of a leaf whose     They stay held, with their own epoch, until t
 tuples are held                    tuple or a flush step sends them.
 Lines of several lanes wait for    The lane whose line queue holds the most lines goes first,
 one egress port                    and lanes that hold equally many go round-robin. A lane
-                                   whose buffered line has been passed over 15 times goes
-                                   next. The counts reach the merge three cycles late, so the
-                                   order between lanes is free within that bound. Lines of
-                                   one lane keep their order.
+                                   whose buffered line has been passed over 16 times goes
+                                   next, after any other lane of its port passed over as
+                                   often (round-robin among them). The counts reach the
+                                   merge three cycles late, so the order between lanes is
+                                   free within that bound. Lines of one lane keep their
+                                   order.
 A commit and a flush step due in   The commit goes first and the flush step in the next beat
 one beat                           that is not held.
 A flush and a full queue           Flush steps and commits wait while any lane's queue holds

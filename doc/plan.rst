@@ -250,11 +250,13 @@ A lane whose split leaves add partial lines would then keep its backlog, and its
 queue would stop ingress at the high level while the port's other queues had room.
 Fullest first keeps the four queues of a port within a few lines of each other, so
 the port's backlog can grow to about four times the high level before ingress
-stops. Lines of one lane keep their order. A lane that has been passed over 15
-times while it had a line in its buffer goes next, ahead of fuller lanes, because a
-slow egress can keep the other queues of its port full for any length of time. It
-then takes at most one pop in 16 from the fuller lanes, which still work off their
-backlog.
+stops. Lines of one lane keep their order. A lane that has been passed over 16
+times while it had a line in its buffer goes next, ahead of fuller lanes and after any
+other lane of its port passed over as often (round-robin among them), because a slow
+egress can keep the other queues of its port full for any length of time. The merge
+counts to 15 and then gives the lane priority, and the pop already picked for the next
+cycle passes it once more. A single such lane then takes one pop in 17 from the fuller
+lanes, which still work off their backlog.
 
 A lane holds one credit
 per entry of its buffer, and a credit comes back 7 cycles after the queue read that

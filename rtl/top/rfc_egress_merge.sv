@@ -8,7 +8,9 @@
 // would never work off the backlog that one lane's split leaves add, and that lane's queue would stop
 // ingress while the port's other queues had room. A lane that has been passed over 15 times
 // while it had a line buffered goes before fuller lanes, so a short queue never waits for good
-// behind queues that a slow egress keeps full.
+// behind queues that a slow egress keeps full. The pick made a cycle ahead passes it once more,
+// and lanes in that state go round-robin, so a line waits behind at most 16 lines of other lanes
+// and one line of each other lane that waits as long.
 //
 // The pop of the next cycle is chosen a cycle ahead and held in registers, so the wide read
 // multiplexer starts at flops. The output register drives eg_valid and eg_data, and a skid register
