@@ -1,6 +1,6 @@
 # Layout flow: stage rules for every level
 #
-#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL [eco2-LEVEL eco3-LEVEL] final-LEVEL views-LEVEL
+#   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL [eco2-LEVEL eco3-LEVEL eco4-LEVEL] final-LEVEL views-LEVEL
 #   make images-LEVEL     pictures of the placed and routed level for doc/images
 #
 # A level has these files in flow/LEVEL/:
@@ -73,10 +73,10 @@ define pnr_stage
 	fi
 endef
 
-# The final stage starts from the last ECO round: ECO_ROUNDS_LEVEL = 2 or 3 in a level's make file
-# adds rounds on the extraction of the round before.
-eco_last = $(if $(filter 3,$(ECO_ROUNDS_$(1))),eco3,$(if $(filter 2,$(ECO_ROUNDS_$(1))),eco2,eco))
-eco_last_db = $(if $(filter 3,$(ECO_ROUNDS_$(1))),5_5_eco3,$(if $(filter 2,$(ECO_ROUNDS_$(1))),5_4_eco2,5_3_eco))
+# The final stage starts from the last ECO round: ECO_ROUNDS_LEVEL = 2, 3 or 4 in a level's make
+# file adds rounds on the extraction of the round before.
+eco_last = $(if $(filter 4,$(ECO_ROUNDS_$(1))),eco4,$(if $(filter 3,$(ECO_ROUNDS_$(1))),eco3,$(if $(filter 2,$(ECO_ROUNDS_$(1))),eco2,eco)))
+eco_last_db = $(if $(filter 4,$(ECO_ROUNDS_$(1))),5_6_eco4,$(if $(filter 3,$(ECO_ROUNDS_$(1))),5_5_eco3,$(if $(filter 2,$(ECO_ROUNDS_$(1))),5_4_eco2,5_3_eco)))
 
 # A later ECO round: $(1) level, $(2) round, $(3) stamp, $(4) target of the round before, $(5) its
 # stage, $(6) this round's stage
@@ -99,7 +99,7 @@ eco$(2)-$(1): $(4)-$(1)
 endef
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) eco3-$(1) final-$(1) views-$(1) images-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) eco3-$(1) eco4-$(1) final-$(1) views-$(1) images-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -159,6 +159,7 @@ eco-$(1): route-$(1)
 
 $(call eco_round_rule,$(1),2,5_4,eco,5_3_eco,5_4_eco2)
 $(call eco_round_rule,$(1),3,5_5,eco2,5_4_eco2,5_5_eco3)
+$(call eco_round_rule,$(1),4,5_6,eco3,5_5_eco3,5_6_eco4)
 
 final-$(1): $(call eco_last,$(1))-$(1)
 	$(call pnr_stage,$(1),6,final,6_final.odb 6_final.def 6_final.v,$(call hook_files,$(1),pre_final) \

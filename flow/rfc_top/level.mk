@@ -10,6 +10,7 @@ MACROS_rfc_top =
 MACRO_LEFS_rfc_top = $(BUILD)/rfc_lane/views/rfc_lane.lef
 MACRO_LIBS_rfc_top = $(foreach corner,ss tt ff,$(BUILD)/rfc_lane/views/rfc_lane_$(corner).lib)
 MACRO_GDS_rfc_top = $(BUILD)/rfc_lane/views/rfc_lane.gds
-# Two more ECO rounds repair on the extraction of the round before: each rerouting can lengthen
-# a few nets (run 09e).
-ECO_ROUNDS_rfc_top = 3
+# Three more ECO rounds repair on the extraction of the round before: each rerouting can lengthen
+# a few nets (run 09e), and the hold buffers of the third round pushed an ingress end to -6.3 ps
+# of setup once routed (run 15a).
+ECO_ROUNDS_rfc_top = 4

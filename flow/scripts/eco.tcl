@@ -1,12 +1,12 @@
 # ECO on the routed layout: setup and hold repair on extracted wires, then the changed nets routed again
 #
-# Round 1 starts from the routed stage, and each later round (eco2.tcl, eco3.tcl) from the round
+# Round 1 starts from the routed stage, and each later round (eco2.tcl to eco4.tcl) from the round
 # before, with the extraction of that round's layout, so that it repairs what the rerouting of
 # the round before changed.
 
 source flow/scripts/common.tcl
 set eco_round [expr { [info exists eco_round] ? $eco_round : 1 }]
-set eco_stages { 5_2_route 5_3_eco 5_4_eco2 5_5_eco3 }
+set eco_stages { 5_2_route 5_3_eco 5_4_eco2 5_5_eco3 5_6_eco4 }
 set eco_from [lindex $eco_stages [expr { $eco_round - 1 }]]
 set eco_to [lindex $eco_stages $eco_round]
 open_stage $eco_from 1

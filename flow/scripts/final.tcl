@@ -3,7 +3,7 @@
 source flow/scripts/common.tcl
 # the last ECO round's layout: ECO_ROUNDS comes from the level's make file (default one round)
 set eco_rounds [expr { [info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 1 }]
-open_stage [lindex { 5_3_eco 5_4_eco2 5_5_eco3 } [expr { $eco_rounds - 1 }]] 1
+open_stage [lindex { 5_3_eco 5_4_eco2 5_5_eco3 5_6_eco4 } [expr { $eco_rounds - 1 }]] 1
 
 run_hook pre_final
 
