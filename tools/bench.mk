@@ -66,11 +66,11 @@ bench-verilator-lanes5:
 
 # Fails while any stream holds in_ready low outside the commit beats.
 STREAMS_OUT ?= runs/workload_streams.rst
-STREAMS_LANES ?= 5 8
+STREAMS_LANES ?= 5 6 7 8
 bench-streams:
 	@for lanes in $(STREAMS_LANES); do $(MAKE) --no-print-directory bench-verilator-build BENCH_LANES=$$lanes || exit 1; done
 	$(PYTHON) scripts/workload_streams.py $(foreach lanes,$(STREAMS_LANES),--build $(lanes) $(call bench_verilator_binary,$(lanes))) \
-	  --thresholds 8 10 12 16 20 44 --seeds 101..300 --jobs $(BENCH_THREADS) --logs $(BENCH_OUT)/streams \
+	  --thresholds 4 6 7 8 9 10 11 12 13 14 15 16 20 44 --seeds 101..300 --jobs $(BENCH_THREADS) --logs $(BENCH_OUT)/streams \
 	  --output $(STREAMS_OUT)
 
 # Four states from power-up: no --x-initial or -initreg.
