@@ -324,7 +324,8 @@ package rfc_tb_scoreboard_pkg;
         last_epoch[stream] = record.epoch;
 
         // Only a tuple closes a line of four, so such lines of one lane leave in the order of their
-        // newest tuples. Shorter lines can come from a commit or a flush step and are not ordered here.
+        // newest tuples. Shorter lines can come from a commit, the tuple after it or a flush step, and are
+        // not ordered here.
         if (record.count == 4 && known == 4) begin
           if (longint'(record.serials[3]) <= last_full_line[record.lane]) begin
             fail($sformatf("egress %0d: line of lane %0d closed by tuple %0d left after the line closed by tuple %0d",
@@ -789,7 +790,7 @@ package rfc_tb_scoreboard_pkg;
     endfunction
 
     // line length: stagger of first lines after a reset or a flush, four tuples after a commit and
-    // otherwise, partial lines only at a commit or a flush
+    // otherwise, partial lines only of tuples staged ahead of a commit of their leaf or a flush
     function void check_line_lengths(int era_index, ref int line_index [$]);
       int streams [int][$];
       int stream;
@@ -852,7 +853,7 @@ package rfc_tb_scoreboard_pkg;
             continue;
           end
 
-          // a partial line needs a commit of its leaf or a flush right behind it
+          // a partial line needs a commit of its leaf or a flush right behind its tuples
           has_following = i + 1 < streams[key].size();
           if (has_following) following = lines[streams[key][i + 1]];
           explained = 0;

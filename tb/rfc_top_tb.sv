@@ -939,15 +939,14 @@ module rfc_top_tb;
     drain_window("workload", commits_in_window, commit_beats_only);
   endtask
 
-  // Workload key streams, as threshold and +seed, that held in_ready low outside the commit beats. The
-  // first five eight-lane ones did so with the line queue's high level at 40, the other eight-lane ones
-  // with a round-robin egress merge, and the five-lane ones with that merge and lanes 0 to 3 on port 0.
-  // Each starts from a core reset with the random state that its seed gives the workload run, and must
-  // hold in_ready low only in commit beats. A build of six or seven lanes runs the eight-lane streams.
+  // Workload key streams, as threshold and +seed. Each starts from a core reset with the random state
+  // that its seed gives the workload run, and must hold in_ready low only in commit beats. A build of
+  // six or seven lanes runs STREAMS_EIGHT too, and STREAMS_EIGHT_ONLY runs with eight lanes alone.
   // +streams=T:S,T:S runs others. The run ends with the egress balance and wait bound cases, since the
   // sign-off bench takes twelve runs at most.
   localparam int STREAMS_EIGHT [9][2] = '{'{8, 249}, '{8, 259}, '{10, 157}, '{12, 206}, '{16, 203},
                                           '{8, 104}, '{8, 151}, '{10, 101}, '{10, 282}};
+  localparam int STREAMS_EIGHT_ONLY [3][2] = '{'{9, 219}, '{10, 289}, '{13, 120}};
   localparam int STREAMS_FIVE [5][2] = '{'{8, 1767}, '{10, 102}, '{10, 171}, '{10, 244}, '{10, 276}};
 
   task automatic test_streams();
@@ -968,6 +967,12 @@ module rfc_top_tb;
       foreach (STREAMS_EIGHT[i]) begin
         thresholds.push_back(STREAMS_EIGHT[i][0]);
         seeds.push_back(STREAMS_EIGHT[i][1]);
+      end
+      if (LANES == 8) begin
+        foreach (STREAMS_EIGHT_ONLY[i]) begin
+          thresholds.push_back(STREAMS_EIGHT_ONLY[i][0]);
+          seeds.push_back(STREAMS_EIGHT_ONLY[i][1]);
+        end
       end
     end
     if ($value$plusargs("streams=%s", list)) begin
@@ -2031,11 +2036,19 @@ module rfc_top_tb;
     note($sformatf("partition 17 split again: EPOCH %0d", epoch_after));
     repeat (5) populate(17);
     drain("commits");
+
+    // tuples held across commits, from a core reset so that every count and staging slot is known
+    core_reset(8);
+    bring_up(16);
+    held_round(0, LANES - 1, 0);
+    held_round(LANES - 1, 0, 32);
+    drain("commits: held tuples");
   endtask
 
-  // After a commit the split leaf and the new leaf close lines of four in every lane, whether the lane
-  // held staged tuples of the leaf or none, and after a flush both close a staggered first line again.
-  // Lanes 1 to 3 send tuples of the new leaf's word neighbour on both sides of the commit beat.
+  // After a commit the split leaf and the new leaf close lines of four in every lane, and after a flush
+  // both close a staggered first line again. Lane 0 holds the one staged tuple of the split leaf across
+  // the commit, so its next tuple of that leaf first sends it as a line of one with the old epoch. Lanes
+  // 1 to 3 send tuples of the new leaf's word neighbour on both sides of the commit beat.
   task automatic commit_line_lengths();
     int leaf;
     int neighbour;
@@ -2069,19 +2082,24 @@ module rfc_top_tb;
     board.expect_split(board.era, leaf, model.epoch, model.epoch, seed, level);
     if (FIRST_NEW_LEAF + model.epoch - 1 != new_leaf) fail($sformatf("bench: leaf %0d split into leaf %0d", leaf, new_leaf));
 
-    next_lines("after a commit", leaf, new_leaf);
+    next_lines("after a commit", leaf, new_leaf, 0, 1, epoch_before);
     start_flush(1);
     wait_flush_done("commit line lengths");
     next_lines("after a flush", leaf, new_leaf);
   endtask
 
-  // Four tuples of each leaf in lanes 0, 2 and 5, and the length of the first line that each closes
-  task automatic next_lines(string where, int first_leaf, int second_leaf);
+  // Four tuples of each leaf in lanes 0, 2 and 5, and the length of the first line that each closes.
+  // In held_lane the first leaf's first line must be its held_count tuples held across the commit,
+  // tagged held_epoch, and the line of four follows it.
+  task automatic next_lines(string where, int first_leaf, int second_leaf, int held_lane = -1, int held_count = 0,
+                            int held_epoch = 0);
     int lanes [3] = '{0, 2, LANES > 5 ? 5 : 4};
     int leaves [2];
     int expected [2];
     int lines_before;
-    bit found;
+    int found;
+    int wanted;
+    bit held;
     leaves[0] = first_leaf;
     leaves[1] = second_leaf;
     foreach (leaves[k]) expected[k] = model.next_line(leaves[k]);
@@ -2098,20 +2116,342 @@ module rfc_top_tb;
     wait_cycles(100);
     foreach (lanes[l]) begin
       foreach (leaves[k]) begin
+        held = lanes[l] == held_lane && k == 0;
+        wanted = held ? 2 : 1;
         found = 0;
-        for (int i = lines_before; i < board.lines.size() && !found; i++) begin
+        for (int i = lines_before; i < board.lines.size() && found < wanted; i++) begin
           if (board.lines[i].lane != lanes[l] || board.lines[i].leaf != leaves[k]) continue;
-          found = 1;
-          if (board.lines[i].count != expected[k]) begin
+          found++;
+          if (held && found == 1) begin
+            if (board.lines[i].count != held_count || board.lines[i].epoch != held_epoch) begin
+              fail($sformatf("line lengths %s: lane %0d leaf %0d sent %0d tuples with epoch %0d first, expected the %0d held across the commit with epoch %0d",
+                             where, lanes[l], leaves[k], board.lines[i].count, board.lines[i].epoch, held_count,
+                             held_epoch));
+            end
+          end else if (board.lines[i].count != expected[k]) begin
             fail($sformatf("line lengths %s: lane %0d leaf %0d closed its next line at %0d tuples, expected %0d",
                            where, lanes[l], leaves[k], board.lines[i].count, expected[k]));
           end
         end
-        if (!found) fail($sformatf("line lengths %s: lane %0d leaf %0d closed no line", where, lanes[l], leaves[k]));
+        if (found < wanted) begin
+          fail($sformatf("line lengths %s: lane %0d leaf %0d closed %0d lines, expected %0d", where, lanes[l],
+                         leaves[k], found, wanted));
+        end
       end
     end
     note($sformatf("line lengths %s: leaves %0d and %0d, next lines of %0d and %0d tuples expected", where,
                    leaves[0], leaves[1], expected[0], expected[1]));
+  endtask
+
+  // Rounds of tuples held across commits. A round runs in one lane, and a lane of the other port splits
+  // one of its leaves a second time. Every line of the round's leaves must match what the rules give
+  // (expected_lines), tuples, epoch and leaving cycle included. After their staggered first lines, the
+  // leaves single, pair and triple have 1, 2 and 3 tuples staged when their 16th tuple in the lane
+  // crosses threshold 16, and so has kept 1.
+  localparam int SENT_BY_TUPLE = 0;
+  localparam int SENT_BY_RELEASE = 1;
+  localparam int SENT_BY_COMMIT = 2;
+  localparam int SENT_BY_FLUSH = 3;
+
+  typedef struct packed {
+    logic [3:0][63:0] keys;
+    int count;
+    int epoch;
+    longint beat;
+    int cause;
+  } expected_line_t;
+
+  // split leaves of the round in the order of commit_beat_log, the cycle in which its flush began, and
+  // the lines of one leaf that expected_lines gives
+  int held_leaves [$];
+  longint held_flush_cycle;
+  expected_line_t held_expected [$];
+
+  task automatic held_round(int lane, int other, int first);
+    string where;
+    int single;
+    int neighbour;
+    int pair;
+    int triple;
+    int kept;
+    int line_start;
+    longint lane_start;
+    longint other_start;
+    int epoch_base;
+    int segment;
+    longint crossing;
+    int latency [2];
+    where = $sformatf("held tuples, round of lane %0d", lane);
+    single = first + 2;
+    neighbour = first + 3;
+    pair = first + 5;
+    triple = first + 8;
+    kept = first + 14;
+    line_start = board.lines.size();
+    lane_start = board.next_sequence(lane);
+    other_start = board.next_sequence(other);
+    epoch_base = model.epoch;
+    segment = board.segment();
+    held_leaves.delete();
+    commit_beat_log.delete();
+    board.open_epoch_window(epoch_base, 0);
+    key_mode = KEYS_SCRIPT;
+
+    // one tuple held, with the word neighbour right behind the commit beat
+    crossing = board.next_sequence(lane) + 15;
+    repeat (16) push_leaf(lane, single);
+    repeat (COMMIT_DISTANCE - 1) push_bubble(lane);
+    push_leaf(lane, neighbour);
+    commit_ahead(single);
+    held_commit(where, lane, crossing);
+    script_beat(where, lane, 1, neighbour);
+
+    // The other lane splits the leaf again while its tuple is held. The neighbour follows that commit
+    // beat too, and the leaf's next tuple in the beat after it sends the held tuple through the
+    // neighbour's word. Two lines of four from slot 1 follow.
+    crossing = board.next_sequence(other) + 15;
+    repeat (16) push_leaf(other, single);
+    repeat (15 + COMMIT_DISTANCE) push_bubble(lane);
+    push_leaf(lane, neighbour);
+    commit_ahead(single);
+    repeat (8) push_leaf(lane, single);
+    held_commit(where, other, crossing);
+    script_beat(where, lane, 1, neighbour);
+    script_beat(where, lane, 2, single);
+
+    // two tuples held and sent by a tuple right behind the commit beat, then a line of four from slot 2
+    crossing = board.next_sequence(lane) + 15;
+    repeat (16) push_leaf(lane, pair);
+    repeat (COMMIT_DISTANCE - 1) push_bubble(lane);
+    commit_ahead(pair);
+    repeat (4) push_leaf(lane, pair);
+    held_commit(where, lane, crossing);
+    script_beat(where, lane, 1, pair);
+
+    // The tuple that sent the held ones counts, so the 14th tuple after that line takes the count to 18
+    // and crosses. Slots 2 and 0 are then held, a tuple long after the commit sends them, and the flush
+    // sends that tuple alone with its own epoch.
+    set_threshold(18);
+    wait_cycles(20);
+    crossing = board.next_sequence(lane) + 13;
+    repeat (14) push_leaf(lane, pair);
+    commit_ahead(pair);
+    held_commit(where, lane, crossing);
+    set_threshold(16);
+    wait_cycles(100);
+    push_leaf(lane, pair);
+    wait_scripts();
+
+    // three tuples leave with the commit
+    crossing = board.next_sequence(lane) + 15;
+    repeat (16) push_leaf(lane, triple);
+    commit_ahead(triple);
+    held_commit(where, lane, crossing);
+    repeat (4) push_leaf(lane, triple);
+    wait_scripts();
+
+    // one tuple held until the flush
+    crossing = board.next_sequence(lane) + 15;
+    repeat (16) push_leaf(lane, kept);
+    commit_ahead(kept);
+    held_commit(where, lane, crossing);
+    wait_cycles(60);
+    board.close_epoch_window();
+    held_flush_cycle = cycle;
+    start_flush(1);
+    wait_flush_done(where);
+
+    // staggered first lines after the flush, with nothing held, from slot 1 for the first two leaves
+    repeat (3) push_leaf(lane, single);
+    repeat (2) push_leaf(lane, pair);
+    repeat (3) push_leaf(lane, kept);
+    wait_scripts();
+    wait_cycles(100);
+
+    if (commit_beat_log.size() != held_leaves.size()) begin
+      fail($sformatf("%s: %0d commit beats seen, expected %0d", where, commit_beat_log.size(), held_leaves.size()));
+      return;
+    end
+    latency = '{-1, -1};
+    check_held_lines(where, lane, single, line_start, lane_start, epoch_base, segment, latency[0]);
+    check_held_lines(where, lane, neighbour, line_start, lane_start, epoch_base, segment, latency[0]);
+    check_held_lines(where, lane, pair, line_start, lane_start, epoch_base, segment, latency[0]);
+    check_held_lines(where, lane, triple, line_start, lane_start, epoch_base, segment, latency[0]);
+    check_held_lines(where, lane, kept, line_start, lane_start, epoch_base, segment, latency[0]);
+    check_held_lines(where, other, single, line_start, other_start, epoch_base, segment, latency[1]);
+
+    // tuples for the new leaves, from which the scoreboard rebuilds the round's commits
+    repeat (2) begin
+      populate(single);
+      populate(pair);
+      populate(triple);
+      populate(kept);
+    end
+  endtask
+
+  // model update ahead of a scripted crossing, so that the tuples behind its commit beat take keys of
+  // the new map
+  function automatic void commit_ahead(int leaf);
+    int seed;
+    int level;
+    model.commit(leaf, seed, level);
+    board.expect_split(board.era, leaf, model.epoch, model.epoch, seed, level);
+    held_leaves.push_back(leaf);
+  endfunction
+
+  task automatic held_commit(string where, int lane, longint crossing);
+    longint beat;
+    wait_scripts();
+    wait_epoch(model.epoch, 4000);
+    if (commit_beat_log.size() != held_leaves.size()) return;
+    beat = commit_beat_log[commit_beat_log.size() - 1];
+    if (beat - board.tuples[lane][crossing].accept_cycle != COMMIT_DISTANCE) begin
+      fail($sformatf("%s: commit %0d of leaf %0d came %0d beats after the crossing tuple in lane %0d, expected %0d",
+                     where, model.epoch, held_leaves[held_leaves.size() - 1],
+                     beat - board.tuples[lane][crossing].accept_cycle, lane, COMMIT_DISTANCE));
+    end
+  endtask
+
+  function automatic void script_beat(string where, int lane, int offset, int leaf);
+    longint beat;
+    if (commit_beat_log.size() == 0) return;
+    beat = commit_beat_log[commit_beat_log.size() - 1] + offset;
+    if (leaf_taken(lane, beat) != leaf) begin
+      fail($sformatf("bench: %s: lane %0d took leaf %0d in beat %0d, %0d behind the commit beat, expected leaf %0d",
+                     where, lane, leaf_taken(lane, beat), beat, offset, leaf));
+    end
+  endfunction
+
+  function automatic expected_line_t staged_line(logic [63:0] staged [$], int epoch, longint beat, int cause);
+    expected_line_t line;
+    line.keys = '0;
+    foreach (staged[i]) line.keys[i] = staged[i];
+    line.count = staged.size();
+    line.epoch = epoch;
+    line.beat = beat;
+    line.cause = cause;
+    return line;
+  endfunction
+
+  // Lines that the rules give one lane and leaf of a round, from the lane's tuples since first_serial,
+  // the round's commits and the flush that ends segment. A line holds staged tuples oldest first. A
+  // commit of the leaf sends three staged tuples and holds one or two, which the leaf's next tuple
+  // sends before it is staged. A flush step sends whatever is staged, held or not.
+  function automatic void expected_lines(int lane, int leaf, longint first_serial, int epoch_base, int segment);
+    logic [63:0] staged [$];
+    tuple_record_t tuple;
+    bit started;
+    bit held;
+    bit flushed;
+    bit after_all;
+    int staged_epoch;
+    int marks;
+    held_expected.delete();
+    started = 0;
+    held = 0;
+    flushed = 0;
+    staged_epoch = 0;
+    marks = 0;
+    for (longint serial = first_serial; serial <= board.tuples[lane].size(); serial++) begin
+      after_all = serial == board.tuples[lane].size();
+      if (!after_all) tuple = board.tuples[lane][serial];
+
+      // commits ahead of the tuple, then the flush
+      while (marks < held_leaves.size()
+             && (after_all || tuple.segment > segment || commit_beat_log[marks] < tuple.accept_cycle)) begin
+        if (held_leaves[marks] == leaf) begin
+          started = 1;
+          if (!held && staged.size() == 3) begin
+            held_expected.push_back(staged_line(staged, staged_epoch, commit_beat_log[marks], SENT_BY_COMMIT));
+            staged.delete();
+          end else if (staged.size() > 0) begin
+            held = 1;
+          end
+        end
+        marks++;
+      end
+      if ((after_all || tuple.segment > segment) && !flushed) begin
+        if (staged.size() > 0) held_expected.push_back(staged_line(staged, staged_epoch, -1, SENT_BY_FLUSH));
+        staged.delete();
+        held = 0;
+        started = 0;
+        flushed = 1;
+      end
+      if (after_all) break;
+      if (!scripted_leaf.exists(tuple.key) || scripted_leaf[tuple.key] != leaf) continue;
+
+      if (held) begin
+        held_expected.push_back(staged_line(staged, staged_epoch, tuple.accept_cycle, SENT_BY_RELEASE));
+        staged.delete();
+        held = 0;
+      end
+      staged.push_back(tuple.key);
+      staged_epoch = epoch_base + marks;
+      if (staged.size() == (started ? 4 : 1 + leaf % 4)) begin
+        held_expected.push_back(staged_line(staged, staged_epoch, tuple.accept_cycle, SENT_BY_TUPLE));
+        staged.delete();
+        started = 1;
+      end
+    end
+  endfunction
+
+  function automatic string sent_by(int cause);
+    case (cause)
+      SENT_BY_TUPLE: return "closed by a tuple";
+      SENT_BY_RELEASE: return "held, sent by the next tuple";
+      SENT_BY_COMMIT: return "sent by the commit";
+      default: return "sent by a flush step";
+    endcase
+  endfunction
+
+  // The lines of a lane and leaf against expected_lines. A line sent in a beat must leave as many
+  // cycles after that beat as the lane's first line closed by a tuple did, since the port is idle.
+  task automatic check_held_lines(string where, int lane, int leaf, int line_start, longint first_serial,
+                                  int epoch_base, int segment, inout int latency);
+    expected_line_t expected [$];
+    int actual [$];
+    line_record_t record;
+    int delay;
+    string stream;
+    stream = $sformatf("%s, lane %0d leaf %0d", where, lane, leaf);
+    expected_lines(lane, leaf, first_serial, epoch_base, segment);
+    expected = held_expected;
+    for (int i = line_start; i < board.lines.size(); i++) begin
+      if (board.lines[i].era == board.era && board.lines[i].lane == lane && board.lines[i].leaf == leaf) actual.push_back(i);
+    end
+    for (int n = 0; n < expected.size() && n < actual.size(); n++) begin
+      record = board.lines[actual[n]];
+      if (record.count != expected[n].count || record.epoch != expected[n].epoch) begin
+        fail($sformatf("%s: line %0d holds %0d tuples with epoch %0d, expected %0d with epoch %0d (%s)",
+                       stream, n, record.count, record.epoch, expected[n].count, expected[n].epoch,
+                       sent_by(expected[n].cause)));
+        return;
+      end
+      for (int slot = 0; slot < record.count; slot++) begin
+        if (record.keys[slot] !== expected[n].keys[slot]) begin
+          fail($sformatf("%s: line %0d (%s) holds key %h in position %0d, expected %h", stream, n,
+                         sent_by(expected[n].cause), record.keys[slot], slot, expected[n].keys[slot]));
+          break;
+        end
+      end
+      if (expected[n].cause == SENT_BY_FLUSH && record.cycle <= held_flush_cycle) begin
+        fail($sformatf("%s: line %0d (%s) left in cycle %0d, before the flush began in cycle %0d", stream, n,
+                       sent_by(expected[n].cause), record.cycle, held_flush_cycle));
+      end
+      if (expected[n].beat < 0) continue;
+      delay = int'(record.cycle - expected[n].beat);
+      if (latency < 0 && expected[n].cause == SENT_BY_TUPLE) latency = delay;
+      if (latency >= 0 && delay != latency) begin
+        fail($sformatf("%s: line %0d (%s) left %0d cycles after its beat %0d, lines closed by a tuple %0d",
+                       stream, n, sent_by(expected[n].cause), delay, expected[n].beat, latency));
+      end
+    end
+    if (actual.size() != expected.size()) begin
+      fail($sformatf("%s: %0d lines, expected %0d", stream, actual.size(), expected.size()));
+    end else begin
+      note($sformatf("%s: %0d lines as expected, %0d cycles from beat to port", stream, actual.size(),
+                     latency));
+    end
   endtask
 
   task automatic test_pool();
