@@ -67,10 +67,10 @@ checks: final-rfc_lane final-rfc_top
 	$(CHECK) mutant_proofs -- $(MAKE) --no-print-directory mutant-proofs
 	@echo "own checks: $$(grep -c ^PASS build/checks_summary.txt) passed, $$(grep -c ^OPEN build/checks_summary.txt) open"
 
-# Throughput over many key streams, outside CI for its run time (about 8 minutes on 4 cores)
+# Throughput over many key streams, outside CI for its run time (about 50 minutes on 4 cores)
 .PHONY: throughput-checks
 throughput-checks:
-	$(CHECK) throughput_thresholds_8_10 -- $(MAKE) --no-print-directory bench-streams STREAMS_OUT=build/bench/workload_streams.rst
+	$(CHECK) throughput_key_streams -- $(MAKE) --no-print-directory bench-streams STREAMS_OUT=build/bench/workload_streams.rst
 
 # Across the hierarchy, on both routed levels (outside CI until the top routes)
 .PHONY: hierarchy-checks

@@ -174,16 +174,17 @@ in the same way, from the requirements, the plan and a description of the change
      - Fix
      - Covered by
    * - T1
-     - Eight lanes, threshold 10: some random key streams still hold ``in_ready`` low
-       outside the commit beats. Every order that never idles gives a port the same total
-       of waiting lines, so the order only decides when the first queue reaches its high
-       level, about four times the level at best.
+     - Eight lanes, thresholds 9, 10 and 13: some random key streams still hold
+       ``in_ready`` low outside the commit beats. Every order that never idles gives a port
+       the same total of waiting lines, so the order only decides when the first queue
+       reaches its high level, about four times the level at best.
      - serious
-     - None in the merge. The queues of a full port stand within a few lines of each
-       other at the hold, so the limit is the port's capacity in a wave of commits. The
-       miss is listed (the specification, Throughput).
-     - ``make bench-streams`` and the own check ``throughput_thresholds_8_10``, listed in
-       ``signoff/pending``
+     - None in the merge. A commit holds one or two staged tuples of the split leaf until
+       the leaf's next tuple in the lane, so a partial line takes its slot when the leaf's
+       staging grows again (the specification, Split engine and the commit beat, and
+       Throughput).
+     - ``make bench-streams`` (own check ``throughput_key_streams``, thresholds 4 to 44,
+       five to eight lanes) and ``+test=streams`` (eight lanes at 9, 10 and 13)
    * - T2
      - Port 0 with ``eg0_ready`` high every other cycle, lanes 0 to 2 busy at their high
        level and lane 3 with one buffered line: lane 3 is outranked on every pop, and its
@@ -222,3 +223,54 @@ The reviewers also found sound: a port never idles while a lane has a buffered l
 snapshot of levels and a strict comparison), lines of one lane keep their order, the 63-line
 bound with egress held, the flush, the reset of the new registers, absent lanes at five to seven
 lanes, the cost in flops and pins, and the ``ln_level`` budget in the lane's one constraint set.
+
+Fourth review
+-------------
+
+A commit now holds one or two staged tuples of the split leaf until the leaf's next tuple in
+the lane, so the change was reviewed in the same way, from the requirements and the changed
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The specification stated that no key stream misses with the hold, and cited the
+       table of streams, which was made before the hold and still lists seven misses at
+       threshold 10 with eight lanes.
+     - minor
+     - The table is made again by ``make bench-streams`` on the held design, and the run
+       record of the change gives the figures before and after.
+     - ``make bench-streams`` (own check ``throughput_key_streams``), run record "Run 15:
+       held partial lines"
+   * - H2
+     - Lane A stages a followed tuple alone, its leaf splits, no tuple of the leaf reaches
+       lane A before the leaf splits again, and a flush step sends the tuple. Neither model
+       reaches that state, since the message model's commit sent staged tuples at once and
+       the leaf-state model leaves out the held bit.
+     - serious
+     - The message model holds the followed tuple's group, with covers for a second split
+       of a held leaf, a flush of held tuples and a release before and after a later commit.
+       The leaf-state model needs no held bit, because every beat writes its whole word and
+       the bypass picks a word by address alone.
+     - ``make model``; directed testbench checks of the hold (``+test=commits``)
+   * - H3
+     - A flush at epoch 10 writes started into leaf 138, which the pool still holds, but the
+       text said a flush step clears started. Two held tuples of epochs 5 and 6 are tagged 6,
+       but the text said "their epoch".
+     - minor
+     - The plan and the interface give the pool rule for started at a flush and the epoch
+       of the newer held tuple.
+     - The reference model's tests of a flush with held tuples; ``+test=flush``
+
+The reviewers also found sound: a shared leaf-state word with a commit between the tuples of
+its two leaves, a commit and a flush step back to back on one leaf, two commits of one leaf with
+and without tuples between, a leaf held in one lane and not in another, at most one line a beat
+and the 63-line bound, FLUSH_DONE, a core reset with held tuples, the epoch tag, the overshoot,
+the slot arithmetic of the single-port staging macros, line order within a lane and pool empty.
