@@ -9,8 +9,8 @@ on its west edge at 680 ps and sends 536-bit lines out on two egress ports on it
 edge. Its registers are reached over AXI4-Lite at half the core clock, on a clock that the
 block forwards.
 
-Unless a figure names another run, it comes from top run 14j with lane run 14a, both laid
-out by the flow of commit 3c2c50d and signed off by their whole sign-off runs (SIGNOFF PASS
+Unless a figure names another run, it comes from top run 15b with lane run 15a, both laid
+out by the flow of commit 4ab3cc1 and signed off by their whole sign-off runs (SIGNOFF PASS
 rfc_lane, 28 passed; SIGNOFF PASS rfc_top, 29 passed).
 
 Outline and notch
@@ -42,7 +42,7 @@ Pins lie only on the west edge (M4) and the south edge (M5). The north and east 
 both notch edges carry none. Each group is spread evenly over its stretch in bit order,
 lowest bit first, from south to north on the west edge and from west to east on the south
 edge. The AXI4-Lite and scan pins follow in the order of the table. The stretches below
-are the pin centres, read off the abstract of run 09n. The pins of run 14j lie at the same
+are the pin centres, read off the abstract of run 09n. The pins of runs 14j and 15b lie at the same
 places.
 
 =============================== ======= ===== ================== ==========================================
@@ -166,11 +166,11 @@ with the specification's figures (13.2 mW a lane).
 =================== ============== ==========================================================
 Level               Power          Run
 =================== ============== ==========================================================
-One lane            110.5 mW       the lane's whole sign-off run on lane run 14a, on the
+One lane            109.8 mW       the lane's whole sign-off run on lane run 15a, on the
                                    top's workload
-Eight lanes         882.0 mW       eight times the lane
-Top's own cells     122.8 mW       run 13d, the block less eight lanes
-Block               1,004.9 mW     run 13d, whole sign-off run of ``rfc_top``
+Eight lanes         878.5 mW       eight times the lane
+Top's own cells     122.4 mW       run 15b, the block less eight lanes
+Block               1,000.9 mW     run 15b, whole sign-off run of ``rfc_top``
 =================== ============== ==========================================================
 
 The static drop limit of 2.5% a rail is shared between the levels, whose drops add.
@@ -178,9 +178,9 @@ The static drop limit of 2.5% a rail is shared between the levels, whose drops a
 ========== ======== ============== ============== ==========================================
 Level      Share    VDD            VSS            Run
 ========== ======== ============== ============== ==========================================
-Lane       0.75%    0.60% (4.2 mV) 0.50% (3.5 mV) lane sign-off, lane run 14a
-Top        1.75%    1.03% (7.2 mV) 1.11% (7.8 mV) run 14j, each lane at 110.5 mW
-Sum        2.5%     1.63%          1.61%
+Lane       0.75%    0.63% (4.4 mV) 0.58% (4.0 mV) lane sign-off, lane run 15a
+Top        1.75%    1.08% (7.5 mV) 1.12% (7.9 mV) run 15b, each lane at 109.8 mW
+Sum        2.5%     1.71%          1.70%
 ========== ======== ============== ============== ==========================================
 
 The chip's own drop from the package to the bumps is outside these figures and must fit
@@ -251,7 +251,7 @@ Note these points when the views are used:
   held at 1. Read back on the views of run 09n, the top then read hold -425.6 ps at SS
   from ``axil_clk`` into ``clk`` registers, against +21.3 ps at that run's sign-off.
   Without that case analysis the same session read +21.6 ps. The top's views of runs 12b,
-  13d and 14j were not read back.
+  13d, 14j and 15b were not read back.
 * The SRAM macros have a typical view only, timed at every corner under a 10% derate,
   and the kit has no layout for them, so their cells are empty in the GDS. Figures that
   rest on them are estimates.
@@ -285,11 +285,11 @@ scan_out     output    ``scan_out*``                            200        -40  
 The specification's section Budgets explains why one file can serve every instance. The
 figures in the table come from the rebudget below.
 
-Flat timing of run 14j, with both levels' netlists and parasitics, finds no lane port group
-of any instance with negative slack at SS or FF in either mode. The worst contexts are setup
-+19.3 ps at SS on ``ln_*`` of lane 5 and hold +4.3 ps at FF on ``ln_*`` of lane 4. The top's
-own paths read setup +7.8 ps at SS and hold +3.7 ps at FF in both modes, as the sign-off
-does, and the sign-off's 30 worst paths of each report come out equal. Flat timing now counts the port budgets from the sign-off's reference register,
+Flat timing of run 15b with lane run 15a, with both levels' netlists and parasitics, finds no
+lane port group of any instance with negative slack at SS or FF in either mode. The worst
+contexts are setup +32.6 ps at SS on ``bc_*`` of lane 0 and hold +8.3 ps at FF on ``xr_*`` of
+lane 0. The top's own paths read setup +4.7 ps at SS and hold +1.6 ps at FF in both modes, as
+the sign-off does, and the sign-off's 30 worst paths of each report come out equal. Flat timing now counts the port budgets from the sign-off's reference register,
 picked among the top's own registers (Top run 12: closure across both levels, section Flat
 timing and its reference).
 
@@ -303,8 +303,9 @@ are in the record Lane port budgets, derived from the placed contexts.
 
 The lane was then closed again against the new file (lane run 11b) and the top with it
 (run 12b), and both were laid out again after the repairs of the RTL (lane run 12a, run 13d)
-and after the merge's change of pop order (lane run 14a, run 14j) with the same file, to which
-``ln_level`` joined in the ``ln_*`` group. The worst flat contexts of the lane ports in ``func``, from the budget reports
+after the merge's change of pop order (lane run 14a, run 14j) and after the hold of staged
+tuples (lane run 15a, run 15b) with the same file, to which ``ln_level`` joined in the ``ln_*``
+group. The worst flat contexts of the lane ports in ``func``, from the budget reports
 Lane port budgets against flat timing, before the rebudget and Lane port budgets against
 flat timing, after the rebudget (sections SS corner and FF corner):
 
@@ -315,6 +316,7 @@ before         run 09n, lane run E    +25.6 ps, ``ln_*`` of lane 0     +22.2 ps,
 after          run 12b, lane run 11b  +38.4 ps, ``ln_*`` of lane 4     +5.1 ps, ``ln_*`` of lane 1
 after          run 13d, lane run 12a  +59.0 ps, ``bc_*`` of lane 5     +9.6 ps, ``ln_*`` of lane 1
 after          run 14j, lane run 14a  +19.3 ps, ``ln_*`` of lane 5     +4.3 ps, ``ln_*`` of lane 4
+after          run 15b, lane run 15a  +32.6 ps, ``bc_*`` of lane 0     +8.3 ps, ``xr_*`` of lane 0
 ============== ====================== ================================ ================================
 
 The reports in mode ``shift`` (the same titles with ", mode shift") have no negative context
@@ -324,26 +326,28 @@ reports is an estimate.
 Known weaknesses
 ----------------
 
-* The top meets setup at SS by 7.8 ps (``in_data[454]`` into the ingress register) and hold
-  at FF by 3.7 ps in both modes (``in_data[440]``). The ingress and egress ready inputs need
-  hold buffers at FF that setup at SS can barely carry, and the last ECO round closes them
-  with LVT hold buffers and later capture clocks (Top run 14: the egress merge's new pop
-  order laid out).
+* The top meets setup at SS by 4.7 ps (``in_data[333]`` into the ingress register) and hold
+  at FF by 1.6 ps in both modes (``in_data[376]``), and the lane meets setup at SS by 5.1 ps.
+  The ingress and egress ready inputs need hold buffers at FF that setup at SS can barely
+  carry, and the last ECO round closes them with LVT hold buffers and later capture clocks
+  (Top run 14: the egress merge's new pop order laid out).
 * Runs that differ only slightly move by more than that margin. With the same sources, the
   placer's third draw ended at -71.6 ps and its fourth at -8.7 ps before the last ECO steps
-  (Top run 14).
+  (Top run 14), and with new lane timing models the third ECO round's hold buffers left an
+  ingress end at -6.3 ps once routed, which a fourth round closed (Run 15: held partial
+  lines).
 * Port 1's hop from its merge to the pin slice still closes only in the ECO. Its repeater
   chains alternate between the spine's lowest rows and the channel between the lane rows, so
   the wire crosses lane 4 up to five times.
 * After the rebudget the lane's output hold budgets are looser than several contexts. At FF
   on run 13d the flat hold of ``ln_*`` of lane 1 is 15.3 ps below the lane's own slack against
   its budget, and of ``xr_*`` of lane 5 12.6 ps below, so the margin of those contexts is held
-  by the top's hold repair and not by the budget. On run 14j the same holds for ``xr_*`` of
-  six lanes (up to 26.9 ps below) and ``ln_*`` of seven (up to 13.1 ps below).
+  by the top's hold repair and not by the budget. On run 15b the same holds for ``xr_*`` of
+  four lanes (up to 17.8 ps below) and ``ln_*`` of two (up to 11.3 ps below).
 * The SRAMs have a typical view only, timed under a 10% derate at every corner, and no
   layout, so their cells are empty in the GDS.
 * The sign-off DRC ran the kit's deck on 1,032 of the die's 5,160 windows and found no
-  marker in the rules that it judges (run 14j). The router's own check covered the whole
+  marker in the rules that it judges (run 15b). The router's own check covered the whole
   die and found no violation.
 * The top's models state the AXI4-Lite ports against ``clk`` and leave out exceptions with
   ``-through`` or ``-to``, and they were not compared with the layout. The lane's model reads
@@ -353,8 +357,8 @@ Known weaknesses
   (run 09n).
 * The abstract's size is the bounding box, and the kit has no overlap layer for the L, so
   the notch is marked free only by the obstructions.
-* The IR figures rest on the assumed bump plan above (1.03% VDD and 1.11% VSS at the top,
-  run 14j).
+* The IR figures rest on the assumed bump plan above (1.08% VDD and 1.12% VSS at the top,
+  run 15b).
 * With random keys, ingress holds ``in_ready`` low only in commit beats with five to
   eight lanes at every split threshold tried, 4 to 16, 20 and 44 (the specification,
   Throughput), so no threshold needs to be avoided. Keys that leave one tuple of the

@@ -347,3 +347,41 @@ with the TT model removed it failed on the missing file::
 The check compares names, directions and outlines only. The top's timing models are not
 compared with timing of its layout.
 
+
+Results on lane run 15a and top run 15b
+---------------------------------------
+
+``make checks`` in the working checkout at 0f843f4 on the layouts of lane run 15a and top run
+15b, 2026-12-26, gave 11 passed and one failed: ``mutant_proofs``, whose scripts for the former
+survivors 29 and 104 no longer applied to the rewritten lane files (``can't run: mutant.sed
+changes nothing``). With the proofs of the new draw's survivors (18a928c), ``make
+mutant-proofs`` passed::
+
+    PASS  mutant  10 crossing_position: proof PASS (inductive at frame 45, 35 s); negative FAIL (difference at step 8, 6 s)
+    PASS  mutant  14 queue_address: proof PASS (the copies merge into one circuit before the search, 1 s); negative FAIL (difference at step 3, 1 s)
+    PASS  mutant 109 status_reduce: proof PASS (inductive at frame 5, 0 s); negative FAIL (difference at step 2, 0 s)
+    PASS  mutant  18 status_reset: proof PASS (inductive at frame 11, 1 s); negative FAIL (difference at step 5, 1 s)
+    mutant proofs: 4 passed, 0 failed
+
+================== ==============================================================================
+Check              Figure
+================== ==============================================================================
+floorplan          both levels pass; lane utilization 69.4% of the 188.84 x 154.17 um core, 2
+                   chains of 4,260 flops; top 50.1% of the 851.96 x 596.43 um core, 16 chains of
+                   2,124 or 2,125 flops (each a lane chain and top flops)
+router DRC         rfc_top: 0 violations
+Vt mix             rfc_lane 13.4% SLVT (6,481 of 48,541 cells), rfc_top 16.2% (18,225 of 112,573
+                   cells), against at most 28%
+xcheck             986 samples, no unknown control output after the release
+bench, five lanes  every run of the list passes in a build of five lanes
+scan shift         rfc_top 102,157 bits, none wrong; rfc_lane 8,520 bits, none wrong
+equivalence        both levels proved equal to the RTL with ``scan_en`` at 0
+views              both levels' abstract, three timing models and netlist agree port by port
+                   (``make views-check``)
+hierarchy          ``make hierarchy-checks``: flat timing of both levels at SS and FF in both
+                   modes and the budget report, no negative context; the top's own paths equal
+                   the sign-off's 30 worst of each report
+key streams        ``make bench-streams`` at 0f843f4: 11,200 streams, none holds ``in_ready``
+                   low outside a commit beat (run record "Workload key streams by lane count and
+                   threshold"), 57 minutes on 4 cores
+================== ==============================================================================

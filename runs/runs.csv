@@ -90,3 +90,6 @@ rfc_top_14g,rfc_top,cda6944+,final,-11.7,-22.4,4.2,425,0,20544,120878,run 14f at
 rfc_top_14h,rfc_top,4b1bd60,final,-0.2,-0.4,4.0,425,0,20544,120878,run 14g with the hold buffers of failing ends swapped to LVT (three buffers: eg1_ready into port 1 skid -14.8 to +1.8 ps and eg0_ready into port 0 valid -2.8 to +7.5 ps); a write pointer into an entry gate (-0.2 ps) and two ingress ends (-0.1 ps) that had met before the last routing missed after it
 rfc_top_14i,rfc_top,fad19c5,final,-0.2,-0.2,4.0,425,0,20545,120891,the last round's clock delays bypasses and LVT swaps below 5 ps of slack (12 clock delays on ingress ends); the write pointer into port 0's entry gate stayed at -0.2 ps
 rfc_top_14j,rfc_top,2a62f84,final,7.9,0.0,3.3,425,0,20546,120895,clock gates take the capture clock delay too; the layout of the flow from 2a62f84 on (top DEF d28acb67 with lane run 14a)
+rfc_lane_15a,rfc_lane,e9e9141,final,5.1,0.0,5.1,35,0,7571,48290,a commit holds one or two staged tuples of the split leaf (held bit and base slot in the record); whole sign-off run setup +5.1 ps and hold +9.7 ps; final DEF b9122bd6
+rfc_top_15a,rfc_top,e9e9141,final,-6.3,-6.3,1.5,560,0,19898,112550,top on lane run 15a with three ECO rounds; the third round's hold buffers put in_data[510] at -6.3 ps of setup once routed
+rfc_top_15b,rfc_top,4ab3cc1,final,3.6,0.0,1.6,560,0,19898,112554,run 15a with a fourth ECO round on the third round's routed layout; final DEF ea138f83 with lane run 15a (b9122bd6)

@@ -201,3 +201,40 @@ layout (run 14a) at 0a0609f, 2026-12-25 (``signoff run signoff/rfc_lane.toml -j 
 No mutant survived. The figures are those above (setup +19.3 ps, hold +10.3 ps, 110.54 mW), and
 ``runs/signoff.csv`` did not change.
 
+
+Lane run 15a (2026-12-26)
+-------------------------
+
+A commit now holds one or two staged tuples of the split leaf (run record "Run 15: held partial
+lines"), which changed ``rfc_leaf_state`` and ``rfc_staging``, so the lane was laid out again
+from synthesis with the same flow and budget file. Whole run at 0f843f4 with ``--record`` in
+the working checkout (``signoff run signoff/rfc_lane.toml -j 10 --record``, 16 minutes)::
+
+    PASS  slack        36 of 36 items passed, 107 s
+    PASS  bench        15 of 15 items passed, 206 s
+    PASS  coverage     3 of 3 items passed, 409 s
+    PASS  mutants      2 of 2 items passed, 820 s
+            note: all: set aside by rule, without proof, and redrawn: 8. ...
+            note: control: set aside by rule, without proof, and redrawn: 101. ...
+    PASS  ir           2 of 2 items passed, 950 s
+    SIGNOFF PASS rfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+No mutant of the draw survived (lines 100%, branches 98.5%, mutants 100% in both draws).
+
+================================ ============ ============
+Figure                           Run 14a      Run 15a
+================================ ============ ============
+Setup slack at SS (ps)           +19.3        +5.1
+Hold slack at FF (ps)            +10.3        +9.7
+Power on the workload (mW)       110.54       109.81
+Static drop, worst rail          0.60%        0.63% (4.4 mV)
+Cells after synthesis            37,021       38,408
+Cells placed                     47,656       48,541
+RTL simulation of the bench (s)               34.3
+================================ ============ ============
+
+The setup margin fell from +19.3 to +5.1 ps. The flow's final report reads +5.1 ps on a path of
+the base hash (``u_config.base_q[37]`` to ``u_hash.g_slice[0].sum_q[38]``), which the hold
+did not change, so the lower figure comes from the new placement rather than from the line
+assembly's wider select. The bench's runs take 34 s together against the sign-off command's
+guide of 40 s.

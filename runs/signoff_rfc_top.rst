@@ -421,3 +421,39 @@ check named the same five survivors; 9, 14, 18 and 104 are proved to change no o
 ``make mutant-proofs`` (``tests/mutants/README.rst``), and 97 (lane 0's ``bc_valid`` for
 ``base_q``) has no proof.
 
+
+Top run 15b (2026-12-26)
+------------------------
+
+The lanes hold one or two staged tuples of a split leaf (run record "Run 15: held partial
+lines"), so the top was laid out again on lane run 15a, and the flow gained a fourth ECO round
+(4ab3cc1). Whole run alone, after the lane's whole run, at 0f843f4 with ``--record`` in the
+working checkout (``signoff run signoff/rfc_top.toml -j 10 --record``, 101 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 867 s
+    PASS  power        3 of 3 items passed, 953 s
+    PASS  slack        36 of 36 items passed, 1072 s
+    PASS  ir           2 of 2 items passed, 2036 s
+    PASS  lvs          7 of 7 items passed, 3542 s
+    PASS  routing      6 of 6 items passed, 5067 s
+    PASS  drc          3 of 3 items passed, 5811 s
+            note: the deck ran on 1032 of the die's 5160 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================================= ================ ================
+Figure                                    Run 14j          Run 15b
+========================================= ================ ================
+Setup at SS, worst end                    +7.8 ps          +4.7 ps (``in_data[333]``)
+Setup at TT and FF                        +95.5, +142.0 ps +90.2, +133.6 ps
+Hold at FF, both modes                    +3.7 ps          +1.6 ps (``in_data[376]``)
+Port register skew                        within 34 ps     31.6 ps
+Power on the workload (TT)                1,006.6 mW       1,000.9 mW
+Static drop VDD / VSS                     1.03 / 1.11%     1.08 / 1.12%
+Cells placed                              120,914          112,573
+========================================= ================ ================
+
+The mutant check named five survivors: 10, 14, 18 and 109 are proved to change no output by
+``make mutant-proofs`` (``tests/mutants/README.rst``), and 97 (lane 0's ``bc_valid`` for
+``base_q``) has no proof. The worst ends at SS and FF are ingress inputs, as before, whose hold
+buffers at FF leave a narrow window for setup at SS.
