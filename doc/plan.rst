@@ -413,7 +413,9 @@ the streams that hold ``in_ready`` low in a beat of the window that is not a com
 beat (run record "Workload key streams by lane count and threshold"). None does. Nor does any of 40 streams a threshold
 with a window of 20,006 cycles, at 8 to 16, 20 and 28 with seven and eight lanes. Below
 a threshold of 4 the pool is used up before the window opens, and the run reports that
-its window holds no commit.
+its window holds no commit. Counted from the cycle in which ingress opens, the first 1,200
+cycles included, no queue of 60 eight-lane streams a threshold reaches its high level at
+thresholds 2 to 10 (run record "Run 15: held partial lines").
 
 The thresholds at which the leaves' fill at the crossing is 1 or 2 (9, 10 and 13, for
 example) cost the most, because a commit there leaves one or two tuples in most lanes.

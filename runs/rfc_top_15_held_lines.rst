@@ -76,6 +76,11 @@ threshold at 8 to 16, 20 and 28, with seven and eight lanes, no stream fails. Th
 ``make bench-streams`` at the sign-off commit is the run record "Workload key streams by lane
 count and threshold".
 
+The testbench judges the window alone. A second scratch monitor counted the cycles with
+``any_queue_high`` from the cycle in which ``in_ready`` first rose to the window's end, so the
+first 1,200 cycles too: at thresholds 2 to 10, 60 eight-lane streams each (seeds 101 to 160,
+540 streams, working checkout at 62b1caa), no queue reached its high level in any cycle.
+
 Layout
 ------
 

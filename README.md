@@ -61,7 +61,8 @@ Closed:
   leaves refill (the specification, Split engine and the commit beat, and Throughput). No
   random key stream of `make bench-streams` (thresholds 4 to 44, five to eight lanes, 200
   streams each) holds `in_ready` low outside the commit beats, nor any of 40 streams a threshold
-  with a window of 20,006 cycles. The streams run of the testbench holds eight-lane streams at
+  with a window of 20,006 cycles, and from ingress opening on no queue reaches its high level at
+  thresholds 2 to 10 (540 eight-lane streams). The streams run of the testbench holds eight-lane streams at
   thresholds 9, 10 and 13 that the lane without the hold fails.
 - The egress merges pop the fullest line queue, round-robin among equals, and a lane passed over
   16 times with a buffered line goes next (the interface, When requests meet).
