@@ -371,7 +371,7 @@ why a commit holds one or two staged tuples (Split engine and the commit beat). 
 line takes its slot when the leaf's next tuple reaches the lane, which is also when
 that leaf's staging starts to grow again, so cost and payment come together. Only
 three staged tuples leave at the commit, at a quarter of a slot. The hold delays the
-cost but does not remove it: after the pool is empty no commit beat frees a slot, and
+cost but does not remove it. After the pool is empty no commit beat frees a slot, and
 the held lines still waiting then stay in the queues as a backlog that a fully loaded
 port keeps.
 
